@@ -1,0 +1,685 @@
+Rigaudon-DPE interface
+======================
+
+``dpe_top`` meets the expander on three edges. The west edge asks memory for compressed pages and takes their read
+data, the east edge takes host reads and returns responses and frame writes, and the north edge carries the clocks,
+resets, scan and the AXI4-Lite control port. Every port is registered inside the block, so an input goes straight into a
+flop and an output comes straight from one, and no path runs from port to port. Directions are seen from the engine.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 6 6 7 9 53
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - north
+     -
+     - core clock, 850 MHz, and the scan clock in mode ``shift``
+   * - ``ctl_clk``
+     - 1
+     - in
+     - north
+     -
+     - control clock, 425 MHz from the same divider with rising edges aligned to ``clk``, and the scan clock in mode
+       ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - north
+     - async
+     - core reset, active low, synchronized in the ``clk`` domain
+   * - ``ctl_rst_n``
+     - 1
+     - in
+     - north
+     - async
+     - control reset, active low, synchronized in the ``ctl_clk`` domain
+   * - ``scan_en``
+     - 1
+     - in
+     - north
+     - shift
+     - scan shift enable, also the clock gates' test enable, low in mode ``func``
+   * - ``scan_in``
+     - 60
+     - in
+     - north
+     - shift
+     - chain inputs, bits ``[10*s+9:10*s]`` to slice ``s`` and bits [59:40] to the top's own chains
+   * - ``scan_out``
+     - 60
+     - out
+     - north
+     - shift
+     - chain outputs, mapped like ``scan_in``
+   * - ``cpg_req_valid``
+     - 1
+     - out
+     - west
+     - ``clk``
+     - compressed-page request valid
+   * - ``cpg_req_ready``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - memory takes the request
+   * - ``cpg_req_page``
+     - 34
+     - out
+     - west
+     - ``clk``
+     - page number, ``hreq_addr[45:12]`` of the faulting read
+   * - ``cpg_req_slot``
+     - 2
+     - out
+     - west
+     - ``clk``
+     - page slot, returned with the read data
+   * - ``cpg_req_sub``
+     - 3
+     - out
+     - west
+     - ``clk``
+     - sub-block, returned with the read data
+   * - ``cpg_req_beat``
+     - 4
+     - out
+     - west
+     - ``clk``
+     - first beat asked for, counted from 0 within the compressed sub-block
+   * - ``cpg_req_count``
+     - 4
+     - out
+     - west
+     - ``clk``
+     - number of beats asked for, 1 to 15
+   * - ``cpg_rd_valid``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - read data valid
+   * - ``cpg_rd_ready``
+     - 1
+     - out
+     - west
+     - ``clk``
+     - engine takes the beat, high whenever the core is out of reset
+   * - ``cpg_rd_data``
+     - 512
+     - in
+     - west
+     - ``clk``
+     - one beat of compressed data, byte 0 in bits [7:0]
+   * - ``cpg_rd_slot``
+     - 2
+     - in
+     - west
+     - ``clk``
+     - slot of the request that this beat answers
+   * - ``cpg_rd_sub``
+     - 3
+     - in
+     - west
+     - ``clk``
+     - sub-block of the request that this beat answers
+   * - ``cpg_rd_last``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - last beat of the compressed sub-block
+   * - ``cpg_rd_bytes``
+     - 7
+     - in
+     - west
+     - ``clk``
+     - valid bytes in this beat, 1 to 64, from byte 0, and 64 in every beat but the last
+   * - ``cpg_rd_err``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - memory read error on this beat
+   * - ``hreq_valid``
+     - 1
+     - in
+     - east
+     - ``clk``
+     - host read valid
+   * - ``hreq_ready``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - engine takes the read
+   * - ``hreq_addr``
+     - 46
+     - in
+     - east
+     - ``clk``
+     - byte address, page in [45:12] and line in [11:6], bits [5:0] ignored
+   * - ``hreq_tag``
+     - 16
+     - in
+     - east
+     - ``clk``
+     - host tag, returned with the response
+   * - ``hrsp_valid``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - response valid
+   * - ``hrsp_ready``
+     - 1
+     - in
+     - east
+     - ``clk``
+     - host takes the response
+   * - ``hrsp_tag``
+     - 16
+     - out
+     - east
+     - ``clk``
+     - tag of the read answered
+   * - ``hrsp_data``
+     - 512
+     - out
+     - east
+     - ``clk``
+     - the 64-byte line, byte 0 in bits [7:0], zero with ``hrsp_err`` or ``hrsp_retry``
+   * - ``hrsp_err``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - the line ended in a decode error
+   * - ``hrsp_retry``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - the page is already in its frame, and the read must be sent there
+   * - ``fw_valid``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - frame write valid
+   * - ``fw_ready``
+     - 1
+     - in
+     - east
+     - ``clk``
+     - expander takes the frame write
+   * - ``fw_frame``
+     - 32
+     - out
+     - east
+     - ``clk``
+     - frame number, taken from the free list
+   * - ``fw_page``
+     - 34
+     - out
+     - east
+     - ``clk``
+     - page number, so the expander can map the page to the frame
+   * - ``fw_line``
+     - 6
+     - out
+     - east
+     - ``clk``
+     - line within the page and the frame
+   * - ``fw_data``
+     - 512
+     - out
+     - east
+     - ``clk``
+     - the decoded line, byte 0 in bits [7:0], zero with ``fw_err``
+   * - ``fw_last``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - last of the page's 64 frame writes
+   * - ``fw_err``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - the line ended in a decode error
+   * - ``axil_awvalid``, ``axil_awready``
+     - 1, 1
+     - in, out
+     - north
+     - ``ctl_clk``
+     - write address handshake
+   * - ``axil_awaddr``
+     - 12
+     - in
+     - north
+     - ``ctl_clk``
+     - write byte address
+   * - ``axil_wvalid``, ``axil_wready``
+     - 1, 1
+     - in, out
+     - north
+     - ``ctl_clk``
+     - write data handshake
+   * - ``axil_wdata``
+     - 32
+     - in
+     - north
+     - ``ctl_clk``
+     - write data
+   * - ``axil_wstrb``
+     - 4
+     - in
+     - north
+     - ``ctl_clk``
+     - write byte strobes
+   * - ``axil_bvalid``, ``axil_bready``
+     - 1, 1
+     - out, in
+     - north
+     - ``ctl_clk``
+     - write response handshake
+   * - ``axil_bresp``
+     - 2
+     - out
+     - north
+     - ``ctl_clk``
+     - write response
+   * - ``axil_arvalid``, ``axil_arready``
+     - 1, 1
+     - in, out
+     - north
+     - ``ctl_clk``
+     - read address handshake
+   * - ``axil_araddr``
+     - 12
+     - in
+     - north
+     - ``ctl_clk``
+     - read byte address
+   * - ``axil_rvalid``, ``axil_rready``
+     - 1, 1
+     - out, in
+     - north
+     - ``ctl_clk``
+     - read data handshake
+   * - ``axil_rdata``
+     - 32
+     - out
+     - north
+     - ``ctl_clk``
+     - read data
+   * - ``axil_rresp``
+     - 2
+     - out
+     - north
+     - ``ctl_clk``
+     - read response
+
+Clock frequencies, port timing budgets and the scan chains are given in the Rigaudon-DPE specification, sections Clocks,
+Timing budget and Modes and scan.
+
+
+Transfers
+---------
+
+Every channel uses valid and ready. A transfer takes place at a rising edge of the channel's clock at which both are
+high. Once valid is high it stays high, with its payload unchanged, until the transfer. Ready may rise and fall at any
+time. This holds in both directions, for the engine and for its partners. The one exception is a reset, which drops an
+offer that the engine is making (see Resets at the ports).
+
+
+Host reads and responses
+------------------------
+
+A host read names any byte of a 64-byte line and is answered with the whole line. Every accepted read gets exactly one
+response, carrying its tag. Responses may come back in any order, so the host must keep the tags of its outstanding reads
+distinct. The engine does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Response
+     - ``hrsp_err``
+     - ``hrsp_retry``
+     - ``hrsp_data``
+   * - line
+     - 0
+     - 0
+     - the decoded line, byte ``i`` of the line in bits ``[8i+7:8i]``
+   * - decode error
+     - 1
+     - 0
+     - zero
+   * - retry
+     - 0
+     - 1
+     - zero
+
+``hrsp_err`` and ``hrsp_retry`` are never both set. A read is answered according to what the engine holds for its page
+when the read is looked up:
+
+* A page that is in flight and whose line is decoded returns the line from the window (a merged hit), or a decode error
+  if the line ended in one. A merged hit is answered within the merged-hit bound of the specification.
+* A page that is in flight and whose line is still being decoded answers the read when the line completes.
+* A page whose slot has retired answers with a retry at once. The page has then been written to its frame, and the host
+  side must read it there.
+* Any other page is a miss. It takes a slot and a frame, and the engine fetches and decodes it.
+
+``hreq_ready`` is low while a slot, a frame or a waiting-read entry has run out, counting the reads already accepted and
+not yet looked up, while ``CTRL`` bit 0 is clear, and while the core is in reset. It may also be low for a few cycles
+while a merged hit waits for its slice. With the engine idle, enabled and out of reset, and with frames in the free list,
+it is high. An accepted read is never refused or dropped.
+
+
+Compressed-page requests and read data
+--------------------------------------
+
+A request asks for ``cpg_req_count`` beats of one compressed sub-block of one page, starting at beat ``cpg_req_beat``.
+Memory returns min(``cpg_req_count``, beats left in the sub-block) beats for it, in order, each tagged with the request's
+slot and sub-block. Beats of different requests may interleave. A compressed sub-block is at most 9 beats, and its last
+beat carries ``cpg_rd_last`` and the number of bytes that it holds.
+
+The engine keeps to these rules:
+
+* The first request for a page is for the sub-block that holds the faulting line. The order of the others is free.
+* Within a sub-block, beats are asked for in order, and never past the beat that came back with ``cpg_rd_last``.
+* The engine asks only for beats that it has buffer space for, and so ``cpg_rd_ready`` is high whenever the core is out
+  of reset. Memory must not send a beat that was not asked for.
+* After a decode error in a sub-block, the engine still asks for and takes its remaining beats.
+
+A beat with ``cpg_rd_err`` set is taken like any other, and the sub-block ends in a decode error at the first byte that
+needs it. Which lines then carry an error is given in the specification, section Decode errors.
+
+
+Frame writes
+------------
+
+Every page that is decoded is written to its frame as exactly 64 frame writes, one for each ``fw_line`` from 0 to 63,
+each with the page's ``fw_frame`` and ``fw_page``. The order of the lines is free, and the frame writes of different
+pages may interleave. ``fw_last`` is set on the page's 64th frame write. A line that ended in a decode error is written
+with ``fw_err`` set and zero data, and the frame is still written in full.
+
+Frames come from the free list in the order in which they were pushed. The engine never returns a frame to the list,
+whether its page decoded cleanly or not, so after ``fw_last`` the frame belongs to the expander.
+
+
+Control registers
+-----------------
+
+The AXI4-Lite port is 32 bits wide with a 12-bit byte address, on ``ctl_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 8 10 9 52
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - control
+     - 0x44504531
+     - ``DPE1`` in ASCII
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - core
+     - 0x1
+     - bit 0 enable, and clearing it holds ``hreq_ready`` low while the pages in flight finish. Bit 1 clears the
+       counters when written with 1, and reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - control
+     -
+     - bit 0 core in reset, bits [7:4] slot busy mask (bit ``4+i`` for slot ``i``), bits [24:16] free-list count,
+       0 to 256
+   * - 0x00C
+     - ``FREE_PUSH``
+     - WO
+     - core
+     -
+     - frame number to push onto the free list
+   * - 0x010
+     - ``PAGES``
+     - RO
+     - core
+     - 0
+     - pages whose last frame write has been accepted
+   * - 0x014
+     - ``ERRORS``
+     - RO
+     - core
+     - 0
+     - sub-blocks that ended in a decode or read error
+   * - 0x018
+     - ``RETRIES``
+     - RO
+     - core
+     - 0
+     - reads answered with ``hrsp_retry``
+
+Bits not listed read 0. The counters are 32 bits and wrap, and the core reset values apply after a core reset.
+
+Access rules:
+
+* The slave handles one transaction at a time. It takes a write's address and data in the same cycle, once both are
+  valid, and takes the next transaction only after the previous response has been accepted. When a read and a write are
+  both waiting, either may go first.
+* Responses are OKAY (0b00), SLVERR (0b10) and DECERR (0b11). Read data is zero with SLVERR and DECERR.
+* An offset that is not in the table, an unaligned one included, answers DECERR and has no effect.
+* A write to a read-only register and a read of ``FREE_PUSH`` answer SLVERR and have no effect.
+* ``FREE_PUSH`` needs all four byte strobes. A partial write answers SLVERR and is ignored. A push answered OKAY has entered
+  the free list, and one answered SLVERR has not. The list holds 256 frames, and a push to a full list answers SLVERR.
+* ``CTRL`` takes byte 0 when ``axil_wstrb[0]`` is set, and ignores the other strobes.
+* While the core is in reset, release cycles included, every access to a core-side register answers SLVERR and has no
+  effect. ``ID`` and ``STATUS`` answer OKAY, and ``STATUS`` then reads 0x00000001. ``STATUS`` bit 0 is the signal that
+  decides this, so an access accepted once it reads 0 takes effect.
+* ``STATUS`` and the counters reach the control side through the strobe transfer and lag the core by a few ``ctl_clk``
+  cycles. A testbench compares them after the engine has been idle for at least that long.
+
+
+Resets at the ports
+-------------------
+
+Each reset input is synchronized in its own domain and takes effect two cycles of that domain's clock after it changes,
+in both directions. What each reset does inside the engine is given in the specification, section Resets. At the ports
+the rules are these:
+
+* While the core is in reset, release cycles included, ``hreq_ready``, ``cpg_rd_ready``, ``cpg_req_valid``,
+  ``hrsp_valid`` and ``fw_valid`` are low. A response, frame write or request that was being offered when the reset
+  began is dropped without a transfer. The memory and host partners are reset with the core.
+* While the control domain is in reset, release cycles included, ``axil_awready``, ``axil_wready``, ``axil_arready``,
+  ``axil_bvalid`` and ``axil_rvalid`` are low, and a transaction in flight gets no response. The core ports go on
+  unchanged.
+* After a core reset the free list is empty, so ``hreq_ready`` stays low until a frame has been pushed.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two reads of one line that is still being decoded, or the faulting read and a later read of its line
+     - Both get the line, or both get a decode error. The first waiting read is answered from the completing line, and
+       the other is issued again as a merged-line read once the line is in the window. The order of the two responses is
+       free.
+   * - Two reads of one line that is already decoded
+     - Both are merged hits and get the line. The second waits until the first has left its slice, and only the first is
+       held to the merged-hit bound. The order of the responses is free.
+   * - Reads of the same page on consecutive cycles
+     - The first is a miss and takes a slot and a frame. Every later read matches that slot, even one looked up in the
+       very next cycle, so the page is fetched and decoded once, into one frame.
+   * - A read of a line whose decode completes in the cycle in which the read is looked up
+     - The read is a merged hit and gets the line from the window. A read looked up one cycle earlier waits on the line
+       and is answered when it completes. Neither is lost.
+   * - A read of a page whose slot still owes responses or whose last frame write has not been accepted
+     - The slot has not retired, so the read is a merged hit and gets the line. It adds to what the slot owes, and the
+       slot stays until the response is accepted.
+   * - A read of a page looked up in the cycle in which its slot retires
+     - The read gets either the line or a retry. Which one is free, and it never gets data of another page.
+   * - A read of a page whose slot has retired
+     - Retry at once, counted in ``RETRIES``. Once the slot has been taken by another page, a read of the old page is a
+       miss, and the page is decoded again into a new frame.
+   * - A free-list push against a pop in the same core cycle
+     - Both take effect. No frame is lost or handed out twice, and frames leave in push order.
+   * - A free-list push when the list holds 256 frames
+     - SLVERR and no effect. If a pop meets the push, the push may be accepted or refused (order free), and its response
+       says which.
+   * - An AXI4-Lite access during a core reset and in its release cycles
+     - Core-side registers answer SLVERR with no effect, and ``ID`` and ``STATUS`` answer OKAY. The first access accepted
+       after ``STATUS`` bit 0 reads 0 takes effect.
+   * - A free-list push in flight when the control domain is reset
+     - No response is given. The push may or may not have entered the list, and ``STATUS`` shows the count.
+   * - ``CTRL`` bit 1 written while a counter counts an event
+     - The event is either counted after the clear or lost with it (order free).
+   * - A read when no slot, frame or waiting-read entry is free
+     - The read is not accepted, because ``hreq_ready`` is low until one is free. An accepted read is never refused.
+   * - ``hrsp_ready`` held low while a slot retires
+     - The slot is not retired while it owes a response, even after its last frame write has been accepted. Reads of the
+       page meanwhile are merged hits. Once the last response is accepted the slot retires, and later reads get a retry.
+   * - Two lines that complete in the same cycle, each with a waiting read
+     - Both are answered, one a cycle after the other, within the line-drain bound.
+   * - A line's frame write and its response
+     - They leave on separate channels and either may be accepted first.
+
+
+Slice partition ports
+---------------------
+
+``dpe_slice`` is placed four times in ``dpe_top`` as ``u_slice0`` to ``u_slice3``. Its ports are registered inside the
+slice, so inputs go straight into slice flops and outputs come straight from them. Its ``out_`` flops drive the
+collector's input without a register between them, and that path is timed flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 6 72
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, already synchronized by the top
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - 10, 10
+     - in, out
+     - the slice's 10 chains, ``scan_out`` tied to zero in RTL
+   * - ``in_valid``
+     - 1
+     - in
+     - a chunk of compressed input is present
+   * - ``in_data``
+     - 128
+     - in
+     - chunk, byte 0 in bits [7:0]
+   * - ``in_bytes``
+     - 5
+     - in
+     - valid bytes in the chunk, 1 to 16, from byte 0
+   * - ``in_first``, ``in_last``
+     - 1, 1
+     - in
+     - first and last chunk of a sub-block
+   * - ``in_slot``, ``in_half``
+     - 2, 1
+     - in
+     - slot and window half that the sub-block decodes into
+   * - ``in_err``
+     - 1
+     - in
+     - the chunk comes from a beat with a read error
+   * - ``in_credit``
+     - 1
+     - out
+     - one-cycle pulse, one input-buffer entry freed
+   * - ``out_valid``
+     - 1
+     - out
+     - a 16-byte output chunk is present
+   * - ``out_ready``
+     - 1
+     - in
+     - the collector takes the chunk, driven from a collector flop
+   * - ``out_data``
+     - 128
+     - out
+     - chunk, byte 0 in bits [7:0], zero with ``out_err``
+   * - ``out_slot``, ``out_half``
+     - 2, 1
+     - out
+     - slot and half of the chunk
+   * - ``out_chunk``
+     - 5
+     - out
+     - chunk within the sub-block, line in bits [4:2]
+   * - ``out_merged``
+     - 1
+     - out
+     - the chunk belongs to a merged-line read
+   * - ``out_err``
+     - 1
+     - out
+     - the chunk's line ended in a decode error
+   * - ``hit_valid``
+     - 1
+     - in
+     - one-cycle merged-line read request
+   * - ``hit_slot``, ``hit_half``, ``hit_line``
+     - 2, 1, 3
+     - in
+     - row to read, line within the sub-block
+
+The slice follows these rules at its ports:
+
+* The dispatch sends a chunk only against a credit. It holds ``IN_DEPTH`` (4) credits after reset, and the slice returns
+  one with ``in_credit`` for each entry that it frees. The chunks of one sub-block are sent in order, from ``in_first``
+  to ``in_last``, before any chunk of the next sub-block.
+* Decode chunks leave in order 0 to 31 within a sub-block. Each leaves as soon as its 16 bytes are written, and the last
+  chunk of a line is on ``out_`` the cycle after the line's last byte is written.
+* While ``out_ready`` is low the slice holds ``out_`` unchanged.
+* The top keeps at most one ``hit_`` request outstanding per slice, until the collector has taken the fourth merged
+  chunk, and the slice always takes it. With the output stream free, the first merged chunk is on ``out_`` four cycles
+  after ``hit_valid``, and the four chunks follow in order on consecutive cycles, marked with ``out_merged``.
+* A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written sends its
+  remaining chunks first. The copy engine is stalled while merged chunks use the stream.
+* The slice has no per-slot state and no release port. The top never sends input for a slot before the collector has
+  retired the slot's previous page.
