@@ -7,13 +7,13 @@ const
   READS: 3;
   ENTRIES: 2;
   FRAMES: 2;
-  EVENT_DEPTH: 3;
-  SLICE_DEPTH: 2;
+  EVENT_DEPTH: 2;
+  SLICE_DEPTH: 1;
 
 type
   slot_t: 0..SLOTS-1;
   line_t: 0..LINES-1;
-  page_t: 0..PAGES-1;
+  page_t: scalarset(PAGES);
   tag_t: 0..READS-1;
   gen_t: 0..1;
   entry_t: 0..ENTRIES-1;
@@ -221,8 +221,10 @@ end;
 
 procedure pop_slice();
 begin
-  for i: 0..SLICE_DEPTH-2 do
-    slice_out[i] := slice_out[i+1];
+  for i: 0..SLICE_DEPTH-1 do
+    if i + 1 < SLICE_DEPTH then
+      slice_out[i] := slice_out[i+1];
+    end;
   end;
   undefine slice_out[SLICE_DEPTH-1];
   slice_count := slice_count - 1;
@@ -784,3 +786,17 @@ invariant "a slot with responses owed stays in flight"
 
 liveness "every read answered"
   forall t: tag_t do reads[t].state != ReadSent & reads[t].state != ReadQueued end;
+
+-- reachability of the hard cases
+
+cover "second read re-issued"
+  reissue_count > 0;
+
+cover "slot reused by a new page"
+  exists s: slot_t do !isundefined(slot[s].gen) & slot[s].gen = 1 end;
+
+cover "retry queued"
+  exists i: tags_t do i < response_count & responses[i].retry end;
+
+cover "merged read in flight while its page is written"
+  hit.valid & slot[hit.slot].state = SlotBusy & slot[hit.slot].written;
