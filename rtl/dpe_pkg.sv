@@ -10,6 +10,6 @@ package dpe_pkg;
   localparam int SLOTS = 4;
   localparam int SLICES = 4;
   localparam int SLICE_CHAINS = 10;
-  localparam int TOP_CHAINS = 20;
+  localparam int TOP_CHAINS = 26;
 
 endpackage

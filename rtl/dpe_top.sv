@@ -7,8 +7,8 @@ module dpe_top
   input  logic         ctl_rst_n,
 
   input  logic         scan_en,
-  input  logic [59:0]  scan_in,
-  output logic [59:0]  scan_out,
+  input  logic [65:0]  scan_in,
+  output logic [65:0]  scan_out,
 
   output logic         cpg_req_valid,
   input  logic         cpg_req_ready,
@@ -231,7 +231,7 @@ module dpe_top
   // within a line, and the top's own scan inputs, which are stitched after synthesis
   logic unused_inputs;
 
-  assign unused_inputs = ^{cpg_rd_slot, hreq_addr[5:0], scan_in[59:40]};
+  assign unused_inputs = ^{cpg_rd_slot, hreq_addr[5:0], scan_in[65:40]};
 
   dpe_fetch u_fetch (
     .clk           (clk),
@@ -324,7 +324,7 @@ module dpe_top
   );
 
   // Slices
-  // Each slice gets ten scan chains, and the top's own twenty chains are stitched in after synthesis.
+  // Each slice gets ten scan chains, and the top's own 26 chains are stitched in after synthesis.
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
   dpe_slice u_slice0 (
