@@ -1,8 +1,9 @@
 // Match copy engine. Each cycle it builds one output word of MATCH_BYTES bytes from the tail of the
 // running match, the literals of the next sequence and the head of that sequence's match. Stage 0 plans
-// the word and addresses the window, stage 1 works out a source for every lane, stage 2 bank-selects the
-// window bytes and takes the literals from the input buffer, and stage 3 muxes each lane and writes the
-// word into the history and the drain, and one cycle later into the window.
+// the word and addresses the window, stage 1 sorts the lanes into tail, literals and head and works out
+// their replication phase, stage 2 settles each lane's source while it bank-selects the window bytes and
+// takes the literals from the input buffer, and stage 3 muxes each lane and writes the word into the
+// history and the drain, and one cycle later into the window.
 // Every byte sits in lane (position mod MATCH_BYTES), so the history, the window and the drain take the
 // word without a rotator, and a rotate-and-replicate collapses into one select per lane.
 module dpe_copy
@@ -96,6 +97,8 @@ module dpe_copy
   logic        ending;
   logic        ending_error;
   logic [5:0]  literal_done;
+  logic        literal_partial;
+  logic [5:0]  literal_left;
   logic        discard;
 
   // Stage 0 plan
@@ -140,12 +143,12 @@ module dpe_copy
     end
 
     join_next = seq_valid & !discard & (!tail_active | (tail_fits & !ending));
-    start_block = join_next & seq_first & (literal_done == 6'd0);
+    start_block = join_next & seq_first & !literal_partial;
     word_position = start_block ? 9'd0 : position;
     word_block_tag = start_block ? seq_tag : tag;
 
-    // Literals of the next sequence
-    literal_remaining = seq_literals - literal_done;
+    // Literals of the next sequence, with the count left over from a split run kept in a register
+    literal_remaining = literal_partial ? literal_left : seq_literals;
     room_after_tail = CW'(W) - tail_part;
     literal_part = '0;
     if (join_next) begin
@@ -203,6 +206,7 @@ module dpe_copy
       tail_length <= 10'd0;
       ending <= 1'b0;
       literal_done <= 6'd0;
+      literal_partial <= 1'b0;
       discard <= 1'b0;
     end else if (s1_load) begin
       tail_length <= tail_next;
@@ -215,8 +219,10 @@ module dpe_copy
       end
       if (literals_complete) begin
         literal_done <= 6'd0;
+        literal_partial <= 1'b0;
       end else if (join_next) begin
         literal_done <= literal_done + 6'(literal_part);
+        literal_partial <= literal_partial | (literal_part != '0);
       end
       if (discard_pop & seq_end) begin
         discard <= 1'b0;
@@ -233,6 +239,9 @@ module dpe_copy
       tag <= word_block_tag;
       if (match_taken) begin
         tail_offset <= seq_offset[8:0];
+      end
+      if (join_next) begin
+        literal_left <= literal_remaining - 6'(literal_part);
       end
     end
   end
@@ -255,9 +264,15 @@ module dpe_copy
   logic [7:0][2:0] s1_read_line;
   logic            s1_clk;
 
+  // Stage 1 is clocked for any word that might be planned, because plan_word settles too late for the clock
+  // gate. Its registers are only read while s1_valid is set.
+  logic s1_enable;
+
+  assign s1_enable = s1_load & (tail_active | (seq_valid & !discard));
+
   dpe_icg u_s1_icg (
     .clk       (clk),
-    .enable    (s1_load & plan_word),
+    .enable    (s1_enable),
     .scan_en   (scan_en),
     .gated_clk (s1_clk)
   );
@@ -294,59 +309,36 @@ module dpe_copy
     assign read_row[b] = {s1_tag, s1_read_line[b]};
   end
 
-  // Lane sources
-  lane_kind_t [W-1:0]           plan_kind;
-  logic [W-1:0][LW-1:0]         plan_index;
-  logic [W-1:0][GW-1:0]         plan_history_group;
-  logic [W-1:0][GW-1:0]         plan_span_group;
-  logic [W-1:0][GW-1:0]         plan_literal_group;
+  // Lane regions and replication phase
+  logic [W-1:0]         plan_tail;
+  logic [W-1:0]         plan_literals;
+  logic [W-1:0]         plan_head;
+  logic [W-1:0][LW-1:0] plan_phase;
+  logic [W-1:0][GW-1:0] plan_history_group;
+  logic [W-1:0][GW-1:0] plan_span_group;
+  logic [W-1:0][GW-1:0] plan_literal_group;
 
   for (genvar k = 0; k < W; k++) begin : g_lane_plan
     logic [LW-1:0] lane;
     logic [LW-1:0] reach;
-    logic [LW-1:0] phase;
     logic [8:0]    offset;
-    logic          in_tail;
-    logic          in_literals;
-    logic          in_head;
-    logic          from_span;
-    logic [LW-1:0] span_index;
-    logic [LW-1:0] literal_index;
     logic [LW-1:0] span_lead;
     logic [LW-1:0] literal_lead;
 
     always_comb begin
       lane = LW'(k) - s1_position[LW-1:0];
-      in_tail = CW'(lane) < s1_tail_part;
-      in_literals = !in_tail & (CW'(lane) < s1_head_lane);
-      in_head = !in_tail & !in_literals & (CW'(lane) < s1_word_length);
+      plan_tail[k] = CW'(lane) < s1_tail_part;
+      plan_literals[k] = !plan_tail[k] & (CW'(lane) < s1_head_lane);
+      plan_head[k] = !plan_tail[k] & !plan_literals[k] & (CW'(lane) < s1_word_length);
 
       // A short offset repeats the last offset bytes before the match start
-      reach = in_tail ? lane : lane - s1_head_lane[LW-1:0];
-      offset = in_tail ? s1_tail_offset : s1_head_offset;
-      phase = reach;
+      reach = plan_tail[k] ? lane : lane - s1_head_lane[LW-1:0];
+      offset = plan_tail[k] ? s1_tail_offset : s1_head_offset;
+      plan_phase[k] = reach;
       if (offset < 9'(W)) begin
-        phase = small_mod(reach, offset[LW-1:0]);
+        plan_phase[k] = small_mod(reach, offset[LW-1:0]);
       end
 
-      // A head lane whose source lies past the match start copies a literal of this word
-      from_span = in_tail | (in_head & (s1_head_offset > 9'(s1_head_lane) + 9'(phase)));
-      span_index = s1_span[LW-1:0] + phase;
-      if (in_literals) begin
-        literal_index = s1_literal_position[LW-1:0] + lane - s1_tail_part[LW-1:0];
-      end else begin
-        literal_index = s1_literal_position[LW-1:0] + s1_head_lane[LW-1:0] + phase
-                      - s1_head_offset[LW-1:0] - s1_tail_part[LW-1:0];
-      end
-
-      if (!(in_tail | in_literals | in_head)) begin
-        plan_kind[k] = LANE_NONE;
-      end else if (from_span) begin
-        plan_kind[k] = LANE_SOURCE;
-      end else begin
-        plan_kind[k] = LANE_LITERAL;
-      end
-      plan_index[k] = from_span ? span_index : literal_index;
       plan_history_group[k] = GW'((s1_position[5:0] + 6'(lane)) >> LW);
       span_lead = LW'(k) - s1_span[LW-1:0];
       literal_lead = LW'(k) - s1_literal_position[LW-1:0];
@@ -355,9 +347,36 @@ module dpe_copy
     end
   end
 
+  // Lane-independent parts of the source indices
+  logic [LW-1:0] plan_literal_base;
+  logic [LW-1:0] plan_copy_base;
+  logic [CW-1:0] plan_span_phases;
+  logic [9:0]    head_gap;
+
+  always_comb begin
+    plan_literal_base = s1_literal_position[LW-1:0] - s1_position[LW-1:0] - s1_tail_part[LW-1:0];
+    plan_copy_base = s1_literal_position[LW-1:0] + s1_head_lane[LW-1:0] - s1_head_offset[LW-1:0] - s1_tail_part[LW-1:0];
+
+    // Head phases below this take their byte from the span, the rest from literals of this word
+    head_gap = 10'(s1_head_offset) - 10'(s1_head_lane);
+    if (head_gap[9]) begin
+      plan_span_phases = '0;
+    end else if (head_gap > 10'(W)) begin
+      plan_span_phases = CW'(W);
+    end else begin
+      plan_span_phases = CW'(head_gap);
+    end
+  end
+
   // Stage 2 registers
-  lane_kind_t [W-1:0]   s2_kind;
-  logic [W-1:0][LW-1:0] s2_index;
+  logic [W-1:0]         s2_tail;
+  logic [W-1:0]         s2_literals;
+  logic [W-1:0]         s2_head;
+  logic [W-1:0][LW-1:0] s2_phase;
+  logic [LW-1:0]        s2_literal_base;
+  logic [LW-1:0]        s2_copy_base;
+  logic [CW-1:0]        s2_span_phases;
+  logic [LW-1:0]        s2_span;
   logic [W-1:0][GW-1:0] s2_history_group;
   logic [W-1:0][GW-1:0] s2_span_group;
   logic [W-1:0][GW-1:0] s2_literal_group;
@@ -391,8 +410,14 @@ module dpe_copy
   end
 
   always_ff @(posedge s2_clk) begin
-    s2_kind <= plan_kind;
-    s2_index <= plan_index;
+    s2_tail <= plan_tail;
+    s2_literals <= plan_literals;
+    s2_head <= plan_head;
+    s2_phase <= plan_phase;
+    s2_literal_base <= plan_literal_base;
+    s2_copy_base <= plan_copy_base;
+    s2_span_phases <= plan_span_phases;
+    s2_span <= s1_span[LW-1:0];
     s2_history_group <= plan_history_group;
     s2_span_group <= plan_span_group;
     s2_literal_group <= plan_literal_group;
@@ -420,6 +445,33 @@ module dpe_copy
     assign window_byte = {s2_span_group[u], LW'(u)};
     assign pick_literal[u] = buffer_data[literal_byte];
     assign pick_window[u] = read_data[window_byte[5:3]][8*window_byte[2:0] +: 8];
+  end
+
+  // Lane sources
+  lane_kind_t [W-1:0]   pick_kind;
+  logic [W-1:0][LW-1:0] pick_index;
+
+  for (genvar k = 0; k < W; k++) begin : g_lane_source
+    logic from_span;
+
+    always_comb begin
+      // A head lane whose source lies past the match start copies a literal of this word
+      from_span = s2_tail[k] | (s2_head[k] & (CW'(s2_phase[k]) < s2_span_phases));
+      if (!(s2_tail[k] | s2_literals[k] | s2_head[k])) begin
+        pick_kind[k] = LANE_NONE;
+      end else if (from_span) begin
+        pick_kind[k] = LANE_SOURCE;
+      end else begin
+        pick_kind[k] = LANE_LITERAL;
+      end
+      if (from_span) begin
+        pick_index[k] = s2_span + s2_phase[k];
+      end else if (s2_literals[k]) begin
+        pick_index[k] = s2_literal_base + LW'(k);
+      end else begin
+        pick_index[k] = s2_copy_base + s2_phase[k];
+      end
+    end
   end
 
   // Stage 3 registers
@@ -463,8 +515,8 @@ module dpe_copy
   end
 
   always_ff @(posedge s3_clk) begin
-    s3_kind <= s2_kind;
-    s3_index <= s2_index;
+    s3_kind <= pick_kind;
+    s3_index <= pick_index;
     s3_history_group <= s2_history_group;
     s3_span_group <= s2_span_group;
     s3_literal <= pick_literal;

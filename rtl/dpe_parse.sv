@@ -140,6 +140,9 @@ module dpe_parse
   logic [15:0] held_offset;
   logic [8:0]  held_match_start;
   logic [9:0]  out_position;
+  logic [9:0]  room;
+  // Room left for a match while its length extension is read, negative once it overflows
+  logic [10:0] extension_room;
   logic [2:0]  tag;
   logic        first_pending;
   logic        queue_full;
@@ -189,45 +192,117 @@ module dpe_parse
 
   // Field bytes
   logic [7:0]  token;
+  logic [3:0]  token_count;
+  logic [3:0]  token_nibble;
+  logic [6:0]  after_token;
+  logic [6:0]  after_offset;
   logic [5:0]  offset_byte;
   logic [15:0] offset;
 
+  // The offset address and the position after the sequence come from adders that run alongside the token
+  // checks
   always_comb begin
     token = buffer_data[read_position[5:0]];
+    token_count = token[7:4];
+    token_nibble = token[3:0];
+    after_token = read_position + 7'd1 + 7'(token_count);
+    after_offset = read_position + 7'd3 + 7'(token_count);
     if (state == TOKEN) begin
-      offset_byte = read_position[5:0] + 6'd1 + 6'(token[7:4]);
+      offset_byte = after_token[5:0];
     end else begin
       offset_byte = read_position[5:0] + remaining[5:0];
     end
     offset = {buffer_data[offset_byte + 6'd1], buffer_data[offset_byte]};
   end
 
+  // Room checks, one set per state, so that only a few narrow compares wait for the token
+  logic        token_over;
+  logic        token_final;
+  logic        token_fits;
+  logic [5:0]  token_span;
+  logic        token_match_over;
+  logic        token_match_last;
+  logic        run_over;
+  logic        run_final;
+  logic        run_fits;
+  logic [10:0] run_need;
+  logic [10:0] run_span;
+  logic        run_match_over;
+  logic        run_match_last;
+  logic        extension_over;
+  logic        extension_last;
+
+  always_comb begin
+    token_over = (room < 10'd16) & (token_count > room[3:0]);
+    token_final = (room < 10'd16) & (token_count == room[3:0]);
+    token_fits = token_final ? (6'(token_count) < available) : (6'(token_count) + 6'd3 <= available);
+    token_span = 6'(token_count) + 6'(token_nibble) + 6'd4;
+    token_match_over = 10'(token_span) > room;
+    token_match_last = 10'(token_span) == room;
+
+    run_over = remaining > room;
+    run_final = remaining == room;
+    run_need = 11'(remaining) + (run_final ? 11'd0 : 11'd2);
+    run_fits = run_need <= 11'(available);
+    run_span = 11'(remaining) + 11'(match_nibble) + 11'd4;
+    run_match_over = run_span > 11'(room);
+    run_match_last = run_span == 11'(room);
+
+    extension_over = extension_room[10] | ((extension_room[9:8] == 2'd0) & (token > extension_room[7:0]));
+    extension_last = !extension_room[10] & (extension_room[9:8] == 2'd0) & (token == extension_room[7:0]);
+  end
+
   // Parse step
-  state_t     next_state;
-  logic [5:0] consume;
-  logic       emit;
-  sequence_t  entry;
-  logic [9:0] next_remaining;
-  logic [3:0] next_match_nibble;
-  logic [9:0] next_match_length;
-  logic       hold;
-  logic       start;
-  logic       skip_chunk;
-  logic       reach_end;
-  logic       step;
-  logic [9:0] room;
-  logic       base;
-  logic [9:0] count;
-  logic [3:0] nibble;
-  logic       final_run;
-  logic [10:0] need;
-  logic [9:0] length;
+  typedef enum logic [1:0] {
+    CONSUME_NONE,
+    CONSUME_ONE,
+    CONSUME_NEED,
+    CONSUME_PIECE
+  } consume_t;
+
+  typedef enum logic [2:0] {
+    GROW_NONE,
+    GROW_TOKEN_MATCH,
+    GROW_RUN_MATCH,
+    GROW_PIECE,
+    GROW_EXTENSION
+  } grow_t;
+
+  state_t      next_state;
+  consume_t    consume;
+  grow_t       grow;
+  logic        emit;
+  sequence_t   entry;
+  logic [9:0]  next_remaining;
+  logic [3:0]  next_match_nibble;
+  logic [9:0]  next_match_length;
+  logic        hold;
+  logic        start;
+  logic        skip_chunk;
+  logic        reach_end;
+  logic        step;
+  logic        base;
+  logic [9:0]  count;
+  logic [3:0]  nibble;
+  logic        count_over;
+  logic        final_run;
+  logic        fits;
+  logic        match_over;
+  logic        match_last;
+  logic [9:0]  length;
   logic [10:0] extended;
-  logic [5:0] piece;
+  logic [5:0]  piece;
+  logic [10:0] run_excess;
+  logic [6:0]  need_position;
+  logic [6:0]  piece_position;
+  logic [6:0]  moved_position;
+  logic [5:0]  token_need;
+  logic        consumes_all;
 
   always_comb begin
     next_state = state;
-    consume = 6'd0;
+    consume = CONSUME_NONE;
+    grow = GROW_NONE;
     emit = 1'b0;
     hold = 1'b0;
     start = 1'b0;
@@ -235,15 +310,18 @@ module dpe_parse
     next_remaining = remaining;
     next_match_nibble = match_nibble;
     next_match_length = match_length;
-    room = 10'd512 - out_position;
     base = state == TOKEN;
-    count = (state == TOKEN) ? 10'(token[7:4]) : remaining;
-    nibble = (state == TOKEN) ? token[3:0] : match_nibble;
-    final_run = count == room;
-    need = 11'(base) + 11'(count) + (final_run ? 11'd0 : 11'd2);
+    count = base ? 10'(token_count) : remaining;
+    nibble = base ? token_nibble : match_nibble;
+    count_over = base ? token_over : run_over;
+    final_run = base ? token_final : run_final;
+    fits = base ? token_fits : run_fits;
+    match_over = base ? token_match_over : run_match_over;
+    match_last = base ? token_match_last : run_match_last;
     length = 10'(nibble) + 10'd4;
     extended = 11'(match_length) + 11'(token);
-    piece = 6'd0;
+    run_excess = run_need - 11'd32;
+    piece = (11'(available) < run_excess) ? available : 6'(run_excess);
 
     entry = '0;
     entry.literal_position = read_position + 7'(base);
@@ -268,42 +346,42 @@ module dpe_parse
             entry.error = 1'b1;
             next_state = SKIP;
           end
-        end else if ((state == TOKEN) & (token[7:4] == 4'd15)) begin
-          consume = 6'd1;
+        end else if ((state == TOKEN) & (token_count == 4'd15)) begin
+          consume = CONSUME_ONE;
           next_remaining = 10'd15;
-          next_match_nibble = token[3:0];
+          next_match_nibble = token_nibble;
           next_state = LITERAL_EXTENSION;
-        end else if (count > room) begin
+        end else if (count_over) begin
           // Literal run past 512 bytes
           emit = 1'b1;
           entry.last = 1'b1;
           entry.error = 1'b1;
           next_state = SKIP;
-        end else if (need <= 11'(available)) begin
+        end else if (fits) begin
           entry.literals = 6'(count);
+          consume = CONSUME_NEED;
           if (final_run) begin
             emit = 1'b1;
             entry.last = 1'b1;
-            consume = 6'(need);
             next_state = SKIP;
           end else if (nibble == 4'd15) begin
             hold = 1'b1;
-            consume = 6'(need);
             next_match_length = 10'd19;
             next_state = MATCH_EXTENSION;
-          end else if (count + length > room) begin
+          end else if (match_over) begin
             // Match past 512 bytes
             emit = 1'b1;
             entry.last = 1'b1;
             entry.error = 1'b1;
+            consume = CONSUME_NONE;
             next_state = SKIP;
           end else begin
             emit = 1'b1;
             entry.match = 1'b1;
             entry.match_length = length;
-            entry.last = count + length == room;
-            consume = 6'(need);
-            next_state = entry.last ? SKIP : TOKEN;
+            entry.last = match_last;
+            grow = base ? GROW_TOKEN_MATCH : GROW_RUN_MATCH;
+            next_state = match_last ? SKIP : TOKEN;
           end
         end else if (blocked) begin
           // Input ends, or a chunk failed, inside this sequence
@@ -312,14 +390,14 @@ module dpe_parse
           entry.last = 1'b1;
           entry.error = 1'b1;
           next_state = SKIP;
-        end else if (need > 11'd32) begin
+        end else if (!base & (run_need > 11'd32)) begin
           // Run longer than the window: pass on what is here, keeping the last 32 bytes for one entry
-          piece = (11'(available) < need - 11'd32) ? available : 6'(need - 11'd32);
           if (piece != 6'd0) begin
             emit = 1'b1;
             entry.literals = piece;
             entry.match_start = 9'(out_position + 10'(piece));
-            consume = piece;
+            consume = CONSUME_PIECE;
+            grow = GROW_PIECE;
             next_remaining = remaining - 10'(piece);
           end
         end
@@ -334,7 +412,7 @@ module dpe_parse
             next_state = SKIP;
           end
         end else begin
-          consume = 6'd1;
+          consume = CONSUME_ONE;
           next_remaining = (11'(remaining) + 11'(token) > 11'd1023) ? 10'd1023 : remaining + 10'(token);
           if (token != 8'd255) begin
             next_state = LITERALS;
@@ -355,19 +433,20 @@ module dpe_parse
             next_state = SKIP;
           end
         end else begin
-          consume = 6'd1;
+          consume = CONSUME_ONE;
           next_match_length = (extended > 11'd1023) ? 10'd1023 : 10'(extended);
           if (token != 8'd255) begin
             emit = 1'b1;
-            if (11'(held_literals) + 11'(next_match_length) > 11'(room)) begin
+            if (extension_over) begin
               entry.last = 1'b1;
               entry.error = 1'b1;
               next_state = SKIP;
             end else begin
               entry.match = 1'b1;
               entry.match_length = next_match_length;
-              entry.last = 11'(held_literals) + 11'(next_match_length) == 11'(room);
-              next_state = entry.last ? SKIP : TOKEN;
+              entry.last = extension_last;
+              grow = GROW_EXTENSION;
+              next_state = extension_last ? SKIP : TOKEN;
             end
           end
         end
@@ -386,7 +465,7 @@ module dpe_parse
     endcase
 
     // Input used up before 512 bytes: the sequence just read is the last one
-    reach_end = end_seen & (consume != 6'd0) & (consume == available);
+    reach_end = end_seen & consumes_all;
     if (reach_end & !(emit & entry.last)) begin
       emit = 1'b1;
       entry.last = 1'b1;
@@ -399,14 +478,69 @@ module dpe_parse
 
   assign step = !emit | !queue_full;
 
-  // Read position moves to the next chunk when the sub-block's input is used up or skipped
-  logic [6:0] moved_position;
+  // Read position candidates, one per kind of step
 
   always_comb begin
-    moved_position = read_position + 7'(consume);
+    token_need = token_final ? 6'(token_count) + 6'd1 : 6'(token_count) + 6'd3;
+    if (base) begin
+      need_position = token_final ? after_token : after_offset;
+    end else begin
+      need_position = read_position + 7'(run_need);
+    end
+    piece_position = read_position + 7'(piece);
+
+    case (consume)
+      CONSUME_ONE: begin
+        moved_position = read_position + 7'd1;
+        consumes_all = available == 6'd1;
+      end
+      CONSUME_NEED: begin
+        moved_position = need_position;
+        consumes_all = base ? (token_need == available) : ((run_need == 11'(available)) & (available != 6'd0));
+      end
+      CONSUME_PIECE: begin
+        moved_position = piece_position;
+        consumes_all = piece == available;
+      end
+      default: begin
+        moved_position = read_position;
+        consumes_all = 1'b0;
+      end
+    endcase
+
+    // Read position moves to the next chunk when the sub-block's input is used up or skipped
     if (skip_chunk | (reach_end & (moved_position[3:0] != 4'd0))) begin
       moved_position = {read_position[6:4] + 3'd1, 4'd0};
     end
+  end
+
+  // Output position and room candidates, kept apart so that the room checks start from a register
+  logic [9:0] grown_position;
+  logic [9:0] grown_room;
+
+  always_comb begin
+    case (grow)
+      GROW_TOKEN_MATCH: begin
+        grown_position = out_position + 10'(token_span);
+        grown_room = room - 10'(token_span);
+      end
+      GROW_RUN_MATCH: begin
+        grown_position = out_position + 10'(run_span);
+        grown_room = room - 10'(run_span);
+      end
+      GROW_PIECE: begin
+        grown_position = out_position + 10'(piece);
+        grown_room = room - 10'(piece);
+      end
+      GROW_EXTENSION: begin
+        grown_position = 10'd512 - 10'(extension_room) + 10'(token);
+        grown_room = 10'(extension_room) - 10'(token);
+      end
+      default: begin
+        grown_position = out_position;
+        grown_room = room;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -425,22 +559,31 @@ module dpe_parse
     end
   end
 
+  // A start never emits, so the block registers load on start alone
+  always_ff @(posedge clk) begin
+    if (start) begin
+      out_position <= 10'd0;
+      room <= 10'd512;
+      tag <= entry_tag[entry0];
+    end else if (step) begin
+      out_position <= grown_position;
+      room <= grown_room;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step) begin
       remaining <= next_remaining;
       match_nibble <= next_match_nibble;
       match_length <= next_match_length;
-      if (start) begin
-        out_position <= 10'd0;
-        tag <= entry_tag[entry0];
-      end else if (emit) begin
-        out_position <= out_position + 10'(entry.literals) + (entry.match ? entry.match_length : 10'd0);
-      end
       if (hold) begin
         held_literal_position <= entry.literal_position;
         held_literals <= entry.literals;
         held_offset <= offset;
         held_match_start <= entry.match_start;
+        extension_room <= 11'(room) - 11'(count) - 11'd19;
+      end else if ((consume == CONSUME_ONE) & (state == MATCH_EXTENSION) & !extension_room[10]) begin
+        extension_room <= extension_room - 11'd255;
       end
     end
   end

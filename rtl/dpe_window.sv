@@ -32,8 +32,10 @@ module dpe_window (
       assign bit_mask[8*i +: 8] = {8{write_byte_mask[b][i]}};
     end
 
+    // The row follows the request rather than the grant, so the late grant only reaches the read enables.
+    // A refused request comes with a held copy engine, whose read enables are low then.
     assign bank_read_enable = hit_grant | copy_read_enable[b];
-    assign bank_read_row = hit_grant ? hit_row : copy_read_row[b];
+    assign bank_read_row = hit_request ? hit_row : copy_read_row[b];
 
     dpe_wbank u_bank (
       .clk          (clk),
