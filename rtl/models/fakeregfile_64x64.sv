@@ -1,4 +1,5 @@
 // Simulation model of the 64x64 two-port register file, with the pins of its LEF
+// Each write is reported to the bench's probe package, which times window writes for the latency figures.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -23,6 +24,7 @@ module fakeregfile_64x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      dpe_probe::bank_write($sformatf("%m"), waddr_in, wmask_in);
     end
   end
 
