@@ -1,0 +1,1938 @@
+// Top-level testbench of dpe_top
+module dpe_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dpe_tb_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_FREE_PUSH = 12'h00c;
+  localparam logic [11:0] REG_PAGES = 12'h010;
+  localparam logic [11:0] REG_ERRORS = 12'h014;
+  localparam logic [11:0] REG_RETRIES = 12'h018;
+  localparam logic [2:0] OKAY = 3'b000;
+  localparam logic [2:0] SLVERR = 3'b010;
+  localparam logic [2:0] DECERR = 3'b011;
+  localparam logic [31:0] ID_VALUE = 32'h44504531;
+
+  localparam int DECODE_BOUND = 64;
+  localparam int DRAIN_BOUND = 5;
+  localparam int MERGED_BOUND = 12;
+
+  // Clocks and resets
+  real period_ns = 1.176;
+  logic clk = 0;
+  logic ctl_clk = 0;
+  logic rst_n = 0;
+  logic ctl_rst_n = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk) begin
+        ctl_clk = ~ctl_clk;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    dpe_probe::now++;
+  end
+
+  function automatic longint now();
+    return dpe_probe::now;
+  endfunction
+
+  // Ports
+  logic         cpg_req_valid;
+  logic         cpg_req_ready;
+  logic [33:0]  cpg_req_page;
+  logic [1:0]   cpg_req_slot;
+  logic [2:0]   cpg_req_sub;
+  logic [3:0]   cpg_req_beat;
+  logic [3:0]   cpg_req_count;
+  logic         cpg_rd_valid;
+  logic         cpg_rd_ready;
+  logic [511:0] cpg_rd_data;
+  logic [1:0]   cpg_rd_slot;
+  logic [2:0]   cpg_rd_sub;
+  logic         cpg_rd_last;
+  logic [6:0]   cpg_rd_bytes;
+  logic         cpg_rd_err;
+  logic         hreq_valid = 0;
+  logic         hreq_ready;
+  logic [45:0]  hreq_addr = '0;
+  logic [15:0]  hreq_tag = '0;
+  logic         hrsp_valid;
+  logic         hrsp_ready = 0;
+  logic [15:0]  hrsp_tag;
+  logic [511:0] hrsp_data;
+  logic         hrsp_err;
+  logic         hrsp_retry;
+  logic         fw_valid;
+  logic         fw_ready = 0;
+  logic [31:0]  fw_frame;
+  logic [33:0]  fw_page;
+  logic [5:0]   fw_line;
+  logic [511:0] fw_data;
+  logic         fw_last;
+  logic         fw_err;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic [65:0]  scan_out;
+
+  dpe_top dut (
+    .clk           (clk),
+    .ctl_clk       (ctl_clk),
+    .rst_n         (rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .scan_en       (1'b0),
+    .scan_in       (66'd0),
+    .scan_out      (scan_out),
+    .cpg_req_valid (cpg_req_valid),
+    .cpg_req_ready (cpg_req_ready),
+    .cpg_req_page  (cpg_req_page),
+    .cpg_req_slot  (cpg_req_slot),
+    .cpg_req_sub   (cpg_req_sub),
+    .cpg_req_beat  (cpg_req_beat),
+    .cpg_req_count (cpg_req_count),
+    .cpg_rd_valid  (cpg_rd_valid),
+    .cpg_rd_ready  (cpg_rd_ready),
+    .cpg_rd_data   (cpg_rd_data),
+    .cpg_rd_slot   (cpg_rd_slot),
+    .cpg_rd_sub    (cpg_rd_sub),
+    .cpg_rd_last   (cpg_rd_last),
+    .cpg_rd_bytes  (cpg_rd_bytes),
+    .cpg_rd_err    (cpg_rd_err),
+    .hreq_valid    (hreq_valid),
+    .hreq_ready    (hreq_ready),
+    .hreq_addr     (hreq_addr),
+    .hreq_tag      (hreq_tag),
+    .hrsp_valid    (hrsp_valid),
+    .hrsp_ready    (hrsp_ready),
+    .hrsp_tag      (hrsp_tag),
+    .hrsp_data     (hrsp_data),
+    .hrsp_err      (hrsp_err),
+    .hrsp_retry    (hrsp_retry),
+    .fw_valid      (fw_valid),
+    .fw_ready      (fw_ready),
+    .fw_frame      (fw_frame),
+    .fw_page       (fw_page),
+    .fw_line       (fw_line),
+    .fw_data       (fw_data),
+    .fw_last       (fw_last),
+    .fw_err        (fw_err),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_awaddr   (axil_awaddr),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (axil_wstrb),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_bresp    (axil_bresp),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_araddr   (axil_araddr),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp)
+  );
+
+  dpe_page_memory u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cpg_req_valid (cpg_req_valid),
+    .cpg_req_ready (cpg_req_ready),
+    .cpg_req_page  (cpg_req_page),
+    .cpg_req_slot  (cpg_req_slot),
+    .cpg_req_sub   (cpg_req_sub),
+    .cpg_req_beat  (cpg_req_beat),
+    .cpg_req_count (cpg_req_count),
+    .cpg_rd_valid  (cpg_rd_valid),
+    .cpg_rd_ready  (cpg_rd_ready),
+    .cpg_rd_data   (cpg_rd_data),
+    .cpg_rd_slot   (cpg_rd_slot),
+    .cpg_rd_sub    (cpg_rd_sub),
+    .cpg_rd_last   (cpg_rd_last),
+    .cpg_rd_bytes  (cpg_rd_bytes),
+    .cpg_rd_err    (cpg_rd_err)
+  );
+
+  dpe_axil_master u_axil (
+    .ctl_clk      (ctl_clk),
+    .ctl_rst_n    (ctl_rst_n),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp)
+  );
+
+  // Bench state
+  typedef struct {
+    longint page;
+    int line;
+    longint not_before;
+    int id;
+    bit must_retry;
+  } request_t;
+
+  typedef struct {
+    longint page;
+    int line;
+    int id;
+    longint accepted;
+    bit must_retry;
+    bit hit;
+    bit contended;
+    int slice;
+  } read_t;
+
+  typedef struct {
+    longint page;
+    int slot;
+    longint started;
+    longint finished;
+    bit done;
+    bit has_frame;
+    logic [31:0] frame;
+    logic [63:0] lines;
+    int count;
+    bit answered [64];
+  } alloc_t;
+
+  bit judging = 0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  stall_stream host_stall = new(32'h5eed0003);
+  stall_stream sink_stall = new(32'h5eed0004);
+
+  // Host requests
+  request_t host_queue [$];
+  request_t presented;
+  bit presenting = 0;
+  bit host_stalls = 0;
+  int next_tag = 0;
+  int next_id = 0;
+  read_t outstanding [int];
+  longint accepted_at [int];
+  longint answered_at [int];
+  bit answered_retry [int];
+  int reads_accepted = 0;
+  int responses = 0;
+  int retries_seen = 0;
+  longint first_accept = -1;
+  longint hreq_blocked = 0;
+  longint hreq_blocked_max = 0;
+
+  // Response and frame-write sinks
+  bit hrsp_stalls = 0;
+  bit hrsp_hold = 0;
+  bit fw_stalls = 0;
+  int fw_budget = -1;
+  longint last_hrsp_low = 0;
+  int hit_busy [4];
+
+  // Allocations since the last core reset, in the order of their first fetch request
+  alloc_t allocs [$];
+  int slot_alloc [4];
+  int page_alloc [longint];
+  int frame_alloc [longint];
+  logic [31:0] pushed [$];
+  longint page_finished_at [longint];
+  int frame_writes = 0;
+  int pages_finished = 0;
+  logic [31:0] next_frame = 32'h0001_0000;
+  bit feed_frames = 0;
+  bit axil_lock = 0;
+
+  // Core reset bookkeeping
+  longint core_reset_fall = -1;
+  longint ctl_reset_fall = -1;
+  bit core_resetting = 0;
+
+  // Figures
+  bit measure_decode = 0;
+  bit measure_drain = 0;
+  bit measure_merged = 0;
+  int fig_decode = -1;
+  int fig_drain = -1;
+  int fig_merged = -1;
+  int info_drain = -1;
+  int info_merged = -1;
+
+  function automatic int slice_of(input int line);
+    return (line >> 3) & 3;
+  endfunction
+
+  function automatic string hex_page(input longint page);
+    return $sformatf("%h", page[33:0]);
+  endfunction
+
+  // Slot holding the page's current allocation, or -1
+  function automatic int slot_of(input longint page);
+    int a;
+    if (!page_alloc.exists(page)) begin
+      return -1;
+    end
+    a = page_alloc[page];
+    return (slot_alloc[allocs[a].slot] == a) ? allocs[a].slot : -1;
+  endfunction
+
+  // Cycle in which the line's last byte reached the window, -1 if not yet or unknown
+  function automatic longint line_done(input longint page, input int line);
+    int slot = slot_of(page);
+    return (slot < 0) ? -1 : dpe_probe::window::line_done(slot, line);
+  endfunction
+
+  function automatic longint line_first(input longint page, input int line);
+    int slot = slot_of(page);
+    return (slot < 0) ? -1 : dpe_probe::window::line_first(slot, line);
+  endfunction
+
+  function automatic int lines_done(input longint page);
+    int slot = slot_of(page);
+    return (slot < 0) ? 0 : dpe_probe::window::lines_done(slot);
+  endfunction
+
+  function automatic int request(input longint page, input int line, input longint not_before = 0, input bit must_retry = 0);
+    request_t r;
+    r.page = page;
+    r.line = line;
+    r.not_before = not_before;
+    r.id = next_id++;
+    r.must_retry = must_retry;
+    host_queue.push_back(r);
+    return r.id;
+  endfunction
+
+  function automatic void clear_bench_after_reset();
+    outstanding.delete();
+    allocs.delete();
+    page_alloc.delete();
+    frame_alloc.delete();
+    pushed.delete();
+    page_finished_at.delete();
+    foreach (slot_alloc[s]) begin
+      slot_alloc[s] = -1;
+    end
+    foreach (hit_busy[s]) begin
+      hit_busy[s] = 0;
+    end
+    dpe_probe::clear_all();
+  endfunction
+
+  // Host request driver
+  always @(posedge clk) begin
+    read_t r;
+    int a;
+    longint done;
+
+    if (presenting && hreq_valid && hreq_ready) begin
+      if (judging) begin
+        r.page = presented.page;
+        r.line = presented.line;
+        r.id = presented.id;
+        r.accepted = now();
+        r.must_retry = presented.must_retry;
+        r.slice = slice_of(presented.line);
+        done = line_done(presented.page, presented.line);
+        r.hit = done >= 0 && done <= now() - 3;
+        r.contended = r.hit && hit_busy[r.slice] > 0;
+        if (r.hit) begin
+          hit_busy[r.slice]++;
+        end
+        outstanding[hreq_tag] = r;
+        accepted_at[presented.id] = now();
+        reads_accepted++;
+        if (first_accept < 0) begin
+          first_accept = now();
+        end
+      end
+      presenting = 0;
+      hreq_valid <= 0;
+    end
+
+    if (presenting && hreq_valid && !hreq_ready) begin
+      hreq_blocked++;
+      if (hreq_blocked > hreq_blocked_max) begin
+        hreq_blocked_max = hreq_blocked;
+      end
+    end else begin
+      hreq_blocked = 0;
+    end
+
+    if (!presenting && host_queue.size() > 0 && host_queue[0].not_before <= now() && !(host_stalls && host_stall.chance(30))) begin
+      presented = host_queue.pop_front();
+      while (outstanding.exists(next_tag)) begin
+        next_tag = (next_tag + 1) % 65536;
+      end
+      hreq_valid <= 1;
+      hreq_addr <= {presented.page[33:0], 6'(presented.line), 6'(host_stall.next())};
+      hreq_tag <= 16'(next_tag);
+      next_tag = (next_tag + 1) % 65536;
+      presenting = 1;
+    end
+  end
+
+  // Host responses
+  task automatic check_response();
+    read_t r;
+    page_image p;
+    longint done;
+    int a;
+    int latency;
+
+    if (!outstanding.exists(hrsp_tag)) begin
+      fail($sformatf("response with tag %h, which no outstanding read has", hrsp_tag));
+      return;
+    end
+    r = outstanding[hrsp_tag];
+    outstanding.delete(hrsp_tag);
+    responses++;
+    answered_at[r.id] = now();
+    answered_retry[r.id] = hrsp_retry;
+    if (r.hit) begin
+      hit_busy[r.slice]--;
+    end
+    p = pages[r.page];
+
+    if (hrsp_retry) begin
+      retries_seen++;
+      if (hrsp_err || hrsp_data != '0) begin
+        fail($sformatf("retry for tag %h carries err=%0d or nonzero data", hrsp_tag, hrsp_err));
+      end
+      if (!(page_finished_at.exists(r.page) && page_finished_at[r.page] <= r.accepted)) begin
+        fail($sformatf("read of page %s line %0d (tag %h, accepted cycle %0d) answered with retry, but no frame of that page was complete then", hex_page(r.page), r.line, hrsp_tag, r.accepted));
+      end
+      return;
+    end
+
+    if (r.must_retry) begin
+      fail($sformatf("read of retired page %s line %0d (tag %h, accepted cycle %0d) answered with data, expected hrsp_retry", hex_page(r.page), r.line, hrsp_tag, r.accepted));
+    end
+    if (p.line_err[r.line]) begin
+      if (!hrsp_err) begin
+        fail($sformatf("read of page %s line %0d (tag %h) expected hrsp_err, got data", hex_page(r.page), r.line, hrsp_tag));
+      end
+      return;
+    end
+    if (hrsp_err) begin
+      fail($sformatf("read of page %s line %0d (tag %h) got hrsp_err, expected data", hex_page(r.page), r.line, hrsp_tag));
+      return;
+    end
+    if (hrsp_data != p.line_bits(r.line)) begin
+      for (int i = 0; i < 64; i++) begin
+        if (hrsp_data[8 * i +: 8] != p.data[64 * r.line + i]) begin
+          fail($sformatf("read of page %s line %0d (tag %h, accepted cycle %0d): byte %0d is %h, expected %h", hex_page(r.page), r.line, hrsp_tag, r.accepted, i, hrsp_data[8 * i +: 8], p.data[64 * r.line + i]));
+          break;
+        end
+      end
+      return;
+    end
+
+    // Latency figures
+    done = line_done(r.page, r.line);
+    if (done < 0 || !page_alloc.exists(r.page)) begin
+      return;
+    end
+    a = page_alloc[r.page];
+    if (r.accepted < done && !allocs[a].answered[r.line]) begin
+      allocs[a].answered[r.line] = 1;
+      if (r.accepted <= done - 8 && last_hrsp_low < done) begin
+        latency = int'(now() - done);
+        if (latency > info_drain) begin
+          info_drain = latency;
+        end
+        if (measure_drain) begin
+          if (latency > fig_drain) begin
+            fig_drain = latency;
+          end
+          if (latency > DRAIN_BOUND) begin
+            fail($sformatf("line drain of page %s line %0d took %0d cycles (last byte written cycle %0d), bound %0d", hex_page(r.page), r.line, latency, done, DRAIN_BOUND));
+          end
+        end
+      end
+    end
+    if (r.hit && !r.contended && last_hrsp_low < r.accepted) begin
+      latency = int'(now() - r.accepted);
+      if (latency > info_merged) begin
+        info_merged = latency;
+      end
+      if (measure_merged) begin
+        if (latency > fig_merged) begin
+          fig_merged = latency;
+        end
+        if (latency > MERGED_BOUND) begin
+          fail($sformatf("merged hit on page %s line %0d took %0d cycles (accepted cycle %0d), bound %0d", hex_page(r.page), r.line, latency, r.accepted, MERGED_BOUND));
+        end
+      end
+    end
+  endtask
+
+  // Response-channel sink with hold checks
+  logic held_hrsp = 0;
+  logic [15:0] held_hrsp_tag;
+  logic [511:0] held_hrsp_data;
+  logic [1:0] held_hrsp_flags;
+
+  always @(posedge clk) begin
+    if (judging && !core_resetting && held_hrsp && (!hrsp_valid || hrsp_tag != held_hrsp_tag || hrsp_data != held_hrsp_data || {hrsp_err, hrsp_retry} != held_hrsp_flags)) begin
+      fail("hrsp_* changed while hrsp_valid waited for hrsp_ready");
+    end
+    held_hrsp <= hrsp_valid && !hrsp_ready;
+    held_hrsp_tag <= hrsp_tag;
+    held_hrsp_data <= hrsp_data;
+    held_hrsp_flags <= {hrsp_err, hrsp_retry};
+
+    if (judging && hrsp_valid && hrsp_ready) begin
+      check_response();
+    end
+    if (!hrsp_ready) begin
+      last_hrsp_low = now();
+    end
+    hrsp_ready <= !hrsp_hold && !(hrsp_stalls && sink_stall.chance(45));
+  end
+
+  // Frame writes
+  task automatic check_frame_write();
+    int a;
+    page_image p;
+    longint page = fw_page;
+    longint frame = fw_frame;
+
+    frame_writes++;
+    if (!pages.exists(page)) begin
+      fail($sformatf("frame write for page %s, which no read asked for", hex_page(page)));
+      return;
+    end
+    p = pages[page];
+
+    if (!frame_alloc.exists(frame)) begin
+      if (!page_alloc.exists(page) || allocs[page_alloc[page]].has_frame || allocs[page_alloc[page]].done) begin
+        fail($sformatf("frame write to new frame %h for page %s, which has no fetch waiting for a frame", fw_frame, hex_page(page)));
+        return;
+      end
+      a = page_alloc[page];
+      if (a >= pushed.size()) begin
+        fail($sformatf("page %s writes frame %h, but only %0d frames were pushed for %0d pages", hex_page(page), fw_frame, pushed.size(), a + 1));
+      end else if (pushed[a] != fw_frame) begin
+        fail($sformatf("page %s writes frame %h, expected frame %h from the free list", hex_page(page), fw_frame, pushed[a]));
+      end
+      allocs[a].has_frame = 1;
+      allocs[a].frame = fw_frame;
+      frame_alloc[frame] = a;
+    end
+    a = frame_alloc[frame];
+
+    if (allocs[a].page != page) begin
+      fail($sformatf("frame %h written with page %s, its page is %s", fw_frame, hex_page(page), hex_page(allocs[a].page)));
+    end
+    if (allocs[a].done) begin
+      fail($sformatf("frame %h written after its 64 lines", fw_frame));
+      return;
+    end
+    if (allocs[a].lines[fw_line]) begin
+      fail($sformatf("frame %h line %0d written twice", fw_frame, fw_line));
+    end
+    allocs[a].lines[fw_line] = 1;
+    allocs[a].count++;
+
+    if (p.line_err[fw_line]) begin
+      if (!fw_err) begin
+        fail($sformatf("frame write of page %s line %0d expected fw_err", hex_page(page), fw_line));
+      end
+    end else if (fw_err) begin
+      fail($sformatf("frame write of page %s line %0d has fw_err, expected data", hex_page(page), fw_line));
+    end else if (fw_data != p.line_bits(fw_line)) begin
+      for (int i = 0; i < 64; i++) begin
+        if (fw_data[8 * i +: 8] != p.data[64 * fw_line + i]) begin
+          fail($sformatf("frame write of page %s line %0d: byte %0d is %h, expected %h", hex_page(page), fw_line, i, fw_data[8 * i +: 8], p.data[64 * fw_line + i]));
+          break;
+        end
+      end
+    end
+    if (fw_last != (allocs[a].count == 64)) begin
+      fail($sformatf("frame write %0d of page %s has fw_last=%0d", allocs[a].count, hex_page(page), fw_last));
+    end
+
+    if (allocs[a].count == 64) begin
+      allocs[a].done = 1;
+      allocs[a].finished = now();
+      page_finished_at[page] = now();
+      pages_finished++;
+      page_decode_figure(a, p);
+    end
+  endtask
+
+  // Page decode per slice: first to last window write of the page, both included
+  function automatic void page_decode_figure(input int a, page_image p);
+    int worst = 0;
+    int span;
+    int slot = allocs[a].slot;
+    if (slot_alloc[slot] != a) begin
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (dpe_probe::slot_first[s][slot] >= 0) begin
+        span = int'(dpe_probe::slot_last[s][slot] - dpe_probe::slot_first[s][slot] + 1);
+        if (span > worst) begin
+          worst = span;
+        end
+      end
+    end
+    if (!measure_decode || !p.figure_page) begin
+      return;
+    end
+    $display("page %s (%s) decoded in %0d cycles per slice", hex_page(allocs[a].page), p.name, worst);
+    if (worst == 0) begin
+      fail($sformatf("no window write seen for page %s", hex_page(allocs[a].page)));
+      return;
+    end
+    if (worst > fig_decode) begin
+      fig_decode = worst;
+    end
+    if (worst > DECODE_BOUND) begin
+      fail($sformatf("page %s (%s) took %0d cycles per slice, bound %0d", hex_page(allocs[a].page), p.name, worst, DECODE_BOUND));
+    end
+  endfunction
+
+  logic held_fw = 0;
+  logic [31:0] held_fw_frame;
+  logic [33:0] held_fw_page;
+  logic [5:0] held_fw_line;
+  logic [511:0] held_fw_data;
+  logic [1:0] held_fw_flags;
+
+  always @(posedge clk) begin
+    if (judging && !core_resetting && held_fw && (!fw_valid || fw_frame != held_fw_frame || fw_page != held_fw_page || fw_line != held_fw_line || fw_data != held_fw_data || {fw_last, fw_err} != held_fw_flags)) begin
+      fail("fw_* changed while fw_valid waited for fw_ready");
+    end
+    held_fw <= fw_valid && !fw_ready;
+    held_fw_frame <= fw_frame;
+    held_fw_page <= fw_page;
+    held_fw_line <= fw_line;
+    held_fw_data <= fw_data;
+    held_fw_flags <= {fw_last, fw_err};
+
+    if (judging && fw_valid && fw_ready) begin
+      check_frame_write();
+      if (fw_budget > 0) begin
+        fw_budget--;
+      end
+    end
+    fw_ready <= fw_budget != 0 && !(fw_stalls && sink_stall.chance(35));
+  end
+
+  // Fetch requests mark allocations
+  logic held_req = 0;
+  logic [46:0] held_req_fields;
+
+  task automatic note_fetch(input longint page, input int slot);
+    alloc_t n;
+    int old;
+    if (slot_alloc[slot] >= 0 && allocs[slot_alloc[slot]].page == page) begin
+      return;
+    end
+    old = slot_alloc[slot];
+    if (old >= 0) begin
+      if (!allocs[old].done) begin
+        fail($sformatf("slot %0d fetches page %s while page %s in it has written %0d of 64 lines", slot, hex_page(page), hex_page(allocs[old].page), allocs[old].count));
+      end else begin
+        foreach (outstanding[t]) begin
+          if (outstanding[t].page == allocs[old].page && outstanding[t].accepted <= allocs[old].finished - 4) begin
+            fail($sformatf("slot %0d taken by page %s while read tag %h of its previous page %s (accepted cycle %0d) is unanswered", slot, hex_page(page), t, hex_page(allocs[old].page), outstanding[t].accepted));
+          end
+        end
+      end
+    end
+    if (page_alloc.exists(page) && !allocs[page_alloc[page]].done) begin
+      fail($sformatf("page %s fetched into slot %0d while it is in flight in slot %0d", hex_page(page), slot, allocs[page_alloc[page]].slot));
+    end
+    n.page = page;
+    n.slot = slot;
+    n.started = now();
+    n.finished = 0;
+    n.done = 0;
+    n.has_frame = 0;
+    n.frame = '0;
+    n.lines = '0;
+    n.count = 0;
+    foreach (n.answered[l]) begin
+      n.answered[l] = 0;
+    end
+    allocs.push_back(n);
+    slot_alloc[slot] = allocs.size() - 1;
+    page_alloc[page] = allocs.size() - 1;
+    dpe_probe::clear_slot(slot);
+  endtask
+
+  always @(posedge clk) begin
+    if (judging && !core_resetting && held_req && (!cpg_req_valid || {cpg_req_page, cpg_req_slot, cpg_req_sub, cpg_req_beat, cpg_req_count} != held_req_fields)) begin
+      fail("cpg_req_* changed while cpg_req_valid waited for cpg_req_ready");
+    end
+    held_req <= cpg_req_valid && !cpg_req_ready;
+    held_req_fields <= {cpg_req_page, cpg_req_slot, cpg_req_sub, cpg_req_beat, cpg_req_count};
+    if (judging && rst_n && cpg_req_valid && cpg_req_ready) begin
+      note_fetch(cpg_req_page, cpg_req_slot);
+    end
+  end
+
+  // Ports accept nothing while their domain is in reset
+  always @(posedge clk) begin
+    if (judging && !rst_n && core_reset_fall >= 0 && now() >= core_reset_fall + 6) begin
+      if (hreq_ready || hrsp_valid || fw_valid || cpg_req_valid || cpg_rd_ready) begin
+        fail($sformatf("core port active in core reset: hreq_ready=%0d hrsp_valid=%0d fw_valid=%0d cpg_req_valid=%0d cpg_rd_ready=%0d", hreq_ready, hrsp_valid, fw_valid, cpg_req_valid, cpg_rd_ready));
+      end
+    end
+    if (judging && !ctl_rst_n && ctl_reset_fall >= 0 && now() >= ctl_reset_fall + 10) begin
+      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) begin
+        fail("AXI4-Lite port active in control reset");
+      end
+    end
+  end
+
+  // Port trace for debugging, +trace=FIRST:LAST in bench cycles
+  longint trace_first = -1;
+  longint trace_last = -1;
+
+  initial begin
+    string range;
+    if ($value$plusargs("trace=%s", range)) begin
+      void'($sscanf(range, "%d:%d", trace_first, trace_last));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (now() >= trace_first && now() <= trace_last) begin
+      $display("trace %0d rst %0d%0d hreq %0d%0d %h hrsp %0d%0d %h e%0d r%0d fw %0d%0d %h/%0d req %0d%0d s%0d b%0d rd %0d%0d aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d", now(), rst_n, ctl_rst_n,
+        hreq_valid, hreq_ready, hreq_tag, hrsp_valid, hrsp_ready, hrsp_tag, hrsp_err, hrsp_retry, fw_valid, fw_ready, fw_frame, fw_line,
+        cpg_req_valid, cpg_req_ready, cpg_req_slot, cpg_req_sub, cpg_rd_valid, cpg_rd_ready,
+        axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready, axil_arvalid, axil_arready, axil_rvalid, axil_rready);
+    end
+  end
+
+  // Watchdog
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk) begin
+    if (now() > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // AXI4-Lite access, one at a time
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [2:0] response);
+    logic [31:0] unused;
+    wait (!axil_lock);
+    axil_lock = 1;
+    u_axil.access(1, address, data, strobe, unused, response);
+    axil_lock = 0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [2:0] response);
+    wait (!axil_lock);
+    axil_lock = 1;
+    u_axil.access(0, address, '0, '0, data, response);
+    axil_lock = 0;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [2:0] response, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    logic [2:0] got;
+    axil_read(address, data, got);
+    if (got != response) begin
+      fail($sformatf("%s: read of %h answered %0d, expected %0d", what, address, got, response));
+    end else if (response == OKAY && (data & mask) != (value & mask)) begin
+      fail($sformatf("%s: read of %h gave %h, expected %h under mask %h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic push_frame(output logic [2:0] response);
+    logic [31:0] frame = next_frame;
+    next_frame++;
+    axil_write(REG_FREE_PUSH, frame, 4'hf, response);
+    if (response == OKAY) begin
+      pushed.push_back(frame);
+    end
+  endtask
+
+  task automatic push_frames(input int count);
+    logic [2:0] response;
+    for (int i = 0; i < count; i++) begin
+      push_frame(response);
+      if (response != OKAY) begin
+        fail($sformatf("FREE_PUSH answered %0d, expected OKAY", response));
+      end
+    end
+  endtask
+
+  // Keeps the free list stocked while a run allocates pages
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (feed_frames && rst_n && pushed.size() - allocs.size() < 24) begin
+        push_frames(16);
+      end
+    end
+  end
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Power-up: both resets together, released on a ctl_clk edge
+  task automatic start_up(input int frames);
+    rst_n <= 0;
+    ctl_rst_n <= 0;
+    clear_bench_after_reset();
+    core_reset_fall = 0;
+    ctl_reset_fall = 0;
+    cycles(12);
+    judging = 1;
+    u_memory.judging = 1;
+    u_axil.judging = 1;
+    cycles(12);
+    while (!ctl_clk) @(posedge clk);
+    rst_n <= 1;
+    ctl_rst_n <= 1;
+    cycles(16);
+    push_frames(frames);
+  endtask
+
+  // Core reset alone; the memory and the host are reset with the core
+  task automatic core_reset_assert();
+    while (ctl_clk) @(posedge clk);
+    @(posedge clk);
+    rst_n <= 0;
+    core_reset_fall = now();
+    core_resetting = 1;
+    cycles(6);
+    clear_bench_after_reset();
+  endtask
+
+  // A refill is posted half a ctl_clk cycle ahead, so the master drives it from the release edge on
+  task automatic release_core_with_push(output logic [2:0] response);
+    logic [2:0] result = 3'b111;
+    bit done = 0;
+    while (ctl_clk) @(posedge clk);
+    fork
+      begin
+        push_frame(result);
+        done = 1;
+      end
+    join_none
+    @(posedge clk);
+    rst_n <= 1;
+    core_resetting = 0;
+    wait (done);
+    response = result;
+  endtask
+
+  task automatic release_control_with_read();
+    bit done = 0;
+    while (ctl_clk) @(posedge clk);
+    fork
+      begin
+        expect_read(REG_ID, OKAY, ID_VALUE, 32'hffff_ffff, "ID in the first control cycle after control reset");
+        done = 1;
+      end
+    join_none
+    @(posedge clk);
+    ctl_rst_n <= 1;
+    wait (done);
+  endtask
+
+  function automatic bit bench_idle();
+    if (host_queue.size() > 0 || presenting || outstanding.size() > 0 || !u_memory.idle()) begin
+      return 0;
+    end
+    foreach (allocs[a]) begin
+      if (!allocs[a].done) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited = 0;
+    while (!bench_idle()) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: not finished after %0d cycles: %0d reads queued, %0d unanswered, memory idle %0d", what, limit, host_queue.size() + presenting, outstanding.size(), u_memory.idle()));
+        foreach (outstanding[t]) begin
+          $display("  unanswered tag %h page %s line %0d accepted cycle %0d", t, hex_page(outstanding[t].page), outstanding[t].line, outstanding[t].accepted);
+          break;
+        end
+        foreach (allocs[a]) begin
+          if (!allocs[a].done) begin
+            $display("  page %s in slot %0d has %0d of 64 frame writes, %0d lines in the window", hex_page(allocs[a].page), allocs[a].slot, allocs[a].count, lines_done(allocs[a].page));
+          end
+        end
+        u_memory.show();
+        host_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!accepted_at.exists(id)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: read not accepted after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!answered_at.exists(id)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: read not answered after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lines(input longint page, input int count, input int limit, input string what);
+    int waited = 0;
+    while (lines_done(page) < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: page %s has %0d lines in the window, waited for %0d", what, hex_page(page), lines_done(page), count));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int frame_count(input longint page);
+    if (!page_alloc.exists(page)) begin
+      return 0;
+    end
+    return allocs[page_alloc[page]].count;
+  endfunction
+
+  task automatic wait_frame_writes(input longint page, input int count, input int limit, input string what);
+    int waited = 0;
+    while (frame_count(page) < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: page %s has %0d frame writes, waited for %0d", what, hex_page(page), frame_count(page), count));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void new_page(input longint page, page_image p);
+    pages[page] = p;
+  endfunction
+
+  // Runs
+  // Sustained traffic, every port ready
+  task automatic run_workload();
+    longint base = 34'h0_0010_0000;
+    int count = 96;
+    longint elapsed;
+
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 14;
+    measure_drain = 1;
+    measure_merged = 1;
+    start_up(64);
+    feed_frames = 1;
+    for (int i = 0; i < count; i++) begin
+      new_page(base + i, make_mixed($sformatf("workload %0d", i)));
+    end
+
+    for (int i = 0; i < count; i++) begin
+      void'(request(base + i, rnd_range(0, 63)));
+      repeat (rnd_range(1, 3)) begin
+        void'(request(base + i, rnd_range(0, 63)));
+      end
+      if (i > 0) begin
+        repeat (2) begin
+          void'(request(base + i - 1, rnd_range(0, 63)));
+        end
+      end
+      if (i >= 3 && rnd_range(0, 3) == 0) begin
+        void'(request(base + i - 3, rnd_range(0, 63)));
+      end
+    end
+    wait_idle(150000, "workload");
+    feed_frames = 0;
+
+    elapsed = now() - first_accept;
+    $display("workload: %0d pages in %0d cycles, %0.2f cycles per page, worst line drain %0d, worst merged hit %0d", pages_finished, elapsed, real'(elapsed) / real'(pages_finished > 0 ? pages_finished : 1), info_drain, info_merged);
+    $display("FIGURE cycles %0d", elapsed);
+  endtask
+
+  // Zero and repeated-pattern pages behind a 100-cycle memory
+  task automatic run_long_match();
+    page_image zero = make_uniform("zero page", STYLE_ZERO);
+    page_image pattern = make_uniform("pattern page", STYLE_PATTERN);
+    page_image pattern2 = make_uniform("pattern page", STYLE_PATTERN);
+    page_image literal = make_uniform("literal page", STYLE_LITERAL);
+    longint base = 34'h0_0020_0000;
+    int faults [5] = '{0, 40, 63, 17, 8};
+    page_image order [5];
+
+    zero.figure_page = 1;
+    pattern.figure_page = 1;
+    pattern2.figure_page = 1;
+    order = '{zero, pattern, zero, pattern2, literal};
+    u_memory.latency_min = 100;
+    u_memory.latency_max = 100;
+    measure_decode = 1;
+    measure_drain = 1;
+    start_up(16);
+
+    for (int i = 0; i < 5; i++) begin
+      new_page(base + i, order[i]);
+      void'(request(base + i, faults[i]));
+      wait_idle(5000, $sformatf("long-match page %0d", i));
+    end
+  endtask
+
+  // Waiting reads on lines 0, 8, 16 and 24, lined up to complete in one cycle. The slices start a cycle
+  // apart, so the earlier slices get short sequences ahead of their first line until the four lines meet.
+  task automatic run_drain();
+    longint base = 34'h0_0030_0000;
+    int lead [4] = '{0, 0, 0, 0};
+    longint done [4];
+    longint latest;
+    bit aligned = 0;
+    int together = 0;
+    longint page;
+
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    measure_drain = 1;
+    start_up(64);
+    feed_frames = 1;
+
+    for (int attempt = 0; attempt < 40 && together < 3; attempt++) begin
+      page = base + attempt;
+      new_page(page, make_led($sformatf("drain page %0d", attempt), lead));
+      for (int s = 0; s < 4; s++) begin
+        void'(request(page, 8 * s));
+      end
+      wait_idle(5000, "drain page");
+      latest = 0;
+      for (int s = 0; s < 4; s++) begin
+        done[s] = line_done(page, 8 * s);
+        if (done[s] > latest) begin
+          latest = done[s];
+        end
+      end
+      $display("drain attempt %0d: leading sequences %0d %0d %0d %0d, lines 0 8 16 24 complete in cycles %0d %0d %0d %0d", attempt, lead[0], lead[1], lead[2], lead[3], done[0], done[1], done[2], done[3]);
+      if (done[0] < 0 || done[1] < 0 || done[2] < 0 || done[3] < 0) begin
+        fail("drain page lines never reached the window");
+        return;
+      end
+      aligned = done[0] == latest && done[1] == latest && done[2] == latest && done[3] == latest;
+      together += aligned;
+      for (int s = 0; s < 4; s++) begin
+        lead[s] += (done[s] < latest) ? 1 : 0;
+      end
+    end
+    if (together == 0) begin
+      fail("lines 0, 8, 16 and 24 could not be made to complete in one cycle");
+    end
+    feed_frames = 0;
+  endtask
+
+  // Reads to one line at a range of cycle offsets, one fresh page per offset. Offsets count from the
+  // reference line's first window write (from_first) or from its last byte, and are checked as reached.
+  task automatic sweep(input string what, page_image content, input longint base, input int fault_line, input int reference_line, input int target_line, input bit from_first, input int low, input int high_after_done, input bit second_read, input bit predicted = 0);
+    longint mark;
+    longint delta;
+    longint first_accept_cycle;
+    longint page;
+    int fault_id;
+    int target_id;
+    int second_id;
+    int high;
+    int achieved;
+    int serial = 0;
+    bit covered [int];
+
+    page = base + serial++;
+    new_page(page, content);
+    fault_id = request(page, fault_line);
+    wait_idle(5000, {what, " calibration"});
+    if (!accepted_at.exists(fault_id) || line_first(page, reference_line) < 0 || line_done(page, reference_line) < 0) begin
+      fail({what, ": calibration page did not complete"});
+      return;
+    end
+    mark = from_first ? line_first(page, reference_line) : line_done(page, reference_line);
+    delta = mark - accepted_at[fault_id];
+    high = from_first ? int'(line_done(page, reference_line) - line_first(page, reference_line)) + high_after_done : high_after_done;
+    $display("%s: line %0d written from cycle %0d to %0d after the fault read, offsets %0d to %0d", what, reference_line, line_first(page, reference_line) - accepted_at[fault_id], line_done(page, reference_line) - accepted_at[fault_id], low, high);
+
+    for (int k = low; k <= high; k++) begin
+      for (int attempt = 0; attempt < 3 && !covered.exists(k); attempt++) begin
+        page = base + serial++;
+        new_page(page, content);
+        fault_id = request(page, fault_line);
+        wait_accepted(fault_id, 2000, what);
+        if (!accepted_at.exists(fault_id)) begin
+          return;
+        end
+        target_id = request(page, target_line, accepted_at[fault_id] + delta + k - 1);
+        second_id = second_read ? request(page, target_line, accepted_at[fault_id] + delta + k + 1) : -1;
+        wait_idle(5000, what);
+        mark = from_first ? line_first(page, reference_line) : line_done(page, reference_line);
+
+        // A merged hit stalls its slice, so it can move the reference line; offsets then count from the prediction
+        if (predicted) begin
+          mark = accepted_at[fault_id] + delta;
+        end
+        if (mark < 0 || !accepted_at.exists(target_id)) begin
+          fail($sformatf("%s: offset %0d page did not complete", what, k));
+          return;
+        end
+        achieved = int'(accepted_at[target_id] - mark);
+        covered[achieved] = 1;
+        if (second_read && accepted_at.exists(second_id)) begin
+          covered[int'(accepted_at[second_id] - mark)] = 1;
+        end
+        if (achieved != k) begin
+          $display("%s: aimed at offset %0d, reached %0d", what, k, achieved);
+          delta += k - achieved;
+        end
+      end
+      if (!covered.exists(k)) begin
+        fail($sformatf("%s: no read was accepted at offset %0d", what, k));
+      end
+    end
+  endtask
+
+  // Merged hits alone, into a slice decoding at full rate, in consecutive cycles, and beside a completing line
+  task automatic run_merged();
+    longint base = 34'h0_0040_0000;
+    longint held = base;
+    longint busy = base + 1;
+    page_image content = make_mixed("merged page");
+    page_image pattern = make_uniform("pattern page", STYLE_PATTERN);
+    style_t styles [8] = '{STYLE_PATTERN, STYLE_SHORT, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN};
+    int isolated [12] = '{1, 9, 17, 25, 34, 42, 50, 5, 13, 21, 29, 46};
+    int slice0 [16] = '{4, 36, 5, 37, 6, 38, 7, 39, 0, 32, 1, 33, 2, 34, 3, 35};
+    int id;
+    int ids [3];
+    int hits = 0;
+    longint start;
+
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    measure_merged = 1;
+    measure_drain = 1;
+    start_up(48);
+
+    // Sub-block 7 arrives late, so the page stays in flight with its other lines in the windows
+    new_page(held, content);
+    u_memory.extra_delay[held * 8 + 7] = 1500;
+    void'(request(held, 0));
+    wait_lines(held, 56, 3000, "merged page");
+
+    foreach (isolated[i]) begin
+      id = request(held, isolated[i]);
+      wait_answered(id, 300, "isolated merged hit");
+      cycles(4);
+    end
+
+    start = now();
+    ids[0] = request(held, 2, start + 2);
+    ids[1] = request(held, 10, start + 3);
+    ids[2] = request(held, 18, start + 4);
+    foreach (ids[i]) begin
+      wait_answered(ids[i], 300, "merged hits in consecutive cycles");
+    end
+    if (accepted_at.exists(ids[2]) && accepted_at.exists(ids[0]) && accepted_at[ids[2]] - accepted_at[ids[0]] != 2) begin
+      $display("note: the three merged hits were accepted in cycles %0d, %0d and %0d", accepted_at[ids[0]], accepted_at[ids[1]], accepted_at[ids[2]]);
+    end
+
+    // Merged hits into slice 0 while it decodes a long-match page
+    new_page(busy, pattern);
+    void'(request(busy, 0));
+    start = now();
+    while (line_first(busy, 0) < 0 && now() < start + 2000) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 48 && !(line_done(busy, 39) >= 0 && line_done(busy, 7) >= 0); i++) begin
+      if (i % 3 == 2 && line_done(busy, slice0[i % 16]) >= 0) begin
+        id = request(busy, slice0[i % 16]);
+      end else begin
+        id = request(held, slice0[i % 16]);
+      end
+      wait_answered(id, 300, "merged hit into a decoding slice");
+      hits++;
+    end
+    $display("merged: %0d hits went into slice 0 while it decoded a long-match page", hits);
+    if (hits < 3) begin
+      fail("fewer than three merged hits reached slice 0 during its decode");
+    end
+    wait_idle(5000, "merged pages");
+
+    // Merged hits landing as a line of the same slice completes
+    sweep("merged beside a completing line", make_page("short sub-block 1", styles), base + 16, 8, 9, 8, 0, -12, 3, 0, 1);
+    sweep("merged on the line just completed", make_page("short sub-block 1", styles), base + 64, 8, 9, 9, 0, 0, 3, 0);
+  endtask
+
+  // Reads to one line from before its first chunk to after its completion
+  task automatic run_race();
+    longint base = 34'h0_0050_0000;
+    style_t slow [8] = '{STYLE_PATTERN, STYLE_SHORT, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN};
+    style_t slow_first [8] = '{STYLE_SHORT, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN};
+
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    start_up(200);
+    sweep("race, waiting line in another slice", make_page("short sub-block 1", slow), base, 0, 10, 10, 1, -3, 5, 1);
+    sweep("race, next line of the faulting sub-block", make_uniform("pattern page", STYLE_PATTERN), base + 64, 0, 1, 1, 1, -3, 5, 0);
+    sweep("race, the faulting line", make_page("short sub-block 0", slow_first), base + 128, 2, 2, 2, 1, -3, 5, 0);
+  endtask
+
+  // Every page of the case set, and packed-literal replication pages made here
+  task automatic run_cases();
+    string directory = "tests/cases";
+    string text;
+    string name;
+    string names [$];
+    int handle;
+    longint base = 34'h0_0060_0000;
+    page_image p;
+
+    void'($value$plusargs("cases=%s", directory));
+    handle = $fopen({directory, "/index.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("no case index %s/index.txt", directory));
+      return;
+    end
+    while (!$feof(handle)) begin
+      text = "";
+      void'($fgets(text, handle));
+      name = "";
+      void'($sscanf(text, "%s", name));
+      if (name != "" && name[0] != "#") begin
+        names.push_back(name);
+      end
+    end
+    $fclose(handle);
+    if (names.size() == 0) begin
+      fail($sformatf("case index %s/index.txt lists no case", directory));
+      return;
+    end
+
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 12;
+    start_up(64);
+    feed_frames = 1;
+    foreach (names[i]) begin
+      p = load_case(directory, names[i]);
+      if (p == null) begin
+        fail($sformatf("case %s is missing or malformed", names[i]));
+        continue;
+      end
+      new_page(base + i, p);
+      void'(request(base + i, (13 * i) % 64));
+      void'(request(base + i, (29 * i + 7) % 64));
+    end
+    for (int i = 0; i < 4; i++) begin
+      new_page(base + 4096 + i, make_uniform($sformatf("replication %0d", i), STYLE_REPLICATE));
+      void'(request(base + 4096 + i, 8 * i + 3));
+    end
+    wait_idle(100000, "cases");
+    feed_frames = 0;
+    foreach (names[i]) begin
+      if (pages.exists(base + i) && !page_finished_at.exists(base + i)) begin
+        fail($sformatf("case %s never completed its frame", names[i]));
+      end
+    end
+    $display("cases: %0d cases from %s", names.size(), directory);
+  endtask
+
+  function automatic page_image make_fault_page(input string label, input int subs [$], input fault_t kinds [$], input int positions [$]);
+    page_image p = make_mixed(label);
+    foreach (subs[i]) begin
+      sub_encoder e = new();
+      encode_fault(e, kinds[i], positions[i]);
+      store_sub(p, subs[i], e);
+    end
+    expect_page(p);
+    foreach (subs[i]) begin
+      if (p.fail_pos[subs[i]] != positions[i]) begin
+        fail($sformatf("%s: sub-block %0d fails at byte %0d in the reference decoder, built for %0d", label, subs[i], p.fail_pos[subs[i]], positions[i]));
+      end
+    end
+    return p;
+  endfunction
+
+  function automatic int error_subs(page_image p);
+    int n = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (p.fail_pos[s] < 512) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  task automatic read_counter(input logic [11:0] address, output logic [31:0] value, input string what);
+    logic [2:0] response;
+    axil_read(address, value, response);
+    if (response != OKAY) begin
+      fail($sformatf("%s: counter read answered %0d", what, response));
+    end
+  endtask
+
+  // Decode errors, a memory read error, and merged hits on failed lines
+  task automatic run_errors();
+    longint base = 34'h0_0070_0000;
+    page_image first;
+    page_image second;
+    page_image third;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] pages_before;
+    logic [31:0] pages_after;
+    int expected_errors;
+    int ids [$];
+
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 10;
+    start_up(32);
+
+    first = make_fault_page("decode errors", '{0, 5, 2, 7}, '{FAULT_OFFSET_ZERO, FAULT_BEFORE_START, FAULT_SHORT_INPUT, FAULT_SHORT_INPUT}, '{200, 72, 320, 455});
+    second = make_uniform("read errors", STYLE_LITERAL);
+    second.read_err[3] = 1;
+    second.read_err[6] = 1;
+    expect_page(second);
+    third = make_fault_page("error at the start", '{1}, '{FAULT_OFFSET_ZERO}, '{16});
+    expected_errors = error_subs(first) + error_subs(second) + error_subs(third);
+
+    read_counter(REG_ERRORS, errors_before, "ERRORS");
+    read_counter(REG_PAGES, pages_before, "PAGES");
+
+    // Sub-block 6 arrives late, so the failed lines can be hit while the page is in flight
+    new_page(base, first);
+    u_memory.extra_delay[base * 8 + 6] = 800;
+    ids.push_back(request(base, 4));
+    ids.push_back(request(base, 41));
+    ids.push_back(request(base, 40));
+    ids.push_back(request(base, 21));
+    ids.push_back(request(base, 20));
+    ids.push_back(request(base, 63));
+    foreach (ids[i]) begin
+      wait_answered(ids[i], 3000, "reads waiting on failed lines");
+    end
+    cycles(20);
+    ids.delete();
+    ids.push_back(request(base, 5));
+    ids.push_back(request(base, 2));
+    ids.push_back(request(base, 42));
+    ids.push_back(request(base, 16));
+    ids.push_back(request(base, 62));
+    ids.push_back(request(base, 63));
+    foreach (ids[i]) begin
+      wait_answered(ids[i], 500, "merged hits on a failed page");
+    end
+    if (page_finished_at.exists(base)) begin
+      fail("failed page retired before its late sub-block arrived, so the merged hits were not tested");
+    end
+
+    new_page(base + 1, second);
+    void'(request(base + 1, 25));
+    void'(request(base + 1, 50));
+    void'(request(base + 1, 0));
+    new_page(base + 2, third);
+    void'(request(base + 2, 8));
+    void'(request(base + 2, 40));
+    wait_idle(6000, "error pages");
+
+    read_counter(REG_ERRORS, errors_after, "ERRORS");
+    read_counter(REG_PAGES, pages_after, "PAGES");
+    if (errors_after - errors_before != expected_errors) begin
+      fail($sformatf("ERRORS went from %0d to %0d, expected %0d failed sub-blocks", errors_before, errors_after, expected_errors));
+    end
+    if (pages_after - pages_before != 3) begin
+      fail($sformatf("PAGES went from %0d to %0d, expected 3 pages", pages_before, pages_after));
+    end
+  endtask
+
+  task automatic queue_traffic(input longint base, input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      void'(request(base + i, rnd_range(0, 63)));
+      void'(request(base + i, rnd_range(0, 63)));
+      if (i > first) begin
+        void'(request(base + i - 1, rnd_range(0, 63)));
+      end
+    end
+  endtask
+
+  task automatic check_free_count(input string what);
+    logic [31:0] status;
+    logic [2:0] response;
+    axil_read(REG_STATUS, status, response);
+    if (response != OKAY) begin
+      fail($sformatf("%s: STATUS answered %0d", what, response));
+    end else if (status[24:16] != pushed.size() - allocs.size() || status[0] || status[7:4] != 0) begin
+      fail($sformatf("%s: STATUS is %h, expected free-list count %0d with no slot busy and the core out of reset", what, status, pushed.size() - allocs.size()));
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, refills during it, and accesses in the first cycle after it
+  task automatic run_core_reset();
+    longint base = 34'h0_0080_0000;
+    logic [2:0] response;
+    logic [2:0] first_push;
+    logic [31:0] value;
+    int in_flight;
+    int pages_after;
+    longint held_page = base + 200;
+
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 20;
+    for (int i = 0; i < 40; i++) begin
+      new_page(base + i, make_mixed($sformatf("reset traffic %0d", i)));
+    end
+    new_page(held_page, make_mixed("first read after reset"));
+    start_up(48);
+    queue_traffic(base, 0, 16);
+    while (pages_finished < 3 && now() < 20000) begin
+      @(posedge clk);
+    end
+    in_flight = 0;
+    foreach (allocs[a]) begin
+      in_flight += !allocs[a].done;
+    end
+    $display("core reset with %0d pages in flight, %0d reads unanswered", in_flight, outstanding.size());
+    if (in_flight == 0) begin
+      fail("no page was in flight when the core reset was asserted");
+    end
+
+    // The host and memory drop their state with the core
+    wait (!axil_lock);
+    core_reset_assert();
+    host_queue.delete();
+    for (int i = 0; i < 3; i++) begin
+      push_frame(response);
+      if (response != SLVERR) begin
+        fail($sformatf("FREE_PUSH during core reset answered %0d, expected SLVERR", response));
+      end
+    end
+    expect_read(REG_STATUS, OKAY, 32'h0000_0001, 32'hffff_ffff, "STATUS during core reset");
+    expect_read(REG_PAGES, SLVERR, 0, 0, "PAGES during core reset");
+    axil_write(REG_CTRL, 32'h0, 4'hf, response);
+    if (response != SLVERR) begin
+      fail($sformatf("CTRL write during core reset answered %0d, expected SLVERR", response));
+    end
+    while (now() < core_reset_fall + 40) begin
+      @(posedge clk);
+    end
+    if (!presenting) begin
+      void'(request(held_page, 3));
+    end
+    pushed.delete();
+
+    // Release on a ctl_clk edge, with a refill and a host read offered from that edge on
+    release_core_with_push(first_push);
+    $display("FREE_PUSH in the first control cycle after core reset answered %0d", first_push);
+    if (first_push != OKAY && first_push != SLVERR) begin
+      fail($sformatf("FREE_PUSH after core reset answered %0d", first_push));
+    end
+    push_frames(24);
+    cycles(40);
+    expect_read(REG_STATUS, OKAY, 32'h0, 32'h0000_0001, "STATUS after core reset");
+    expect_read(REG_CTRL, OKAY, 32'h1, 32'h1, "CTRL after core reset");
+    queue_traffic(base, 20, 36);
+    wait_idle(40000, "traffic after core reset");
+    check_free_count("after core reset traffic");
+    pages_after = 0;
+    foreach (allocs[a]) begin
+      pages_after += allocs[a].done;
+    end
+    read_counter(REG_PAGES, value, "PAGES");
+    if (value != pages_after) begin
+      fail($sformatf("PAGES reads %0d after core reset, %0d pages completed since", value, pages_after));
+    end
+  endtask
+
+  // Control reset alone in mid-traffic; decoding goes on
+  task automatic run_ctl_reset();
+    longint base = 34'h0_0090_0000;
+    logic [31:0] pages_before;
+    logic [31:0] value;
+    logic [2:0] response;
+    int finished_before;
+
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 16;
+    for (int i = 0; i < 24; i++) begin
+      new_page(base + i, make_mixed($sformatf("control reset traffic %0d", i)));
+    end
+    start_up(64);
+    read_counter(REG_PAGES, pages_before, "PAGES");
+    finished_before = pages_finished;
+    queue_traffic(base, 0, 24);
+    while (pages_finished < finished_before + 4 && now() < 20000) begin
+      @(posedge clk);
+    end
+
+    // A status read is in flight when the control reset hits
+    fork
+      begin
+        logic [31:0] lost;
+        logic [2:0] lost_response;
+        axil_read(REG_STATUS, lost, lost_response);
+      end
+    join_none
+    while (!ctl_clk) @(posedge clk);
+    @(posedge clk);
+    @(posedge clk);
+    ctl_rst_n <= 0;
+    ctl_reset_fall = now();
+    cycles(24);
+    if (bench_idle()) begin
+      fail("traffic ended before the control reset was released");
+    end
+    wait (!axil_lock);
+    release_control_with_read();
+    push_frames(4);
+    expect_read(REG_CTRL, OKAY, 32'h1, 32'h1, "CTRL after control reset");
+    wait_idle(40000, "traffic across control reset");
+    check_free_count("after control reset");
+    read_counter(REG_PAGES, value, "PAGES");
+    if (value - pages_before != pages_finished - finished_before) begin
+      fail($sformatf("PAGES went from %0d to %0d across control reset, %0d pages completed", pages_before, value, pages_finished - finished_before));
+    end
+  endtask
+
+  // Random stalls on every port, then the slot-retire and retired-page cases
+  task automatic run_backpressure();
+    longint base = 34'h0_00a0_0000;
+    longint held = base + 64;
+    longint fresh [4];
+    longint retired = base + 80;
+    longint retiring = base + 81;
+    int hits_elsewhere [6] = '{1, 10, 19, 33, 42, 51};
+    int ids [$];
+    int id;
+    int count_before;
+    bit seen_retry;
+    longint finished;
+
+    host_stalls = 1;
+    hrsp_stalls = 1;
+    fw_stalls = 1;
+    u_memory.stalls = 1;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 30;
+    u_axil.stalls = 1;
+    start_up(64);
+    feed_frames = 1;
+    for (int i = 0; i < 24; i++) begin
+      new_page(base + i, make_mixed($sformatf("stalled traffic %0d", i)));
+    end
+    queue_traffic(base, 0, 24);
+    wait_idle(60000, "stalled traffic");
+    feed_frames = 0;
+    host_stalls = 0;
+    hrsp_stalls = 0;
+    fw_stalls = 0;
+    u_memory.stalls = 0;
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    u_axil.stalls = 0;
+    push_frames(16);
+
+    // Responses held while the page's last frame write is accepted and new pages want its slot. Sub-block 7
+    // arrives late, so its lines finish the frame while merged hits to slices 0 to 2 are still owed.
+    new_page(held, make_mixed("held responses"));
+    u_memory.extra_delay[held * 8 + 7] = 400;
+    void'(request(held, 0));
+    void'(request(held, 9));
+    void'(request(held, 18));
+    void'(request(held, 27));
+    void'(request(held, 36));
+    wait_frame_writes(held, 56, 3000, "held page");
+    while (outstanding.size() > 0 && now() < 60000) begin
+      @(posedge clk);
+    end
+    if (frame_count(held) >= 64) begin
+      fail("held page finished before its merged hits were queued");
+    end
+    hrsp_hold = 1;
+    count_before = reads_accepted;
+    foreach (hits_elsewhere[i]) begin
+      void'(request(held, hits_elsewhere[i]));
+    end
+    cycles(40);
+    if (reads_accepted == count_before) begin
+      fail("no merged hit was taken while hrsp_ready was held low");
+    end
+    wait_frame_writes(held, 64, 2000, "held page");
+    for (int i = 0; i < 4; i++) begin
+      fresh[i] = base + 65 + i;
+      new_page(fresh[i], make_mixed($sformatf("slot taker %0d", i)));
+      void'(request(fresh[i], 8 * i + 1));
+    end
+    cycles(300);
+    hrsp_hold = 0;
+    wait_idle(6000, "held responses");
+    if (page_alloc.exists(fresh[3])) begin
+      $display("backpressure: the fourth new page went to slot %0d", allocs[page_alloc[fresh[3]]].slot);
+    end
+
+    // A read well after its page retired gets a retry
+    new_page(retired, make_mixed("retired page"));
+    void'(request(retired, 7));
+    wait_idle(3000, "retired page");
+    cycles(40);
+    void'(request(retired, 20, 0, 1));
+    wait_idle(1000, "read of a retired page");
+
+    // Reads offered every 14 cycles while the page retires
+    new_page(retiring, make_mixed("retiring page"));
+    void'(request(retiring, 0));
+    wait_frame_writes(retiring, 58, 3000, "retiring page");
+    for (int k = 0; k < 14; k++) begin
+      ids.push_back(request(retiring, (5 * k + 1) % 64, now() + 14 * k));
+    end
+    wait_idle(4000, "retiring page");
+    finished = page_finished_at.exists(retiring) ? page_finished_at[retiring] : 0;
+    seen_retry = 0;
+    foreach (ids[i]) begin
+      if (!answered_at.exists(ids[i])) begin
+        continue;
+      end
+      if (seen_retry && !answered_retry[ids[i]]) begin
+        fail($sformatf("read of the retiring page accepted in cycle %0d got data after an earlier read got a retry", accepted_at[ids[i]]));
+      end
+      if (accepted_at[ids[i]] >= finished + 40 && !answered_retry[ids[i]]) begin
+        fail($sformatf("read of the retired page accepted in cycle %0d, %0d cycles after its last frame write, got data", accepted_at[ids[i]], accepted_at[ids[i]] - finished));
+      end
+      seen_retry |= answered_retry[ids[i]];
+    end
+    if (!seen_retry) begin
+      fail("no read of the retiring page got a retry");
+    end
+  endtask
+
+  // Free list empty, pending-miss table full, every slot busy
+  task automatic run_resources();
+    longint base = 34'h0_00b0_0000;
+    int count_before;
+    int linked;
+
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    for (int i = 0; i < 16; i++) begin
+      new_page(base + i, make_mixed($sformatf("resource page %0d", i)));
+    end
+    start_up(0);
+
+    // No frame
+    expect_read(REG_STATUS, OKAY, 32'h0, 32'h01ff_0000, "STATUS with an empty free list");
+    count_before = reads_accepted;
+    hreq_blocked_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      void'(request(base + i, 8 * i));
+    end
+    cycles(300);
+    if (hreq_blocked_max < 100 || reads_accepted - count_before > 2) begin
+      fail($sformatf("with no frame, %0d reads were accepted and hreq_ready stayed low for at most %0d cycles", reads_accepted - count_before, hreq_blocked_max));
+    end
+    if (allocs.size() != 0) begin
+      fail("a page was fetched with an empty free list");
+    end
+    push_frames(8);
+    wait_idle(4000, "reads after the free list was refilled");
+
+    // Waiting reads fill the pending-miss table while memory holds every beat. Intake also stops with the
+    // free list empty or every slot busy, so frames are pushed first and three pages are used.
+    push_frames(16);
+    u_memory.hold = 1;
+    for (int i = 4; i < 7; i++) begin
+      void'(request(base + i, 0));
+    end
+    cycles(100);
+    count_before = reads_accepted;
+    hreq_blocked_max = 0;
+    for (int k = 0; k < 600; k++) begin
+      void'(request(base + 4 + k % 3, (7 * k + 3) % 64));
+    end
+    while (hreq_blocked < 100 && now() < 40000) begin
+      @(posedge clk);
+    end
+    linked = reads_accepted - count_before;
+    $display("resources: %0d waiting reads were taken before hreq_ready fell", linked);
+    if (hreq_blocked < 100) begin
+      fail("hreq_ready did not fall with the pending-miss table full");
+    end
+    // Each line keeps its first waiting read as the list head, so the table holds 256 entries and up to
+    // 192 heads on three pages
+    if (linked < 256 || linked > 256 + 192) begin
+      fail($sformatf("the pending-miss table took %0d waiting reads, expected 256 to 448", linked));
+    end
+    u_memory.hold = 0;
+    wait_idle(40000, "reads from a full pending-miss table");
+
+    // All four slots busy while frame writes are held
+    push_frames(8);
+    fw_budget = 0;
+    for (int i = 8; i < 12; i++) begin
+      void'(request(base + i, 4 * i));
+    end
+    cycles(60);
+    hreq_blocked_max = 0;
+    void'(request(base + 12, 0));
+    void'(request(base + 13, 0));
+    cycles(200);
+    if (page_alloc.exists(base + 12) || page_alloc.exists(base + 13)) begin
+      fail("a fifth page was fetched while four slots were busy");
+    end
+    if (hreq_blocked_max < 100) begin
+      fail($sformatf("with every slot busy, hreq_ready stayed low for at most %0d cycles", hreq_blocked_max));
+    end
+    fw_budget = -1;
+    wait_idle(10000, "reads after the slots freed");
+  endtask
+
+  // Registers, free-list refill, counters and decode errors on the control port
+  task automatic run_axil();
+    longint base = 34'h0_00c0_0000;
+    logic [2:0] response;
+    logic [31:0] status;
+    int slot;
+    int id;
+    page_image bad;
+
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    for (int i = 0; i < 8; i++) begin
+      new_page(base + i, make_mixed($sformatf("register page %0d", i)));
+    end
+    start_up(0);
+
+    expect_read(REG_ID, OKAY, ID_VALUE, 32'hffff_ffff, "ID");
+    expect_read(REG_STATUS, OKAY, 32'h0, 32'h01ff_00f1, "STATUS after reset");
+    expect_read(REG_CTRL, OKAY, 32'h1, 32'h3, "CTRL after reset");
+
+    // Unmapped addresses
+    expect_read(12'h01c, DECERR, 0, 0, "unmapped read");
+    expect_read(12'h800, DECERR, 0, 0, "unmapped read");
+    expect_read(12'hffc, DECERR, 0, 0, "unmapped read");
+    axil_write(12'h020, 32'h1234, 4'hf, response);
+    if (response != DECERR) begin
+      fail($sformatf("unmapped write answered %0d, expected DECERR", response));
+    end
+    axil_write(12'h80c, 32'h0001_2345, 4'hf, response);
+    if (response != DECERR) begin
+      fail($sformatf("unmapped write answered %0d, expected DECERR", response));
+    end
+
+    // Partial refills are refused
+    axil_write(REG_FREE_PUSH, 32'h00ff_0001, 4'b0111, response);
+    if (response != SLVERR) begin
+      fail($sformatf("partial FREE_PUSH answered %0d, expected SLVERR", response));
+    end
+    axil_write(REG_FREE_PUSH, 32'h00ff_0002, 4'b0000, response);
+    if (response != SLVERR) begin
+      fail($sformatf("empty-strobe FREE_PUSH answered %0d, expected SLVERR", response));
+    end
+    check_free_count("after refused refills");
+
+    // Fill to 256, then one more
+    push_frames(256);
+    check_free_count("full free list");
+    push_frame(response);
+    if (response != SLVERR) begin
+      fail($sformatf("FREE_PUSH to a full list answered %0d, expected SLVERR", response));
+    end
+    check_free_count("after a refused refill");
+
+    // Counters
+    axil_write(REG_CTRL, 32'h3, 4'hf, response);
+    if (response != OKAY) begin
+      fail($sformatf("CTRL write answered %0d", response));
+    end
+    expect_read(REG_CTRL, OKAY, 32'h1, 32'h3, "CTRL after clearing counters");
+    expect_read(REG_PAGES, OKAY, 0, 32'hffff_ffff, "PAGES after clear");
+    expect_read(REG_ERRORS, OKAY, 0, 32'hffff_ffff, "ERRORS after clear");
+    expect_read(REG_RETRIES, OKAY, 0, 32'hffff_ffff, "RETRIES after clear");
+    for (int i = 0; i < 5; i++) begin
+      void'(request(base + i, 9 * i));
+    end
+    wait_idle(6000, "register pages");
+    expect_read(REG_PAGES, OKAY, 5, 32'hffff_ffff, "PAGES after five pages");
+    check_free_count("after five pages");
+    cycles(40);
+    void'(request(base + 4, 3, 0, 1));
+    void'(request(base + 3, 50, 0, 1));
+    wait_idle(1000, "reads of retired pages");
+    expect_read(REG_RETRIES, OKAY, 2, 32'hffff_ffff, "RETRIES after two retries");
+    bad = make_fault_page("register error page", '{2, 6}, '{FAULT_OFFSET_ZERO, FAULT_SHORT_INPUT}, '{136, 256});
+    new_page(base + 5, bad);
+    void'(request(base + 5, 0));
+    wait_idle(4000, "error page");
+    expect_read(REG_ERRORS, OKAY, 2, 32'hffff_ffff, "ERRORS after an error page");
+    expect_read(REG_PAGES, OKAY, 6, 32'hffff_ffff, "PAGES after the error page");
+
+    // Busy mask follows the slot of a page in flight
+    u_memory.hold = 1;
+    void'(request(base + 6, 0));
+    while (!page_alloc.exists(base + 6) && now() < 40000) begin
+      @(posedge clk);
+    end
+    cycles(10);
+    if (page_alloc.exists(base + 6)) begin
+      slot = allocs[page_alloc[base + 6]].slot;
+      axil_read(REG_STATUS, status, response);
+      if (response != OKAY || status[7:4] != 4'(1 << slot)) begin
+        fail($sformatf("STATUS is %h with page in slot %0d", status, slot));
+      end
+    end else begin
+      fail("page for the busy mask was never fetched");
+    end
+    u_memory.hold = 0;
+    wait_idle(3000, "busy-mask page");
+    check_free_count("after the busy-mask page");
+
+    // Disable: new reads wait, the page in flight finishes
+    u_memory.latency_min = 60;
+    u_memory.latency_max = 60;
+    void'(request(base + 7, 5));
+    while (!page_alloc.exists(base + 7) && now() < 40000) begin
+      @(posedge clk);
+    end
+    axil_write(REG_CTRL, 32'h0, 4'hf, response);
+    if (response != OKAY) begin
+      fail($sformatf("CTRL write answered %0d", response));
+    end
+    expect_read(REG_CTRL, OKAY, 32'h0, 32'h1, "CTRL after disable");
+    cycles(20);
+    new_page(base + 8, make_mixed("read while disabled"));
+    id = request(base + 8, 1);
+    wait_frame_writes(base + 7, 64, 6000, "page in flight while disabled");
+    cycles(100);
+    if (accepted_at.exists(id)) begin
+      fail($sformatf("a read was taken in cycle %0d while the engine was disabled", accepted_at[id]));
+    end
+    axil_write(REG_CTRL, 32'h1, 4'hf, response);
+    wait_idle(3000, "read after enable");
+    axil_write(REG_CTRL, 32'h3, 4'hf, response);
+    expect_read(REG_PAGES, OKAY, 0, 32'hffff_ffff, "PAGES after the second clear");
+    expect_read(REG_RETRIES, OKAY, 0, 32'hffff_ffff, "RETRIES after the second clear");
+  endtask
+
+  task automatic finish_run();
+    if (dpe_probe::unknown_paths > 0) begin
+      fail($sformatf("%0d window writes came from a path without u_slice<N> and g_bank[<b>]", dpe_probe::unknown_paths));
+    end
+    if (measure_decode) begin
+      if (fig_decode < 0) begin
+        fail("no page decode was measured");
+      end else begin
+        $display("FIGURE page_decode_cycles %0d", fig_decode);
+      end
+    end
+    if (measure_drain) begin
+      if (fig_drain < 0) begin
+        fail("no line drain was measured");
+      end else begin
+        $display("FIGURE line_drain_cycles %0d", fig_drain);
+      end
+    end
+    if (measure_merged) begin
+      if (fig_merged < 0) begin
+        fail("no merged hit was measured");
+      end else begin
+        $display("FIGURE merged_hit_cycles %0d", fig_merged);
+      end
+    end
+    $display("run %s: %0d reads, %0d responses (%0d retries), %0d frame writes, %0d pages, %0d cycles", test_name, reads_accepted, responses, retries_seen, frame_writes, pages_finished, now());
+    if (failures > 0) begin
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    foreach (slot_alloc[s]) begin
+      slot_alloc[s] = -1;
+    end
+    foreach (hit_busy[s]) begin
+      hit_busy[s] = 0;
+    end
+    dpe_probe::clear_all();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_rng(seed);
+    host_stall = new(seed ^ 32'h5eed0003);
+    sink_stall = new(seed ^ 32'h5eed0004);
+    u_memory.reseed(seed);
+    u_axil.reseed(seed);
+    next_frame = 32'h0001_0000 + (seed << 12);
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "long_match": run_long_match();
+      "drain": run_drain();
+      "merged": run_merged();
+      "race": run_race();
+      "cases": run_cases();
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "ctl_reset": run_ctl_reset();
+      "backpressure": run_backpressure();
+      "resources": run_resources();
+      "axil": run_axil();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
