@@ -1,0 +1,35 @@
+# Decode slice, scan shift mode (ps, fF)
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan enable held high, so every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The window banks have only a typical view, so they take 10% instead of 5%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+# Same for the late side
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every port, 40% of the shift period on each side
+set inputs [get_ports -filter "direction == input" {rst_n scan_* in_* out_* hit_*}]
+set outputs [all_outputs]
+set_input_delay {*}$core -max 4000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 4000 $outputs
+set_output_delay {*}$core -min 0 $outputs

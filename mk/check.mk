@@ -1,0 +1,80 @@
+# Continuous integration and the project's own floorplan check
+
+CI_DIR := build/ci
+SIGNOFF_JOBS := 3
+
+# Checks of the sources at every landing. Mutants join here (lock,design,bench,mutants) once every bench run
+# passes on the RTL, since signoff draws none while a run fails.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+# The flow's ci-flow target leaves the slice placed, and top-synth the top's netlist
+TOP_SYNTH_TARGET ?= top-synth
+
+CI_STEPS := signoff-slice signoff-top flow early-slice early-top floorplan-slice floorplan-faults
+
+# Every step runs, whatever the one before it gave, and the summary counts them
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-17s %s %5d s  %s\n' $$step $$verdict $$(($$(date +%s) - start)) "$$(grep -v '^make' $(CI_DIR)/$$step.log | tail -n 1)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off on the sources
+.PHONY: ci-signoff-slice ci-signoff-top
+ci-signoff-slice:
+	signoff run signoff/dpe_slice.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_slice -j $(SIGNOFF_JOBS)
+
+ci-signoff-top:
+	signoff run signoff/dpe_top.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_top -j $(SIGNOFF_JOBS)
+
+# Constraints and taps before routing: the slice on its placed database, the top on its netlist
+.PHONY: ci-early-slice ci-early-top
+ci-early-slice:
+	signoff run signoff/dpe_slice.toml --early build/dpe_slice/gpl.odb --out build/signoff_early_slice -j $(SIGNOFF_JOBS)
+
+ci-early-top: $(TOP_SYNTH_TARGET)
+	signoff run signoff/dpe_top.toml --early build/dpe_top/synth.v --out build/signoff_early_top -j $(SIGNOFF_JOBS)
+
+# Floorplan and scan targets
+.PHONY: ci-floorplan-slice ci-floorplan-faults check-floorplan-slice check-floorplan-top
+ci-floorplan-slice: check-floorplan-slice
+ci-floorplan-faults: check-floorplan-faults
+
+check-floorplan-slice:
+	LEVEL=dpe_slice openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	LEVEL=dpe_top openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on each damaged copy of the placed slice, for the reason given
+FLOORPLAN_FAULTS := turn_bank:macro_orientation move_slice_pin:pin_side
+
+.PHONY: check-floorplan-faults
+check-floorplan-faults:
+	@mkdir -p build/checks; \
+	status=0; \
+	for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; says="FAIL $${entry#*:}"; says=$${says//_/ }; \
+	  if ! FAULT_IN=build/dpe_slice/gpl.odb FAULT_OUT=build/checks/$$fault.odb \
+	       openroad -no_init -exit tests/faults/$$fault.tcl > build/checks/$$fault.build.log 2>&1; then \
+	    echo "$$fault: not planted, see build/checks/$$fault.build.log"; status=1; \
+	  elif LEVEL=dpe_slice PLACED=build/checks/$$fault.odb \
+	       openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/$$fault.log 2>&1; then \
+	    echo "$$fault: the check passed a damaged database"; status=1; \
+	  elif grep -q "^$$says" build/checks/$$fault.log; then \
+	    echo "$$fault: caught, $$(grep -m 1 "^$$says" build/checks/$$fault.log)"; \
+	  else \
+	    echo "$$fault: the check failed, but not with '$$says'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
