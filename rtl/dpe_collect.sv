@@ -1,8 +1,8 @@
 // Collector: assembles 64-byte lines from the four slice streams and drives the response and frame-write ports.
-// Each slice has a decode line buffer and a merged-line buffer of three chunks, and a line's fourth chunk goes
-// straight into the output registers. A decode line that cannot leave at once keeps its fourth chunk and holds
-// its slice with out_ready low until both outputs have taken it. A completing line with a waiting read takes
-// its tag from the intake's head register for that slice.
+// Each slice has a decode line buffer and a merged-line buffer of four chunks each. A line's fourth chunk can go
+// straight into an output register, but only into one that was picked for it in the cycle before, so both
+// 512-bit registers load through a registered one-hot select. A line that finds no register picked for it stays
+// in its buffer and leaves from there, and a decode line held this way stops its slice until both outputs have it.
 module dpe_collect
   import dpe_pkg::*;
 (
@@ -21,11 +21,13 @@ module dpe_collect
 
   input  logic [SLICES-1:0]         head_valid,
   input  logic [SLICES-1:0]         head_pending,
-  input  logic [SLICES-1:0]         head_link,
   input  logic [SLICES-1:0][15:0]   head_tag,
   input  logic [SLICES-1:0][15:0]   merged_tag,
+  input  logic [SLICES-1:0]         merged_wanted,
+  output logic [SLICES-1:0]         may_complete,
 
   input  logic                     reply_valid,
+  input  logic                     reply_more,
   output logic                     reply_take,
   input  logic [15:0]              reply_tag,
   input  logic                     reply_err,
@@ -75,225 +77,151 @@ module dpe_collect
   assign response_free = !hrsp_valid || hrsp_ready;
   assign write_free = !fw_valid || fw_ready;
 
-  // Per-slice chunk intake
-  logic [SLICES-1:0]         take;
-  logic [SLICES-1:0]         complete;
-  logic [SLICES-1:0]         merged_complete;
-  logic [SLICES-1:0][511:0]  line_data;
-  logic [SLICES-1:0][511:0]  merged_data;
-  logic [SLICES-1:0][1:0]    line_slot;
-  logic [SLICES-1:0][5:0]    line_number;
-  logic [SLICES-1:0]         line_err;
-  logic [SLICES-1:0][1:0]    merged_slot;
-  logic [SLICES-1:0]         stored;
-  logic [SLICES-1:0]         write_pending;
-  logic [SLICES-1:0]         response_pending;
-  logic [SLICES-1:0][1:0]    merged_count;
-  logic [SLICES-1:0][1:0]    chunk_position;
+  // Registered picks for this cycle, one-hot or zero
+  logic [SLICES-1:0] pick_line_stream;
+  logic [SLICES-1:0] pick_line_stored;
+  logic [SLICES-1:0] pick_merged_stream;
+  logic [SLICES-1:0] pick_merged_stored;
+  logic              pick_reply;
+  logic [SLICES-1:0] pick_write_stream;
+  logic [SLICES-1:0] pick_write_stored;
 
-  // Output arbitration results
-  logic [SLICES-1:0] write_grant;
-  logic [SLICES-1:0] response_grant;
-  logic [SLICES-1:0] merged_grant;
-  logic              write_load;
-  logic              response_load;
-  logic [1:0]        write_source;
-  logic [1:0]        response_source;
-  logic              response_merged;
+  // Per-slice chunk intake
+  logic [SLICES-1:0]             take;
+  logic [SLICES-1:0]             line_take;
+  logic [SLICES-1:0]             complete;
+  logic [SLICES-1:0]             merged_complete;
+  logic [SLICES-1:0][1:0]        position;
+  logic [SLICES-1:0][3:0][127:0] line_chunk;
+  logic [SLICES-1:0][3:0][127:0] merged_chunk;
+  logic [SLICES-1:0][1:0]        line_slot;
+  logic [SLICES-1:0][5:0]        line_number;
+  logic [SLICES-1:0]             line_err;
+  logic [SLICES-1:0]             stream_err;
+  logic [SLICES-1:0][1:0]        merged_slot;
+  logic [SLICES-1:0][1:0]        merged_have;
+  logic [SLICES-1:0]             last_next;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [3:0][127:0] chunk_data;
-    logic [2:0][127:0] merged_chunk;
-    logic [1:0]        slot;
-    logic              err;
-    logic [1:0]        merged_line_slot;
-    logic [1:0]        merged_have;
-    logic [1:0]        position;
-
-    assign position = out_chunk[s][1:0];
-    assign chunk_position[s] = position;
+    assign position[s] = out_chunk[s][1:0];
     assign take[s] = out_valid[s] && out_ready[s];
-    assign complete[s] = take[s] && !out_merged[s] && position == 2'd3;
-    assign merged_complete[s] = take[s] && out_merged[s] && position == 2'd3;
+    assign line_take[s] = take[s] && !out_merged[s];
+    assign complete[s] = line_take[s] && position[s] == 2'd3;
+    assign merged_complete[s] = take[s] && out_merged[s] && position[s] == 2'd3;
 
     // Chunk registers, each behind its own clock gate
-    for (genvar k = 0; k < 3; k++) begin : g_chunk
-      logic line_clk;
-      logic merged_clk;
+    for (genvar k = 0; k < 4; k++) begin : g_chunk
+      logic         line_clk;
+      logic         merged_clk;
+      logic [127:0] line_held;
+      logic [127:0] merged_held;
 
       dpe_icg u_line_gate (
         .clk       (clk),
-        .enable    (take[s] && !out_merged[s] && position == 2'(k)),
+        .enable    (line_take[s] && position[s] == 2'(k)),
         .scan_en   (scan_en),
         .gated_clk (line_clk)
       );
 
       dpe_icg u_merged_gate (
         .clk       (clk),
-        .enable    (take[s] && out_merged[s] && position == 2'(k)),
+        .enable    (take[s] && out_merged[s] && position[s] == 2'(k)),
         .scan_en   (scan_en),
         .gated_clk (merged_clk)
       );
 
       always_ff @(posedge line_clk) begin
-        chunk_data[k] <= out_data[s];
+        line_held <= out_data[s];
       end
 
       always_ff @(posedge merged_clk) begin
-        merged_chunk[k] <= out_data[s];
+        merged_held <= out_data[s];
       end
+
+      assign line_chunk[s][k] = line_held;
+      assign merged_chunk[s][k] = merged_held;
     end
 
-    // The fourth chunk is only kept when the line cannot leave at once
-    logic hold_clk;
-
-    dpe_icg u_hold_gate (
-      .clk       (clk),
-      .enable    (complete[s]),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      chunk_data[3] <= out_data[s];
-    end
-
-    // Line fields
+    // Line fields, complete before the fourth chunk arrives
     always_ff @(posedge clk) begin
-      if (take[s] && !out_merged[s]) begin
-        slot <= out_slot[s];
-        err <= (position == 2'd0) ? out_err[s] : (err || out_err[s]);
+      if (line_take[s]) begin
+        line_slot[s] <= out_slot[s];
+        line_number[s] <= {out_half[s], 2'(s), out_chunk[s][4:2]};
+        line_err[s] <= (position[s] == 2'd0) ? out_err[s] : (line_err[s] || out_err[s]);
       end
       if (take[s] && out_merged[s]) begin
-        merged_line_slot <= out_slot[s];
+        merged_slot[s] <= out_slot[s];
       end
     end
 
-    assign line_slot[s] = stored[s] ? slot : out_slot[s];
-    assign line_number[s] = {out_half[s], 2'(s), out_chunk[s][4:2]};
-    assign line_err[s] = stored[s] ? err : (err || out_err[s]);
-    assign line_data[s] = {stored[s] ? chunk_data[3] : out_data[s], chunk_data[2], chunk_data[1], chunk_data[0]};
-    assign merged_data[s] = {out_data[s], merged_chunk[2], merged_chunk[1], merged_chunk[0]};
-    assign merged_slot[s] = merged_line_slot;
+    // Error of a line whose fourth chunk is on the stream now
+    assign stream_err[s] = line_err[s] || out_err[s];
 
-    // Merged chunks received so far
     always_ff @(posedge clk) begin
       if (core_reset) begin
-        merged_have <= '0;
-      end else if (take[s] && out_merged[s]) begin
-        merged_have <= position + 2'd1;
-      end
-    end
-
-    assign merged_count[s] = merged_have;
-  end
-
-  // Line number of a stored line, kept from its fourth chunk
-  logic [SLICES-1:0][5:0] stored_line;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (complete[s]) begin
-        stored_line[s] <= line_number[s];
+        merged_have[s] <= '0;
+        last_next[s] <= 1'b0;
+      end else begin
+        if (take[s] && out_merged[s]) begin
+          merged_have[s] <= position[s] + 2'd1;
+        end
+        if (complete[s]) begin
+          last_next[s] <= 1'b0;
+        end else if (line_take[s] && position[s] == 2'd2) begin
+          last_next[s] <= 1'b1;
+        end
       end
     end
   end
 
-  // Output arbitration
-  // One decode line is picked per cycle and may go to the frame-write register, the response register or both.
-  // A fourth merged chunk only arrives when the response register was reserved for it, so it always wins.
-  logic [SLICES-1:0] write_want;
-  logic [SLICES-1:0] response_want;
-  logic [SLICES-1:0] need_response;
-  logic [SLICES-1:0] decode_want;
-  logic              merged_any;
-  logic              decode_response_free;
-  logic              decode_found;
-  logic              decode_response;
-  logic [1:0]        decode_source;
-  logic [1:0]        merged_source;
+  // Loads in this cycle
+  logic [SLICES-1:0] write_stream;
+  logic [SLICES-1:0] write_stored;
+  logic [SLICES-1:0] line_response_stream;
+  logic [SLICES-1:0] line_response_stored;
+  logic [SLICES-1:0] merged_response_stream;
+  logic [SLICES-1:0] merged_response_stored;
+  logic              write_load;
+  logic              response_load;
 
-  assign merged_any = |merged_complete;
-  assign decode_response_free = response_free && !merged_any;
+  assign write_stream = pick_write_stream & complete & {SLICES{write_free}};
+  assign write_stored = pick_write_stored & {SLICES{write_free}};
+  assign line_response_stream = pick_line_stream & complete & head_valid & {SLICES{response_free}};
+  assign line_response_stored = pick_line_stored & head_valid & {SLICES{response_free}};
+  assign merged_response_stream = pick_merged_stream & merged_complete & {SLICES{response_free}};
+  assign merged_response_stored = pick_merged_stored & {SLICES{response_free}};
+  assign reply_take = pick_reply && reply_valid && response_free;
+  assign write_load = |{write_stream, write_stored};
+  assign response_load = |{line_response_stream, line_response_stored, merged_response_stream, merged_response_stored, reply_take};
 
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      need_response[s] = stored[s] ? response_pending[s] : (head_valid[s] || head_pending[s] || head_link[s]);
-      write_want[s] = stored[s] ? write_pending[s] : complete[s];
-      response_want[s] = (stored[s] || complete[s]) && need_response[s] && head_valid[s];
-      decode_want[s] = (write_want[s] && write_free) || (response_want[s] && decode_response_free);
-    end
-  end
-
-  always_comb begin
-    decode_found = 1'b0;
-    decode_source = '0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (decode_want[s] && !stored[s]) begin
-        decode_found = 1'b1;
-        decode_source = 2'(s);
-      end
-    end
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (decode_want[s] && stored[s]) begin
-        decode_found = 1'b1;
-        decode_source = 2'(s);
-      end
-    end
-  end
-
-  always_comb begin
-    merged_source = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (merged_complete[s]) begin
-        merged_source = 2'(s);
-      end
-    end
-  end
-
-  assign write_load = decode_found && write_want[decode_source] && write_free;
-  assign decode_response = decode_found && response_want[decode_source] && decode_response_free;
-  assign write_source = decode_source;
-  assign response_source = merged_any ? merged_source : decode_source;
-  assign response_merged = merged_any;
-  assign merged_grant = merged_complete;
-  assign reply_take = reply_valid && response_free && !merged_any && !decode_response;
-  assign response_load = merged_any || decode_response || reply_take;
-
-  always_comb begin
-    write_grant = '0;
-    response_grant = '0;
-    write_grant[decode_source] = write_load;
-    response_grant[decode_source] = decode_response;
-  end
-
-  // Stored lines and flow control
+  // Buffered lines
+  logic [SLICES-1:0] stored;
+  logic [SLICES-1:0] write_pending;
+  logic [SLICES-1:0] response_pending;
+  logic [SLICES-1:0] merged_full;
   logic [SLICES-1:0] stored_next;
   logic [SLICES-1:0] write_pending_next;
   logic [SLICES-1:0] response_pending_next;
-  logic [SLICES-1:0] merged_waiting_next;
-  logic              response_busy_next;
-
-  assign response_busy_next = response_load || (hrsp_valid && !hrsp_ready);
+  logic [SLICES-1:0] merged_full_next;
+  logic [SLICES-1:0] ready_next;
+  logic [SLICES-1:0] owes;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      write_pending_next[s] = write_want[s] && !write_grant[s];
-      response_pending_next[s] = need_response[s] && (stored[s] || complete[s]) && !response_grant[s];
+      owes[s] = head_valid[s] || head_pending[s];
+      if (stored[s]) begin
+        write_pending_next[s] = write_pending[s] && !write_stored[s];
+        response_pending_next[s] = response_pending[s] && !line_response_stored[s];
+      end else begin
+        write_pending_next[s] = complete[s] && !write_stream[s];
+        response_pending_next[s] = complete[s] && owes[s] && !line_response_stream[s];
+      end
       stored_next[s] = write_pending_next[s] || response_pending_next[s];
-      merged_waiting_next[s] = (take[s] && out_merged[s]) ? (chunk_position[s] == 2'd2) : (merged_count[s] == 2'd3);
-    end
-  end
-
-  // A fourth merged chunk is let in only when the response register is sure to be empty, and for one slice
-  logic [SLICES-1:0] merged_allow;
-
-  always_comb begin
-    merged_allow = '0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (merged_waiting_next[s] && !response_busy_next) begin
-        merged_allow = '0;
-        merged_allow[s] = 1'b1;
+      ready_next[s] = !stored_next[s];
+      if (merged_full[s]) begin
+        merged_full_next[s] = !merged_response_stored[s];
+      end else begin
+        merged_full_next[s] = merged_complete[s] && !merged_response_stream[s];
       end
     end
   end
@@ -303,46 +231,228 @@ module dpe_collect
       stored <= '0;
       write_pending <= '0;
       response_pending <= '0;
+      merged_full <= '0;
       out_ready <= '0;
+      may_complete <= '0;
     end else begin
       stored <= stored_next;
       write_pending <= write_pending_next;
       response_pending <= response_pending_next;
+      merged_full <= merged_full_next;
+      out_ready <= ready_next;
       for (int s = 0; s < SLICES; s++) begin
-        out_ready[s] <= !stored_next[s] && (!merged_waiting_next[s] || merged_allow[s]);
+        may_complete[s] <= last_next[s] ? !complete[s] : (line_take[s] && position[s] == 2'd2);
       end
     end
   end
 
-  // Response register
-  logic         response_clk;
-  logic [511:0] response_data;
-
-  logic [511:0] decode_line;
-  logic [511:0] merged_line;
-
-  assign decode_line = line_data[decode_source];
-  assign merged_line = merged_data[merged_source];
+  // Picks for the next cycle
+  // A held slice never has its last chunk still to come, so the picks need not wait for its ready bit.
+  // The response register goes first to a held decode line, then to a line whose third chunk was just taken,
+  // then to a merged line, then to the answer queue. A slower decode line gets it only when nothing else waits,
+  // and if it is not picked it is held and leaves a cycle later.
+  logic [SLICES-1:0] line_soon;
+  logic [SLICES-1:0] line_later;
+  logic [SLICES-1:0] merged_soon;
+  logic [SLICES-1:0] held_response;
+  logic [SLICES-1:0] held_write;
+  logic              reply_waiting;
 
   always_comb begin
-    if (response_merged) begin
-      response_data = merged_line;
-    end else if (decode_response) begin
-      response_data = decode_line;
-    end else begin
-      response_data = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      line_soon[s] = line_take[s] && position[s] == 2'd2;
+      line_later[s] = last_next[s] && !complete[s];
+      merged_soon[s] = merged_have[s] == 2'd2 && take[s] && out_merged[s] && position[s] == 2'd2;
+      merged_soon[s] = merged_soon[s] || (merged_have[s] == 2'd3 && !merged_complete[s]);
+      held_response[s] = stored_next[s] && response_pending_next[s] && owes[s];
+      held_write[s] = stored_next[s] && write_pending_next[s];
     end
   end
 
-  dpe_icg u_response_gate (
-    .clk       (clk),
-    .enable    (response_load),
-    .scan_en   (scan_en),
-    .gated_clk (response_clk)
-  );
+  assign reply_waiting = reply_more || (reply_valid && !reply_take);
 
-  always_ff @(posedge response_clk) begin
-    hrsp_data <= response_data;
+  logic [SLICES-1:0] next_line_stream;
+  logic [SLICES-1:0] next_line_stored;
+  logic [SLICES-1:0] next_merged_stream;
+  logic [SLICES-1:0] next_merged_stored;
+  logic              next_reply;
+  logic [SLICES-1:0] next_write_stream;
+  logic [SLICES-1:0] next_write_stored;
+
+  function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] request);
+    lowest = request & ~(request - 1'b1);
+  endfunction
+
+  always_comb begin
+    next_line_stream = '0;
+    next_line_stored = '0;
+    next_merged_stream = '0;
+    next_merged_stored = '0;
+    next_reply = 1'b0;
+    if (held_response != '0) begin
+      next_line_stored = lowest(held_response);
+    end else if ((line_soon & owes) != '0) begin
+      next_line_stream = lowest(line_soon & owes);
+    end else if ((merged_full_next | merged_soon) != '0) begin
+      next_merged_stored = lowest(merged_full_next | merged_soon) & merged_full_next;
+      next_merged_stream = lowest(merged_full_next | merged_soon) & merged_soon;
+    end else if (reply_waiting) begin
+      next_reply = 1'b1;
+    end else if ((line_later & owes) != '0) begin
+      next_line_stream = lowest(line_later & owes);
+    end else begin
+      next_reply = 1'b1;
+    end
+  end
+
+  // The frame-write register favours a slice with a merged read outstanding, because a held slice also holds
+  // back the merged line behind its decode line.
+  logic [SLICES-1:0] write_first;
+  logic [SLICES-1:0] soon_first;
+  logic [SLICES-1:0] later_first;
+
+  assign write_first = ((held_write & merged_wanted) != '0) ? (held_write & merged_wanted) : held_write;
+  assign soon_first = ((line_soon & merged_wanted) != '0) ? (line_soon & merged_wanted) : line_soon;
+  assign later_first = ((line_later & merged_wanted) != '0) ? (line_later & merged_wanted) : line_later;
+
+  always_comb begin
+    next_write_stream = '0;
+    next_write_stored = '0;
+    if (held_write != '0) begin
+      next_write_stored = lowest(write_first);
+    end else if (line_soon != '0) begin
+      next_write_stream = lowest(soon_first);
+    end else begin
+      next_write_stream = lowest(later_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_line_stream <= '0;
+      pick_line_stored <= '0;
+      pick_merged_stream <= '0;
+      pick_merged_stored <= '0;
+      pick_reply <= 1'b0;
+      pick_write_stream <= '0;
+      pick_write_stored <= '0;
+    end else begin
+      pick_line_stream <= next_line_stream;
+      pick_line_stored <= next_line_stored;
+      pick_merged_stream <= next_merged_stream;
+      pick_merged_stored <= next_merged_stored;
+      pick_reply <= next_reply;
+      pick_write_stream <= next_write_stream;
+      pick_write_stored <= next_write_stored;
+    end
+  end
+
+  // Data selects, one copy per 128-bit quarter to keep each select's load small
+  // Quarters 0 to 2 come from the buffers. Quarter 3 comes from the stream when the line's fourth chunk is
+  // passing through, else from the buffer.
+  (* keep *) logic [3:0][SLICES-1:0] quarter_line;
+  (* keep *) logic [3:0][SLICES-1:0] quarter_merged;
+  (* keep *) logic [3:0][SLICES-1:0] quarter_write;
+  (* keep *) logic [SLICES-1:0]      quarter_stream;
+  (* keep *) logic [SLICES-1:0]      quarter_write_stream;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 3; q++) begin
+      quarter_line[q] <= next_line_stream | next_line_stored;
+      quarter_merged[q] <= next_merged_stream | next_merged_stored;
+      quarter_write[q] <= next_write_stream | next_write_stored;
+    end
+    quarter_line[3] <= next_line_stored;
+    quarter_merged[3] <= next_merged_stored;
+    quarter_write[3] <= next_write_stored;
+    quarter_stream <= next_line_stream | next_merged_stream;
+    quarter_write_stream <= next_write_stream;
+  end
+
+  logic [3:0][127:0] response_data;
+  logic [3:0][127:0] write_data;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      response_data[q] = '0;
+      write_data[q] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        response_data[q] = response_data[q] | ({128{quarter_line[q][s]}} & line_chunk[s][q]);
+        response_data[q] = response_data[q] | ({128{quarter_merged[q][s]}} & merged_chunk[s][q]);
+        write_data[q] = write_data[q] | ({128{quarter_write[q][s]}} & line_chunk[s][q]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      response_data[3] = response_data[3] | ({128{quarter_stream[s]}} & out_data[s]);
+      write_data[3] = write_data[3] | ({128{quarter_write_stream[s]}} & out_data[s]);
+    end
+  end
+
+  // Output data registers, gated per quarter
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic         response_clk;
+    logic         write_clk;
+    logic [127:0] response_held;
+    logic [127:0] write_held;
+
+    dpe_icg u_response_gate (
+      .clk       (clk),
+      .enable    (response_load),
+      .scan_en   (scan_en),
+      .gated_clk (response_clk)
+    );
+
+    dpe_icg u_write_gate (
+      .clk       (clk),
+      .enable    (write_load),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      response_held <= response_data[q];
+    end
+
+    always_ff @(posedge write_clk) begin
+      write_held <= write_data[q];
+    end
+
+    assign hrsp_data[128 * q +: 128] = response_held;
+    assign fw_data[128 * q +: 128] = write_held;
+  end
+
+  // Response fields
+  logic        response_owed;
+  logic [1:0]  response_owed_slot;
+  logic [15:0] next_tag;
+  logic        next_err;
+  logic [1:0]  next_slot;
+
+  always_comb begin
+    next_tag = '0;
+    next_err = 1'b0;
+    next_slot = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (pick_line_stream[s] || pick_line_stored[s]) begin
+        next_tag = next_tag | head_tag[s];
+        next_slot = next_slot | line_slot[s];
+      end
+      if (pick_line_stream[s]) begin
+        next_err = next_err | stream_err[s];
+      end
+      if (pick_line_stored[s]) begin
+        next_err = next_err | line_err[s];
+      end
+      if (pick_merged_stream[s] || pick_merged_stored[s]) begin
+        next_tag = next_tag | merged_tag[s];
+        next_slot = next_slot | merged_slot[s];
+      end
+    end
+    if (pick_reply) begin
+      next_tag = reply_tag;
+      next_err = reply_err;
+      next_slot = reply_slot;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -356,56 +466,39 @@ module dpe_collect
   end
 
   // The slot's owed count drops when the host takes the response, so the flag and slot travel with it
-  logic       response_owed;
-  logic [1:0] response_owed_slot;
-  logic [1:0] response_slot;
-
-  assign response_slot = response_merged ? merged_slot[response_source] : decode_response ? line_slot[response_source] : reply_slot;
-
   always_ff @(posedge clk) begin
     if (response_load) begin
-      response_owed <= response_merged || decode_response || reply_owed;
-      response_owed_slot <= response_slot;
+      hrsp_tag <= next_tag;
+      hrsp_err <= next_err;
+      hrsp_retry <= pick_reply && reply_retry;
+      response_owed <= !pick_reply || reply_owed;
+      response_owed_slot <= next_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_load) begin
-      if (response_merged) begin
-        hrsp_tag <= merged_tag[response_source];
-        hrsp_err <= 1'b0;
-        hrsp_retry <= 1'b0;
-      end else if (decode_response) begin
-        hrsp_tag <= head_tag[response_source];
-        hrsp_err <= line_err[response_source];
-        hrsp_retry <= 1'b0;
-      end else begin
-        hrsp_tag <= reply_tag;
-        hrsp_err <= reply_err;
-        hrsp_retry <= reply_retry;
-      end
-    end
-  end
-
-  // Frame-write register
-  logic         write_clk;
-  logic [5:0]   write_line;
-  logic [1:0]   write_slot;
-  logic [1:0]   fw_slot;
+  // Frame-write fields
+  logic [1:0]            write_slot;
+  logic [5:0]            write_line;
+  logic                  write_err;
+  logic [1:0]            fw_slot;
   logic [SLOTS-1:0][5:0] written_lines;
 
-  assign write_line = stored[write_source] ? stored_line[write_source] : line_number[write_source];
-  assign write_slot = line_slot[write_source];
-
-  dpe_icg u_write_gate (
-    .clk       (clk),
-    .enable    (write_load),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    fw_data <= decode_line;
+  always_comb begin
+    write_slot = '0;
+    write_line = '0;
+    write_err = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (pick_write_stream[s] || pick_write_stored[s]) begin
+        write_slot = write_slot | line_slot[s];
+        write_line = write_line | line_number[s];
+      end
+      if (pick_write_stream[s]) begin
+        write_err = write_err | stream_err[s];
+      end
+      if (pick_write_stored[s]) begin
+        write_err = write_err | line_err[s];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -428,13 +521,12 @@ module dpe_collect
       fw_page <= slot_page[write_slot];
       fw_line <= write_line;
       fw_last <= (written_lines[write_slot] == 6'd63);
-      fw_err <= line_err[write_source];
+      fw_err <= write_err;
       fw_slot <= write_slot;
     end
   end
 
   // Events to the intake and the counters
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       start_valid <= '0;
@@ -447,15 +539,14 @@ module dpe_collect
       retry_sent <= 1'b0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        start_valid[s] <= take[s] && !out_merged[s] && chunk_position[s] == 2'd0;
-        done_valid[s] <= complete[s];
+        start_valid[s] <= line_take[s] && position[s] == 2'd0;
       end
-      head_release <= response_grant;
-      merged_done <= merged_grant;
+      done_valid <= complete;
+      head_release <= line_response_stream | line_response_stored;
+      merged_done <= merged_response_stream | merged_response_stored;
       owed_done <= hrsp_valid && hrsp_ready && response_owed;
       page_written <= fw_valid && fw_ready && fw_last;
-      page_written_slot <= fw_slot;
-      subblock_error <= write_load && line_err[write_source] && write_line[2:0] == 3'd7;
+      subblock_error <= write_load && write_err && write_line[2:0] == 3'd7;
       retry_sent <= reply_take && reply_retry;
     end
   end
@@ -463,12 +554,13 @@ module dpe_collect
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       start_slot[s] <= out_slot[s];
-      start_line[s] <= line_number[s];
-      done_slot[s] <= out_slot[s];
+      start_line[s] <= {out_half[s], 2'(s), out_chunk[s][4:2]};
+      done_slot[s] <= line_slot[s];
       done_line[s] <= line_number[s];
-      done_err[s] <= line_err[s];
+      done_err[s] <= stream_err[s];
     end
     owed_slot <= response_owed_slot;
+    page_written_slot <= fw_slot;
   end
 
 endmodule

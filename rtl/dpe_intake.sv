@@ -34,11 +34,13 @@ module dpe_intake
 
   output logic [SLICES-1:0]        head_valid,
   output logic [SLICES-1:0]        head_pending,
-  output logic [SLICES-1:0]        head_link,
   output logic [SLICES-1:0][15:0]  head_tag,
   output logic [SLICES-1:0][15:0]  merged_tag,
+  input  logic [SLICES-1:0]        may_complete,
+  output logic [SLICES-1:0]        hit_busy,
 
   output logic                    reply_valid,
+  output logic                    reply_more,
   input  logic                    reply_take,
   output logic [15:0]             reply_tag,
   output logic                    reply_err,
@@ -147,7 +149,7 @@ module dpe_intake
   logic             hit_any;
   logic             retired_any;
   logic [1:0]       hit_index;
-  logic             bypass_done;
+  logic [SLOTS-1:0] bypass_slot;
   logic             line_decoded;
   logic             line_failed;
   logic             line_waiting;
@@ -173,23 +175,27 @@ module dpe_intake
   assign hit_any = |match_busy;
   assign retired_any = |match_retired;
 
-  // A completion reported in this cycle counts as decoded already
-  assign bypass_done = done_valid[lookup_slice] && done_slot[lookup_slice] == hit_index && done_line[lookup_slice] == lookup_line;
-  logic lookup_completed;
-  logic lookup_marked;
+  // Line state of every slot, read alongside the page compare
+  // A completion reported in this cycle counts as decoded already.
+  logic             done_here;
+  logic [SLOTS-1:0] slot_decoded;
+  logic [SLOTS-1:0] slot_failed;
+  logic [SLOTS-1:0] slot_waiting;
+
+  assign done_here = done_valid[lookup_slice] && done_line[lookup_slice] == lookup_line;
 
   always_comb begin
-    lookup_completed = 1'b0;
-    lookup_marked = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      lookup_completed = lookup_completed | (match_busy[k] & completed[k][lookup_line]);
-      lookup_marked = lookup_marked | (match_busy[k] & marked[k][lookup_line]);
+      bypass_slot[k] = done_here && done_slot[lookup_slice] == 2'(k);
+      slot_decoded[k] = completed[k][lookup_line] || bypass_slot[k];
+      slot_failed[k] = bypass_slot[k] ? done_err[lookup_slice] : marked[k][lookup_line];
+      slot_waiting[k] = marked[k][lookup_line];
     end
   end
 
-  assign line_decoded = lookup_completed || bypass_done;
-  assign line_failed = bypass_done ? done_err[lookup_slice] : lookup_marked;
-  assign line_waiting = lookup_marked;
+  assign line_decoded = |(match_busy & slot_decoded);
+  assign line_failed = |(match_busy & slot_failed);
+  assign line_waiting = |(match_busy & slot_waiting);
 
   logic kind_retry;
   logic kind_miss;
@@ -197,6 +203,7 @@ module dpe_intake
   logic kind_merged;
   logic kind_first;
   logic kind_later;
+  logic kind_late;
 
   assign kind_retry = lookup_valid && !hit_any && retired_any;
   assign kind_miss = lookup_valid && !hit_any && !retired_any;
@@ -211,8 +218,24 @@ module dpe_intake
   logic [SLICES-1:0][5:0] draining_line;
   logic                   drain_match;
 
-  assign drain_match = (draining[lookup_slice] && draining_slot[lookup_slice] == hit_index && draining_line[lookup_slice] == lookup_line)
-                    || (start_valid[lookup_slice] && start_slot[lookup_slice] == hit_index && start_line[lookup_slice] == lookup_line);
+  logic [SLOTS-1:0]       drain_slot;
+  logic                   drain_here;
+  logic                   start_here;
+
+  assign drain_here = draining[lookup_slice] && draining_line[lookup_slice] == lookup_line;
+  assign start_here = start_valid[lookup_slice] && start_line[lookup_slice] == lookup_line;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      drain_slot[k] = (drain_here && draining_slot[lookup_slice] == 2'(k)) || (start_here && start_slot[lookup_slice] == 2'(k));
+    end
+  end
+
+  assign drain_match = |(match_busy & drain_slot);
+
+  // A first waiting read on a line whose fourth chunk may be taken in this cycle could miss the collector's
+  // decision to answer from the line, so it goes to the entry table and is re-issued once the line is in.
+  assign kind_late = kind_first && drain_match && may_complete[lookup_slice];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -298,7 +321,7 @@ module dpe_intake
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      link_to_register[s] = kind_first && drain_match && lookup_slice == 2'(s);
+      link_to_register[s] = kind_first && drain_match && !kind_late && lookup_slice == 2'(s);
     end
   end
 
@@ -337,13 +360,10 @@ module dpe_intake
     end
   end
 
-  // A link in the cycle the line completes reaches the collector as head_link, which makes it hold the line and
-  // answer one cycle later. Only registered head state feeds the collector's output registers.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       head_valid[s] = head_loaded[s];
       head_pending[s] = head_wait[s] || head_reading[s];
-      head_link[s] = link_to_register[s];
       head_tag[s] = head_word[s];
     end
   end
@@ -367,7 +387,7 @@ module dpe_intake
   logic        reissue_hit;
   logic        reissue_fail;
 
-  assign entry_push = kind_later && proceed;
+  assign entry_push = (kind_later || kind_late) && proceed;
   assign entry_read = !entry_push && entry_count != 9'd0 && !reissue_valid && !entry_reading;
 
   dpe_sp_ram #(
@@ -417,7 +437,6 @@ module dpe_intake
   assign reissue_failed = failed[reissue_slot][reissue_line];
 
   // Merged-line reads, one outstanding per slice; the lookup goes ahead of a re-issue
-  logic [SLICES-1:0] hit_busy;
   logic              lookup_hit_free;
   logic              reissue_hit_free;
   logic              lookup_hit;
@@ -466,36 +485,72 @@ module dpe_intake
   end
 
   // Replies without window data: retry, a hit on a failed line, a re-issued read of a failed line
+  // Two places, and only the registered count decides whether the lookup may add one.
   logic reply_free;
   logic lookup_reply;
+  logic reply_push;
+  logic [15:0] push_tag;
+  logic push_err;
+  logic push_retry;
+  logic push_owed;
+  logic [1:0] push_slot;
+  logic [15:0] second_tag;
+  logic second_err;
+  logic second_retry;
+  logic second_owed;
+  logic [1:0] second_slot;
 
-  assign reply_free = !reply_valid || reply_take;
+  assign reply_free = !reply_more;
   assign lookup_reply = (kind_retry || kind_fail) && reply_free;
   assign reissue_fail = reissue_valid && reissue_decoded && reissue_failed && reply_free && !lookup_reply;
+  assign reply_push = lookup_reply || reissue_fail;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      reply_valid <= 1'b0;
-    end else if (lookup_reply || reissue_fail) begin
-      reply_valid <= 1'b1;
-    end else if (reply_take) begin
-      reply_valid <= 1'b0;
+  always_comb begin
+    if (lookup_reply) begin
+      push_tag = lookup_tag;
+      push_err = kind_fail;
+      push_retry = kind_retry;
+      push_owed = 1'b0;
+      push_slot = hit_index;
+    end else begin
+      push_tag = reissue_tag;
+      push_err = 1'b1;
+      push_retry = 1'b0;
+      push_owed = 1'b1;
+      push_slot = reissue_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_reply) begin
-      reply_tag <= lookup_tag;
-      reply_err <= kind_fail;
-      reply_retry <= kind_retry;
-      reply_owed <= 1'b0;
-      reply_slot <= hit_index;
-    end else if (reissue_fail) begin
-      reply_tag <= reissue_tag;
-      reply_err <= 1'b1;
-      reply_retry <= 1'b0;
-      reply_owed <= 1'b1;
-      reply_slot <= reissue_slot;
+    if (core_reset) begin
+      reply_valid <= 1'b0;
+      reply_more <= 1'b0;
+    end else begin
+      reply_valid <= reply_push || reply_more || (reply_valid && !reply_take);
+      reply_more <= reply_valid && !reply_take && (reply_push || reply_more);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_more && reply_take) begin
+      reply_tag <= second_tag;
+      reply_err <= second_err;
+      reply_retry <= second_retry;
+      reply_owed <= second_owed;
+      reply_slot <= second_slot;
+    end else if (reply_push && (!reply_valid || reply_take)) begin
+      reply_tag <= push_tag;
+      reply_err <= push_err;
+      reply_retry <= push_retry;
+      reply_owed <= push_owed;
+      reply_slot <= push_slot;
+    end
+    if (reply_push && reply_valid && !(reply_take && !reply_more)) begin
+      second_tag <= push_tag;
+      second_err <= push_err;
+      second_retry <= push_retry;
+      second_owed <= push_owed;
+      second_slot <= push_slot;
     end
   end
 
@@ -542,11 +597,22 @@ module dpe_intake
     retire_any = 1'b0;
     retire_index = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      owed_add[k] = proceed && (kind_merged || kind_first || kind_later) && hit_index == 2'(k);
+      owed_add[k] = proceed && (kind_merged || kind_first || kind_later) && match_busy[k];
       if (retire[k]) begin
         retire_any = 1'b1;
         retire_index = 2'(k);
       end
+    end
+  end
+
+  // Both owed counts are formed ahead of the late add
+  logic [SLOTS-1:0][8:0] owed_up;
+  logic [SLOTS-1:0][8:0] owed_down;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      owed_down[k] = owed[k] - 9'(owed_done && owed_slot == 2'(k));
+      owed_up[k] = owed_down[k] + 9'd1;
     end
   end
 
@@ -596,7 +662,7 @@ module dpe_intake
         if (page_written && page_written_slot == 2'(k)) begin
           written[k] <= 1'b1;
         end
-        owed[k] <= owed[k] + 9'(owed_add[k]) - 9'(owed_done && owed_slot == 2'(k));
+        owed[k] <= owed_add[k] ? owed_up[k] : owed_down[k];
       end
     end
   end
@@ -643,7 +709,7 @@ module dpe_intake
           fail_mask[k] = fail_mask[k] | ({63'd0, done_err[s]} << done_index);
         end
       end
-      link_mask[k] = (kind_first && proceed && hit_index == 2'(k)) ? lookup_mask : '0;
+      link_mask[k] = (kind_first && !kind_late && proceed && match_busy[k]) ? lookup_mask : '0;
     end
   end
 
@@ -697,25 +763,48 @@ module dpe_intake
 
   // Read acceptance
   // Every read still to be looked up, and the one that may be taken next cycle, counts as needing a slot, a
-  // frame and an entry, so a read never waits in the queue for one of them.
-  logic [1:0] queue_next;
-  logic [2:0] needed;
-  logic [2:0] slots_free;
-  logic [9:0] frames_left;
-  logic [9:0] entries_free;
+  // frame and an entry, so a read never waits in the queue for one of them. The limits are compared ahead for
+  // each outcome of this cycle, and the accept and the lookup only choose among them.
+  logic [2:0] slots_now;
+  logic [9:0] frames_now;
+  logic [9:0] entries_now;
+  logic [5:0] slots_at_least;
+  logic [5:0] frames_at_least;
+  logic [5:0] entries_at_least;
+  logic [2:0] fit_plain;
+  logic [2:0] fit_allocate;
+  logic [2:0] fit_push;
+  logic [2:0] room;
+  logic [2:0][2:0] need;
+  logic [1:0] change;
 
-  assign queue_next = queue_count + 2'(accept) - 2'(lookup_valid && proceed);
-  assign needed = 3'(queue_next) + 3'd1;
-  assign slots_free = new_count + retired_count + 3'(retire_any) - 3'(allocate);
-  assign frames_left = 10'(frame_count) - 10'(frame_pop) - 10'(allocate);
-  assign entries_free = 10'd256 - 10'(entry_count) - 10'(entry_push);
+  assign slots_now = new_count + retired_count + 3'(retire_any);
+  assign frames_now = 10'(frame_count) - 10'(frame_pop);
+  assign entries_now = 10'd256 - 10'(entry_count);
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      slots_at_least[j] = slots_now >= 3'(j);
+      frames_at_least[j] = frames_now >= 10'(j);
+      entries_at_least[j] = entries_now >= 10'(j);
+    end
+    for (int d = 0; d < 3; d++) begin
+      need[d] = 3'(queue_count) + 3'(d);
+      fit_plain[d] = slots_at_least[need[d]] && frames_at_least[need[d]] && entries_at_least[need[d]];
+      fit_allocate[d] = slots_at_least[need[d] + 3'd1] && frames_at_least[need[d] + 3'd1] && entries_at_least[need[d]];
+      fit_push[d] = slots_at_least[need[d]] && frames_at_least[need[d]] && entries_at_least[need[d] + 3'd1];
+      room[d] = need[d] != 3'd3;
+    end
+  end
+
+  // Queue length after this cycle, plus one, less the current length
+  assign change = 2'd1 + 2'(accept) - 2'(lookup_valid && proceed);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hreq_ready <= 1'b0;
     end else begin
-      hreq_ready <= enable && queue_next != 2'd2 && slots_free >= needed && frames_left >= 10'(needed)
-                 && entries_free >= 10'(needed);
+      hreq_ready <= enable && room[change] && (allocate ? fit_allocate[change] : entry_push ? fit_push[change] : fit_plain[change]);
     end
   end
 

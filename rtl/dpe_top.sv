@@ -151,10 +151,12 @@ module dpe_top
   logic [2:0]                page_sub;
   logic [SLICES-1:0]         head_valid;
   logic [SLICES-1:0]         head_pending;
-  logic [SLICES-1:0]         head_link;
+  logic [SLICES-1:0]         may_complete;
+  logic [SLICES-1:0]         hit_busy;
   logic [SLICES-1:0][15:0]   head_tag;
   logic [SLICES-1:0][15:0]   merged_tag;
   logic                      reply_valid;
+  logic                      reply_more;
   logic                      reply_take;
   logic [15:0]               reply_tag;
   logic                      reply_err;
@@ -199,10 +201,12 @@ module dpe_top
     .hit_line          (hit_line),
     .head_valid        (head_valid),
     .head_pending      (head_pending),
-    .head_link         (head_link),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
+    .may_complete      (may_complete),
+    .hit_busy          (hit_busy),
     .reply_valid       (reply_valid),
+    .reply_more        (reply_more),
     .reply_take        (reply_take),
     .reply_tag         (reply_tag),
     .reply_err         (reply_err),
@@ -280,10 +284,12 @@ module dpe_top
     .out_err           (out_err),
     .head_valid        (head_valid),
     .head_pending      (head_pending),
-    .head_link         (head_link),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
+    .merged_wanted     (hit_busy),
+    .may_complete      (may_complete),
     .reply_valid       (reply_valid),
+    .reply_more        (reply_more),
     .reply_take        (reply_take),
     .reply_tag         (reply_tag),
     .reply_err         (reply_err),
