@@ -7,8 +7,11 @@ against the floorplan, timing budgets across boundaries and corners, the clock a
 hazards, recomputed its budgets, and reported only the faults that they could show with a failing case. Faults found by
 more than one reviewer were merged. Rows R1 to R9 are the result, and their fixes are part of the Rigaudon-DPE
 specification. The fixed plan was then read again in the same way, and rows S1 to S6 are the faults found that time.
+Three more faults were found later, two by the Murphi models of the merge protocol (C1 and C2) and one by the first
+synthesis of the top (S7). Their fixes change the architecture, and they are listed with the same columns.
 
-Runs named below are runs of the top-level testbench. Each figure is the worst case that its run prints.
+Runs named below are runs of the top-level testbench, and ``make model`` runs the Murphi models. Each figure is the worst
+case that its run prints.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,9 @@ Runs named below are runs of the top-level testbench. Each figure is the worst c
      - The intake alone owns line state and the lists and handles the line-complete event in order with the links. A
        register per slice holds the draining line's list head, loaded at its first chunk and updated by every later
        link to that line.
-     - ``race`` run, with reads to one line at every cycle offset from its first chunk to two cycles after it
-       completes, and the Murphi model of the intake pipeline (``make model``)
+     - ``race`` run, with reads to one line at every cycle offset from three cycles before its first window write to
+       five cycles after its last, on the faulting line, on the next line of the faulting sub-block and on a line in
+       another slice, and the Murphi model of the intake pipeline
    * - R2
      - A merged-line read used the slice's output stream for four cycles while the copy engine stalled for one. At the
        full decode rate 48 bytes had no room in the 32-byte drain accumulator, and the merged chunks landed in a
@@ -41,10 +45,11 @@ Runs named below are runs of the top-level testbench. Each figure is the worst c
      - Literals ``abc`` and then a match at offset 3 were packed into one output word. The match took its source from the
        history, which did not hold ``abc`` yet, and wrote stale bytes.
      - high
-     - The match source is the history followed by the bytes already placed in the word, and the history is cleared at
-       each sub-block start.
-     - ``cases`` run, with directed cases of ``k`` literals followed by offsets 1 to ``k``, and offsets below 16 behind
-       packed literals, at sub-block start and in mid-block
+     - The match source is the history followed by the bytes already placed in the word. The history is not cleared at
+       a sub-block start, as first planned, because a match that reaches before the sub-block start is a decode error
+       and writes nothing, so no stale byte can reach the output.
+     - ``cases`` run, with directed cases of ``k`` literals followed by offsets 1 to ``k`` for ``k`` up to 15, at
+       sub-block start and in mid-block, and offsets that reach before the sub-block start or exactly to byte 0
    * - R4
      - Slices started together finish lines 0, 8, 16 and 24 in the same cycle. With one response register and a
        four-stage drain, the fourth response came 7 cycles after its last byte, and the single line buffers were
@@ -80,14 +85,15 @@ Runs named below are runs of the top-level testbench. Each figure is the worst c
        came to 12 cycles with no slack, and to 13 after one collision.
      - medium
      - There is no register between a slice and the collector, and the merged hit takes 10 cycles.
-     - ``merged`` run and ``FIGURE merged_hit_cycles``, and flat timing of the slice-to-collector paths
+     - ``merged`` run and ``FIGURE merged_hit_cycles``, whose worst case is 12 cycles, for the last of three merged hits
+       accepted in consecutive cycles, and flat timing of the slice-to-collector paths
    * - R9
      - The top's storage came to about 7,500 ``clk`` flops, more than 15 chains of 500 hold once one chain takes the
        ``ctl_clk`` flops.
      - medium
-     - The stream pipeline registers were removed, and the top has 20 chains of its own (``scan_in[59:40]``), checked
-       against the flop tally by domain after synthesis.
-     - scan-chain check after synthesis, and the scan shift simulation through every chain
+     - The stream pipeline registers were removed, and the top was given 20 chains of its own, checked against the flop
+       tally by domain after synthesis. That check failed, see S7.
+     - the stitcher's chain count check, and the scan shift simulation through every chain
    * - S1
      - A read that waited while its page retired found no slot with its page when it was looked up. It missed, and the
        page was decoded again into a second frame.
@@ -95,7 +101,8 @@ Runs named below are runs of the top-level testbench. Each figure is the worst c
      - A retired slot keeps its page number until it is allocated again, never-used slots going first and then the one
        retired longest ago. A read of a retired page is answered at once with ``hrsp_retry``, and frame writes carry
        ``fw_page`` so that the expander can send such reads to the frame.
-     - ``race`` run, with reads of a page at every cycle around its slot's retire
+     - ``backpressure`` run, with reads of a page offered every 14 cycles while its slot retires, and a read well after
+       the retire
    * - S2
      - After a decode error, a later merged hit on an error line read the window and returned stale data as good.
      - high
@@ -123,20 +130,49 @@ Runs named below are runs of the top-level testbench. Each figure is the worst c
      - high
      - A decode line whose last byte has been written sends its remaining chunks before a merged line starts. Otherwise
        merged chunks go first.
-     - ``drain`` run, with merged hits aimed at slices whose waiting lines are completing
+     - ``merged`` run, with merged hits at every cycle offset from 12 cycles before to 3 cycles after the completion of
+       a line in the same slice, and on the line just completed, with ``FIGURE line_drain_cycles``
    * - S6
      - With one merged-line buffer for the four slices, merged hits to two slices in successive cycles waited for each
        other in the collector, and the second missed the merged-hit bound.
      - high
      - The collector has one merged-line buffer per slice, holding three chunks, with the fourth bypassing into the
        response register.
-     - ``merged`` run, with merged hits to all four slices in successive cycles, and ``FIGURE merged_hit_cycles``
+     - ``merged`` run, with merged hits to three slices in successive cycles, and ``FIGURE merged_hit_cycles``
+   * - S7
+     - The top's flops came to 10,952 on ``clk`` and 85 on ``ctl_clk`` at its first synthesis. At 500 flops a chain they
+       need 23 chains, and the top had 20, so stitching stopped.
+     - high
+     - The top has 26 chains of its own, 25 on ``clk`` and one on ``ctl_clk``, and ``scan_in`` and ``scan_out`` grew to
+       ``[65:0]``, with bits [65:40] for the top's chains.
+     - the stitcher's chain count check, which fails a level that needs more chains than it has scan ports, and the
+       floorplan and scan check, which counts the chains and their lengths and domains on the placed top
+   * - C1
+     - A read was linked to a line in the same cycle in which the line's first chunk loaded the head register from the
+       table. The register missed the link, and the read was never answered and kept its table word.
+     - high
+     - A head register loaded in the same cycle as a link to its line loads the result of the link.
+     - Murphi model of the intake pipeline, and the ``race`` run of R1, whose offsets include the first-chunk cycle
+   * - C2
+     - A read was looked up in the cycle in which its slot's retire was decided. It hit a completed line and became a
+       merged read, counted against a slot that was about to be reused, and a new page in the slot would have answered it
+       with the new page's bytes.
+     - high
+     - A slot whose retire is decided in a cycle is compared as retired in that cycle, so the read gets a retry and is
+       not counted.
+     - Murphi model of the intake pipeline, and the ``backpressure`` run of S1
 
 The reviewers also checked and found sound the window address map and its three-bank bound, the 48-byte write hazard
 against the 64-byte history, the two-port macro's bit write mask, the field widths, the cell sums, the metal stack and
 the die aspect, the pin counts per edge and per slice edge, the wiring through the strips, the macro clock-to-output with
 its 10% derate against the period, the port budgets, the IR-drop split and the slice's chain count.
 
-The storage added by the fixes for S2 to S4 and S6 raises the top's flop estimate above what its 20 chains can hold. The
-figures are in the specification, section Modes and scan, and the first synthesis decides whether the top needs more
-chains.
+Some rows are covered more thinly than their fix calls for:
+
+* The scan shift simulation named for R9 and the flat timing of the slice-to-collector paths named for R8 are not
+  written yet.
+* S1 and C2 are covered by reads offered every 14 cycles around the retire, not at every cycle. A sweep at every cycle
+  from 2 cycles before to 3 cycles after the host takes the page's last owed response, followed by a new page in the
+  retired slot, would cover C2 as the model found it.
+* S6 names merged hits to all four slices, and the run sends them to three.
+* The measured merged hit for R8 reaches the 12-cycle bound, with no margin left.

@@ -52,13 +52,13 @@ Ports
      - shift
      - scan shift enable, also the clock gates' test enable, low in mode ``func``
    * - ``scan_in``
-     - 60
+     - 66
      - in
      - north
      - shift
-     - chain inputs, bits ``[10*s+9:10*s]`` to slice ``s`` and bits [59:40] to the top's own chains
+     - chain inputs, bits ``[10*s+9:10*s]`` to slice ``s`` and bits [65:40] to the top's own 26 chains
    * - ``scan_out``
-     - 60
+     - 66
      - out
      - north
      - shift
@@ -104,7 +104,7 @@ Ports
      - out
      - west
      - ``clk``
-     - number of beats asked for, 1 to 15
+     - number of beats asked for, 1 to 15, and always 1 from this engine
    * - ``cpg_rd_valid``
      - 1
      - in
@@ -128,7 +128,7 @@ Ports
      - in
      - west
      - ``clk``
-     - slot of the request that this beat answers
+     - slot of the request that this beat answers, not used by the engine
    * - ``cpg_rd_sub``
      - 3
      - in
@@ -200,7 +200,7 @@ Ports
      - out
      - east
      - ``clk``
-     - the 64-byte line, byte 0 in bits [7:0], zero with ``hrsp_err`` or ``hrsp_retry``
+     - the 64-byte line, byte 0 in bits [7:0], zero with ``hrsp_retry`` and without meaning with ``hrsp_err``
    * - ``hrsp_err``
      - 1
      - out
@@ -248,7 +248,7 @@ Ports
      - out
      - east
      - ``clk``
-     - the decoded line, byte 0 in bits [7:0], zero with ``fw_err``
+     - the decoded line, byte 0 in bits [7:0], without meaning with ``fw_err``
    * - ``fw_last``
      - 1
      - out
@@ -369,14 +369,17 @@ distinct. The engine does not check them.
    * - decode error
      - 1
      - 0
-     - zero
+     - no meaning (see below)
    * - retry
      - 0
      - 1
      - zero
 
-``hrsp_err`` and ``hrsp_retry`` are never both set. A read is answered according to what the engine holds for its page
-when the read is looked up:
+``hrsp_err`` and ``hrsp_retry`` are never both set. A decode-error response that comes from a waiting read or a merged
+hit on a failed line carries zero data. One made from the completing line (the first waiting read of that line) can
+carry decoded bytes in the 16-byte chunks that left the slice before the error was found, so the host must ignore the
+data of every error response. A read is answered according to what the engine holds for its page when the read is
+looked up:
 
 * A page that is in flight and whose line is decoded returns the line from the window (a merged hit), or a decode error
   if the line ended in one. A merged hit is answered within the merged-hit bound of the specification.
@@ -385,10 +388,13 @@ when the read is looked up:
   side must read it there.
 * Any other page is a miss. It takes a slot and a frame, and the engine fetches and decodes it.
 
-``hreq_ready`` is low while a slot, a frame or a waiting-read entry has run out, counting the reads already accepted and
-not yet looked up, while ``CTRL`` bit 0 is clear, and while the core is in reset. It may also be low for a few cycles
-while a merged hit waits for its slice. With the engine idle, enabled and out of reset, and with frames in the free list,
-it is high. An accepted read is never refused or dropped.
+``hreq_ready`` is registered. It is high in a cycle only if, after the cycle before, the engine's read queue holds at
+most one read not yet looked up, and a slot (never used or retired), a frame and a waiting-read entry are free for each
+read in the queue and one more. It is low while ``CTRL`` bit 0 is clear and while the core is in reset. A lookup can
+also wait for a few cycles, while a merged hit waits for its slice's merged-line port, while two retry or error answers
+wait for ``hrsp_ready``, or while the waiting-read table is busy, and ``hreq_ready`` then falls once the queue is full.
+With the engine idle, enabled and out of reset, and with frames in the free list, it is high. An accepted read is never
+refused or dropped.
 
 
 Compressed-page requests and read data
@@ -401,11 +407,18 @@ beat carries ``cpg_rd_last`` and the number of bytes that it holds.
 
 The engine keeps to these rules:
 
-* The first request for a page is for the sub-block that holds the faulting line. The order of the others is free.
+* Every request asks for one beat, and the engine has at most one request outstanding for each half of each slice,
+  which is at most one per sub-block and eight in all.
+* When all four slices are free, the first request for a page is for the sub-block that holds the faulting line. A
+  slice that is still decoding an earlier page takes up the new page only when it has finished, so the requests of two
+  pages can interleave, and the order is otherwise free.
 * Within a sub-block, beats are asked for in order, and never past the beat that came back with ``cpg_rd_last``.
 * The engine asks only for beats that it has buffer space for, and so ``cpg_rd_ready`` is high whenever the core is out
   of reset. Memory must not send a beat that was not asked for.
 * After a decode error in a sub-block, the engine still asks for and takes its remaining beats.
+
+A beat goes into the buffer named by ``cpg_rd_sub`` alone. ``cpg_rd_slot`` must still equal the request's slot, but the
+engine does not check it.
 
 A beat with ``cpg_rd_err`` set is taken like any other, and the sub-block ends in a decode error at the first byte that
 needs it. Which lines then carry an error is given in the specification, section Decode errors.
@@ -417,7 +430,7 @@ Frame writes
 Every page that is decoded is written to its frame as exactly 64 frame writes, one for each ``fw_line`` from 0 to 63,
 each with the page's ``fw_frame`` and ``fw_page``. The order of the lines is free, and the frame writes of different
 pages may interleave. ``fw_last`` is set on the page's 64th frame write. A line that ended in a decode error is written
-with ``fw_err`` set and zero data, and the frame is still written in full.
+with ``fw_err`` set, and its data has no meaning, as for ``hrsp_err``. The frame is still written in full.
 
 Frames come from the free list in the order in which they were pushed. The engine never returns a frame to the list,
 whether its page decoded cleanly or not, so after ``fw_last`` the frame belongs to the expander.
@@ -469,7 +482,7 @@ The AXI4-Lite port is 32 bits wide with a 12-bit byte address, on ``ctl_clk``.
      - RO
      - core
      - 0
-     - pages whose last frame write has been accepted
+     - pages whose last frame write has been accepted, error pages included
    * - 0x014
      - ``ERRORS``
      - RO
@@ -487,15 +500,20 @@ Bits not listed read 0. The counters are 32 bits and wrap, and the core reset va
 
 Access rules:
 
-* The slave handles one transaction at a time. It takes a write's address and data in the same cycle, once both are
-  valid, and takes the next transaction only after the previous response has been accepted. When a read and a write are
-  both waiting, either may go first.
+* The slave handles one write and one read at a time, and the two channels are independent. It takes a write's address
+  and data in the same cycle, once both are valid, and takes the next write only after the previous write response has
+  been accepted, and the next read only after the previous read data has been accepted. A read and a write in flight
+  together are handled in either order.
 * Responses are OKAY (0b00), SLVERR (0b10) and DECERR (0b11). Read data is zero with SLVERR and DECERR.
+* An access to a core-side register is answered one ``ctl_clk`` cycle later than an access to ``ID`` or ``STATUS``,
+  because it goes through the strobe transfer.
 * An offset that is not in the table, an unaligned one included, answers DECERR and has no effect.
-* A write to a read-only register and a read of ``FREE_PUSH`` answer SLVERR and have no effect.
+* A write to a read-only register answers OKAY and has no effect. A read of ``FREE_PUSH`` answers OKAY with zero data.
 * ``FREE_PUSH`` needs all four byte strobes. A partial write answers SLVERR and is ignored. A push answered OKAY has entered
   the free list, and one answered SLVERR has not. The list holds 256 frames, and a push to a full list answers SLVERR.
-* ``CTRL`` takes byte 0 when ``axil_wstrb[0]`` is set, and ignores the other strobes.
+  A pushed frame reaches the list through a one-entry register, because a pop in the same cycle takes the table first,
+  so it may be counted in ``STATUS`` and handed out a few cycles after the OKAY.
+* ``CTRL`` takes byte 0 when ``axil_wstrb[0]`` is set, and otherwise answers OKAY with no effect.
 * While the core is in reset, release cycles included, every access to a core-side register answers SLVERR and has no
   effect. ``ID`` and ``STATUS`` answer OKAY, and ``STATUS`` then reads 0x00000001. ``STATUS`` bit 0 is the signal that
   decides this, so an access accepted once it reads 0 takes effect.
@@ -506,9 +524,36 @@ Access rules:
 Resets at the ports
 -------------------
 
-Each reset input is synchronized in its own domain and takes effect two cycles of that domain's clock after it changes,
-in both directions. What each reset does inside the engine is given in the specification, section Resets. At the ports
-the rules are these:
+Each reset input is synchronized in its own domain. What each reset does inside the engine is given in the
+specification, section Resets. The port timing is below, in ``clk`` cycles counted from the edge at which the input
+changes. The engine's own figures come from its RTL, and the limits are the ones that the testbench enforces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Event
+     - Engine
+     - Limit
+   * - ``rst_n`` falls, core ports quiet
+     - 4
+     - 6
+   * - ``rst_n`` rises alone, ``cpg_rd_ready`` high
+     - 4 or 5
+     - 16
+   * - ``rst_n`` and ``ctl_rst_n`` rise together, ``cpg_rd_ready`` high
+     - about 10
+     - 16
+   * - ``ctl_rst_n`` falls, AXI4-Lite ports quiet
+     - 5 or 6
+     - 10
+   * - ``ctl_rst_n`` rises, AXI4-Lite readies can rise
+     - 5 or 6
+     -
+
+The core reset ends on a strobe, and the strobe starts only once the control domain is out of reset, so a core reset
+that ends during a control reset, or together with it, lasts until the control domain has left reset. At the ports the
+rules are these:
 
 * While the core is in reset, release cycles included, ``hreq_ready``, ``cpg_rd_ready``, ``cpg_req_valid``,
   ``hrsp_valid`` and ``fw_valid`` are low. A response, frame write or request that was being offered when the reset
@@ -529,23 +574,26 @@ Where requests meet
    * - Case
      - Outcome
    * - Two reads of one line that is still being decoded, or the faulting read and a later read of its line
-     - Both get the line, or both get a decode error. The first waiting read is answered from the completing line, and
-       the other is issued again as a merged-line read once the line is in the window. The order of the two responses is
-       free.
+     - Both get the line, or both get a decode error. The faulting read, or on any other line the first read to wait, is
+       answered from the completing line. The other is issued again as a merged-line read once the line is in the window,
+       or answered with a decode error if the line failed. Reads issued again leave in the order in which they were
+       accepted, over all lines. The order of the two responses is free.
    * - Two reads of one line that is already decoded
-     - Both are merged hits and get the line. The second waits until the first has left its slice, and only the first is
-       held to the merged-hit bound. The order of the responses is free.
+     - Both are merged hits and get the line. The second is looked up only once the first has left its slice, and reads
+       accepted after it wait too. Only the first is held to the merged-hit bound. The order of the responses is free.
    * - Reads of the same page on consecutive cycles
      - The first is a miss and takes a slot and a frame. Every later read matches that slot, even one looked up in the
        very next cycle, so the page is fetched and decoded once, into one frame.
    * - A read of a line whose decode completes in the cycle in which the read is looked up
      - The read is a merged hit and gets the line from the window. A read looked up one cycle earlier waits on the line
-       and is answered when it completes. Neither is lost.
+       and is answered when it completes, from the completing line or, if it became the first waiting read in the
+       line's last cycle, issued again as a merged-line read. Neither is lost.
    * - A read of a page whose slot still owes responses or whose last frame write has not been accepted
      - The slot has not retired, so the read is a merged hit and gets the line. It adds to what the slot owes, and the
        slot stays until the response is accepted.
    * - A read of a page looked up in the cycle in which its slot retires
-     - The read gets either the line or a retry. Which one is free, and it never gets data of another page.
+     - A read looked up in the cycle in which the retire is decided gets a retry. That cycle is not visible at the ports,
+       so a read near it gets either the line or a retry (order free), and never data of another page.
    * - A read of a page whose slot has retired
      - Retry at once, counted in ``RETRIES``. Once the slot has been taken by another page, a read of the old page is a
        miss, and the page is decoded again into a new frame.
@@ -559,6 +607,8 @@ Where requests meet
        after ``STATUS`` bit 0 reads 0 takes effect.
    * - A free-list push in flight when the control domain is reset
      - No response is given. The push may or may not have entered the list, and ``STATUS`` shows the count.
+   * - An AXI4-Lite read and write of the same register in flight together
+     - The read returns the value from before or after the write (order free).
    * - ``CTRL`` bit 1 written while a counter counts an event
      - The event is either counted after the clear or lost with it (order free).
    * - A read when no slot, frame or waiting-read entry is free
@@ -576,8 +626,9 @@ Slice partition ports
 ---------------------
 
 ``dpe_slice`` is placed four times in ``dpe_top`` as ``u_slice0`` to ``u_slice3``. Its ports are registered inside the
-slice, so inputs go straight into slice flops and outputs come straight from them. Its ``out_`` flops drive the
-collector's input without a register between them, and that path is timed flat.
+slice, so inputs go straight into slice flops and outputs come straight from them, with one exception. ``out_ready`` comes
+from a collector flop and is used unregistered inside the slice as its stall. The ``out_`` flops drive the collector's
+input without a register between them, and those paths are timed flat.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +681,7 @@ collector's input without a register between them, and that path is timed flat.
    * - ``in_credit``
      - 1
      - out
-     - one-cycle pulse, one input-buffer entry freed
+     - one-cycle pulse, one input-buffer entry freed, at most one per cycle
    * - ``out_valid``
      - 1
      - out
@@ -658,7 +709,8 @@ collector's input without a register between them, and that path is timed flat.
    * - ``out_err``
      - 1
      - out
-     - the chunk's line ended in a decode error
+     - the chunk lies at or after a decode error, set on every later chunk of the sub-block and always on the failing
+       line's last chunk
    * - ``hit_valid``
      - 1
      - in
@@ -672,14 +724,19 @@ The slice follows these rules at its ports:
 
 * The dispatch sends a chunk only against a credit. It holds ``IN_DEPTH`` (4) credits after reset, and the slice returns
   one with ``in_credit`` for each entry that it frees. The chunks of one sub-block are sent in order, from ``in_first``
-  to ``in_last``, before any chunk of the next sub-block.
+  to ``in_last``, before any chunk of the next sub-block, and every chunk but the last carries 16 bytes.
 * Decode chunks leave in order 0 to 31 within a sub-block. Each leaves as soon as its 16 bytes are written, and the last
-  chunk of a line is on ``out_`` the cycle after the line's last byte is written.
+  chunk of a line is on ``out_`` the cycle after the window write of the line's last byte.
+* After a decode error, the chunks of the failing line that left before the error reached the drain carry data and
+  ``out_err`` low. Every later chunk of the sub-block carries zero data and ``out_err``, so the collector ORs
+  ``out_err`` over a line's four chunks.
 * While ``out_ready`` is low the slice holds ``out_`` unchanged.
 * The top keeps at most one ``hit_`` request outstanding per slice, until the collector has taken the fourth merged
   chunk, and the slice always takes it. With the output stream free, the first merged chunk is on ``out_`` four cycles
-  after ``hit_valid``, and the four chunks follow in order on consecutive cycles, marked with ``out_merged``.
-* A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written sends its
-  remaining chunks first. The copy engine is stalled while merged chunks use the stream.
+  after ``hit_valid``, and the four chunks follow in order on consecutive cycles, marked with ``out_merged`` and with
+  ``out_err`` low.
+* A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written, or an
+  error line that has started, sends its remaining chunks first, which delays the merged line by up to three cycles. The
+  copy engine is stalled while merged chunks use the stream.
 * The slice has no per-slot state and no release port. The top never sends input for a slot before the collector has
   retired the slot's previous page.

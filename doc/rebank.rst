@@ -38,20 +38,23 @@ The copy engine reads 16 source bytes per cycle at any byte alignment. Bytes ``b
 ``floor(b/8)`` to ``floor((b+15)/8)``, which differ by at most two, so they lie in at most three consecutive words.
 Consecutive words fall in consecutive banks (modulo eight), so the three banks are distinct, and each bank sees at most
 one address per cycle. When the span wraps from bank 7 to bank 0, the wrapped banks read the next row. For example, bytes
-61 to 76 lie in words 7, 8 and 9, which are bank 7 row 0 and banks 0 and 1 row 1. Writes are 16-byte aligned, so each
-write covers two banks and uses the macros' bit write mask.
+61 to 76 lie in words 7, 8 and 9, which are bank 7 row 0 and banks 0 and 1 row 1. A write is one output word of up to
+16 bytes at any alignment, so it too touches at most three banks, each at its own row, and it uses the macros' bit
+write mask.
 
 
 Read timing
 -----------
 
-A read still takes one cycle from address to registered data. The address is registered in the macros, and the three
-source words are bank-selected from the macro outputs and registered. The two macros have the same clock-to-output in
-their library views, so the rebank changes only the select.
+A read still takes one cycle from address to registered data. The address is registered in the macros, and each source
+byte is bank-selected from the macro outputs and registered. The two macros have the same clock-to-output in their
+library views, so the rebank changes only the select.
 
-Each of the three word positions now selects among eight banks instead of four. That is one more two-input select level
-between the macro outputs and the register, about 50 ps at the slow corner in RVT (an ``AO22x1`` with a 20 ps input slew
-and a 2.9 fF load, from the library table), and twice as many read-data bits (512 instead of 256) reach the select. The
+The copy engine keeps every byte in lane (position mod 16), so lane ``u`` always takes byte ``u mod 8`` of a word, and
+the bank's lowest bit is bit 3 of ``u``. With eight banks each lane's byte can come from four of them, where with four
+banks it came from two. That is one more two-input select level between the macro outputs and the register, about 50 ps
+at the slow corner in RVT (an ``AO22x1`` with a 20 ps input slew and a 2.9 fF load, from the library table), and twice
+as many read-data bits (512 instead of 256) reach the select. The
 macros sit in four facing pairs along the slice's inner edge with the select between each pair, to keep that wiring
 short. The window read path, extra level included, stays within its budget in the Rigaudon-DPE specification, section
 Timing budget.
@@ -95,5 +98,5 @@ The sizes are those of the macros' LEF views in the installed kit.
      - 35
 
 Halving the depth does not halve the macro, so the window area grows by 749.1 um² per slice (two thirds) and by
-2,996.2 um² over the engine. The banks now take 16% of a slice's area instead of 9%, which the slice size in the
-specification, section Floorplan, already includes.
+2,996.2 um² over the engine. The banks now take 18% of the slice's area instead of the 11% that four would take, and
+the slice outline in the specification, section Floorplan, is derived with them.

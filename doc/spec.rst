@@ -22,42 +22,43 @@ so all four slices work on every page.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 7 36 33 10
+   :widths: 14 7 34 35 10
 
    * - Unit
      - Level
      - Function
      - Storage
-     - Cells (estimate)
+     - Cells (plan)
    * - ``dpe_intake``
      - top
      - host read intake, page compare, line state, merge
-     - 4 slot registers, 3 x 256 line-state bits, one draining-line head register per slice, pending-miss table
+     - two-entry read queue, 4 slot registers, 2 x 256 line-state bits, one head register per slice, two-place answer
+       queue, pending-miss table
      - 3,500
    * - ``dpe_fetch``
      - top
      - compressed-page requests, per-slice credits, 512-to-128 bit dispatch
-     - two 512-bit beat buffers per slice
+     - four-entry page queue, two 512-bit beat buffers per slice
      - 4,500
    * - ``dpe_collect``
      - top
-     - line assembly, response and frame-write channels, slot retire
-     - one line buffer per slice, one merged-line buffer per slice, two output registers
+     - line assembly, response and frame-write channels, slot retire events
+     - per slice a decode line buffer and a merged-line buffer of four chunks each, two output registers
      - 5,500
    * - ``dpe_ctl``
      - top
      - AXI4-Lite slave, registers, free list, strobe-qualified transfer
-     - free-list macro
+     - free-list macro, one-entry push register
      - 2,500
    * - ``dpe_parse``
      - slice
-     - LZ token parser, 16 bytes of input per cycle
-     - 32-byte input window
+     - LZ token parser
+     - input buffer, 32-byte parse window, sequence queue
      - 6,000
    * - ``dpe_copy``
      - slice
-     - match copy, byte aligner, short-offset replication, output packing
-     - 64-byte output history
+     - match copy, short-offset replication, output packing
+     - four pipeline stages, 64-byte output history
      - 10,000
    * - ``dpe_window``
      - slice
@@ -70,12 +71,14 @@ so all four slices work on every page.
      - 32-byte accumulator, 64-byte merged-line register
      - 4,500
 
-A slice comes to 6,000 + 10,000 + 4,000 + 4,500 = 24,500, about 24,000 cells, and the top's own units to 16,000, so the
-engine is about 4 x 24,000 + 16,000 = 112,000 placed cells. The top's estimates were made with one beat buffer per slice,
-one merged-line buffer for the four slices and one line-state bit per line. The second beat buffer, the per-slice
-merged-line buffers and the error and waiting bits add about 3,600 flops at the top (see Modes and scan), and the first synthesis
-gives the real figures. SRAMs, clock gates and synchronizers are used only through the wrappers ``dpe_wbank``,
-``dpe_sp_ram``, ``dpe_icg`` and ``dpe_sync``.
+The plan put a slice at about 24,000 cells and the top at 16,000, about 112,000 for the engine. The slice came to 20,901
+logic cells without buffers and ties (run ``slice_place_2``). The top came to 35,795 cells at synthesis (run
+``top_gpl_1``), about twice its estimate. The difference is mostly storage that the fixes of the second review added
+after the estimate was made, the second beat buffer and the merged-line buffer of each slice among them, together with
+the collector's fourth chunk registers. By unit the top's flops at that
+synthesis were 4,843 in the collector, 4,548 in the fetch, 1,363 in the intake and 283 in the control unit. The chain
+count and the east strip follow from these figures (see Modes and scan, and Floorplan). SRAMs, clock gates and
+synchronizers are used only through the wrappers ``dpe_wbank``, ``dpe_sp_ram``, ``dpe_icg`` and ``dpe_sync``.
 
 
 Compressed format
@@ -93,9 +96,10 @@ order, with the number of valid bytes in each beat and a flag on the last one.
 Decode errors
 ~~~~~~~~~~~~~
 
-A decode error ends the sub-block at a failing byte. The line that holds the failing byte and every later line of the
-sub-block complete with an error and zero data, and the lines before it complete normally. The remaining beats of the
-sub-block are still fetched and are dropped up to its last beat. The slice then goes on with its next sub-block.
+A decode error ends the sub-block at a failing byte, which is the first output byte that the slice does not produce. The
+line that holds the failing byte and every later line of the sub-block complete with an error, and the lines before it
+complete normally. The remaining beats of the sub-block are still fetched and are dropped up to its last beat. The slice
+then goes on with its next sub-block.
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +112,24 @@ sub-block are still fetched and are dropped up to its last beat. The slice then 
    * - match offset larger than the number of bytes already decoded in the sub-block
      - first byte of the match
    * - literal run or match that would end past byte 511
-     - first byte of that run or match
+     - first byte of that run or match, which is rejected whole
    * - last beat reached before 512 bytes are decoded
-     - first byte not decoded
-   * - memory read error on a beat (``cpg_rd_err``)
-     - first byte whose decoding needs an input byte of that beat
+     - first byte not decoded, after the literals that did arrive
+   * - memory read error on beat ``b`` of the sub-block (``cpg_rd_err``)
+     - as if the input ended at input byte 64 x ``b``
 
-Input that follows the 512th decoded byte is ignored and is not an error, and so is a read error on a beat that is not
-needed. Every line of an errored sub-block is still written to the frame, with ``fw_err`` set on the error lines, and
-the frame belongs to the expander after its last write like any other. Each line carries an error bit in the intake, so
-a read of an error line is answered with ``hrsp_err`` whether it was waiting or arrives later. The ``ERRORS`` register
-counts sub-blocks that end in error.
+A read error on a beat that the decode does not reach is therefore no error. Reaching byte 512 ends the decode, and the
+input after it is ignored. A match that reaches before the sub-block start is always an error and writes nothing, so no
+byte of an earlier sub-block can reach the output.
+
+Every line of an errored sub-block is still written to the frame, with ``fw_err`` set on the error lines, and the frame
+belongs to the expander after its last write like any other. A chunk leaves the slice as soon as its bytes are written,
+so chunks of the failing line can leave before the error has reached the drain, and those carry decoded data without the
+error flag. Every chunk of the line and of the sub-block after that carries zero data and the flag, the line's last
+chunk among them, and the collector combines the flags of a line's four chunks. The data of an error line is therefore
+not all zero, and it has no meaning. Each line carries an error state in the intake, so a read of an error line is
+answered with ``hrsp_err`` whether it was waiting or arrives later. The ``ERRORS`` register counts sub-blocks that end
+in error.
 
 
 Address map
@@ -137,19 +148,25 @@ lines in all.
 Sizing parameter and throughput
 -------------------------------
 
-``MATCH_BYTES`` in ``dpe_pkg`` is the number of bytes that the copy engine writes per cycle. It is 16, and 8 to 16 are
-accepted after trial synthesis. The slice streams stay 128 bits wide at every setting.
+``MATCH_BYTES`` in ``dpe_pkg`` is the number of bytes that the copy engine writes per cycle. It is 16. The copy engine
+keeps every byte in lane (position mod ``MATCH_BYTES``), so the parameter must be a power of two, and 8 is the only other
+accepted value. Trial synthesis at 8 gave about 13,500 slice cells, farther from the plan than the figure at 16, so 16 was
+kept. The slice streams are 128 bits wide at either setting.
 
 A slice writes its 1,024 bytes of a page at ``MATCH_BYTES`` per cycle, so a page of long matches decodes in
-4096 / (4 x ``MATCH_BYTES``) cycles, which is 4096 / 64 = 64 cycles at 16 and 128 cycles at 8. At 16 the four slices
-together deliver 64 bytes per cycle, one line per cycle to the frame-write channel, or 64 B x 850 MHz = 54.4 GB/s.
+4096 / (4 x ``MATCH_BYTES``) cycles, which is 4096 / 64 = 64 cycles at 16. The four slices together then deliver 64 bytes
+per cycle, one line per cycle to the frame-write channel, or 64 B x 850 MHz = 54.4 GB/s.
 
 This rate needs two things. The copy engine builds each 16-byte output word from up to two consecutive sequences (the
 tail of one and the literals and match head of the next), because every LZ4 sub-block ends with a short literal run. A
 zero page from a standard encoder has, in each sub-block, 1 literal, a 506-byte match at offset 1 and 5 final literals,
 which pack into exactly 32 words. And the input of a slice's second sub-block must already be on chip when its first
-ends, which is why both halves are requested at page start (see Fetch and dispatch). The parser decodes one token per
-cycle, so pages made of many short matches decode more slowly, and that is accepted.
+ends, which is why both halves are requested at page start (see Fetch and dispatch).
+
+Other pages decode more slowly, and that is accepted. The parser handles one sequence per cycle when the sequence fits
+its 32-byte window without extension bytes, and each extension byte costs a cycle. The fetch keeps one beat outstanding
+per half, so a page made mostly of literals runs at one beat per memory round trip in each slice, which is 98 to 237
+cycles per page with a memory latency of 6 cycles.
 
 
 Memories
@@ -170,7 +187,8 @@ Memories
    * - pending-miss table
      - ``fakeram7_256x34`` (single-port)
      - 2
-     - list heads per line, and waiting-read entries
+     - the head table, one word per line ``{slot, L}`` with the tag of its first waiting read, and the entry table,
+       256 later waiting reads kept as one queue
    * - free list
      - ``fakeram7_256x32`` (single-port)
      - 1
@@ -189,29 +207,68 @@ the next read.
 Slice pipeline
 --------------
 
-The dispatch sends the slice 16-byte chunks of compressed input on ``in_``, under credits. The parser keeps a 32-byte
-window of input and emits one sequence per cycle (literal run, offset and match length) into a short queue.
+Parser
+~~~~~~
 
-The copy engine keeps the last 64 output bytes of the sub-block in a history register, cleared at each sub-block start.
-A match with an offset below 64 takes its source from the history followed by the bytes already placed in the word being
-built. A match head packed behind literals, with an offset at or below the literal count, therefore replicates those
-literals, and every offset below 16 replicates its pattern across the word. A longer offset reads the window. The address
-is registered into the macros, the three words that hold the 16 source bytes are bank-selected and registered, and the
-next cycle aligns, merges and registers the output word. That word is written to the window, the history and the drain
-accumulator in the same cycle.
+The dispatch sends the slice 16-byte chunks of compressed input on ``in_``, under credits. The chunks of a sub-block
+arrive in order from ``in_first`` to ``in_last``, and every chunk but the last carries 16 bytes. The parser keeps a
+32-byte window of the input and emits sequences (literal position and count, offset, match length) into a short queue,
+at the rate given under Sizing parameter and throughput. It frees at most one input-buffer entry per cycle.
 
-At most 3 x 16 = 48 bytes are written in the three cycles between a window read and the write it feeds, so together with
-the word being built every byte at a distance of 64 or more is already in the macro when it is read.
+Copy engine
+~~~~~~~~~~~
 
-The drain emits aligned 16-byte chunks on ``out_``, tagged with slot, half and chunk number, in order 0 to 31 within a
-sub-block. A chunk leaves as soon as its 16 bytes are written, and the last chunk of a line goes out the cycle after the
-copy engine writes the line's last byte.
+The copy engine builds one output word of up to ``MATCH_BYTES`` bytes per cycle in four stages:
 
-A merged-line read arrives on ``hit_``. It takes the window read port ahead of the copy engine and loads the whole row
-into the drain's merged-line register. Its four chunks, marked merged, take the output stream ahead of decode chunks, and
-the copy engine is stalled as needed, so no data is dropped. There is one exception. When the last byte of a decode line
-has been written, that line's remaining chunks go out before a merged line starts, to hold the line-drain bound. A
-merged-line read always returns the row without error, since error lines never reach the slice as merged reads.
+1. Stage 0 plans the word from the tail of the running match, the literals of the next sequence and the head of that
+   sequence's match, checks the offset, and works out the window rows of the word's source span.
+2. Stage 1 sorts the lanes into tail, literals and head and works out each lane's replication phase. The window read
+   is issued from the stage 1 registers.
+3. Stage 2 bank-selects the window bytes and takes the literals from the input buffer.
+4. Stage 3 picks each lane's byte and writes the word into the history and the drain accumulator. The window write
+   follows one cycle later, with its data taken from the history.
+
+Every byte sits in lane (position mod ``MATCH_BYTES``) all the way through, so the history, the window and the drain
+take the word without a rotator, and rotate-and-replicate comes down to one select per lane.
+
+The history register holds the last 64 output bytes of the sub-block, each at its position mod 64. A match with an offset
+below 64 takes its source from the history followed by the bytes already placed in the word being built. A match head
+packed behind literals, with an offset at or below the literal count, therefore replicates those literals, and every
+offset below 16 replicates its pattern across the word. A longer offset takes its source from the window.
+
+The history is not cleared at a sub-block start. A match that reaches before the sub-block start is a decode error and
+writes nothing, so bytes of an earlier sub-block left in the history can never reach the output. Clearing it would cost
+about 512 cells and protect nothing.
+
+The window read is issued from stage 1, while the three words ahead of it (in stages 2 and 3 and in the pending window
+write) are not in the macro yet. They hold at most 3 x 16 = 48 bytes, and the word being built holds 16 more, so every
+byte at a distance of 64 or more is already in the macro when it is read, and every shorter distance is served by the
+history. The case set exercises offsets on both sides of 64 (47, 48, 63, 64 and 65).
+
+Drain
+~~~~~
+
+The drain collects words in a 32-byte accumulator, two chunks deep, and emits aligned 16-byte chunks on ``out_``,
+tagged with slot, half and chunk number, in order 0 to 31 within a sub-block. A chunk leaves as soon as its 16 bytes are
+written, and the last chunk of a line is on ``out_`` the cycle after the window write of the line's last byte. The copy
+engine is held whenever its next word would land on a chunk that has not left yet.
+
+``out_ready`` is used unregistered inside the slice as the stall of the drain, the copy engine, the window read and the
+parser queue. The plan registers every slice port, but this one closed timing at placement (run ``slice_place_2``), and it
+is the first path to watch once the clock tree and wires are real.
+
+Merged-line reads
+~~~~~~~~~~~~~~~~~
+
+A merged-line read arrives on ``hit_``. It takes the window read port ahead of the copy engine, which waits only while its
+stage 2 still needs the bank outputs of its own last read, and loads the whole row into the drain's merged-line register.
+Its four chunks, marked merged, take the output stream ahead of decode chunks, and the copy engine is held while they
+drain, so no data is dropped. With the stream free, the fourth merged chunk is taken 7 cycles after ``hit_valid``.
+
+There is one exception to the order. When the last byte of a decode line has been written, or an error line has started
+to leave, that line's remaining chunks go out before a merged line starts, to hold the line-drain bound. The merged line
+then waits up to three more cycles. A merged-line read always returns the row without error, since error lines never
+reach the slice as merged reads.
 
 The slice keeps no per-slot state. The top never sends a page into a slot before the collector has retired the slot's
 previous page, so the window region of a slot is free whenever new input for it arrives.
@@ -223,66 +280,240 @@ Top pipeline
 Intake
 ~~~~~~
 
-The intake registers each accepted read, and in the next cycle compares its page with the four slot page numbers and
-reads the line's state. Line state is kept in flops, three bits per line (decoded, error, waiting), and is updated in
-parallel with the lookup. The lookup has one of these outcomes:
+An accepted read enters a two-entry read queue, and the read at its head is looked up the cycle after it is accepted at
+the earliest. The lookup compares the page with the four slot page numbers and reads the line's state from flops, two
+bits per line (completed, and waiting before completion or failed after it). The state is updated in parallel with the
+lookup, and a line-complete event in the lookup's own cycle counts as already completed. The lookup has one of these
+outcomes:
 
-* The page matches a retired slot. The read is answered at once with ``hrsp_retry``, because the page is already in its
-  frame and the expander redirects the read there.
-* The line is decoded and its error bit is set. The read is answered with ``hrsp_err`` and no window read.
-* The line is decoded. The read becomes a merged-line read to the slice that owns the line (a merged hit).
-* The line is still being decoded. The read is linked into that line's list in the pending-miss table and the line's
-  waiting bit is set.
+* The page matches a retired slot. The read is answered with ``hrsp_retry``, because the page is already in its frame
+  and the expander redirects the read there.
+* The line has completed with an error. The read is answered with ``hrsp_err`` and no window read.
+* The line has completed. The read becomes a merged-line read to the slice that owns the line (a merged hit).
+* The line is still being decoded and no read waits on it yet. The read becomes the line's first waiting read.
+* The line is still being decoded and already has a waiting read. The read goes into the entry table.
 * The page matches no slot. The read allocates a slot and pops a frame, and the page is fetched. Its tag is kept in the
-  slot rather than the table, so the first response needs no table read.
+  slot register, so the faulting read's response needs no table read.
 
-A line-complete event is one of the intake's own operations, handled in order with the links. A read compared before the
-event is on the list that the event takes, and a read compared in the same cycle or later is a merged hit, because the
-line's last byte is then in the window. To answer the first waiting read of a line without a table read, the intake keeps
-the list head of each slice's draining line in a register. It is loaded when the line's first chunk reaches the
-collector and updated by every later link to that line. The head table is accessed only for lines whose waiting bit is
-set, so line events and head loads at the full decode rate leave the intake free to take one read per cycle.
+The first waiting read of a line is written into the head table at ``{slot, L}``. For each slice the intake keeps the
+draining line, from its first chunk to its completion, and a head register that holds the tag of that line's first
+waiting read. When the collector reports a line's first chunk, the register is loaded from the faulting read's tag if
+this is the faulting line, or from the head table if the line's waiting bit is set. A first waiting read on a line that
+is already draining goes straight into the register. The head table is read only for lines with a waiting read, so line
+events at the full decode rate leave the intake free to take one read per cycle.
 
-The first waiting read of a line is answered from the completing line. A second or later waiting read of the same line is
-issued again as a merged-line read after the line completes.
+When a line completes, its first waiting read (on the faulting line, the faulting read) takes the response made from
+the completing line. Every other read that waited on the line is re-issued later as a merged-line read, or as an error
+answer if the line failed. The entry table is one queue of later waiting reads in arrival order. The re-issue takes the
+read at its head as soon as that read's line has completed, so a read whose line completes late holds up the reads
+queued behind it, but never past the completion of its own line.
 
-Each slot counts the responses it still owes (its faulting read, waiting reads and merged reads). A slot retires when the
-collector reports that the page's last frame write has been accepted and the count is zero. A retired slot keeps its page
-number, marked retired, until it is allocated again. Allocation takes a never-used slot first, and otherwise the slot that
-retired longest ago. A read that was accepted before its page's slot retired, but is looked up after, therefore matches
-the retired slot and gets a retry, rather than decoding the page again into a second frame.
+Merged-line reads go to the slice's ``hit_`` port, which carries at most one outstanding read per slice until the
+collector has taken the fourth merged chunk. A lookup that finds its slice's port busy waits, and it goes ahead of a
+re-issued read for the same slice. Retry and error answers carry no window data and wait in the answer queue, two places
+shared by the lookup and the re-issue, with the lookup first.
 
 Merge protocol
 ~~~~~~~~~~~~~~
 
-The rules above fix ownership (the intake alone owns line state, the lists and the slot counts), the order of a line
-event against links, and when a slot may be reused. Two points are not settled yet. One is how a list with several
-waiting reads is walked when its line completes, and where those reads wait for their slice's ``hit_`` port, since the
-top keeps at most one merged-line read outstanding per slice. The other is how reads that are already in the intake
-pipeline are counted against the last free slot, frame and list entry. Both are settled by the Murphi models of the
-merge protocol, which are run before the intake's RTL is written. Their findings, the choices made in writing them and
-what they leave out will be added to this section.
+The intake alone owns the line state, the head table, the entry table and the slot counts, and it handles a line-complete
+event as one of its own operations, in order with the links. A read looked up before the event is on the line's list and
+is answered when the line completes. A read looked up in the cycle of the event or later is a merged hit, because the
+line's last byte is then in the window. The rules below settle the points that the plan left open. Most of them were
+decided in writing the two Murphi models of the protocol, and two of them close the counterexamples that the models
+found. The last two came with the RTL.
+
+``hreq_ready`` is a flop, so it cannot depend on the address that it accepts. It is high in cycle ``t+1`` only if, after
+cycle ``t``, the read queue holds at most one read, and at least ``n`` slots (never used or retired), ``n`` frames and
+``n`` entry-table entries are free, where ``n`` is the number of reads in the queue plus one. Allocations and entries
+taken in cycle ``t`` count as used. Every read therefore stalls while one of these runs short, merged hits and retries
+included, and no read ever waits in the queue for a slot, a frame or an entry. ``hreq_ready`` is also low while ``CTRL``
+bit 0 is clear and while the core is in reset. The answer queue, a busy ``hit_`` port and a head-table read only hold the
+lookup for a few cycles, and the read queue then fills and ``hreq_ready`` falls. No deadlock follows, because pages in
+flight finish without new reads.
+
+Each slot counts the responses that it still owes. The count rises by one at allocation, for each waiting read and for
+each merged hit, and falls by one in the cycle in which the host takes a counted response. A re-issued read is not
+counted again. Retry answers and the error answer to a read of a failed line are not counted, because they carry no
+window data. A per-slot written flag is set when the page's last frame write is accepted. Retire is decided in every
+cycle from the registered written flag and count, and the slot retires in the first cycle with the flag set and the
+count at zero. One slot retires per cycle.
+
+Allocation takes a never-used slot first, the lowest-numbered, and otherwise the slot that retired longest ago. A retired
+slot keeps its page number, marked retired, until it is allocated again. A read that was accepted before its page's slot
+retired, but is looked up after, therefore matches the retired slot and gets a retry, rather than decoding the page again
+into a second frame.
+
+Four rules cover reads that meet an event in the same cycle:
+
+* When a line's first chunk loads the head register in the same cycle as a link to that line, the register loads the
+  result of the link. This closes counterexample C1.
+* A slot whose retire is decided in a cycle is compared as retired by the lookup in that cycle. The read gets a retry,
+  is not counted, and the expander redirects it to the frame, which is complete by then. This closes counterexample C2.
+  Holding the retire for a cycle in which the lookup hits the slot would also close it, but would let a read of a
+  written page start a window read.
+* The collector picks the register for a line's fourth chunk in the cycle before that chunk arrives (see Collector). A
+  first waiting read looked up in that last cycle could miss the pick, so it goes into the entry table instead of the
+  head register and is re-issued once the line has completed.
+* A head-table read for a line's first chunk takes the single-port table ahead of a link, which waits a cycle. First
+  chunks of several slices in one cycle read the table one after another, and the collector holds a completed line
+  whose head register is still loading until it is loaded.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Both were found by the pipeline model before the fixes above, and both are bench cases (see Design review).
+
+C1, a link in the cycle of the line's first chunk, with ``hrsp_ready`` and ``fw_ready`` low until the end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Host
+     - Intake
+   * - 0
+     - read A (page P, line 0) accepted
+     -
+   * - 1
+     - read B (page P, line 0) accepted
+     - A looked up, misses, and allocates slot 0 and a frame, as the faulting read
+   * - 2
+     -
+     - line 0's first chunk reaches the collector and the head register of slice 0 is loaded, while B is looked up and
+       linked to line 0
+   * - 3 to 5
+     -
+     - line 0 completes, and A takes the response from the completing line
+
+Without the fix the register missed B's link. B was never answered and its table word was never freed. Every line, not
+only the faulting one, has this case for its first waiting read.
+
+C2, a read looked up in the cycle in which its page's slot retires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Host
+     - Intake and collector
+   * - 0
+     - read A (page P, line 0) accepted
+     -
+   * - 1
+     -
+     - A looked up, misses, and allocates slot 0
+   * - 2 to 4
+     - ``hrsp_ready`` low
+     - lines 0 and 1 complete, A's response waits in the response register, and both frame writes are accepted, the last
+       with ``fw_last``, so slot 0 has its written flag set and owes 1
+   * - 5
+     - ``hrsp_ready`` high, A's response taken, read C (page P, line 1) accepted
+     - the count drops to 0 at the end of the cycle
+   * - 6
+     -
+     - retire decided, while C is looked up, hits the completed line 1 and becomes a merged read
+
+Without the fix slot 0 retired at the end of cycle 6 with C's merged read queued. A new page could then take slot 0, and C
+would be answered with the new page's bytes under its own tag and no error.
+
+Models
+~~~~~~
+
+The protocol was model-checked in Murphi before the intake's RTL was written. ``make model`` generates both models with
+rumur (2 threads), compiles them with ``-O2 -mcx16``, runs each under a 300 s time-out and fails on an error, a time-out
+or a missing "No error found". It runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Run time
+   * - message level (``dpe_messages``)
+     - 2 slots, 2 lines, 3 pages, 3 reads, 2 list entries, 2 frames
+     - 2,621,927
+     - 8,311,918
+     - 52 to 62 s
+   * - intake pipeline, one rule per cycle (``dpe_intake_pipe``)
+     - 2 slots, 2 lines (one slice each), 3 pages, 3 reads, 2 list entries, 2 frames, 2-place answer queue
+     - 64,181
+     - 7,110,048
+     - 102 to 114 s
+
+Both end with no error in their final form. The first message model, with a 3-deep event queue, a 2-deep slice queue
+and pages as plain numbers, ran for 763 s (34,064,023 states). It was cut down by making pages a scalarset, which loses
+nothing because pages are interchangeable, and by shortening the two internal queues to 2 and 1, which leaves out deeper
+reordering of collector events that the pipeline model covers cycle by cycle.
+
+Both models check that every accepted read gets exactly one response, and that a response carries the page and decode
+generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when the read
+matched a retired slot at its lookup. They check that each slot's count equals its unanswered counted reads, that no slot
+is retired or reused while a read counted against it is unanswered, and that no list entry leaks. They check that from
+every reachable state a state with no outstanding read can be reached, with the host free to raise ``hrsp_ready`` and
+``fw_ready``. Rumur's stuck-state check is off, because a finished run idles in one state. The message model also treats
+every message that a component's state does not expect as an error. The pipeline model also checks that the head
+register always equals the draining line's list head, that the lookup never finds a resource short (the ``hreq_ready``
+rule) and that the response and frame-write registers are never overwritten.
+
+The models leave out these parts of the design:
+
+* the one-cycle read of the table macros, which the models read and write in the lookup cycle
+* slices three and four, since two slices with one line each are modelled, and the collector's chunk assembly, the
+  merged-line buffers and the fetch, which become first-chunk, line-complete and merged-return events at free times
+* the AXI4-Lite side, resets and ``CTRL`` enable, with the free list refilled in the cycle after it runs dry
+* more than 3 host reads, so a list holds at most 2 reads of one line
+
+The RTL also differs from the models in four choices made after them. The models keep a list per line with a walker
+that re-issues one completed line's list, and the RTL keeps one queue in arrival order. The models count answer-queue
+places in the ``hreq_ready`` rule and queue merged reads with the answers, and the RTL holds the lookup instead. The late
+first waiting read is not modelled, and the models load several head registers in one cycle where the RTL reads the
+head table for them one after another. These are covered by the bench runs ``race``,
+``resources`` and ``backpressure``.
 
 Fetch and dispatch
 ~~~~~~~~~~~~~~~~~~
 
-When a slot is allocated, the fetch requests the first beat of both halves of every slice, the faulting line's
-sub-block first. Each slice has two beat buffers, one per half, and the next beat of a half is requested as soon as that
-half's buffer is free. A sub-block's beats are requested up to the one that comes back marked last and never past it.
-The engine asks only for beats that it has buffer space for, so it is always ready for read data.
+A new page enters a four-entry page queue, and each slice takes the next page from it when it has finished its previous
+one. Each slice decodes first the sub-block on the half of the faulting line, then its other sub-block. It has two beat
+buffers, one per half. At page start both halves ask for their first beat, and a half asks for its next beat once its
+buffer has been sent to the slice, until the beat that came back marked last. Every request asks for one beat, so a
+request never leaves without buffer space for its beat, and the engine is always ready for read data.
+
+Requests waiting together are sent in this order: the faulting sub-block, the other slices on the same half in slice
+order after the faulting one, and then the other half. The first beats come back one per cycle on the single read
+channel, so the slices start in different cycles and on a uniform page their lines complete in different cycles. A beat
+goes into the buffer that its ``cpg_rd_sub`` names, and ``cpg_rd_slot`` is not used, since each buffer has at most one
+beat outstanding.
 
 The dispatch cuts each beat into 128-bit chunks and sends them to the slice under credits. A slice grants ``IN_DEPTH``
-(4) credits after reset and returns one each time an input-buffer entry is freed. The faulting line's slice starts first
-and the others follow one cycle apart, so on a uniform page their lines complete in different cycles.
+(4) credits after reset and returns one each time an input-buffer entry is freed.
 
 Collector
 ~~~~~~~~~
 
-The collector assembles each slice's decode line in its line buffer, and merged lines apart, in one merged-line buffer
-per slice that holds three chunks. The fourth chunk of a line, decode or merged, bypasses its buffer into the output
-registers. Every decode line goes to the frame-write register, and a decode line with a waiting read also goes to the
-response register. When two lines complete together, one slice is held with ``out_ready`` for a cycle. Decode lines take
-the response register ahead of merged lines, so that the line-drain bound holds.
+Each slice has a decode line buffer and a merged-line buffer of four chunk registers each. The response register and the
+frame-write register are 512 bits each, and each loads through a one-hot select that was decided and registered in the
+cycle before. A line's fourth chunk can go straight from the stream into an output register, but only into one that was
+picked for it when its third chunk was taken. A line that finds no register picked for it stays in its buffer and leaves
+from there. A decode line held this way holds its slice with ``out_ready`` low until both outputs have taken it, and that
+is how two lines completing together are spread over successive cycles.
+
+Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
+to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
+decode line whose third chunk was just taken and owes one, a merged line, the answer queue, and a decode line that is
+slower to finish. The frame-write register takes a held decode line first, then a line whose third chunk was just taken,
+and favours a slice with a merged read outstanding, because a held slice also holds back the merged line behind its
+decode line.
+
+The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, each
+merged line taken into the response register, the host taking a counted response, and the acceptance of a page's last
+frame write. It counts the frame writes of each slot and sets ``fw_last`` on the 64th.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
@@ -296,8 +527,8 @@ Latency budgets
      - Cycles
      - Bound
    * - merged hit
-     - intake register, lookup, slice input, window address, merged-line register, four chunks through the slice output
-       register, response register
+     - read queue, ``hit_`` register, slice hit register, window address, merged-line register, four chunks through the
+       slice output register, response register
      - 10
      - 12
    * - line drain
@@ -310,9 +541,10 @@ Latency budgets
      - 64
 
 There is no pipeline register between a slice and the collector. The slice's output flops must reach the collector's
-response register in one cycle, and that path is timed flat across both levels. With four lines completing together, the
+output registers in one cycle, and that path is timed flat across both levels. With four lines completing together, the
 response register takes them in cycles 2, 3, 4 and 5. The merged hit's two cycles of margin cover waits for its slice's
-output stream and for the response register.
+output stream and for the response register. Three merged hits accepted in consecutive cycles for three slices use both
+in the ``merged`` run.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 
@@ -323,11 +555,13 @@ The top-level testbench prints each figure once per run, as the worst case seen 
    * - Figure
      - Measured as
    * - ``FIGURE merged_hit_cycles N``
-     - from the cycle in which the read is accepted to the cycle in which its response is valid, over merged hits that
-       find no other merged-line read outstanding to their slice and see ``hrsp_ready`` high
+     - from the cycle in which the read is accepted to the cycle in which its response is valid, over merged hits on
+       lines completed at least 3 cycles before, that find no other merged-line read outstanding to their slice and see
+       ``hrsp_ready`` high from their acceptance on
    * - ``FIGURE line_drain_cycles N``
      - from the cycle in which the slice writes the line's last byte into its window to the cycle in which the response is
-       valid, over lines that a read waits for, the faulting read included
+       valid, over the first answered read of each line, accepted at least 8 cycles before that byte, with ``hrsp_ready``
+       high from that byte on
    * - ``FIGURE page_decode_cycles N``
      - for each slice, from its first window write of the page to its last, both included, and the largest over the four
        slices
@@ -369,11 +603,11 @@ constrained against ``ctl_clk`` itself at the boundary.
 
 Data crosses between the domains with the strobe-qualified transfer of the TClink Tx mesochronous fixed-phase
 clock-domain crossing, reduced to what integer-related clocks from one divider need. A toggle flop in the ``ctl_clk``
-domain is sampled by ``clk`` every cycle, and the strobe is high in the ``clk`` cycle in which the sample differs from
-the previous one, which is the ``clk`` cycle that starts a ``ctl_clk`` cycle. Registers in the ``clk`` domain that feed
-the ``ctl_clk`` domain change only in strobe cycles, and registers in the ``clk`` domain capture data from the ``ctl_clk``
-domain only in strobe cycles. These paths are timed as ordinary single-cycle paths with no exceptions. The phase
-measurement of the reference design is not built, because both clocks come from one divider with aligned edges.
+domain is sampled twice on ``clk``, and the strobe, registered on ``clk``, is high in the ``clk`` cycle that starts a
+``ctl_clk`` cycle. Registers in the ``clk`` domain that feed the ``ctl_clk`` domain change only in strobe cycles, and
+registers in the ``clk`` domain capture data from the ``ctl_clk`` domain only in strobe cycles. These paths are timed as
+ordinary single-cycle paths with no exceptions. The phase measurement of the reference design is not built, because both
+clocks come from one divider with aligned edges.
 
 
 Resets
@@ -381,9 +615,13 @@ Resets
 
 Each domain has its own active-low reset input, ``rst_n`` for the core and ``ctl_rst_n`` for control. Each is synchronized
 in its own domain by ``dpe_sync`` (two plain D flops) and used synchronously, so there is no asynchronous set or reset
-anywhere and every flop can be replaced by a scan flop. A domain therefore enters and leaves reset two cycles of its
-clock after its input changes, and the input must stay low for at least two cycles of its clock. The control side sees
-the core reset through the strobe transfer, released on the strobe.
+anywhere and every flop can be replaced by a scan flop. The input must stay low for at least two cycles of its clock.
+
+The core reset is asserted as soon as the synchronized ``rst_n`` is low, and it is released on the first strobe after the
+synchronized ``rst_n`` is high. The AXI4-Lite side keeps its own copy of the core reset, which is asserted at once and
+released on the next strobe after that, so the control side never sees the core out of reset before it is. The strobe
+stops while the control domain is in reset, so a core reset cannot end during a control reset and ends on the first
+strobe after it. The port timing that follows is given in the Rigaudon-DPE interface, section Resets at the ports.
 
 While the logic behind a port is in reset, release cycles included, the port accepts and offers nothing. For the core
 that means ``hreq_ready``, ``cpg_rd_ready``, ``cpg_req_valid``, ``hrsp_valid`` and ``fw_valid`` are low, and for control
@@ -414,7 +652,8 @@ that ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``
        taken once a frame is in the free list, since every read is then a miss.
      - The first access after the readies rise is handled normally.
 
-A reset of both domains at once is the two columns together.
+A reset of both domains at once is the two columns together. The history registers, the window and the table macros are
+not cleared by a reset. Nothing reads them before it has written them again.
 
 
 Modes and scan
@@ -423,9 +662,16 @@ Modes and scan
 The modes are ``func`` and ``shift``, and constraints are written per mode. In ``shift`` both clock ports carry the
 100 MHz scan clock and ``scan_en`` is high.
 
-Scan is full, with chains of at most 500 flops and one clock domain to a chain. Scan insertion is our own odb script, a
-flop swap after floorplan and stitching by location after global placement, because the flow's scan commands fail on
-ASAP7. Each slice has 10 chains for about 2,500 flops, 250 to a chain. The top has 20 chains of its own.
+Scan is full, with chains of at most 500 flops and one clock domain to a chain. Scan insertion is our own odb script,
+because the flow's scan commands fail on ASAP7. After floorplan every ``DFFHQNx`` flop is swapped for the ``SDFHx`` of the
+same drive and threshold. Both have only an inverted output, so the data inverts at every flop along a chain, and shift
+patterns must allow for it. After global placement the flops are stitched by location, each domain cut into vertical
+bands of equal size, one chain to a band. No chain ends on the first stage of a synchronizer. The stitcher fails when a
+level needs more chains than it has free scan ports.
+
+The top's own flops came to 11,579 on ``clk`` and 85 on ``ctl_clk`` (run ``top_place_1``). At 500 flops a chain the
+``clk`` flops need 24 chains and the ``ctl_clk`` flops one, where the plan gave the top 20, so the top has 26 chains of
+its own, and the spare one goes to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -434,19 +680,15 @@ ASAP7. Each slice has 10 chains for about 2,500 flops, 250 to a chain. The top h
    * - Top port bits
      - Chains
    * - ``scan_in[10*s+9:10*s]``, ``scan_out[10*s+9:10*s]``
-     - the 10 chains of slice ``s`` (``s`` = 0 to 3)
-   * - ``scan_in[59:40]``, ``scan_out[59:40]``
-     - the top's own 20 chains, at least one of them for the ``ctl_clk`` flops
+     - the 10 chains of slice ``s`` (``s`` = 0 to 3), 317 flops each (run ``slice_place_2``)
+   * - ``scan_in[65:40]``, ``scan_out[65:40]``
+     - the top's own 26 chains, 25 on ``clk`` with 463 or 464 flops each and one on ``ctl_clk``
 
-In RTL, ``scan_out`` is tied to zero at both levels, and the script connects the chains. The chain count is checked
-against the flop tally by domain after the first synthesis. The first estimate for the top was about 6,500 ``clk`` flops
-and a few hundred ``ctl_clk`` flops. The second beat buffer per slice (4 x 512 = 2,048), the per-slice merged-line
-buffers (4 x 384 - 512 = 1,024) and the error and waiting bits (512) raise that to about 10,100 ``clk`` flops. That is
-more than the 19 x 500 = 9,500 flops that 19 ``clk`` chains hold, so unless the first synthesis comes in lower, the top
-needs more than its 20 chains.
+The 25 ``clk`` chains hold up to 12,500 flops. In RTL, ``scan_out`` is tied to zero at both levels, the top's
+``scan_in[65:40]`` is left unread, and the stitcher takes the unread ``scan_in`` bits as the top's chain ports.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``dpe_icg``, test enable tied to ``scan_en``) gate the beat buffers, the line
-buffers, the history and every slice stage that idles.
+and merged-line buffers, the output registers, the history and every slice stage that idles.
 
 
 Back-pressure and resources
@@ -460,54 +702,56 @@ dropped under back-pressure on any port.
 * ``fw_ready`` low holds the frame-write register, with the same effect on the slices.
 * ``cpg_req_ready`` low holds the request, and the slices wait for input.
 * ``cpg_rd_ready`` is high whenever the core is out of reset, because beats are requested only into free buffers.
-* ``hreq_ready`` falls when a resource runs out, as below.
+* ``hreq_ready`` falls when a resource runs out, by the rule in Merge protocol.
 
-Three resources can run out. There are 4 slots, the free list holds up to 256 frames and the pending-miss table holds
-256 waiting-read entries. A miss needs a slot and a frame, and a read of a line still being decoded needs a list entry.
-Because ``hreq_ready`` is registered and cannot see the next address, it is low while any of the three is exhausted,
-counting reads already accepted and not yet placed. It is also low while ``CTRL`` bit 0 is clear and while the core is in
-reset. An accepted read is never refused or dropped. The engine never returns frames to the free list, so software must
-keep it filled (``STATUS`` gives the count), and after a core reset no read is taken until a frame has been pushed.
+Three resources can run out. There are 4 slots, the free list holds up to 256 frames and the entry table holds 256
+waiting reads. The head table has a word for every line, so it never runs out. An accepted read is never refused or
+dropped. The engine never returns frames to the free list, so software must keep it filled (``STATUS`` gives the count),
+and after a core reset no read is taken until a frame has been pushed.
 
 
 Floorplan
 ---------
 
-The die is about 310 x 228 um, 1.36:1, with its long side west to east. The four slices form a 2 x 2 array in the
-middle, each about 135 x 88 um at 48% utilization, because their aligners are wire-bound. Plain 8 um channels separate
-them, within the 12 um that the statement of work allows.
+The die is a rectangle with its long side west to east. The four slices form a 2 x 2 array in the middle, at 48%
+utilization, because their aligners are wire-bound, with plain 8 um channels between them, within the 12 um that the
+statement of work allows. The floorplan scripts derive both outlines from the netlists. A slice's core is its cell area,
+with every flop at its scan twin's size, at 48%, plus its eight banks with their 2 um halos. The top's east strip is the
+area of the intake and the collector at 48% over the die height, plus the column of the three tables. The other strips
+keep their planned widths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 35 25
 
    * - Direction
      - Sum
-     - Size
+     - Size (run ``top_place_1``)
    * - west strip + slice + channel + slice + east strip
-     - 8 + 135 + 8 + 135 + 25
-     - 311 um
-   * - north strip + slice + channel + slice + south strip
-     - 22 + 88 + 8 + 88 + 22
-     - 228 um
+     - 8 + 125.50 + 8 + 125.50 + 53.75
+     - 320.98 um
+   * - south strip + slice + channel + slice + north strip
+     - 22 + 82.08 + 8 + 82.08 + 22
+     - 216.54 um
 
-A slice is 135 x 88 = 11,880 um². Its eight banks take 8 x 8.36 x 28 = 1,873 um², and 48% of the remaining
-10,007 um² is about 4,800 um² of cells, or 0.20 um² per cell for 24,000 cells. The first synthesis checks that average.
+The sums are rounded up to the site and row grid, and the die comes to 1.48:1. The slice is 125.50 x 82.08 um at 47.5%
+row utilization (run ``slice_place_2``), a little under the planned 135 x 88 um. The east strip is about twice the
+planned 25 um, because the top's logic is about twice its estimate, and the intake and the collector must sit beside the
+east pins (run ``top_floorplan_2``).
 
 Every slice has all its 311 pins on one long edge, 141 for ``in_`` with its credit, 140 for ``out_`` with its ready,
-7 for ``hit_``, 10 + 10 for scan and 3 for clock, reset and scan enable. On 135 um at the 48 nm pin pitch of M4 and M5
-that is one pin in about nine tracks. The north row faces north and the south row is mirrored (MX) to face south, so no
-data crosses the channels between slices. Inside a slice the window banks stand in facing pairs along the inner edge,
+7 for ``hit_``, 10 + 10 for scan and 3 for clock, reset and scan enable. On 125.50 um at the 48 nm pin pitch of M4 and
+M5 that is one pin in about eight tracks. The north row faces north and the south row is mirrored (MX) to face south, so
+no data crosses the channels between slices. Inside a slice the window banks stand in facing pairs along the inner edge,
 with the bank select between each pair, the parser near the input pins and the drain near the output pins.
 
 The strips around the array hold the top's logic:
 
-* The west strip (about 8 um) holds the fetch and dispatch beside the 512-bit west pins.
-* The north and south strips (about 22 um each) carry the beat data from the west strip to the beat buffers, which sit in
-  the strips beside their slices, and the slice output streams to the east strip, unregistered. The control unit sits in
-  the north strip under the AXI4-Lite pins.
-* The east strip (about 25 um) holds the intake, the collector and the three top macros (42 um long), beside the east
-  pins.
+* The west strip holds the fetch and dispatch beside the 512-bit west pins.
+* The north and south strips carry the beat data from the west strip to the beat buffers, which sit in the strips beside
+  their slices, and the slice output streams to the east strip, unregistered. The control unit sits in the north strip
+  under the AXI4-Lite pins.
+* The east strip holds the intake, the collector and the three top macros (42 um long), beside the east pins.
 
 The busiest cross-section of a strip lies above the western slice. It carries the 512-bit beat bus to the eastern
 slice's beat buffers and the western slice's output stream and ``hit_`` port, about 670 wires, against about 800
@@ -525,17 +769,17 @@ and global routing overflow in the strips is watched from the first placement.
    * - west
      - ``cpg_req_`` (49), ``cpg_rd_`` (528)
      - 577
-     - 228 um
+     - 216.54 um
    * - east
      - ``hreq_`` (64), ``hrsp_`` (532), ``fw_`` (588)
      - 1,184
-     - 228 um
+     - 216.54 um
    * - north
-     - ``axil_`` (106), clocks and resets (4), scan (121)
-     - 231
-     - 310 um
+     - ``axil_`` (106), clocks and resets (4), scan (133)
+     - 243
+     - 320.98 um
 
-The east edge has about 4,750 tracks at 48 nm, so its pins use about one track in four.
+The east edge has about 4,500 tracks at 48 nm, so its pins use about one track in four.
 
 Slices route signals on M1 to M6, and their power pins are M6 straps. The top routes signals on M1 to M7 and joins the
 slices from M7 straps. M8 and M9 carry power only.
@@ -545,10 +789,10 @@ Power grid and IR drop
 ----------------------
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 1% inside a slice and
-2% from the top's bumps to the slice pins and top cells. The top is fed from an assumed bump grid on M9, which the
-integration notes state. Macro power is taken as 1.2 mW for each window macro and 2.0 mW for each 256-word macro, so a
-slice carries 8 x 1.2 = 9.6 mW of macro power and the engine 32 x 1.2 + 3 x 2.0 = 44.4 mW. The logic's share comes from
-the activity of the sustained-workload testbench run.
+2% from the top's bumps to the slice pins and top cells. The top is fed from an assumed bump grid on the M9 straps, with
+each rail's bumps at a 43.2 um pitch, which the integration notes state. Macro power is taken as 1.2 mW for each window
+macro and 2.0 mW for each 256-word macro, so a slice carries 8 x 1.2 = 9.6 mW of macro power and the engine
+32 x 1.2 + 3 x 2.0 = 44.4 mW. The logic's share comes from the activity of the sustained-workload testbench run.
 
 
 Timing budget
@@ -561,7 +805,7 @@ The clock period is 1,176 ps. Taking away the 35 ps of setup uncertainty and 5% 
 1,176 - 35 - 59 = 1,082 ps, about 1,080 ps for logic and wire.
 
 The macros have only a typical view, so their 218 ps clock-to-output is derated by 10% to 218 x 1.1 = 240 ps, and every
-figure that rests on it is an estimate. The two paths that set the slice's timing are these:
+figure that rests on it is an estimate. The two paths that were expected to set the slice's timing are these:
 
 .. list-table::
    :header-rows: 1
@@ -572,14 +816,15 @@ figure that rests on it is an estimate. The two paths that set the slice's timin
      - Needs
      - Margin
    * - window read
-     - macro clock-to-output, eight-way bank select, register
+     - macro clock-to-output, bank select per lane, register
      - about 400 ps
      - 680 ps
    * - history loop
-     - rotate by offset, replicate, pack, register
+     - lane source select from history, window bytes or literals, history write
      - about 500 ps
      - 580 ps
 
+In the placed slice the closest paths turned out to be the parser's and the unregistered ``out_ready`` stall (see Drain).
 Placed timing at the slow corner must be within 5% of the period (59 ps), with scan flops, clock gates, OCV and
 uncertainty in, before routing starts. Flops and clock buffers use RVT, repair uses LVT and SLVT, and SLVT is held to at
 most 25% of cells.
@@ -621,8 +866,8 @@ driver and a 5 fF load.
      - 4 ns
      - 10 - 4 = 6 ns
 
-The slice's ports are registered inside the slice, and their paths through the strips are timed flat across both
-levels.
+The slice's ports are registered inside the slice, except ``out_ready`` (see Drain), and their paths through the strips
+are timed flat across both levels.
 
 
 Sign-off
@@ -631,4 +876,7 @@ Sign-off
 The levels ``dpe_slice`` and ``dpe_top`` are signed off separately, each against its own limits, and the top's testbench
 tests the slices in place. Our own scripts cover what the sign-off command does not measure: scan shift through every
 chain, a four-state reset simulation, flat timing across both levels, the SLVT share, utilization, channel widths, pin
-sides and macro orientation.
+sides and macro orientation. So far the floorplan and scan check exists, which holds the placed design to the
+utilization, keep-outs, pin sides, macro orientation, channel widths, layers and chains above, and it runs in CI on the
+placed slice. The scan shift simulation, the four-state reset simulation, flat timing and the SLVT share script are not
+written yet.
