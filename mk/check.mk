@@ -3,9 +3,12 @@
 CI_DIR := build/ci
 SIGNOFF_JOBS := 3
 
-# Checks of the sources at every landing. Mutants join here (lock,design,bench,mutants) once every bench run
-# passes on the RTL, since signoff draws none while a run fails.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# Checks of the sources at every landing
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+# The mutant check's equivalence proof on the whole design grew past the machine's 47 GB and stalled it. Capped
+# at 16 GB, the proof stops with bad_alloc, signoff notes that the survivors were not tried, and they count.
+SIGNOFF_MEMORY_KB := 16000000
 
 # The flow's ci-flow target leaves the slice placed, and top-synth the top's netlist
 TOP_SYNTH_TARGET ?= top-synth
@@ -32,10 +35,10 @@ ci:
 # Sign-off on the sources
 .PHONY: ci-signoff-slice ci-signoff-top
 ci-signoff-slice:
-	signoff run signoff/dpe_slice.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_slice -j $(SIGNOFF_JOBS)
+	ulimit -v $(SIGNOFF_MEMORY_KB); signoff run signoff/dpe_slice.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_slice -j $(SIGNOFF_JOBS)
 
 ci-signoff-top:
-	signoff run signoff/dpe_top.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_top -j $(SIGNOFF_JOBS)
+	ulimit -v $(SIGNOFF_MEMORY_KB); signoff run signoff/dpe_top.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci_top -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing: the slice on its placed database, the top on its netlist
 .PHONY: ci-early-slice ci-early-top
