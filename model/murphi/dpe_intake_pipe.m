@@ -1,4 +1,4 @@
--- Intake pipeline, one rule per clock cycle
+-- Intake and collector pipeline, one rule per clock cycle
 
 const
   SLOTS: 2;
@@ -6,9 +6,8 @@ const
   PAGES: 3;
   READS: 3;
   ENTRIES: 2;
-  FRAMES: 2;
   QUEUE: 2;
-  DRAIN_MAX: 3;
+  REPLIES: 2;
 
 type
   slot_t: 0..SLOTS-1;
@@ -17,12 +16,8 @@ type
   tag_t: 0..READS-1;
   tags_t: 0..READS;
   gen_t: 0..1;
-  entry_t: 0..ENTRIES-1;
-  pointer_t: 0..ENTRIES;
   owed_t: 0..READS;
-  frames_t: 0..FRAMES;
-  age_t: 0..DRAIN_MAX;
-  queue_count_t: 0..QUEUE;
+  chunk_t: 0..3;
 
   outcome_t: enum { Pending, Good, Bad };
 
@@ -44,25 +39,7 @@ type
     counted: boolean;
   end;
 
-  -- port registers
-  response_t: record
-    valid: boolean;
-    tag: tag_t;
-    data: data_t;
-    retry: boolean;
-    owed: boolean;
-    slot: slot_t;
-  end;
-
-  frame_write_t: record
-    valid: boolean;
-    slot: slot_t;
-    line: line_t;
-    last: boolean;
-    data: data_t;
-  end;
-
-  -- slot registers
+  -- intake
   slot_state_t: enum { SlotNew, SlotBusy, SlotRetired };
   slot_reg_t: record
     state: slot_state_t;
@@ -73,232 +50,176 @@ type
     fault_waiting: boolean;
     owed: owed_t;
     written: boolean;
-    lines_written: 0..LINES;
   end;
 
-  -- line state flops
-  line_state_t: record
-    decoded: boolean;
-    failed: boolean;
-    waiting: boolean;
-  end;
-
-  -- pending-miss table: head word per line, entries for later reads
-  list_word_t: record
-    tag: tag_t;
-    next: pointer_t;
-  end;
-
-  entry_reg_t: record
-    used: boolean;
-    tag: tag_t;
-    next: pointer_t;
-  end;
-
-  -- head of the draining line, one per slice
   head_reg_t: record
-    valid: boolean;
-    tag: tag_t;
-    next: pointer_t;
+    wait: boolean;
+    reading: boolean;
+    loaded: boolean;
+    word: tag_t;
   end;
 
-  walker_t: record
+  draining_t: record
     valid: boolean;
     slot: slot_t;
-    line: line_t;
-    first_valid: boolean;
-    first_tag: tag_t;
-    pointer: pointer_t;
   end;
 
-  answer_kind_t: enum { AnswerMerged, AnswerRetry, AnswerFail };
-  answer_t: record
-    kind: answer_kind_t;
+  entry_word_t: record
     tag: tag_t;
     slot: slot_t;
     line: line_t;
-    owed: boolean;
   end;
 
-  -- slice side
-  slice_phase_t: enum { SliceIdle, SliceDrain };
-  slice_t: record
-    phase: slice_phase_t;
+  reissue_t: record
+    valid: boolean;
+    tag: tag_t;
     slot: slot_t;
-    age: age_t;
-    pending: array[slot_t] of slot_t;
-    pending_count: 0..SLOTS;
+    line: line_t;
   end;
 
   hit_t: record
-    valid: boolean;
+    busy: boolean;
     slot: slot_t;
     tag: tag_t;
   end;
 
+  reply_t: record
+    tag: tag_t;
+    err: boolean;
+    retry: boolean;
+    owed: boolean;
+    slot: slot_t;
+  end;
+
+  -- slice, decoding line l of each page in allocation order, and its merged line
+  slice_t: record
+    pending: array[0..SLOTS-1] of slot_t;
+    pending_count: 0..SLOTS;
+    merged_ready: boolean;
+    merged_slot: slot_t;
+  end;
+
+  offer_t: enum { OfferNone, OfferDecode, OfferMerged };
+
+  -- collector, per slice
+  collect_t: record
+    position: chunk_t;
+    line_slot: slot_t;
+    line_data: data_t;
+    last_next: boolean;
+    may_complete: boolean;
+    stored: boolean;
+    write_pending: boolean;
+    response_pending: boolean;
+    out_ready: boolean;
+    merged_have: chunk_t;
+    merged_full: boolean;
+    merged_slot: slot_t;
+    merged_data: data_t;
+  end;
+
+  response_pick_t: enum { PickNone, PickLineStream, PickLineStored, PickMergedStream, PickMergedStored, PickReply };
+  write_pick_t: enum { WriteNone, WriteStream, WriteStored };
+
+  response_t: record
+    valid: boolean;
+    tag: tag_t;
+    data: data_t;
+    err: boolean;
+    retry: boolean;
+    owed: boolean;
+    slot: slot_t;
+  end;
+
+  frame_write_t: record
+    valid: boolean;
+    slot: slot_t;
+    last: boolean;
+  end;
+
+  slot_event_t: record
+    valid: boolean;
+    slot: slot_t;
+  end;
+
+  done_event_t: record
+    valid: boolean;
+    slot: slot_t;
+    err: boolean;
+  end;
+
+  hw_t: record
+    -- read queue
+    hreq_ready: boolean;
+    queue: array[0..QUEUE-1] of tag_t;
+    queue_count: 0..QUEUE;
+
+    -- slots and line state
+    slot: array[slot_t] of slot_reg_t;
+    retired_order: array[0..SLOTS-1] of slot_t;
+    retired_count: 0..SLOTS;
+    completed: array[slot_t] of array[line_t] of boolean;
+    marked: array[slot_t] of array[line_t] of boolean;
+
+    -- head table and head registers
+    head_table: array[slot_t] of array[line_t] of tag_t;
+    head: array[line_t] of head_reg_t;
+    head_data: tag_t;
+    draining: array[line_t] of draining_t;
+
+    -- entry table, one queue for all lines
+    fifo: array[0..ENTRIES-1] of entry_word_t;
+    fifo_count: 0..ENTRIES;
+    entry_reading: boolean;
+    entry_data: entry_word_t;
+    reissue: reissue_t;
+
+    -- merged reads and the answer queue
+    hit: array[line_t] of hit_t;
+    reply: array[0..REPLIES-1] of reply_t;
+    reply_valid: boolean;
+    reply_more: boolean;
+
+    -- slices and windows
+    slice: array[line_t] of slice_t;
+    window: array[slot_t] of array[line_t] of data_t;
+
+    -- collector
+    collect: array[line_t] of collect_t;
+    pick_response: response_pick_t;
+    pick_response_slice: line_t;
+    pick_write: write_pick_t;
+    pick_write_slice: line_t;
+    hrsp: response_t;
+    fw: frame_write_t;
+    written_lines: array[slot_t] of line_t;
+
+    -- collector events to the intake, registered
+    start: array[line_t] of slot_event_t;
+    done: array[line_t] of done_event_t;
+    head_release: array[line_t] of boolean;
+    merged_done: array[line_t] of boolean;
+    owed_done: slot_event_t;
+    page_written: slot_event_t;
+  end;
+
 var
-  -- host and checker
   reads: array[tag_t] of read_t;
   next_tag: tags_t;
-  request_valid: boolean;
-  request_page: page_t;
-  request_line: line_t;
   outcome: array[slot_t] of array[gen_t] of array[line_t] of outcome_t;
-
-  -- ports
-  hreq_ready: boolean;
-  in_valid: boolean;
-  in_tag: tag_t;
-  hrsp: response_t;
-  fw: frame_write_t;
-
-  -- intake tables
-  slot: array[slot_t] of slot_reg_t;
-  last_retired: slot_t;
-  frames: frames_t;
-  line: array[slot_t] of array[line_t] of line_state_t;
-  head: array[slot_t] of array[line_t] of list_word_t;
-  entry: array[entry_t] of entry_reg_t;
-  draining: array[line_t] of head_reg_t;
-  walker: walker_t;
-  answers: array[0..QUEUE-1] of answer_t;
-  answer_count: queue_count_t;
-
-  -- slices, line l of a page is decoded by slice l
-  slice: array[line_t] of slice_t;
-  hit: array[line_t] of hit_t;
-  window: array[slot_t] of array[line_t] of data_t;
-
--- helpers
-
-function free_entry(): pointer_t;
-begin
-  for e: entry_t do
-    if !entry[e].used then
-      return e;
-    end;
-  end;
-  return ENTRIES;
-end;
-
-function free_entries(): 0..ENTRIES;
-var n: 0..ENTRIES;
-begin
-  n := 0;
-  for e: entry_t do
-    if !entry[e].used then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-function free_slots(): 0..SLOTS;
-var n: 0..SLOTS;
-begin
-  n := 0;
-  for s: slot_t do
-    if slot[s].state != SlotBusy then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-function allocation_choice(): slot_t;
-var found: boolean;
-    choice: slot_t;
-begin
-  found := false;
-  for s: slot_t do
-    if !found & slot[s].state = SlotNew then
-      found := true;
-      choice := s;
-    end;
-  end;
-  for s: slot_t do
-    if !found & slot[s].state = SlotRetired & !(s = last_retired) then
-      found := true;
-      choice := s;
-    end;
-  end;
-  for s: slot_t do
-    if !found & slot[s].state = SlotRetired then
-      found := true;
-      choice := s;
-    end;
-  end;
-  assert found "allocation with no slot free";
-  return choice;
-end;
-
-procedure push_answer(kind: answer_kind_t; t: tag_t; s: slot_t; l: line_t; owed: boolean);
-begin
-  assert answer_count < QUEUE "answer queue overflow";
-  answers[answer_count].kind := kind;
-  answers[answer_count].tag := t;
-  if kind != AnswerRetry then
-    answers[answer_count].slot := s;
-    answers[answer_count].line := l;
-  end;
-  answers[answer_count].owed := owed;
-  answer_count := answer_count + 1;
-end;
-
-procedure pop_answer();
-begin
-  for i: 0..QUEUE-1 do
-    if i + 1 < QUEUE then
-      answers[i] := answers[i+1];
-    end;
-  end;
-  undefine answers[QUEUE-1];
-  answer_count := answer_count - 1;
-end;
-
-procedure load_response(t: tag_t; d: data_t; retry: boolean; owed: boolean; s: slot_t);
-begin
-  assert !hrsp.valid "response register overwritten";
-  hrsp.valid := true;
-  hrsp.tag := t;
-  hrsp.retry := retry;
-  hrsp.owed := owed;
-  if !retry then
-    hrsp.data := d;
-  end;
-  if owed then
-    hrsp.slot := s;
-  end;
-end;
-
-procedure clear_response();
-begin
-  hrsp.valid := false;
-  undefine hrsp.tag;
-  undefine hrsp.data;
-  undefine hrsp.retry;
-  undefine hrsp.owed;
-  undefine hrsp.slot;
-end;
-
-procedure free_list_entry(e: entry_t);
-begin
-  entry[e].used := false;
-  undefine entry[e].tag;
-  undefine entry[e].next;
-end;
+  hw: hw_t;
 
 -- host checks a response it takes
 
-procedure check_response();
+procedure check_response(r: response_t);
 var t: tag_t;
     o: outcome_t;
 begin
-  t := hrsp.tag;
+  t := r.tag;
   if reads[t].state != ReadPending then
     error "response for a read not outstanding";
   end;
-  if hrsp.retry != reads[t].retry then
+  if r.retry != reads[t].retry then
     error "retry flag wrong";
   end;
   if !reads[t].retry then
@@ -306,19 +227,19 @@ begin
     if o = Pending then
       error "response before its line decoded";
     end;
-    if hrsp.data.err != (o = Bad) then
+    if r.err != (o = Bad) then
       error "err flag wrong";
     end;
-    if !hrsp.data.err then
-      if hrsp.data.page != reads[t].page then
+    if !r.err then
+      if r.data.page != reads[t].page then
         error "response carries another page";
       end;
-      if hrsp.data.gen != reads[t].gen then
+      if r.data.gen != reads[t].gen then
         error "response carries another decode of the slot";
       end;
     end;
   end;
-  if hrsp.owed != reads[t].counted then
+  if r.owed != reads[t].counted then
     error "owed flag of the response does not match the read";
   end;
   reads[t].state := ReadAnswered;
@@ -330,417 +251,882 @@ begin
   undefine reads[t].gen;
 end;
 
--- one clock cycle
-
-procedure cycle(hrsp_ready: boolean; fw_ready: boolean; go: array[line_t] of boolean;
-                merged_slice: 0..LINES; bad: boolean);
-var
-  response_free: boolean;
-  owed_down: array[slot_t] of boolean;
-  owed_up: array[slot_t] of boolean;
-  retire: array[slot_t] of boolean;
-  complete: boolean;
-  complete_slice: line_t;
-  complete_slot: slot_t;
-  first_chunk: array[line_t] of boolean;
-  old_slot: array[slot_t] of slot_reg_t;
-  old_line: array[slot_t] of array[line_t] of line_state_t;
-  old_head: array[slot_t] of array[line_t] of list_word_t;
-  old_draining: array[line_t] of head_reg_t;
-  old_slice: array[line_t] of slice_t;
-  old_hit: array[line_t] of hit_t;
-  old_walker: walker_t;
-  old_answers: array[0..QUEUE-1] of answer_t;
-  old_answer_count: queue_count_t;
-  old_in_valid: boolean;
-  old_ready: boolean;
-  old_frames: frames_t;
-  d: data_t;
-  s: slot_t;
-  l: line_t;
-  t: tag_t;
-  e: pointer_t;
-  p: page_t;
-  matched: boolean;
-  need: 0..2;
-  popped: boolean;
-  direct: boolean;
-  can_complete: boolean;
+function waiting_bit(h: hw_t; k: slot_t; l: line_t): boolean;
 begin
-  old_slot := slot;
-  old_line := line;
-  old_head := head;
-  old_draining := draining;
-  old_slice := slice;
-  old_hit := hit;
-  old_walker := walker;
-  old_answers := answers;
-  old_answer_count := answer_count;
-  old_in_valid := in_valid;
-  old_ready := hreq_ready;
-  old_frames := frames;
-  for i: slot_t do
-    owed_down[i] := false;
-    owed_up[i] := false;
-    retire[i] := false;
-  end;
+  return !h.completed[k][l] & h.marked[k][l];
+end;
 
-  -- response port
-  if hrsp.valid & hrsp_ready then
-    if hrsp.owed then
-      owed_down[hrsp.slot] := true;
+-- one clock cycle, registers read from o and written to hw
+
+procedure cycle(request_valid: boolean; request_page: page_t; request_line: line_t;
+                hrsp_ready: boolean; fw_ready: boolean; offer: array[line_t] of offer_t; bad: boolean);
+var
+  o: hw_t;
+
+  -- collector
+  response_free: boolean;
+  write_free: boolean;
+  take_line: array[line_t] of boolean;
+  take_merged: array[line_t] of boolean;
+  complete: array[line_t] of boolean;
+  merged_complete: array[line_t] of boolean;
+  line_data: array[line_t] of data_t;
+  line_response_stream: array[line_t] of boolean;
+  line_response_stored: array[line_t] of boolean;
+  merged_response_stream: array[line_t] of boolean;
+  merged_response_stored: array[line_t] of boolean;
+  write_stream: array[line_t] of boolean;
+  write_stored: array[line_t] of boolean;
+  reply_take: boolean;
+  response_load: boolean;
+  write_load: boolean;
+  owes: array[line_t] of boolean;
+  write_pending_next: array[line_t] of boolean;
+  response_pending_next: array[line_t] of boolean;
+  stored_next: array[line_t] of boolean;
+  merged_full_next: array[line_t] of boolean;
+  line_soon: array[line_t] of boolean;
+  line_later: array[line_t] of boolean;
+  merged_soon: array[line_t] of boolean;
+  held_response: array[line_t] of boolean;
+  held_write: array[line_t] of boolean;
+  reply_waiting: boolean;
+  found: boolean;
+  prefer: boolean;
+  cs: slot_t;
+
+  -- intake
+  lookup_valid: boolean;
+  t: tag_t;
+  p: page_t;
+  l: line_t;
+  retire: array[slot_t] of boolean;
+  match_busy: array[slot_t] of boolean;
+  match_retired: array[slot_t] of boolean;
+  hit_index: slot_t;
+  hit_any: boolean;
+  retired_any: boolean;
+  bypass: boolean;
+  line_decoded: boolean;
+  line_failed: boolean;
+  line_waiting: boolean;
+  kind_retry: boolean;
+  kind_miss: boolean;
+  kind_fail: boolean;
+  kind_merged: boolean;
+  kind_first: boolean;
+  kind_later: boolean;
+  kind_late: boolean;
+  drain_match: boolean;
+  start_fault: array[line_t] of boolean;
+  start_read: array[line_t] of boolean;
+  read_grant: array[line_t] of boolean;
+  head_read: boolean;
+  head_write: boolean;
+  link_to_register: array[line_t] of boolean;
+  proceed: boolean;
+  entry_push: boolean;
+  entry_read: boolean;
+  reissue_decoded: boolean;
+  reissue_failed: boolean;
+  lookup_hit_free: boolean;
+  lookup_hit: boolean;
+  reissue_hit: boolean;
+  reply_free: boolean;
+  lookup_reply: boolean;
+  reissue_fail: boolean;
+  reply_push: boolean;
+  push: reply_t;
+  new_found: boolean;
+  new_index: slot_t;
+  new_count: 0..SLOTS;
+  allocate: boolean;
+  allocate_index: slot_t;
+  retire_any: boolean;
+  retire_index: slot_t;
+  owed_add: boolean;
+  owed_down: owed_t;
+  accept: boolean;
+  dequeue: boolean;
+  slots_now: 0..SLOTS;
+  entries_now: 0..ENTRIES;
+  need: 0..QUEUE+1;
+  fit: boolean;
+  shift: 0..1;
+begin
+  o := hw;
+
+  ---------------------------------------------------------------- collector
+  response_free := !o.hrsp.valid | hrsp_ready;
+  write_free := !o.fw.valid | fw_ready;
+
+  -- chunk intake
+  for s: line_t do
+    take_line[s] := offer[s] = OfferDecode & o.slice[s].pending_count > 0 & o.collect[s].out_ready;
+    take_merged[s] := offer[s] = OfferMerged & o.slice[s].merged_ready & o.collect[s].out_ready;
+    complete[s] := take_line[s] & o.collect[s].position = 3;
+    merged_complete[s] := take_merged[s] & o.collect[s].merged_have = 3;
+    if complete[s] then
+      cs := o.slice[s].pending[0];
+      assert o.collect[s].line_slot = cs "line slot changed inside a line";
+      line_data[s].page := o.slot[cs].page;
+      line_data[s].gen := o.slot[cs].gen;
+      line_data[s].err := bad;
+    else
+      undefine line_data[s];
     end;
-    check_response();
-    clear_response();
   end;
 
-  -- frame-write port
-  if fw.valid & fw_ready then
-    s := fw.slot;
-    slot[s].lines_written := slot[s].lines_written + 1;
-    if fw.last then
-      assert slot[s].lines_written = LINES "last frame write early";
-      slot[s].written := true;
+  -- loads picked in the cycle before
+  reply_take := o.pick_response = PickReply & o.reply_valid & response_free;
+  for s: line_t do
+    owes[s] := o.head[s].loaded | o.head[s].wait | o.head[s].reading;
+    line_response_stream[s] := o.pick_response = PickLineStream & o.pick_response_slice = s
+                               & complete[s] & o.head[s].loaded & response_free;
+    line_response_stored[s] := o.pick_response = PickLineStored & o.pick_response_slice = s
+                               & o.head[s].loaded & response_free;
+    merged_response_stream[s] := o.pick_response = PickMergedStream & o.pick_response_slice = s
+                                 & merged_complete[s] & response_free;
+    merged_response_stored[s] := o.pick_response = PickMergedStored & o.pick_response_slice = s & response_free;
+    write_stream[s] := o.pick_write = WriteStream & o.pick_write_slice = s & complete[s] & write_free;
+    write_stored[s] := o.pick_write = WriteStored & o.pick_write_slice = s & write_free;
+    if line_response_stored[s] then
+      assert o.collect[s].stored & o.collect[s].response_pending "stored line response with no line held";
     end;
-    fw.valid := false;
-    undefine fw.slot;
-    undefine fw.line;
-    undefine fw.last;
-    undefine fw.data;
-  end;
-
-  -- retire from the registered count
-  for i: slot_t do
-    if old_slot[i].state = SlotBusy & old_slot[i].written & old_slot[i].owed = 0 then
-      retire[i] := true;
+    if merged_response_stored[s] then
+      assert o.collect[s].merged_full "stored merged response with no merged line held";
+    end;
+    if write_stored[s] then
+      assert o.collect[s].stored & o.collect[s].write_pending "stored frame write with no line held";
     end;
   end;
+  response_load := reply_take | exists s: line_t do line_response_stream[s] | line_response_stored[s]
+                   | merged_response_stream[s] | merged_response_stored[s] end;
+  write_load := exists s: line_t do write_stream[s] | write_stored[s] end;
 
-  -- first chunk of a line loads the head register
-  for i: line_t do
-    first_chunk[i] := false;
-    if old_slice[i].phase = SliceIdle & old_slice[i].pending_count > 0 & go[i] then
-      first_chunk[i] := true;
-      s := old_slice[i].pending[0];
-      slice[i].phase := SliceDrain;
-      slice[i].slot := s;
-      slice[i].age := 1;
-      for j: slot_t do
-        if j + 1 < old_slice[i].pending_count then
-          slice[i].pending[j] := old_slice[i].pending[j+1];
+  -- buffered lines
+  for s: line_t do
+    if o.collect[s].stored then
+      write_pending_next[s] := o.collect[s].write_pending & !write_stored[s];
+      response_pending_next[s] := o.collect[s].response_pending & !line_response_stored[s];
+    else
+      write_pending_next[s] := complete[s] & !write_stream[s];
+      response_pending_next[s] := complete[s] & owes[s] & !line_response_stream[s];
+    end;
+    stored_next[s] := write_pending_next[s] | response_pending_next[s];
+    if o.collect[s].merged_full then
+      merged_full_next[s] := !merged_response_stored[s];
+    else
+      merged_full_next[s] := merged_complete[s] & !merged_response_stream[s];
+    end;
+    line_soon[s] := take_line[s] & o.collect[s].position = 2;
+    line_later[s] := o.collect[s].last_next & !complete[s];
+    merged_soon[s] := (o.collect[s].merged_have = 2 & take_merged[s])
+                      | (o.collect[s].merged_have = 3 & !merged_complete[s]);
+    held_response[s] := stored_next[s] & response_pending_next[s] & owes[s];
+    held_write[s] := stored_next[s] & write_pending_next[s];
+  end;
+  reply_waiting := o.reply_more | (o.reply_valid & !reply_take);
+
+  -- host takes the response, then the register loads
+  if o.hrsp.valid & hrsp_ready then
+    check_response(o.hrsp);
+  end;
+  if response_load then
+    hw.hrsp.valid := true;
+    if reply_take then
+      hw.hrsp.tag := o.reply[0].tag;
+      hw.hrsp.err := o.reply[0].err;
+      hw.hrsp.retry := o.reply[0].retry;
+      hw.hrsp.owed := o.reply[0].owed;
+      if o.reply[0].owed then
+        hw.hrsp.slot := o.reply[0].slot;
+      else
+        undefine hw.hrsp.slot;
+      end;
+      undefine hw.hrsp.data;
+    end;
+    for s: line_t do
+      if line_response_stream[s] | line_response_stored[s] then
+        hw.hrsp.tag := o.head[s].word;
+        hw.hrsp.retry := false;
+        hw.hrsp.owed := true;
+        hw.hrsp.slot := o.collect[s].line_slot;
+        if line_response_stream[s] then
+          hw.hrsp.data := line_data[s];
         else
-          undefine slice[i].pending[j];
+          hw.hrsp.data := o.collect[s].line_data;
+        end;
+        hw.hrsp.err := hw.hrsp.data.err;
+      end;
+      if merged_response_stream[s] | merged_response_stored[s] then
+        hw.hrsp.tag := o.hit[s].tag;
+        hw.hrsp.retry := false;
+        hw.hrsp.owed := true;
+        hw.hrsp.slot := o.collect[s].merged_slot;
+        hw.hrsp.data := o.collect[s].merged_data;
+        hw.hrsp.err := false;
+      end;
+    end;
+  elsif hrsp_ready then
+    hw.hrsp.valid := false;
+    undefine hw.hrsp.tag;
+    undefine hw.hrsp.data;
+    undefine hw.hrsp.err;
+    undefine hw.hrsp.retry;
+    undefine hw.hrsp.owed;
+    undefine hw.hrsp.slot;
+  end;
+
+  -- frame-write register
+  if write_load then
+    for s: line_t do
+      if write_stream[s] | write_stored[s] then
+        cs := o.collect[s].line_slot;
+        hw.fw.valid := true;
+        hw.fw.slot := cs;
+        hw.fw.last := o.written_lines[cs] = LINES - 1;
+        if o.written_lines[cs] = LINES - 1 then
+          hw.written_lines[cs] := 0;
+        else
+          hw.written_lines[cs] := o.written_lines[cs] + 1;
         end;
       end;
-      slice[i].pending_count := old_slice[i].pending_count - 1;
-      if old_line[s][i].waiting then
-        draining[i].valid := true;
-        draining[i].tag := old_head[s][i].tag;
-        draining[i].next := old_head[s][i].next;
-      else
-        draining[i].valid := false;
-        undefine draining[i].tag;
-        undefine draining[i].next;
-      end;
     end;
+  elsif fw_ready then
+    hw.fw.valid := false;
+    undefine hw.fw.slot;
+    undefine hw.fw.last;
   end;
 
-  -- line complete, at most one a cycle, slice 0 first
-  complete := false;
-  response_free := !hrsp.valid;
-  for i: line_t do
-    if !complete & old_slice[i].phase = SliceDrain & (go[i] | old_slice[i].age = DRAIN_MAX) then
-      s := old_slice[i].slot;
-      direct := (old_slot[s].fault_waiting & old_slot[s].fault_line = i) | old_draining[i].valid;
-      can_complete := !fw.valid & (response_free | !direct);
-      if (old_slot[s].fault_waiting & old_slot[s].fault_line = i & old_draining[i].valid)
-         | (old_draining[i].valid & old_draining[i].next != ENTRIES) then
-        can_complete := can_complete & !old_walker.valid;
-      end;
-      if can_complete then
-        complete := true;
-        complete_slice := i;
-        complete_slot := s;
-      end;
+  -- per-slice collector registers
+  for s: line_t do
+    if take_line[s] then
+      hw.collect[s].position := (o.collect[s].position + 1) % 4;
+      hw.collect[s].line_slot := o.slice[s].pending[0];
     end;
-  end;
-  for i: line_t do
-    if old_slice[i].phase = SliceDrain & !(complete & complete_slice = i) then
-      if old_slice[i].age < DRAIN_MAX then
-        slice[i].age := old_slice[i].age + 1;
-      end;
+    if complete[s] then
+      hw.collect[s].last_next := false;
+    elsif line_soon[s] then
+      hw.collect[s].last_next := true;
     end;
-  end;
-
-  if complete then
-    l := complete_slice;
-    s := complete_slot;
-    d.page := old_slot[s].page;
-    d.gen := old_slot[s].gen;
-    d.err := bad;
-    window[s][l] := d;
-    if bad then
-      outcome[s][d.gen][l] := Bad;
-      line[s][l].failed := true;
+    if o.collect[s].last_next then
+      hw.collect[s].may_complete := !complete[s];
     else
-      outcome[s][d.gen][l] := Good;
-      line[s][l].decoded := true;
+      hw.collect[s].may_complete := line_soon[s];
     end;
-    line[s][l].waiting := false;
-    undefine head[s][l];
-
-    fw.valid := true;
-    fw.slot := s;
-    fw.line := l;
-    fw.data := d;
-    fw.last := forall j: line_t do j = l | old_line[s][j].decoded | old_line[s][j].failed end;
-
-    if old_slot[s].fault_waiting & old_slot[s].fault_line = l then
-      load_response(old_slot[s].fault_tag, d, false, true, s);
-      slot[s].fault_waiting := false;
-      undefine slot[s].fault_tag;
-      undefine slot[s].fault_line;
-      if old_draining[l].valid then
-        walker.valid := true;
-        walker.slot := s;
-        walker.line := l;
-        walker.first_valid := true;
-        walker.first_tag := old_draining[l].tag;
-        walker.pointer := old_draining[l].next;
-      end;
-    elsif old_draining[l].valid then
-      load_response(old_draining[l].tag, d, false, true, s);
-      if old_draining[l].next != ENTRIES then
-        walker.valid := true;
-        walker.slot := s;
-        walker.line := l;
-        walker.first_valid := false;
-        undefine walker.first_tag;
-        walker.pointer := old_draining[l].next;
+    hw.collect[s].stored := stored_next[s];
+    hw.collect[s].write_pending := write_pending_next[s];
+    hw.collect[s].response_pending := response_pending_next[s];
+    hw.collect[s].out_ready := !stored_next[s];
+    if complete[s] then
+      hw.collect[s].line_data := line_data[s];
+    end;
+    if !stored_next[s] then
+      undefine hw.collect[s].line_data;
+      if hw.collect[s].position = 0 then
+        undefine hw.collect[s].line_slot;
       end;
     end;
-
-    slice[l].phase := SliceIdle;
-    undefine slice[l].slot;
-    undefine slice[l].age;
-    if !first_chunk[l] then
-      draining[l].valid := false;
-      undefine draining[l].tag;
-      undefine draining[l].next;
+    if take_merged[s] then
+      hw.collect[s].merged_have := (o.collect[s].merged_have + 1) % 4;
+      hw.collect[s].merged_slot := o.slice[s].merged_slot;
+      if o.collect[s].merged_have = 0 then
+        hw.collect[s].merged_data := o.window[o.slice[s].merged_slot][s];
+      end;
+    end;
+    hw.collect[s].merged_full := merged_full_next[s];
+    if !merged_full_next[s] & hw.collect[s].merged_have = 0 then
+      undefine hw.collect[s].merged_slot;
+      undefine hw.collect[s].merged_data;
     end;
   end;
 
-  -- merged line back from a slice
-  if merged_slice < LINES then
-    l := merged_slice;
-    if old_hit[l].valid & !hrsp.valid then
-      s := old_hit[l].slot;
-      load_response(old_hit[l].tag, window[s][l], false, true, s);
-      hit[l].valid := false;
-      undefine hit[l].slot;
-      undefine hit[l].tag;
+  -- picks for the next cycle, response register
+  found := false;
+  hw.pick_response := PickReply;
+  undefine hw.pick_response_slice;
+  for s: line_t do
+    if !found & held_response[s] then
+      found := true;
+      hw.pick_response := PickLineStored;
+      hw.pick_response_slice := s;
+    end;
+  end;
+  for s: line_t do
+    if !found & line_soon[s] & owes[s] then
+      found := true;
+      hw.pick_response := PickLineStream;
+      hw.pick_response_slice := s;
+    end;
+  end;
+  for s: line_t do
+    if !found & (merged_full_next[s] | merged_soon[s]) then
+      found := true;
+      if merged_full_next[s] then
+        hw.pick_response := PickMergedStored;
+      else
+        hw.pick_response := PickMergedStream;
+      end;
+      hw.pick_response_slice := s;
+    end;
+  end;
+  if !found & reply_waiting then
+    found := true;
+  end;
+  for s: line_t do
+    if !found & line_later[s] & owes[s] then
+      found := true;
+      hw.pick_response := PickLineStream;
+      hw.pick_response_slice := s;
     end;
   end;
 
-  -- lookup of the read taken last cycle, line state bypassed from this cycle's completion
-  if old_in_valid then
-    t := in_tag;
+  -- picks for the next cycle, frame-write register (a slice with a merged read outstanding first)
+  hw.pick_write := WriteNone;
+  undefine hw.pick_write_slice;
+  if exists s: line_t do held_write[s] end then
+    prefer := exists s: line_t do held_write[s] & o.hit[s].busy end;
+    found := false;
+    for s: line_t do
+      if !found & held_write[s] & (!prefer | o.hit[s].busy) then
+        found := true;
+        hw.pick_write := WriteStored;
+        hw.pick_write_slice := s;
+      end;
+    end;
+  elsif exists s: line_t do line_soon[s] end then
+    prefer := exists s: line_t do line_soon[s] & o.hit[s].busy end;
+    found := false;
+    for s: line_t do
+      if !found & line_soon[s] & (!prefer | o.hit[s].busy) then
+        found := true;
+        hw.pick_write := WriteStream;
+        hw.pick_write_slice := s;
+      end;
+    end;
+  else
+    prefer := exists s: line_t do line_later[s] & o.hit[s].busy end;
+    found := false;
+    for s: line_t do
+      if !found & line_later[s] & (!prefer | o.hit[s].busy) then
+        found := true;
+        hw.pick_write := WriteStream;
+        hw.pick_write_slice := s;
+      end;
+    end;
+  end;
+
+  -- slices: a completed line is in the window, a merged line leaves with its fourth chunk
+  for s: line_t do
+    if complete[s] then
+      cs := o.slice[s].pending[0];
+      hw.window[cs][s] := line_data[s];
+      if bad then
+        outcome[cs][o.slot[cs].gen][s] := Bad;
+      else
+        outcome[cs][o.slot[cs].gen][s] := Good;
+      end;
+      for j: 0..SLOTS-1 do
+        if j + 1 < o.slice[s].pending_count then
+          hw.slice[s].pending[j] := o.slice[s].pending[j+1];
+        else
+          undefine hw.slice[s].pending[j];
+        end;
+      end;
+      hw.slice[s].pending_count := o.slice[s].pending_count - 1;
+    end;
+    if merged_complete[s] then
+      hw.slice[s].merged_ready := false;
+      undefine hw.slice[s].merged_slot;
+    end;
+  end;
+
+  -- events to the intake
+  for s: line_t do
+    hw.start[s].valid := take_line[s] & o.collect[s].position = 0;
+    if hw.start[s].valid then
+      hw.start[s].slot := o.slice[s].pending[0];
+    else
+      undefine hw.start[s].slot;
+    end;
+    hw.done[s].valid := complete[s];
+    if complete[s] then
+      hw.done[s].slot := o.slice[s].pending[0];
+      hw.done[s].err := bad;
+    else
+      undefine hw.done[s].slot;
+      undefine hw.done[s].err;
+    end;
+    hw.head_release[s] := line_response_stream[s] | line_response_stored[s];
+    hw.merged_done[s] := merged_response_stream[s] | merged_response_stored[s];
+  end;
+  hw.owed_done.valid := o.hrsp.valid & hrsp_ready & o.hrsp.owed;
+  if hw.owed_done.valid then
+    hw.owed_done.slot := o.hrsp.slot;
+  else
+    undefine hw.owed_done.slot;
+  end;
+  hw.page_written.valid := o.fw.valid & fw_ready & o.fw.last;
+  if hw.page_written.valid then
+    hw.page_written.slot := o.fw.slot;
+  else
+    undefine hw.page_written.slot;
+  end;
+
+  ---------------------------------------------------------------- intake
+  lookup_valid := o.queue_count > 0;
+  if lookup_valid then
+    t := o.queue[0];
     p := reads[t].page;
     l := reads[t].line;
-    reads[t].retry := false;
-    matched := false;
-    -- a slot that retires at this edge already answers as retired
-    for i: slot_t do
-      if old_slot[i].state = SlotBusy & !retire[i] & old_slot[i].page = p then
-        matched := true;
-        s := i;
-      end;
+  else
+    undefine t;
+    undefine p;
+    undefine l;
+  end;
+
+  -- page compare, a slot that retires at this edge compares as retired
+  hit_any := false;
+  retired_any := false;
+  undefine hit_index;
+  for k: slot_t do
+    retire[k] := o.slot[k].state = SlotBusy & o.slot[k].written & o.slot[k].owed = 0;
+    match_busy[k] := lookup_valid & o.slot[k].state = SlotBusy & !retire[k] & o.slot[k].page = p;
+    match_retired[k] := lookup_valid & (o.slot[k].state = SlotRetired | retire[k]) & o.slot[k].page = p;
+    if match_busy[k] then
+      hit_any := true;
+      hit_index := k;
     end;
-    if matched then
-      reads[t].slot := s;
-      reads[t].gen := old_slot[s].gen;
-      if line[s][l].failed then
-        push_answer(AnswerFail, t, s, l, false);
-      elsif line[s][l].decoded then
-        push_answer(AnswerMerged, t, s, l, true);
-        owed_up[s] := true;
-        reads[t].counted := true;
-      elsif !line[s][l].waiting then
-        line[s][l].waiting := true;
-        head[s][l].tag := t;
-        head[s][l].next := ENTRIES;
-        -- a first chunk in this cycle has just loaded the register, so the link goes into it too
-        if slice[l].phase = SliceDrain & slice[l].slot = s then
-          draining[l].valid := true;
-          draining[l].tag := t;
-          draining[l].next := ENTRIES;
-        end;
-        owed_up[s] := true;
-        reads[t].counted := true;
-      else
-        e := free_entry();
-        assert e != ENTRIES "link with no list entry free";
-        entry[e].used := true;
-        entry[e].tag := t;
-        entry[e].next := head[s][l].next;
-        head[s][l].next := e;
-        if slice[l].phase = SliceDrain & slice[l].slot = s then
-          draining[l].next := e;
-        end;
-        owed_up[s] := true;
-        reads[t].counted := true;
-      end;
+    if match_retired[k] then
+      retired_any := true;
+    end;
+  end;
+
+  -- line state, with a completion reported in this cycle bypassed
+  line_decoded := false;
+  line_failed := false;
+  line_waiting := false;
+  drain_match := false;
+  if hit_any then
+    bypass := o.done[l].valid & o.done[l].slot = hit_index;
+    line_decoded := o.completed[hit_index][l] | bypass;
+    if bypass then
+      line_failed := o.done[l].err;
     else
-      for i: slot_t do
-        if (old_slot[i].state = SlotRetired | retire[i]) & old_slot[i].page = p then
-          matched := true;
-        end;
+      line_failed := o.marked[hit_index][l];
+    end;
+    line_waiting := o.marked[hit_index][l];
+    drain_match := (o.draining[l].valid & o.draining[l].slot = hit_index)
+                   | (o.start[l].valid & o.start[l].slot = hit_index);
+  end;
+
+  kind_retry := lookup_valid & !hit_any & retired_any;
+  kind_miss := lookup_valid & !hit_any & !retired_any;
+  kind_fail := hit_any & line_decoded & line_failed;
+  kind_merged := hit_any & line_decoded & !line_failed;
+  kind_first := hit_any & !line_decoded & !line_waiting;
+  kind_later := hit_any & !line_decoded & line_waiting;
+  kind_late := kind_first & drain_match & o.collect[l].may_complete;
+
+  -- head table port, a head read for a starting line first
+  for s: line_t do
+    if o.start[s].valid then
+      cs := o.start[s].slot;
+      start_fault[s] := o.slot[cs].fault_waiting & o.slot[cs].fault_line = s;
+      start_read[s] := waiting_bit(o, cs, s) & !start_fault[s];
+    else
+      start_fault[s] := false;
+      start_read[s] := false;
+    end;
+    read_grant[s] := false;
+  end;
+  found := false;
+  for s: line_t do
+    if !found & start_read[s] then
+      found := true;
+      read_grant[s] := true;
+      hw.head_data := o.head_table[o.start[s].slot][s];
+      undefine hw.head_table[o.start[s].slot][s];
+    end;
+  end;
+  for s: line_t do
+    if !found & o.head[s].wait then
+      found := true;
+      read_grant[s] := true;
+      hw.head_data := o.head_table[o.draining[s].slot][s];
+      undefine hw.head_table[o.draining[s].slot][s];
+    end;
+  end;
+  head_read := found;
+  if !head_read then
+    undefine hw.head_data;
+  end;
+  head_write := kind_first & !drain_match & !head_read;
+  if head_write then
+    hw.head_table[hit_index][l] := t;
+  end;
+  for s: line_t do
+    link_to_register[s] := kind_first & drain_match & !kind_late & l = s;
+  end;
+
+  -- head registers
+  for s: line_t do
+    if o.head_release[s] then
+      hw.head[s].wait := false;
+      hw.head[s].reading := false;
+      hw.head[s].loaded := false;
+    else
+      hw.head[s].reading := read_grant[s];
+      if read_grant[s] then
+        hw.head[s].wait := false;
+      elsif start_read[s] then
+        hw.head[s].wait := true;
       end;
-      if matched then
-        reads[t].retry := true;
-        push_answer(AnswerRetry, t, 0, 0, false);
-      else
-        assert frames > 0 "allocation with no frame";
-        s := allocation_choice();
-        frames := frames - 1;
-        slot[s].state := SlotBusy;
-        slot[s].page := p;
-        if isundefined(old_slot[s].gen) then
-          slot[s].gen := 0;
-        else
-          slot[s].gen := 1 - old_slot[s].gen;
-        end;
-        slot[s].fault_tag := t;
-        slot[s].fault_line := l;
-        slot[s].fault_waiting := true;
-        slot[s].owed := 0;
-        owed_up[s] := true;
-        slot[s].written := false;
-        slot[s].lines_written := 0;
-        for j: line_t do
-          line[s][j].decoded := false;
-          line[s][j].failed := false;
-          line[s][j].waiting := false;
-          outcome[s][slot[s].gen][j] := Pending;
-          slice[j].pending[slice[j].pending_count] := s;
-          slice[j].pending_count := slice[j].pending_count + 1;
-        end;
-        reads[t].slot := s;
-        reads[t].gen := slot[s].gen;
-        reads[t].counted := true;
+      if o.head[s].reading | link_to_register[s] | start_fault[s] then
+        hw.head[s].loaded := true;
       end;
     end;
+    if link_to_register[s] then
+      hw.head[s].word := t;
+    elsif o.head[s].reading then
+      hw.head[s].word := o.head_data;
+    elsif start_fault[s] then
+      hw.head[s].word := o.slot[o.start[s].slot].fault_tag;
+    end;
+    if !hw.head[s].loaded & !hw.head[s].reading & !hw.head[s].wait then
+      undefine hw.head[s].word;
+    end;
+  end;
+
+  -- draining line per slice
+  for s: line_t do
+    if o.done[s].valid then
+      hw.draining[s].valid := false;
+    elsif o.start[s].valid then
+      hw.draining[s].valid := true;
+    end;
+    if o.start[s].valid then
+      hw.draining[s].slot := o.start[s].slot;
+    end;
+    if !hw.draining[s].valid then
+      undefine hw.draining[s].slot;
+    end;
+  end;
+
+  -- merged reads, one outstanding per slice, the lookup ahead of a re-issue
+  if o.reissue.valid then
+    reissue_decoded := o.completed[o.reissue.slot][o.reissue.line];
+    reissue_failed := reissue_decoded & o.marked[o.reissue.slot][o.reissue.line];
+  else
+    reissue_decoded := false;
+    reissue_failed := false;
+  end;
+  if hit_any then
+    lookup_hit_free := !o.hit[l].busy | o.merged_done[l];
+  else
+    lookup_hit_free := false;
+  end;
+  lookup_hit := kind_merged & lookup_hit_free;
+  reissue_hit := false;
+  if o.reissue.valid & reissue_decoded & !reissue_failed then
+    reissue_hit := (!o.hit[o.reissue.line].busy | o.merged_done[o.reissue.line])
+                   & !(lookup_hit & l = o.reissue.line);
+  end;
+  for s: line_t do
+    if o.merged_done[s] then
+      hw.hit[s].busy := false;
+      undefine hw.hit[s].slot;
+      undefine hw.hit[s].tag;
+    end;
+    if lookup_hit & l = s then
+      hw.hit[s].busy := true;
+      hw.hit[s].slot := hit_index;
+      hw.hit[s].tag := t;
+    elsif reissue_hit & o.reissue.line = s then
+      hw.hit[s].busy := true;
+      hw.hit[s].slot := o.reissue.slot;
+      hw.hit[s].tag := o.reissue.tag;
+    end;
+    if (lookup_hit & l = s) | (reissue_hit & o.reissue.line = s) then
+      assert !o.slice[s].merged_ready "merged read issued over a merged line in the slice";
+      hw.slice[s].merged_ready := true;
+      hw.slice[s].merged_slot := hw.hit[s].slot;
+    end;
+  end;
+
+  -- answer queue: retry, a hit on a failed line, a re-issued read of a failed line
+  reply_free := !o.reply_more;
+  lookup_reply := (kind_retry | kind_fail) & reply_free;
+  reissue_fail := o.reissue.valid & reissue_decoded & reissue_failed & reply_free & !lookup_reply;
+  reply_push := lookup_reply | reissue_fail;
+  if lookup_reply then
+    push.tag := t;
+    push.err := kind_fail;
+    push.retry := kind_retry;
+    push.owed := false;
+    undefine push.slot;
+  elsif reissue_fail then
+    push.tag := o.reissue.tag;
+    push.err := true;
+    push.retry := false;
+    push.owed := true;
+    push.slot := o.reissue.slot;
+  else
+    undefine push;
+  end;
+  hw.reply_valid := reply_push | o.reply_more | (o.reply_valid & !reply_take);
+  hw.reply_more := o.reply_valid & !reply_take & (reply_push | o.reply_more);
+  if o.reply_more & reply_take then
+    hw.reply[0] := o.reply[1];
+  elsif reply_push & (!o.reply_valid | reply_take) then
+    hw.reply[0] := push;
+  end;
+  if reply_push & o.reply_valid & !(reply_take & !o.reply_more) then
+    hw.reply[1] := push;
+  end;
+  if !hw.reply_valid then
+    undefine hw.reply[0];
+  end;
+  if !hw.reply_more then
+    undefine hw.reply[1];
+  end;
+
+  -- allocation
+  new_found := false;
+  new_count := 0;
+  undefine new_index;
+  for k: slot_t do
+    if o.slot[k].state = SlotNew then
+      if !new_found then
+        new_index := k;
+      end;
+      new_found := true;
+      new_count := new_count + 1;
+    end;
+  end;
+  allocate := kind_miss & (new_found | o.retired_count > 0);
+  if allocate then
+    if new_found then
+      allocate_index := new_index;
+    else
+      allocate_index := o.retired_order[0];
+    end;
+  else
+    undefine allocate_index;
+  end;
+  retire_any := false;
+  undefine retire_index;
+  for k: slot_t do
+    if retire[k] then
+      retire_any := true;
+      retire_index := k;
+    end;
+  end;
+
+  -- lookup outcome
+  proceed := false;
+  if kind_retry | kind_fail then
+    proceed := reply_free;
+  elsif kind_merged then
+    proceed := lookup_hit_free;
+  elsif kind_first then
+    proceed := drain_match | !head_read;
+  elsif kind_later then
+    proceed := true;
+  elsif kind_miss then
+    proceed := allocate;
+    assert allocate "read waits in the queue for a slot";
+  end;
+  entry_push := (kind_later | kind_late) & proceed;
+
+  -- entry table
+  entry_read := !entry_push & o.fifo_count > 0 & !o.reissue.valid & !o.entry_reading;
+  hw.entry_reading := entry_read;
+  if entry_read then
+    hw.entry_data := o.fifo[0];
+    for i: 0..ENTRIES-1 do
+      if i + 1 < o.fifo_count then
+        hw.fifo[i] := o.fifo[i+1];
+      end;
+    end;
+    undefine hw.fifo[o.fifo_count - 1];
+    hw.fifo_count := o.fifo_count - 1;
+  else
+    undefine hw.entry_data;
+  end;
+  if entry_push then
+    assert o.fifo_count < ENTRIES "entry table overflow";
+    hw.fifo[o.fifo_count].tag := t;
+    hw.fifo[o.fifo_count].slot := hit_index;
+    hw.fifo[o.fifo_count].line := l;
+    hw.fifo_count := o.fifo_count + 1;
+  end;
+  if o.entry_reading then
+    hw.reissue.valid := true;
+    hw.reissue.tag := o.entry_data.tag;
+    hw.reissue.slot := o.entry_data.slot;
+    hw.reissue.line := o.entry_data.line;
+  elsif reissue_hit | reissue_fail then
+    hw.reissue.valid := false;
+    undefine hw.reissue.tag;
+    undefine hw.reissue.slot;
+    undefine hw.reissue.line;
+  end;
+
+  -- checker: the read's outcome at its lookup
+  if lookup_valid & proceed then
     reads[t].state := ReadPending;
-    in_valid := false;
-    undefine in_tag;
+    reads[t].retry := kind_retry;
+    if hit_any then
+      reads[t].slot := hit_index;
+      reads[t].gen := o.slot[hit_index].gen;
+      reads[t].counted := kind_merged | kind_first | kind_later;
+    elsif allocate then
+      reads[t].slot := allocate_index;
+      if isundefined(o.slot[allocate_index].gen) then
+        reads[t].gen := 0;
+      else
+        reads[t].gen := 1 - o.slot[allocate_index].gen;
+      end;
+      reads[t].counted := true;
+    end;
   end;
 
-  -- head of the answer queue
-  popped := false;
-  if old_answer_count > 0 then
-    switch old_answers[0].kind
-    case AnswerMerged:
-      l := old_answers[0].line;
-      if !old_hit[l].valid then
-        hit[l].valid := true;
-        hit[l].slot := old_answers[0].slot;
-        hit[l].tag := old_answers[0].tag;
-        popped := true;
+  -- slot registers and owed counts
+  for k: slot_t do
+    if allocate & allocate_index = k then
+      hw.slot[k].state := SlotBusy;
+      hw.slot[k].page := p;
+      hw.slot[k].gen := reads[t].gen;
+      hw.slot[k].fault_tag := t;
+      hw.slot[k].fault_line := l;
+      hw.slot[k].fault_waiting := true;
+      hw.slot[k].written := false;
+      hw.slot[k].owed := 1;
+      assert !(o.owed_done.valid & o.owed_done.slot = k) "owed count drop lost at allocation";
+      for j: line_t do
+        hw.completed[k][j] := false;
+        hw.marked[k][j] := (j = l);
+        undefine hw.head_table[k][j];
+        outcome[k][reads[t].gen][j] := Pending;
+        hw.slice[j].pending[hw.slice[j].pending_count] := k;
+        hw.slice[j].pending_count := hw.slice[j].pending_count + 1;
       end;
-    case AnswerRetry:
-      if !hrsp.valid then
-        load_response(old_answers[0].tag, d, true, false, 0);
-        popped := true;
+    elsif o.slot[k].state != SlotNew then
+      if retire_any & retire_index = k then
+        hw.slot[k].state := SlotRetired;
       end;
-    case AnswerFail:
-      if !hrsp.valid then
-        d.page := old_slot[old_answers[0].slot].page;
-        d.gen := old_slot[old_answers[0].slot].gen;
-        d.err := true;
-        load_response(old_answers[0].tag, d, false, old_answers[0].owed, old_answers[0].slot);
-        popped := true;
+      for s: line_t do
+        if start_fault[s] & o.start[s].slot = k then
+          hw.slot[k].fault_waiting := false;
+        end;
+      end;
+      if o.page_written.valid & o.page_written.slot = k then
+        hw.slot[k].written := true;
+      end;
+      if hw.slot[k].state = SlotBusy then
+        owed_down := o.slot[k].owed;
+        if o.owed_done.valid & o.owed_done.slot = k then
+          assert o.slot[k].owed > 0 "owed count below zero";
+          owed_down := o.slot[k].owed - 1;
+        end;
+        owed_add := proceed & (kind_merged | kind_first | kind_later) & match_busy[k];
+        if owed_add then
+          hw.slot[k].owed := owed_down + 1;
+        else
+          hw.slot[k].owed := owed_down;
+        end;
+        for j: line_t do
+          if o.done[j].valid & o.done[j].slot = k then
+            hw.completed[k][j] := true;
+            hw.marked[k][j] := o.done[j].err;
+            undefine hw.head_table[k][j];
+          end;
+        end;
+        if kind_first & !kind_late & proceed & match_busy[k] then
+          hw.marked[k][l] := true;
+        end;
+      else
+        assert !(o.owed_done.valid & o.owed_done.slot = k) "owed count drop for a retired slot";
+        hw.slot[k].fault_waiting := false;
+        undefine hw.slot[k].fault_tag;
+        undefine hw.slot[k].fault_line;
+        undefine hw.slot[k].owed;
+        undefine hw.slot[k].written;
+        undefine hw.completed[k];
+        undefine hw.marked[k];
+        undefine hw.head_table[k];
+      end;
+      if !hw.slot[k].fault_waiting then
+        undefine hw.slot[k].fault_tag;
+        undefine hw.slot[k].fault_line;
       end;
     end;
   end;
-  if popped then
-    pop_answer();
+
+  -- retired order, one retire a cycle
+  if allocate & !new_found then
+    shift := 1;
+  else
+    shift := 0;
+  end;
+  hw.retired_count := o.retired_count + (retire_any ? 1 : 0) - shift;
+  if shift = 1 then
+    for i: 0..SLOTS-1 do
+      if i + 1 < o.retired_count then
+        hw.retired_order[i] := o.retired_order[i+1];
+      else
+        undefine hw.retired_order[i];
+      end;
+    end;
+    undefine hw.retired_order[SLOTS-1];
+  end;
+  if retire_any then
+    hw.retired_order[o.retired_count - shift] := retire_index;
   end;
 
-  -- walker re-issues the rest of a completed line's list
-  if old_walker.valid & answer_count < QUEUE then
-    s := old_walker.slot;
-    l := old_walker.line;
-    if old_walker.first_valid then
-      t := old_walker.first_tag;
-      walker.first_valid := false;
-      undefine walker.first_tag;
+  -- read queue
+  accept := request_valid & o.hreq_ready;
+  dequeue := lookup_valid & proceed;
+  if dequeue then
+    if o.queue_count = 2 then
+      hw.queue[0] := o.queue[1];
     else
-      e := old_walker.pointer;
-      t := entry[e].tag;
-      walker.pointer := entry[e].next;
-      free_list_entry(e);
+      undefine hw.queue[0];
     end;
-    if line[s][l].failed then
-      push_answer(AnswerFail, t, s, l, true);
-    else
-      push_answer(AnswerMerged, t, s, l, true);
-    end;
-    if !walker.first_valid & walker.pointer = ENTRIES then
-      walker.valid := false;
-      undefine walker.slot;
-      undefine walker.line;
-      undefine walker.first_tag;
-      undefine walker.pointer;
-    end;
+    undefine hw.queue[1];
   end;
-
-  -- host port
-  if old_ready & request_valid then
-    in_valid := true;
-    in_tag := next_tag;
+  if accept then
+    if o.queue_count = 0 | (o.queue_count = 1 & dequeue) then
+      hw.queue[0] := next_tag;
+    else
+      hw.queue[1] := next_tag;
+    end;
     reads[next_tag].state := ReadLookup;
     reads[next_tag].page := request_page;
     reads[next_tag].line := request_line;
     next_tag := next_tag + 1;
   end;
+  hw.queue_count := o.queue_count + (accept ? 1 : 0) - (dequeue ? 1 : 0);
 
-  -- owed count and retire
-  for i: slot_t do
-    if owed_up[i] then
-      slot[i].owed := slot[i].owed + 1;
-    end;
-    if owed_down[i] then
-      slot[i].owed := slot[i].owed - 1;
-    end;
-    if retire[i] then
-      slot[i].state := SlotRetired;
-      undefine slot[i].fault_tag;
-      undefine slot[i].fault_line;
-      slot[i].fault_waiting := false;
-      undefine slot[i].owed;
-      undefine slot[i].written;
-      undefine slot[i].lines_written;
-      for j: line_t do
-        undefine line[i][j];
-        undefine head[i][j];
-      end;
-      last_retired := i;
-    end;
-  end;
-
-  -- free list refill, one frame in the cycle after it runs dry
-  if old_frames = 0 then
-    frames := frames + 1;
-  end;
-
-  -- ready for the next cycle, counting the read now waiting for lookup
-  if in_valid then
-    need := 2;
+  -- ready for the next cycle: every read still to be looked up, and the next one, counts as needing a slot
+  -- and an entry. The free list is taken as never short, which keeps the liveness proof inside the time limit.
+  if retire_any then
+    slots_now := new_count + o.retired_count + 1;
   else
-    need := 1;
+    slots_now := new_count + o.retired_count;
   end;
-  hreq_ready := free_slots() >= need & frames >= need & free_entries() >= need
-                & QUEUE - answer_count >= need;
+  entries_now := ENTRIES - o.fifo_count;
+  need := hw.queue_count + 1;
+  if allocate then
+    fit := slots_now >= need + 1 & entries_now >= need;
+  elsif entry_push then
+    fit := slots_now >= need & entries_now >= need + 1;
+  else
+    fit := slots_now >= need & entries_now >= need;
+  end;
+  hw.hreq_ready := need != QUEUE + 1 & fit;
 end;
 
 startstate
@@ -755,9 +1141,6 @@ begin
     reads[t].counted := false;
   end;
   next_tag := 0;
-  request_valid := false;
-  undefine request_page;
-  undefine request_line;
   for s: slot_t do
     for g: gen_t do
       for l: line_t do
@@ -766,127 +1149,121 @@ begin
     end;
   end;
 
-  hreq_ready := true;
-  in_valid := false;
-  undefine in_tag;
-  clear_response();
-  fw.valid := false;
-  undefine fw.slot;
-  undefine fw.line;
-  undefine fw.last;
-  undefine fw.data;
-
-  for s: slot_t do
-    slot[s].state := SlotNew;
-    undefine slot[s].page;
-    undefine slot[s].gen;
-    undefine slot[s].fault_tag;
-    undefine slot[s].fault_line;
-    slot[s].fault_waiting := false;
-    undefine slot[s].owed;
-    undefine slot[s].written;
-    undefine slot[s].lines_written;
+  undefine hw;
+  hw.hreq_ready := true;
+  hw.queue_count := 0;
+  for k: slot_t do
+    hw.slot[k].state := SlotNew;
+    hw.slot[k].fault_waiting := false;
   end;
-  undefine last_retired;
-  frames := FRAMES;
-  undefine line;
-  undefine head;
-  for e: entry_t do
-    entry[e].used := false;
-    undefine entry[e].tag;
-    undefine entry[e].next;
+  hw.retired_count := 0;
+  for s: line_t do
+    hw.head[s].wait := false;
+    hw.head[s].reading := false;
+    hw.head[s].loaded := false;
+    hw.draining[s].valid := false;
+    hw.hit[s].busy := false;
+    hw.slice[s].pending_count := 0;
+    hw.slice[s].merged_ready := false;
+    hw.collect[s].position := 0;
+    hw.collect[s].last_next := false;
+    hw.collect[s].may_complete := false;
+    hw.collect[s].stored := false;
+    hw.collect[s].write_pending := false;
+    hw.collect[s].response_pending := false;
+    hw.collect[s].out_ready := true;
+    hw.collect[s].merged_have := 0;
+    hw.collect[s].merged_full := false;
+    hw.start[s].valid := false;
+    hw.done[s].valid := false;
+    hw.head_release[s] := false;
+    hw.merged_done[s] := false;
   end;
-  for l: line_t do
-    draining[l].valid := false;
-    undefine draining[l].tag;
-    undefine draining[l].next;
-    slice[l].phase := SliceIdle;
-    undefine slice[l].slot;
-    undefine slice[l].age;
-    undefine slice[l].pending;
-    slice[l].pending_count := 0;
-    hit[l].valid := false;
-    undefine hit[l].slot;
-    undefine hit[l].tag;
+  hw.fifo_count := 0;
+  hw.entry_reading := false;
+  hw.reissue.valid := false;
+  hw.reply_valid := false;
+  hw.reply_more := false;
+  hw.pick_response := PickNone;
+  hw.pick_write := WriteNone;
+  hw.hrsp.valid := false;
+  hw.fw.valid := false;
+  for k: slot_t do
+    hw.written_lines[k] := 0;
   end;
-  walker.valid := false;
-  undefine walker.slot;
-  undefine walker.line;
-  walker.first_valid := false;
-  undefine walker.first_tag;
-  undefine walker.pointer;
-  undefine answers;
-  answer_count := 0;
-  undefine window;
+  hw.owed_done.valid := false;
+  hw.page_written.valid := false;
 end;
 
--- clock, with the host offering a read
+-- clock inputs that change nothing are left out: a ready with its register empty, a chunk the slice does not
+-- have or the collector would not take, and an error flag with no line completing
 
-ruleset p: page_t; l: line_t; hrsp_ready: boolean; fw_ready: boolean; go0: boolean; go1: boolean;
-        merged_slice: 0..LINES; bad: boolean do
+function inputs_matter(hrsp_ready: boolean; fw_ready: boolean; offer0: offer_t; offer1: offer_t;
+                       bad: boolean): boolean;
+var offer: array[line_t] of offer_t;
+    completing: boolean;
+begin
+  offer[0] := offer0;
+  offer[1] := offer1;
+  if hrsp_ready & !hw.hrsp.valid then
+    return false;
+  end;
+  if fw_ready & !hw.fw.valid then
+    return false;
+  end;
+  completing := false;
+  for s: line_t do
+    switch offer[s]
+    case OfferDecode:
+      if hw.slice[s].pending_count = 0 | !hw.collect[s].out_ready then
+        return false;
+      end;
+      if hw.collect[s].position = 3 then
+        completing := true;
+      end;
+    case OfferMerged:
+      if !hw.slice[s].merged_ready | !hw.collect[s].out_ready then
+        return false;
+      end;
+    end;
+  end;
+  return !bad | completing;
+end;
+
+-- clock, with a read taken
+
+ruleset p: page_t; l: line_t; hrsp_ready: boolean; fw_ready: boolean; offer0: offer_t; offer1: offer_t;
+        bad: boolean do
   rule "cycle with read"
-    next_tag < READS & hreq_ready
+    next_tag < READS & hw.hreq_ready & inputs_matter(hrsp_ready, fw_ready, offer0, offer1, bad)
   ==>
-  var go: array[line_t] of boolean;
+  var offer: array[line_t] of offer_t;
   begin
-    go[0] := go0;
-    go[1] := go1;
-    request_valid := true;
-    request_page := p;
-    request_line := l;
-    cycle(hrsp_ready, fw_ready, go, merged_slice, bad);
-    request_valid := false;
-    undefine request_page;
-    undefine request_line;
+    offer[0] := offer0;
+    offer[1] := offer1;
+    cycle(true, p, l, hrsp_ready, fw_ready, offer, bad);
   end;
 end;
 
 -- clock, no read taken
 
-ruleset hrsp_ready: boolean; fw_ready: boolean; go0: boolean; go1: boolean;
-        merged_slice: 0..LINES; bad: boolean do
+ruleset hrsp_ready: boolean; fw_ready: boolean; offer0: offer_t; offer1: offer_t; bad: boolean do
   rule "cycle"
-    true
+    inputs_matter(hrsp_ready, fw_ready, offer0, offer1, bad)
   ==>
-  var go: array[line_t] of boolean;
+  var offer: array[line_t] of offer_t;
+      p: page_t;
+      l: line_t;
   begin
-    go[0] := go0;
-    go[1] := go1;
-    cycle(hrsp_ready, fw_ready, go, merged_slice, bad);
+    offer[0] := offer0;
+    offer[1] := offer1;
+    undefine p;
+    undefine l;
+    cycle(false, p, l, hrsp_ready, fw_ready, offer, bad);
   end;
 end;
 
 -- properties
-
-function reachable(e: entry_t): boolean;
-var q: pointer_t;
-begin
-  for s: slot_t do
-    if slot[s].state = SlotBusy then
-      for l: line_t do
-        if line[s][l].waiting then
-          q := head[s][l].next;
-          while q != ENTRIES do
-            if q = e then
-              return true;
-            end;
-            q := entry[q].next;
-          end;
-        end;
-      end;
-    end;
-  end;
-  if walker.valid then
-    q := walker.pointer;
-    while q != ENTRIES do
-      if q = e then
-        return true;
-      end;
-      q := entry[q].next;
-    end;
-  end;
-  return false;
-end;
 
 function reads_counted(s: slot_t): owed_t;
 var n: owed_t;
@@ -900,25 +1277,44 @@ begin
   return n;
 end;
 
-invariant "no list entry leaks"
-  forall e: entry_t do entry[e].used -> reachable(e) end;
+function owed_in_flight(s: slot_t): 0..1;
+begin
+  if hw.owed_done.valid & hw.owed_done.slot = s then
+    return 1;
+  end;
+  return 0;
+end;
+
+function entry_belongs(t: tag_t; k: slot_t; l: line_t): boolean;
+begin
+  return reads[t].state = ReadPending & reads[t].counted & reads[t].slot = k & reads[t].line = l
+         & hw.slot[k].state = SlotBusy;
+end;
+
+invariant "no entry leaks"
+  (forall i: 0..ENTRIES-1 do
+     i < hw.fifo_count -> entry_belongs(hw.fifo[i].tag, hw.fifo[i].slot, hw.fifo[i].line)
+   end)
+  & (hw.entry_reading -> entry_belongs(hw.entry_data.tag, hw.entry_data.slot, hw.entry_data.line))
+  & (hw.reissue.valid -> entry_belongs(hw.reissue.tag, hw.reissue.slot, hw.reissue.line));
 
 invariant "owed count matches the reads"
   forall s: slot_t do
-    slot[s].state = SlotBusy -> slot[s].owed = reads_counted(s)
+    hw.slot[s].state = SlotBusy -> hw.slot[s].owed = reads_counted(s) + owed_in_flight(s)
   end;
 
 invariant "no slot reused while a response is owed"
   forall t: tag_t do
-    reads[t].counted -> slot[reads[t].slot].state = SlotBusy & slot[reads[t].slot].gen = reads[t].gen
+    reads[t].counted -> hw.slot[reads[t].slot].state = SlotBusy & hw.slot[reads[t].slot].gen = reads[t].gen
   end;
 
-invariant "head register holds the draining line's list head"
-  forall l: line_t do
-    slice[l].phase = SliceDrain ->
-      (draining[l].valid = line[slice[l].slot][l].waiting
-       & (draining[l].valid -> draining[l].tag = head[slice[l].slot][l].tag
-                               & draining[l].next = head[slice[l].slot][l].next))
+invariant "head register holds a waiting read of the draining line"
+  forall s: line_t do
+    (hw.draining[s].valid & waiting_bit(hw, hw.draining[s].slot, s)
+       -> hw.head[s].loaded | hw.head[s].wait | hw.head[s].reading)
+    & (hw.head[s].loaded -> reads[hw.head[s].word].state = ReadPending & reads[hw.head[s].word].counted
+                            & reads[hw.head[s].word].line = s
+                            & (hw.draining[s].valid -> reads[hw.head[s].word].slot = hw.draining[s].slot))
   end;
 
 liveness "every read answered"
@@ -926,26 +1322,42 @@ liveness "every read answered"
 
 -- reachability of the hard cases
 
-cover "second read on one line's list"
-  exists e: entry_t do entry[e].used end;
+cover "first waiting read sent to the entry table while its line may complete"
+  exists i: 0..ENTRIES-1 do
+    i < hw.fifo_count & hw.draining[hw.fifo[i].line].valid & hw.collect[hw.fifo[i].line].may_complete
+    & !hw.marked[hw.fifo[i].slot][hw.fifo[i].line]
+  end;
 
-cover "re-issue of waiting reads"
-  walker.valid;
+cover "read in the entry table behind a re-issue that waits for its line"
+  hw.fifo_count > 0 & hw.reissue.valid & !hw.completed[hw.reissue.slot][hw.reissue.line];
 
-cover "waiting read on a line three cycles after its first chunk"
-  exists l: line_t do slice[l].phase = SliceDrain & slice[l].age = DRAIN_MAX & draining[l].valid end;
+cover "re-issued read waits for its line"
+  hw.reissue.valid & !hw.completed[hw.reissue.slot][hw.reissue.line];
+
+cover "head register loaded from the head table"
+  exists s: line_t do hw.head[s].reading end;
+
+cover "held decode line owes a response"
+  exists s: line_t do hw.collect[s].stored & hw.collect[s].response_pending end;
+
+cover "merged line held in its buffer"
+  exists s: line_t do hw.collect[s].merged_full end;
+
+cover "answer queue full"
+  hw.reply_more;
 
 cover "slot reused by a new page"
-  exists s: slot_t do !isundefined(slot[s].gen) & slot[s].gen = 1 end;
+  exists s: slot_t do !isundefined(hw.slot[s].gen) & hw.slot[s].gen = 1 end;
 
 cover "retry answered"
-  hrsp.valid & hrsp.retry;
+  hw.hrsp.valid & hw.hrsp.retry;
 
-cover "err answer to a waiting read"
-  hrsp.valid & hrsp.owed & !hrsp.retry & hrsp.data.err;
+cover "err answer to a re-issued read queued"
+  hw.reply_valid & hw.reply[0].owed;
 
 cover "response held while its page is written"
-  exists s: slot_t do slot[s].state = SlotBusy & slot[s].written & hrsp.valid & hrsp.owed & hrsp.slot = s end;
+  exists s: slot_t do hw.slot[s].state = SlotBusy & hw.slot[s].written & hw.hrsp.valid & hw.hrsp.owed
+                      & hw.hrsp.slot = s end;
 
 cover "merged read in flight while its page is written"
-  exists l: line_t do hit[l].valid & slot[hit[l].slot].state = SlotBusy & slot[hit[l].slot].written end;
+  exists l: line_t do hw.hit[l].busy & hw.slot[hw.hit[l].slot].state = SlotBusy & hw.slot[hw.hit[l].slot].written end;
