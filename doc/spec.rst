@@ -441,10 +441,10 @@ or a missing "No error found". It runs outside CI.
      - 8,311,918
      - 52 to 62 s
    * - intake pipeline, one rule per cycle (``dpe_intake_pipe``)
-     - 2 slots, 2 lines (one slice each), 3 pages, 3 reads, 2 list entries, 2 frames, 2-place answer queue
-     - 64,181
-     - 7,110,048
-     - 102 to 114 s
+     - 2 slots, 2 lines (one slice each), 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues
+     - 412,604
+     - 2,872,039
+     - 244 s
 
 Both end with no error in their final form. The first message model, with a 3-deep event queue, a 2-deep slice queue
 and pages as plain numbers, ran for 763 s (34,064,023 states). It was cut down by making pages a scalarset, which loses
@@ -461,20 +461,27 @@ every message that a component's state does not expect as an error. The pipeline
 register always equals the draining line's list head, that the lookup never finds a resource short (the ``hreq_ready``
 rule) and that the response and frame-write registers are never overwritten.
 
+The pipeline model follows ``dpe_intake`` and ``dpe_collect`` register by register: the two-entry read queue, the
+``hreq_ready`` rule, line state with the same-cycle completion bypass, the head table as a single-port memory read one
+cycle ahead, the entry table as one queue with its re-issue register, the answer queue, the late first waiting read sent
+to the entry table while its line may complete, the response pick made a cycle ahead, the frame-write pick, the owed
+counts with the host's response taken a cycle before the count drops, and one retire a cycle. All twelve of its cover
+points are reached, so rumur also runs its liveness check. With the late-read rule switched off the model fails that
+check within 16 s, because the read then waits in a head register that nobody answers.
+
 The models leave out these parts of the design:
 
-* the one-cycle read of the table macros, which the models read and write in the lookup cycle
-* slices three and four, since two slices with one line each are modelled, and the collector's chunk assembly, the
-  merged-line buffers and the fetch, which become first-chunk, line-complete and merged-return events at free times
-* the AXI4-Lite side, resets and ``CTRL`` enable, with the free list refilled in the cycle after it runs dry
-* more than 3 host reads, so a list holds at most 2 reads of one line
+* slices three and four, since two slices with one line each are modelled, and the slices' own timing, since chunks and
+  merged chunks arrive at free times
+* head-table port conflicts between two waiting lines that start together, and two reads in the entry table at once,
+  which need a fourth read
+* a short free list, ``CTRL`` enable, the AXI4-Lite side and resets
+* frame numbers and data, of which only the count of ``fw_last`` writes is checked
 
-The RTL also differs from the models in four choices made after them. The models keep a list per line with a walker
-that re-issues one completed line's list, and the RTL keeps one queue in arrival order. The models count answer-queue
-places in the ``hreq_ready`` rule and queue merged reads with the answers, and the RTL holds the lookup instead. The late
-first waiting read is not modelled, and the models load several head registers in one cycle where the RTL reads the
-head table for them one after another. These are covered by the bench runs ``race``,
-``resources`` and ``backpressure``.
+The message model keeps the protocol as first planned, with a list per line, a walker that re-issues a completed line's
+list and the first waiting read always answered from the completing line. The RTL and the pipeline model replaced those
+with one entry-table queue and the late-read rule, so the message model no longer describes every message of the
+design. The bench runs ``race``, ``resources`` and ``backpressure`` cover the parts that neither model reaches.
 
 Fetch and dispatch
 ~~~~~~~~~~~~~~~~~~
