@@ -139,3 +139,10 @@ build = "openroad -no_init -exit tests/faults/move_top_pin.tcl"
 needs = ["build/dpe_top/gpl.odb"]
 command = "make check-floorplan-top"
 says = "FAIL pin side"
+
+# The reference model's own check must catch a changed byte in an expected page
+[[fault]]
+name = "case_byte_changed"
+build = "sed -i '2s/^2e/3e/' tests/cases/text.page.hex"
+command = "python3 tests/check_model.py"
+says = "FAIL case text"
