@@ -13,7 +13,7 @@ SIGNOFF_MEMORY_KB := 16000000
 # The flow's ci-flow target leaves the slice placed, and top-synth the top's netlist
 TOP_SYNTH_TARGET ?= top-synth
 
-CI_STEPS := signoff-slice signoff-top flow early-slice early-top floorplan-slice floorplan-faults
+CI_STEPS := cases signoff-slice signoff-top flow early-slice early-top floorplan-slice floorplan-faults
 
 # Every step runs, whatever the one before it gave, and the summary counts them
 .PHONY: ci
@@ -31,6 +31,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Reference model against the test pages
+.PHONY: ci-cases
+ci-cases:
+	python3 tests/check_model.py
 
 # Sign-off on the sources
 .PHONY: ci-signoff-slice ci-signoff-top
