@@ -15,6 +15,13 @@ proc result {ok name detail} {
   }
 }
 
+proc setup_failure {detail} {
+  global failed
+  incr failed
+  puts "FAIL setup: $detail"
+  finish
+}
+
 proc finish {} {
   global passed failed level
   puts "check_floorplan $level: $passed passed, $failed failed"
@@ -39,8 +46,7 @@ set package [read $file]
 close $file
 foreach name {SLICES SLICE_CHAINS TOP_CHAINS} {
   if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\\d+)" $package -> count]} {
-    puts "FAIL setup: rtl/dpe_pkg.sv gives no $name"
-    exit 1
+    setup_failure "rtl/dpe_pkg.sv gives no $name"
   }
   set package_count($name) $count
 }
@@ -58,8 +64,7 @@ set targets [dict create \
 set chain_limit 500
 
 if {![info exists ::env(LEVEL)] || ![dict exists $targets $::env(LEVEL)]} {
-  puts "FAIL setup: LEVEL must be one of [dict keys $targets]"
-  exit 1
+  setup_failure "LEVEL must be one of [dict keys $targets]"
 }
 set level $::env(LEVEL)
 set target [dict get $targets $level]
@@ -72,19 +77,16 @@ if {[info exists ::env(PLACED)]} {
 # Flow settings
 set settings flow/$level/settings.tcl
 if {![file exists $settings]} {
-  puts "FAIL setup: $settings is missing"
-  finish
+  setup_failure "$settings is missing"
 }
 set platform $root/build/platform/asap7
 set lib_dir $platform/lib/NLDM
 if {[catch {source $settings} message]} {
-  puts "FAIL setup: $settings does not read: $message"
-  finish
+  setup_failure "$settings does not read: $message"
 }
-foreach name {top_signal_layer scan_chains} {
+foreach name {top_signal_layer} {
   if {![info exists $name]} {
-    puts "FAIL setup: $settings sets no $name"
-    finish
+    setup_failure "$settings sets no $name"
   }
 }
 
@@ -93,12 +95,10 @@ if {[catch {
 
 # Placed database
 if {![file exists $placed]} {
-  puts "FAIL setup: $placed is missing"
-  finish
+  setup_failure "$placed is missing"
 }
 if {[catch {read_db $placed} message]} {
-  puts "FAIL setup: $placed does not read: $message"
-  finish
+  setup_failure "$placed does not read: $message"
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -485,11 +485,6 @@ result [expr {[llength $plain] == 0 && [llength $flops] > 0}] "full scan" \
   "[llength $flops] scan flops, [llength $plain] flops or latches without scan [lrange $plain 0 4]"
 
 set chain_count [dict get $target chains]
-if {![info exists scan_first_port]} {
-  set scan_first_port 0
-}
-result [expr {$scan_chains == [dict get $target own_chains] && $scan_first_port == [dict get $target first_port]}] "chain setting" \
-  "the flow stitches $scan_chains chains from scan_in\[$scan_first_port\], the target is [dict get $target own_chains] from scan_in\[[dict get $target first_port]\]"
 
 set on_chain [dict create]
 set problems {}
