@@ -163,6 +163,110 @@ module dpe_axil_master
     end
   end
 
+  // Handshakes as the slave saw them at the last ctl_clk edge, for tasks that drive the ports themselves
+  bit write_taken = 0;
+  bit response_taken = 0;
+  logic [1:0] response_code;
+  event edge_sampled;
+
+  always @(posedge ctl_clk) begin
+    write_taken = axil_awvalid && axil_awready && axil_wvalid && axil_wready;
+    response_taken = axil_bvalid && axil_bready;
+    response_code = axil_bresp;
+    -> edge_sampled;
+  end
+
+  // Two writes offered back to back, the second one while the first one's response is held off. The slave
+  // must take the second write only after the first response has been accepted.
+  task automatic overlapped_writes(input logic [11:0] first_address, input logic [31:0] first_data, input logic [11:0] second_address, input logic [31:0] second_data, input int hold_cycles, output logic [2:0] first_response, output logic [2:0] second_response);
+    int count;
+
+    first_response = ABORTED;
+    second_response = ABORTED;
+    wait (state == IDLE && !request_posted);
+    @(edge_sampled);
+    axil_awvalid <= 1;
+    axil_awaddr <= first_address;
+    axil_wvalid <= 1;
+    axil_wdata <= first_data;
+    axil_wstrb <= 4'hf;
+
+    // First write, then the second one offered at once
+    count = 0;
+    do begin
+      @(edge_sampled);
+      if (++count > timeout_cycles) begin
+        fail("overlapped writes: the first write was not accepted");
+        finish_access();
+        return;
+      end
+    end while (!write_taken);
+    axil_awaddr <= second_address;
+    axil_wdata <= second_data;
+
+    repeat (hold_cycles) begin
+      @(edge_sampled);
+    end
+    axil_bready <= 1;
+    count = 0;
+    do begin
+      @(edge_sampled);
+      if (++count > timeout_cycles) begin
+        fail("overlapped writes: no response to the first write");
+        finish_access();
+        return;
+      end
+    end while (!response_taken);
+    first_response = {1'b0, response_code};
+    axil_bready <= 0;
+
+    // Second write, once the first response is gone
+    count = 0;
+    do begin
+      @(edge_sampled);
+      if (++count > timeout_cycles) begin
+        fail("overlapped writes: the second write was not accepted");
+        finish_access();
+        return;
+      end
+    end while (!write_taken);
+    axil_awvalid <= 0;
+    axil_wvalid <= 0;
+    axil_bready <= 1;
+    count = 0;
+    do begin
+      @(edge_sampled);
+      if (++count > timeout_cycles) begin
+        fail("overlapped writes: no response to the second write");
+        finish_access();
+        return;
+      end
+    end while (!response_taken);
+    second_response = {1'b0, response_code};
+    axil_bready <= 0;
+  endtask
+
+  // Protocol: a write's address and data are taken together, and the next write only after the previous response
+  bit write_open = 0;
+
+  always @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      write_open <= 0;
+    end else if (judging) begin
+      if ((axil_awvalid && axil_awready) != (axil_wvalid && axil_wready)) begin
+        fail("write address and write data were taken in different cycles");
+      end
+      if (write_open && ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready))) begin
+        fail("a write was taken before the previous write response was accepted");
+      end
+      if (axil_awvalid && axil_awready) begin
+        write_open <= 1;
+      end else if (axil_bvalid && axil_bready) begin
+        write_open <= 0;
+      end
+    end
+  end
+
   // Protocol: a response arrives only for a transfer in flight, and holds until taken
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;

@@ -148,7 +148,7 @@ module dpe_page_memory
           cpg_rd_sub <= 3'(r.sub);
           cpg_rd_last <= (r.beat == p.beats(r.sub) - 1);
           cpg_rd_bytes <= (r.beat == p.beats(r.sub) - 1) ? 7'(p.len[r.sub] - 64 * r.beat) : 7'd64;
-          cpg_rd_err <= p.read_err[r.sub] && r.beat == 0;
+          cpg_rd_err <= p.read_err[r.sub] && r.beat == p.read_err_beat[r.sub];
           queue[pick].beat++;
           queue[pick].left--;
           if (queue[pick].left == 0) begin

@@ -1282,6 +1282,19 @@ module dpe_tb;
       void'(request(base + 4096 + i, 8 * i + 3));
     end
     wait_idle(100000, "cases");
+
+    // The beat-edge case again with slow memory, so that the copy engine runs dry after each beat
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 40;
+    p = load_case(directory, "beat_edges");
+    if (p == null) begin
+      fail("case beat_edges is missing or malformed");
+    end else begin
+      new_page(base + 8192, p);
+      void'(request(base + 8192, 3));
+      void'(request(base + 8192, 40));
+      wait_idle(20000, "beat_edges with slow memory");
+    end
     feed_frames = 0;
     foreach (names[i]) begin
       if (pages.exists(base + i) && !page_finished_at.exists(base + i)) begin
@@ -1325,12 +1338,46 @@ module dpe_tb;
     end
   endtask
 
+  // Read errors in slice 3's sub-blocks. Sub-block 3 is cut while the parser holds a 25-byte literal run that
+  // starts 24 bytes before the failed beat, so the failed chunk is the third one in its input window. Sub-block 7 is
+  // a zero block whose only beat fails. It is sent straight after the last beat of sub-block 3, and its first chunk
+  // alone would decode all 512 bytes.
+  function automatic page_image make_late_read_errors(input string label);
+    page_image p = make_uniform(label, STYLE_LITERAL);
+    sub_encoder e = new();
+    logic [7:0] literals [$];
+
+    e.random_literals(14, literals);
+    e.sequence_bytes(literals, 1, 18);
+    e.random_literals(14, literals);
+    e.sequence_bytes(literals, 5, 18);
+    e.random_literals(1, literals);
+    e.sequence_bytes(literals, 3, 4);
+    e.random_literals(25, literals);
+    e.sequence_bytes(literals, 20, 30);
+    e.finish(SUB_BYTES);
+    store_sub(p, 3, e);
+    e = new();
+    page_builder::encode_zero(e);
+    store_sub(p, 7, e);
+    p.read_err[3] = 1;
+    p.read_err_beat[3] = 1;
+    p.read_err[7] = 1;
+    expect_page(p);
+    if (p.fail_pos[3] != 93 || p.fail_pos[7] != 0) begin
+      fail($sformatf("%s: read errors fail at bytes %0d and %0d in the reference decoder", label, p.fail_pos[3], p.fail_pos[7]));
+    end
+    return p;
+  endfunction
+
   // Decode errors, a memory read error, and merged hits on failed lines
   task automatic run_errors();
     longint base = 34'h0_0070_0000;
     page_image first;
     page_image second;
     page_image third;
+    page_image fourth;
+    int fault_id;
     logic [31:0] errors_before;
     logic [31:0] errors_after;
     logic [31:0] pages_before;
@@ -1348,7 +1395,8 @@ module dpe_tb;
     second.read_err[6] = 1;
     expect_page(second);
     third = make_fault_page("error at the start", '{1}, '{FAULT_OFFSET_ZERO}, '{16});
-    expected_errors = error_subs(first) + error_subs(second) + error_subs(third);
+    fourth = make_late_read_errors("read errors inside a sub-block");
+    expected_errors = error_subs(first) + error_subs(second) + error_subs(third) + error_subs(fourth);
 
     read_counter(REG_ERRORS, errors_before, "ERRORS");
     read_counter(REG_PAGES, pages_before, "PAGES");
@@ -1380,13 +1428,35 @@ module dpe_tb;
       fail("failed page retired before its late sub-block arrived, so the merged hits were not tested");
     end
 
+    // The second page takes the next slot. Its sub-block 5 arrives late, so odd and even failed lines of slice 3
+    // can be hit after they complete.
     new_page(base + 1, second);
-    void'(request(base + 1, 25));
+    u_memory.extra_delay[(base + 1) * 8 + 5] = 600;
+    fault_id = request(base + 1, 25);
     void'(request(base + 1, 50));
     void'(request(base + 1, 0));
+    wait_answered(fault_id, 2000, "read of a line with a read error");
+    cycles(20);
+    ids.delete();
+    ids.push_back(request(base + 1, 25));
+    ids.push_back(request(base + 1, 26));
+    ids.push_back(request(base + 1, 27));
+    ids.push_back(request(base + 1, 31));
+    foreach (ids[i]) begin
+      wait_answered(ids[i], 500, "merged hits on lines with a read error");
+    end
+    if (page_finished_at.exists(base + 1)) begin
+      fail("read-error page retired before its late sub-block arrived, so the merged hits were not tested");
+    end
+
     new_page(base + 2, third);
     void'(request(base + 2, 8));
     void'(request(base + 2, 40));
+    new_page(base + 3, fourth);
+    void'(request(base + 3, 25));
+    void'(request(base + 3, 58));
+    void'(request(base + 3, 24));
+    void'(request(base + 3, 0));
     wait_idle(6000, "error pages");
 
     read_counter(REG_ERRORS, errors_after, "ERRORS");
@@ -1394,8 +1464,8 @@ module dpe_tb;
     if (errors_after - errors_before != expected_errors) begin
       fail($sformatf("ERRORS went from %0d to %0d, expected %0d failed sub-blocks", errors_before, errors_after, expected_errors));
     end
-    if (pages_after - pages_before != 3) begin
-      fail($sformatf("PAGES went from %0d to %0d, expected 3 pages", pages_before, pages_after));
+    if (pages_after - pages_before != 4) begin
+      fail($sformatf("PAGES went from %0d to %0d, expected 4 pages", pages_before, pages_after));
     end
   endtask
 
@@ -1631,6 +1701,15 @@ module dpe_tb;
     void'(request(retired, 20, 0, 1));
     wait_idle(1000, "read of a retired page");
 
+    // Retries pile up while hrsp_ready is low, so the answer queue holds two of them
+    hrsp_hold = 1;
+    for (int i = 0; i < 3; i++) begin
+      void'(request(retired, 30 + i, 0, 1));
+    end
+    cycles(40);
+    hrsp_hold = 0;
+    wait_idle(1000, "retries behind a held response channel");
+
     // Reads offered every 14 cycles while the page retires
     new_page(retiring, make_mixed("retiring page"));
     void'(request(retiring, 0));
@@ -1685,7 +1764,15 @@ module dpe_tb;
     if (allocs.size() != 0) begin
       fail("a page was fetched with an empty free list");
     end
-    push_frames(8);
+    // A single frame is enough for a page
+    push_frames(1);
+    for (int waited = 0; allocs.size() == 0 && waited < 400; waited++) begin
+      @(posedge clk);
+    end
+    if (allocs.size() != 1) begin
+      fail($sformatf("with one frame on the free list, %0d pages were fetched, expected 1", allocs.size()));
+    end
+    push_frames(7);
     wait_idle(4000, "reads after the free list was refilled");
 
     // Waiting reads fill the pending-miss table while memory holds every beat. Intake also stops with the
@@ -1769,6 +1856,19 @@ module dpe_tb;
     axil_write(12'h80c, 32'h0001_2345, 4'hf, response);
     if (response != DECERR) begin
       fail($sformatf("unmapped write answered %0d, expected DECERR", response));
+    end
+
+    // A second write offered while the first response is held waits for it
+    begin
+      logic [2:0] second;
+      wait (!axil_lock);
+      axil_lock = 1;
+      u_axil.overlapped_writes(REG_ID, 32'h0, REG_CTRL, 32'h1, 12, response, second);
+      axil_lock = 0;
+      if (response != OKAY || second != OKAY) begin
+        fail($sformatf("overlapped writes to ID and CTRL answered %0d and %0d, expected OKAY", response, second));
+      end
+      expect_read(REG_CTRL, OKAY, 32'h1, 32'h3, "CTRL after overlapped writes");
     end
 
     // Partial refills are refused

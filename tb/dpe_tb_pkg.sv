@@ -11,6 +11,7 @@ package dpe_tb_pkg;
     logic [7:0] data [4096];
     bit line_err [64];
     bit read_err [8];
+    int read_err_beat [8];
     int fail_pos [8];
     bit figure_page;
 
@@ -20,6 +21,7 @@ package dpe_tb_pkg;
       for (int s = 0; s < 8; s++) begin
         len[s] = 0;
         read_err[s] = 0;
+        read_err_beat[s] = 0;
         fail_pos[s] = SUB_BYTES;
         for (int i = 0; i < MAX_CMP; i++) begin
           cmp[s][i] = '0;
@@ -302,6 +304,7 @@ package dpe_tb_pkg;
     static function int decode_sub(page_image p, input int sub, output logic [7:0] plain [512]);
       int ip = 0;
       int op = 0;
+      int input_end = p.len[sub];
       int length;
       int offset;
       logic [7:0] b;
@@ -310,21 +313,22 @@ package dpe_tb_pkg;
       for (int i = 0; i < SUB_BYTES; i++) begin
         plain[i] = 8'h00;
       end
-      if (p.read_err[sub]) begin
-        return 0;
+      // A read error ends the input where its beat starts
+      if (p.read_err[sub] && 64 * p.read_err_beat[sub] < input_end) begin
+        input_end = 64 * p.read_err_beat[sub];
       end
       while (1) begin
         if (op == SUB_BYTES) begin
           return SUB_BYTES;
         end
-        if (ip >= p.len[sub]) begin
+        if (ip >= input_end) begin
           return op;
         end
         token = p.cmp[sub][ip++];
         length = token[7:4];
         if (length == 15) begin
           do begin
-            if (ip >= p.len[sub]) begin
+            if (ip >= input_end) begin
               return op;
             end
             b = p.cmp[sub][ip++];
@@ -335,7 +339,7 @@ package dpe_tb_pkg;
           if (op == SUB_BYTES) begin
             return SUB_BYTES;
           end
-          if (ip >= p.len[sub]) begin
+          if (ip >= input_end) begin
             return op;
           end
           plain[op++] = p.cmp[sub][ip++];
@@ -343,7 +347,7 @@ package dpe_tb_pkg;
         if (op == SUB_BYTES) begin
           return SUB_BYTES;
         end
-        if (ip + 1 >= p.len[sub]) begin
+        if (ip + 1 >= input_end) begin
           return op;
         end
         offset = {p.cmp[sub][ip + 1], p.cmp[sub][ip]};
@@ -354,7 +358,7 @@ package dpe_tb_pkg;
         length = token[3:0] + 4;
         if (token[3:0] == 15) begin
           do begin
-            if (ip >= p.len[sub]) begin
+            if (ip >= input_end) begin
               return op;
             end
             b = p.cmp[sub][ip++];

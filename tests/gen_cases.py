@@ -214,6 +214,31 @@ def sequence_list(rng, plan):
     return crafted.finish().result()
 
 
+def beat_edge_matches(rng):
+    """Offset-63 matches that end on output byte 34 of a 64-byte stretch as the last word that their input beat
+    can make, so that the word overwrites the history byte that its byte 33 came from. A sequence from the next
+    beat reads byte 33 back at offset 16."""
+    crafted = Crafted(rng)
+    crafted.literals(20)
+    crafted.match(20, 20)
+    for target in (160, 288, 416):
+        for filler in range(4, 80):
+            count = target - 5 - crafted.position - filler
+            filler_match = Sequence(b"", 13, filler)
+            hazard = Sequence(bytes(count), 63, 8)
+            end = len(lz4.build_block(crafted.sequences + [filler_match, hazard])) - 1
+            if end % BEAT_BYTES >= BEAT_BYTES - 6:
+                break
+        else:
+            raise ValueError(f"no filler puts the match at {target} at the end of a beat")
+        crafted.match(13, filler)
+        crafted.literals(count)
+        crafted.match(63, 8)
+        crafted.literals(14)
+        crafted.match(16, 4)
+    return crafted.finish().result()
+
+
 def plain_filled(rng, byte):
     crafted = Crafted(rng)
     crafted.literals(bytes([byte]))
@@ -245,14 +270,14 @@ def offset_zero_late(rng):
     return crafted.result()
 
 
-def before_start_at(rng, position, offset):
+def before_start_at(rng, position, offset, length=12):
     crafted = Crafted(rng)
     if position >= 40:
         crafted.literals(position - 30)
         crafted.match(7, 30)
     else:
         crafted.literals(position)
-    crafted.bad_match(offset, 12)
+    crafted.bad_match(offset, length)
     crafted.tail = rng.randbytes(30)
     return crafted.result()
 
@@ -373,6 +398,13 @@ def case_pages():
         sequence_list(rng, [(64, 64, 4)] + [(i % 15 + 1, 16 + 3 * i, 4) for i in range(1, 22)]),
     ])
 
+    rng = random.Random(24)
+    sub_blocks = split_page(text_page(random.Random(25)))
+    sub_blocks[0] = beat_edge_matches(rng)
+    sub_blocks[4] = beat_edge_matches(rng)
+    add("beat_edges", "offset-63 matches as the last word of an input beat, read back at offset 16 from the next beat",
+        sub_blocks)
+
     # decode errors
     rng = random.Random(20)
     text = text_page(random.Random(21))
@@ -388,10 +420,11 @@ def case_pages():
         offset_zero_late(rng),
     ])
 
+    # An extended match holds its offset while the length bytes are read, and 8192 + 40 would pass as 40
     add("err_before", "offsets reaching before the sub-block start, and reaching byte 0 exactly", [
         good[0],
         before_start_at(rng, 200, 201),
-        good[2],
+        before_start_at(random.Random(22), 100, 8192 + 40, 60),
         before_start_at(rng, 0, 1),
         before_start_at(rng, 100, 65535),
         before_start_at(rng, 10, 511),
@@ -425,13 +458,21 @@ def case_pages():
     long_match.match(10, 300)
     long_match.finish()
     zero_block = lz4.compress(bytes(512))
+    # The input stops 5 literals into a run of 12, so the last literal that arrived is byte 254 and line 3 fails
+    # at its last byte
+    line_end_cut = Crafted(random.Random(23))
+    line_end_cut.literals(50)
+    line_end_cut.match(50, 200)
+    line_end_cut.literals(12)
+    line_end_cut.match(100, 20)
+    line_end_cut.finish()
 
     # cut points counted in bytes past the last whole sequence
     add("err_truncated", "sub-blocks whose input ends before 512 bytes are made", [
-        good[0],
+        cut_sequence.truncated(1, 1 + 9 + 1, 342),
         cut_sequence.truncated(2, 0, 362),
         long_run.truncated(1, 1 + 2 + 150, 250),
-        cut_sequence.truncated(1, 1 + 9 + 1, 342),
+        line_end_cut.truncated(1, 1 + 5, 255),
         long_run.truncated(1, 1 + 1, 100),
         (zero_block[:1], bytes(512), 0),
         (zero_block[:-2], bytes(512), 510),
