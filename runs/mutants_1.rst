@@ -33,3 +33,24 @@ top       110: ``dpe_fetch.sv:275`` ``send`` inverted as the condition that load
 ========  ========================================================================================
 
 Each survivor gets a directed bench case; the record of that work follows in the run that closes them.
+
+Answers
+-------
+
+Each survivor was applied by hand to a scratch copy of the RTL and run against the bench. Ten now fail a
+run with the new cases (``cases``, ``errors``, ``axil``, ``resources``, ``backpressure``), for example::
+
+  slice 13   frame write of page 00060001b line 17 expected fw_err
+  top 4      frame write of page 00060001a line 2: byte 49 is c1, expected fb
+  top 91     retries behind a held response channel: not finished after 1000 cycles: ... 1 unanswered
+
+Two change no output under any input, by reasoning on the RTL: slice 9, because in the literal-run state
+``run_need`` is at least 17, so ``available != 0`` never decides ``consumes_all``; slice 111, because a
+match tail that fills a word is never followed by the first sequence of a sub-block, so the flag changes
+no count or position. The full bench passes with either applied. The proof that would replace them ran out
+of memory, as above.
+
+Slice 0 (``merged_tag[0]`` stuck at 1) is not equivalent: it sets ``out_half`` on merged chunks at the
+slice port, 1,424 times in the bench. The collector reads neither ``out_half`` nor the line bits of
+``out_chunk`` on merged chunks, so no top-level run can see it. It stays a listed survivor until a
+slice-level bench checks the merged chunk tags.
