@@ -51,7 +51,8 @@ ci-early-slice:
 	signoff run signoff/dpe_slice.toml --early build/dpe_slice/gpl.odb --out build/signoff_early_slice -j $(SIGNOFF_JOBS)
 
 ci-early-top: $(TOP_SYNTH_TARGET)
-	signoff run signoff/dpe_top.toml --early build/dpe_top/synth.v --out build/signoff_early_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpe_top.toml --early build/dpe_top/synth.v -D slice_views=build/dpe_slice/views_placed \
+	  --out build/signoff_early_top -j $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets
 .PHONY: ci-floorplan-slice ci-floorplan-faults check-floorplan-slice check-floorplan-top

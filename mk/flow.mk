@@ -13,10 +13,24 @@ TOP_RTL := $(addprefix rtl/,dpe_pkg.sv dpe_icg.sv dpe_sync.sv dpe_sp_ram.sv dpe_
 STAGE_SCRIPTS := flow/scripts/setup.tcl flow/scripts/report.tcl
 SLICE_STAGE := $(STAGE_SCRIPTS) flow/dpe_slice/settings.tcl constraints/dpe_slice.func.sdc
 TOP_STAGE := $(STAGE_SCRIPTS) flow/dpe_top/settings.tcl constraints/dpe_top.func.sdc
+SLICE_CLOCKED := $(SLICE_STAGE) flow/scripts/corners.tcl
 
 # $(call openroad_stage,LEVEL,SCRIPT,LOG NAME)
 openroad_stage = mkdir -p build/$(1) && LEVEL=$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2>&1 \
   || { tail -20 build/$(1)/$(3).log; false; }
+
+# $(call gds,LEVEL,LEF FILES,CELLS WITHOUT LAYOUT)
+# KLayout reads the LEFs by paths relative to the DEF's folder, so the technology file is made for that folder.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_COPY)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_LEFS := $(CELL_LEFS) $(PLATFORM_COPY)/lef/fakeregfile_64x64.lef
+GDS_INPUTS := $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+  --output build/$(1)/final.lyt --lef-files $(2) --reference-dir build/$(1) \
+  && GDS_ALLOW_EMPTY=$(3) klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd layer_map= -rd out_file=build/$(1)/final.gds \
+  -rd tech_file=build/$(1)/final.lyt -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 \
+  || { tail -20 build/$(1)/gds.log; false; }
 
 # $(call stage,NAME,INPUT FILES,COMMAND)
 # A stage runs only when the hash of its command, its input files and the previous stage's record differs
@@ -35,7 +49,7 @@ define stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: platform slice-synth slice-floorplan slice-scan slice-pdn slice-gpl slice-place slice-views \
+.PHONY: platform slice-synth slice-floorplan slice-scan slice-pdn slice-gpl slice-place slice-cts slice-grt slice-route slice-final slice-views slice-abstract \
         top-synth top-floorplan top-scan top-pdn top-gpl top-place ci-flow
 
 # Platform copy without the withdrawn register file
@@ -68,19 +82,42 @@ slice-place: slice-gpl
 	$(call stage,slice-place,$(STAMPS)/slice-gpl flow/scripts/place.tcl $(SLICE_STAGE),\
 	  $(call openroad_stage,dpe_slice,flow/scripts/place.tcl,place))
 
-# Abstract and slow-corner timing model of the placed slice, read by the top
-slice-views: slice-place
-	$(call stage,slice-views,$(STAMPS)/slice-place flow/scripts/views.tcl $(SLICE_STAGE),\
-	  $(call openroad_stage,dpe_slice,flow/scripts/views.tcl,views))
+slice-cts: slice-place
+	$(call stage,slice-cts,$(STAMPS)/slice-place flow/dpe_slice/cts.tcl $(SLICE_CLOCKED),\
+	  $(call openroad_stage,dpe_slice,flow/dpe_slice/cts.tcl,cts))
 
-# Top, with the slice as a hardened block
-top-synth: platform slice-views
-	$(call stage,top-synth,$(STAMPS)/platform $(STAMPS)/slice-views flow/dpe_top/config.mk $(TOP_RTL),\
+slice-grt: slice-cts
+	$(call stage,slice-grt,$(STAMPS)/slice-cts flow/scripts/grt.tcl $(SLICE_CLOCKED),\
+	  $(call openroad_stage,dpe_slice,flow/scripts/grt.tcl,grt))
+
+slice-route: slice-grt
+	$(call stage,slice-route,$(STAMPS)/slice-grt flow/scripts/route.tcl $(SLICE_STAGE),\
+	  $(call openroad_stage,dpe_slice,flow/scripts/route.tcl,route))
+
+slice-final: slice-route
+	$(call stage,slice-final,$(STAMPS)/slice-route flow/scripts/final.tcl $(SLICE_CLOCKED) $(GDS_INPUTS),\
+	  $(call openroad_stage,dpe_slice,flow/scripts/final.tcl,final) && $(call gds,dpe_slice,$(SLICE_LEFS),fakeregfile.*))
+
+# Hand-off views of the routed slice, read by the top: one session a corner
+slice-views: slice-final
+	$(call stage,slice-views,$(STAMPS)/slice-final flow/scripts/views.tcl $(SLICE_CLOCKED),\
+	  rm -rf build/dpe_slice/views && for corner in slow typical fast; do \
+	    export CORNER=$$corner; $(call openroad_stage,dpe_slice,flow/scripts/views.tcl,views_$$corner) || exit 1; done)
+
+# Views of the placed slice, enough for the top's synthesis and early checks: one session a corner
+slice-abstract: slice-place
+	$(call stage,slice-abstract,$(STAMPS)/slice-place flow/scripts/views_placed.tcl $(SLICE_CLOCKED),\
+	  rm -rf build/dpe_slice/views_placed && for corner in slow typical fast; do \
+	    export CORNER=$$corner; $(call openroad_stage,dpe_slice,flow/scripts/views_placed.tcl,views_placed_$$corner) || exit 1; done)
+
+# Top, with the slice as a hardened block: synthesized against the placed slice, laid out with the routed one
+top-synth: platform slice-abstract
+	$(call stage,top-synth,$(STAMPS)/platform $(STAMPS)/slice-abstract flow/dpe_top/config.mk $(TOP_RTL),\
 	  rm -rf build/dpe_top/synth && mkdir -p build/dpe_top && TMPDIR=/tmp $(ORFS_MAKE) DESIGN_CONFIG=flow/dpe_top/config.mk synth \
 	  > build/dpe_top/synth.log 2>&1 && cp build/dpe_top/synth/results/asap7/dpe_top/base/1_2_yosys.v build/dpe_top/synth.v)
 
-top-floorplan: top-synth
-	$(call stage,top-floorplan,$(STAMPS)/top-synth flow/dpe_top/floorplan.tcl $(TOP_STAGE),\
+top-floorplan: top-synth slice-views
+	$(call stage,top-floorplan,$(STAMPS)/top-synth $(STAMPS)/slice-views flow/dpe_top/floorplan.tcl $(TOP_STAGE),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/floorplan.tcl,floorplan))
 
 top-scan: top-floorplan

@@ -3,7 +3,9 @@ Run table
 
 Slack is at the slow corner with the functional SDC, ideal clocks and placement parasitics. Hold, overflow
 and DRC wait for the clock tree and routing stages, except where a trial global route is noted. Area is
-standard-cell area without macros and blocks.
+standard-cell area without macros and blocks. From the clock tree on, clocks are propagated, the slow and
+the fast corner are loaded together, setup is given at the slow corner and hold at the fast one, and
+parasitics are those of placement (tree), global routing or extraction (final).
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,67 @@ standard-cell area without macros and blocks.
      - not run
      - not run
      - 7,552
+   * - slice_cts_1
+     - clock tree, stopped in setup repair (gates on their own tree)
+     - -200.3 before repair
+     - -7,719
+     - -81.2 before repair
+     - not run
+     - not run
+     - not recorded
+   * - slice_cts_2
+     - clock tree, stopped before repair (gates split to 32 registers)
+     - -404.4 before repair
+     - -19,888
+     - -96.8 before repair
+     - not run
+     - not run
+     - not recorded
+   * - slice_cts_3
+     - clock tree with setup and hold repair
+     - +0.5
+     - 0
+     - +10.1 (fast), +34.0 (slow)
+     - not run
+     - not run
+     - 3,787
+   * - slice_grt_1 (on slice_cts_3)
+     - global route with repair
+     - -0.1
+     - -0.2
+     - +15.0 (fast), +33.5 (slow)
+     - 0 (37.1% of resources, M2 53.0%)
+     - not run
+     - 3,797
+   * - slice_cts_4
+     - clock tree with repair (one tree, -no_insertion_delay), stopped in global route
+     - -6.1
+     - -11.2
+     - +13.3 (fast), +24.7 (slow)
+     - not run
+     - not run
+     - 3,573
+   * - slice_route_1 (on slice_grt_1)
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations after 7 passes
+     - 3,797
+   * - slice_final_1
+     - fill, extraction, GDS, views; sign-off timing
+     - -35.8 (SS), +143.2 (TT), +217.5 (FF)
+     - -1,425 (SS)
+     - +33.3 (SS), +16.3 (TT), +7.3 (FF)
+     - 0
+     - 0 router violations; deck not run
+     - 3,797
+   * - slice_cts_5 (scratch, compact gate groups)
+     - clock tree with repair, not taken further
+     - -36.1
+     - -1,134
+     - +13.2 (fast), +30.5 (slow)
+     - not run
+     - not run
+     - 3,653

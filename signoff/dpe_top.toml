@@ -2,6 +2,10 @@ include = "signoff/dpe_top.limits.toml"
 design = "designs/dpe_top.json"
 patience = 3
 
+# The routed slice's views; CI, which stops at placement, gives the placed slice's with -D
+[vars]
+slice_views = "build/dpe_slice/views"
+
 [files]
 synth = "build/dpe_top/synth.v"
 odb = "build/dpe_top/final.odb"
@@ -43,9 +47,9 @@ load_ff = 5.0
 # Decode slices, hardened
 [[macro]]
 name = "dpe_slice"
-lef = "build/dpe_slice/views/dpe_slice.lef"
+lef = "$slice_views/dpe_slice.lef"
 gds = "build/dpe_slice/final.gds"
-lib = { slow = "build/dpe_slice/views/dpe_slice_slow.lib", typical = "build/dpe_slice/views/dpe_slice_typical.lib", fast = "build/dpe_slice/views/dpe_slice_fast.lib" }
+lib = { slow = "$slice_views/dpe_slice_slow.lib", typical = "$slice_views/dpe_slice_typical.lib", fast = "$slice_views/dpe_slice_fast.lib" }
 
 # Window banks inside the slices
 [[macro]]

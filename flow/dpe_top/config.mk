@@ -13,8 +13,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ROOT)/constraints/dpe_top.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
-# Tables and the placed slice's views
-SLICE_VIEWS = $(ROOT)/build/dpe_slice/views
+# Tables and the placed slice's views, whose ports are all that synthesis needs
+SLICE_VIEWS = $(ROOT)/build/dpe_slice/views_placed
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   $(SLICE_VIEWS)/dpe_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \

@@ -1,0 +1,48 @@
+# Global route, repair on its parasitics and antenna check
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/scripts/report.tcl
+source $root/flow/scripts/corners.tcl
+
+load_clocked_stage cts {slow fast}
+
+# Layer capacity
+# A quarter of each layer is held back for the detailed router. The placed slice's trial route used M2 to
+# 53% and M3 to 44% with this setting and left the upper layers half empty, so no layer gets more.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners grt_first {slow fast}
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_connect
+
+# Antennas
+# The technology LEF states no antenna rules, so the check must find nothing and there is nothing to repair.
+set antenna_nets [check_antennas -report_file $build/reports/grt_antennas.rpt]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break antenna rules after global routing"
+}
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+report_stage grt
+report_corners grt {slow fast}
+report_clock_skew
+
+write_guides $build/route.guide
+write_db $build/grt.odb
