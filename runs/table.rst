@@ -146,3 +146,12 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - not run
      - not run
      - 3,653
+   * - top_place_2
+     - placement (reworked collector and intake, synthesized on the placed slice's views, laid out on the routed
+       slice's views)
+     - +2.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,559

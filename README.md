@@ -10,34 +10,41 @@ slice window is rebanked onto eight 64x64 two-port macros.
 
 ![dpe_top after placement](runs/layout_top.png)
 
-The picture is `dpe_top` after detailed placement (run `top_place_1`): the four slices in a 2 x 2 array,
+The picture is `dpe_top` after detailed placement (run `top_place_2`): the four slices in a 2 x 2 array,
 the fetch (cyan) in the west, north and south strips, the collector (orange) and intake (purple) in the
 east strip beside the three table macros (grey), and the control unit (green) under the AXI4-Lite pins.
+`runs/layout_slice.png` shows the routed slice, with its eight window banks along the inner edge.
 
-**Status: not signed off.** Both levels are placed with timing met at placement. Clock trees, routing,
-GDS and a full `signoff` run are still open, so every layout and sign-off target below stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The slice is routed to GDS, and its first full `signoff` run passes 23 checks
+and fails six, listed in `signoff/pending` with their figures (run record `slice_signoff_1`). The top is
+placed with timing met at placement; its clock tree, routing, GDS and full sign-off have not been run.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns), SS 0.63 V 100 C | slice WNS +2.9 ps, top WNS +9.4 ps after placement (estimated slice model at the top) | `slice_place_2`, `top_place_1` |
-| Placed timing | within 5% of the period (-59 ps) | met at both levels | `slice_place_2`, `top_place_1` |
+| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup -35.8 ps (SS), hold +7.3 ps (FF) | `slice_signoff_1` |
+| Core clock, top | 850 MHz | WNS +2.0 ps after placement, ideal top clock | `top_place_2` |
+| Placed timing | within 5% of the period (-59 ps) | slice +2.9 ps, top +2.0 ps | `slice_place_2`, `top_place_2` |
 | Page decode, long-match page | 64 cycles | 64 | bench `long_match` |
-| Line drain | at most 5 cycles | 5 (four lines completing together) | bench `drain` |
-| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles) | bench `merged` |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | bench `drain`, `workload` |
+| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 11 in the workload | bench `merged`, `workload` |
 | Slice size | about 24,000 cells | 20,901 logic cells at `MATCH_BYTES` = 16 | `slice_place_2` |
-| Top size | about 16,000 cells | 24,388 logic cells | `top_place_1` |
-| SLVT share | at most 25% of cells | 9.4% slice, 9.2% top (placement) | `slice_place_2`, `top_place_1` |
-| Scan | chains of at most 500 flops | slice 10 x 317, top 25 x 464 (`clk`) and 1 x 85 (`ctl_clk`) | `slice_place_2`, `top_place_1` |
-| Slice utilization | 48% | 47.5% | `slice_place_2` |
-| Static IR drop | 1% slice, 2% top | not run | |
-| Hold, DRC, LVS, antennas | clean | not run | |
+| Top size | about 16,000 cells | 24,488 logic cells (storage added by the second review) | `top_place_2` |
+| SLVT share | at most 25% of cells | slice 9.4%, top 10.0% (placement) | `slice_place_2`, `top_place_2` |
+| Scan | chains of at most 500 flops | slice 10 x 318, top 25 x 464 (`clk`) and 1 x 85 (`ctl_clk`) | `slice_place_2`, `top_place_2` |
+| Slice utilization | 48% | 47.5% after placement | `slice_place_2` |
+| Clock slew, slice | 60 ps | 109.9 ps at TT | `slice_signoff_1` |
+| Static IR drop | 1% slice, 2% top | slice 1.27% (VDD), top not run | `slice_signoff_1` |
+| DRC, LVS | no class beyond a stock block's | slice: LVS passes, 338 M5.W.3 markers at the pin edge; top not run | `slice_signoff_1` |
+| Power | | slice 53.3 mW at the workload's activity | `slice_signoff_1` |
 
-The bench figures come from `make sim` (seed 1) on the committed RTL. The top's placed slack rests on a
-timing model of the placed slice with a trial clock tree, so it is an estimate until the slice's routed
-views exist.
+The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
+window macros have only a typical timing view, so every path through them is an estimate.
+
+The mutant check runs under a 16 GB memory cap, because its equivalence proof on the whole design grew past
+the machine's memory. Survivors are then counted without the proof, and each has a bench case or a written
+reason in the run record `mutants_1`.
 
 ## Building
 
