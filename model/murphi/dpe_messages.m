@@ -230,7 +230,7 @@ begin
   slice_count := slice_count - 1;
 end;
 
--- intake helpers
+-- intake functions
 
 function free_entry(): pointer_t;
 begin
