@@ -22,15 +22,21 @@ foreach inst [$block getInsts] {
 }
 
 # A logic cell on a failing path goes to the next faster Vt. Registers, clock gates and the clock tree's
-# buffers keep theirs, so the tree's latencies stay as built.
-proc faster_master {inst} {
+# buffers keep theirs, so the tree's latencies stay as built, with two exceptions: a clock gate whose enable
+# check fails (a faster gate's latch wants 20 to 25 ps less enable setup at SS), and the driver of a net that
+# breaks the slew limit, a register among them.
+proc faster_master {inst {kinds logic}} {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $name]} {
+  if {[regexp {^(TAP|FILL|DECAP)} $name]
+      || ([regexp {^ICG} $name] && "gate" ni $kinds)
+      || ([regexp {^(SDF|DFF)} $name] && "register" ni $kinds)} {
     return ""
   }
-  foreach net [lmap iterm [$inst getITerms] {$iterm getNet}] {
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return ""
+  if {![regexp {^ICG} $name]} {
+    foreach net [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] {
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return ""
+      }
     }
   }
   if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
@@ -39,12 +45,28 @@ proc faster_master {inst} {
   return [[ord::get_db] findMaster $faster]
 }
 
+proc swap_faster {inst kinds} {
+  set master [faster_master $inst $kinds]
+  if {$master eq "" || $master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Setup: failing paths, with 10 ps in hand, since sign-off's extraction read the first routed slice 3 ps
+# worse than this one (runs slice_final_2 and slice_signoff_2)
 set swapped 0
 for {set round 1} {$round <= 12} {incr round} {
   set candidates [dict create]
+  set gates [dict create]
   set failing 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] {
     incr failing
+    set end_inst [$block findInst [file dirname [get_full_name [$path_end pin]]]]
+    if {$end_inst ne "NULL" && [string match ICG* [[$end_inst getMaster] getName]]} {
+      dict set gates [$end_inst getName] $end_inst
+    }
     foreach pin [[$path_end path] pins] {
       set inst_name [file dirname [get_full_name $pin]]
       set inst [$block findInst $inst_name]
@@ -58,13 +80,47 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   set count 0
   foreach inst [dict values $candidates] {
-    set master [faster_master $inst]
-    if {$master ne "" && $master ne "NULL"} {
-      $inst swapMaster $master
-      incr count
+    incr count [swap_faster $inst logic]
+  }
+  foreach inst [dict values $gates] {
+    incr count [swap_faster $inst gate]
+  }
+  puts "ECO: round $round, $failing endpoints under 10 ps, $count cells to a faster Vt"
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+
+# Slew: the driver of each net over 300 ps, 20 ps inside the library's limit, goes to a faster Vt
+set_max_transition 300 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
+  set drivers [dict create]
+  set stream [open $build/reports/eco_slew.rpt]
+  foreach line [split [read $stream] "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      error "ECO: unparsed slew report line: $line"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+      }
     }
   }
-  puts "ECO: round $round, $failing failing endpoints, $count cells to a faster Vt"
+  close $stream
+  set count 0
+  foreach inst [dict values $drivers] {
+    incr count [swap_faster $inst {logic register}]
+  }
+  puts "ECO: slew round $round, [dict size $drivers] drivers of nets over 300 ps, $count to a faster Vt"
   incr swapped $count
   if {$count == 0} {
     break
