@@ -21,7 +21,7 @@ two slew rounds (5 swaps), 114 swaps in all: 13 clock gates (11 ICGx5 and 2 ICGx
 at FF. Six clock-gate SE pins on the drain's merged-hit gate stay at 314 to 318 ps, over the ECO's 300 ps
 aim and under the limit: their driver takes no faster Vt.
 
-Sign-off (``build/signoff/dpe_slice``, 57 minutes with two other runs beside it): every check passed but
+Sign-off (``build/signoff/dpe_slice``, 37 minutes with other runs beside it): every check passed but
 ``record``, which was open for want of a row in ``runs/signoff.csv``. The run that writes that row is
 ``slice_record_1``.
 
