@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 # Slices and tables off the clock net
@@ -27,15 +28,162 @@ puts "Clock tree: [split_gates 24 25.0] clock gate copies, at most 24 registers 
 global_connect
 detailed_placement
 
+# Trunk and regional taps
+# The registers stand in a ring of strips round the four slices, and over a slice only M7 is left. A tree
+# built by the builder for the whole die joined sinks on both sides of a slice with one net (264 um of half
+# perimeter), which the global route then led round the slices: registers were clocked from 424 to 852 ps,
+# against a balanced 498 ps on the placement estimate (run top_grt_3). So the clock runs from its port down
+# the channel between the slices to their crossing, and from there along the channels to a tap in each strip,
+# through buffers at most 60 um apart; the builder then makes one tree under each tap, inside its strip. A
+# 60 um run of M5 adds about 11 ps to a BUFx12f's delay, so detours in the channels cost little.
+set trunk_step 60.0
+set west_edge 1e30
+set east_edge 0
+set south_edge 1e30
+set north_edge 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set west_edge [expr {min($west_edge, [$box xMin])}]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+  set south_edge [expr {min($south_edge, [$box yMin])}]
+  set north_edge [expr {max($north_edge, [$box yMax])}]
+}
+# The crossing of the channels: between the columns' facing edges and the rows' facing edges
+set column_gap {}
+set row_gap {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  lappend column_gap [$box xMin] [$box xMax]
+  lappend row_gap [$box yMin] [$box yMax]
+}
+set column_gap [lsort -integer -unique $column_gap]
+set row_gap [lsort -integer -unique $row_gap]
+set hub_x [expr {([lindex $column_gap 1] + [lindex $column_gap 2]) / 2}]
+set hub_y [expr {([lindex $row_gap 1] + [lindex $row_gap 2]) / 2}]
+
+proc strip_of {x y} {
+  global west_edge east_edge south_edge north_edge
+  if {$x < $west_edge} { return west }
+  if {$x > $east_edge} { return east }
+  if {$y > $north_edge} { return north }
+  if {$y < $south_edge} { return south }
+  return channel
+}
+set strips [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend strips [strip_of $x $y] $iterm
+}
+dict for {strip sinks} $strips {
+  puts "Clock tree: [llength $sinks] clk sinks in the $strip strip"
+}
+
+# Points at most STEP um apart from A to B, both ends left out
+proc trunk_points {a b step} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int(ceil($length / $step))}]
+  set points {}
+  for {set i 1} {$i < $count} {incr i} {
+    lappend points [list [expr {int($x0 + ($x1 - $x0) * $i / double($count))}] [expr {int($y0 + ($y1 - $y0) * $i / double($count))}]]
+  }
+  return $points
+}
+
+# A chain of buffers at POINTS from FEED to LOADS; returns the first buffer's input pin
+set trunk_count 0
+proc trunk_chain {feed points loads} {
+  global trunk_count
+  set block [ord::get_db_block]
+  foreach point [lreverse $points] {
+    set name clk_trunk_$trunk_count
+    incr trunk_count
+    add_clock_buffer $name BUFx12f_ASAP7_75t_R $feed $loads $point
+    set loads [list [[$block findInst $name] findITerm A]]
+  }
+  return $loads
+}
+
+# Taps at their strips' sink centres, then the arms from the crossing, then the run from the port
+set tap_nets {}
+set hub_loads {}
+set port_box [[$block findBTerm clk] getBBox]
+set port_point [list [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
+set hub_point [list $hub_x $hub_y]
+set port_loads {}
+dict for {strip sinks} $strips {
+  set tap_point [centre $sinks]
+  set tap_net [add_clock_buffer clk_tap_$strip BUFx16f_ASAP7_75t_R $clock_net $sinks $tap_point]
+  lappend tap_nets [$tap_net getName]
+  set tap_input [[$block findInst clk_tap_$strip] findITerm A]
+  # Along the channel to the strip's edge, then to the tap. The north strip, where the port stands, is fed from
+  # the crossing too: fed from the port, it needed ten delay buffers to wait for the others (a trial on the
+  # third floorplan).
+  switch $strip {
+    west    { set entry [list $west_edge $hub_y] }
+    east    { set entry [list $east_edge $hub_y] }
+    south   { set entry [list $hub_x $south_edge] }
+    north   { set entry [list $hub_x $north_edge] }
+    default { set entry $hub_point }
+  }
+  set points [concat [trunk_points $hub_point $entry $trunk_step] [list $entry] [trunk_points $entry $tap_point $trunk_step]]
+  if {$entry eq $hub_point} {
+    set points {}
+  }
+  lappend hub_loads {*}[trunk_chain $clock_net $points [list $tap_input]]
+}
+set hub_input [trunk_chain $clock_net [list $hub_point] $hub_loads]
+set down_points [trunk_points [list $hub_x [lindex $port_point 1]] $hub_point $trunk_step]
+lappend port_loads {*}[trunk_chain $clock_net [concat [list [list $hub_x [lindex $port_point 1]]] $down_points] $hub_input]
+foreach iterm $port_loads {
+  if {[$iterm getNet] ne $clock_net} {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+}
+puts "Clock tree: $trunk_count trunk buffers, taps [join $tap_nets {, }]"
+global_connect
+detailed_placement
+
 # Trees
 # As in the slice: wires estimated on M5, RVT buffers, no dummy loads (CTS-0118 with two corners).
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets {clk ctl_clk} -root_buf BUFx16f_ASAP7_75t_R \
+clock_tree_synthesis -clk_nets [concat $tap_nets ctl_clk] -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load -repair_clock_nets
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# Strips to one latency
+# The trees under the taps are not balanced against each other, so each early strip gets BUFx8 ahead of its
+# tap until its sinks' mean arrival comes within 10 ps of the latest strip's.
+set strip_means [dict create]
+dict for {strip sinks} $strips {
+  dict set strip_means $strip [mean_arrival $sinks]
+}
+set latest [tcl::mathfunc::max {*}[dict values $strip_means]]
+dict for {strip sinks} $strips {
+  set tap [$block findInst clk_tap_$strip]
+  set tap_input [$tap findITerm A]
+  set count 0
+  while {[mean_arrival $sinks] < $latest - 10.0 && $count < 16} {
+    add_clock_buffer clk_tap_${strip}_delay_$count BUFx8_ASAP7_75t_R [$tap_input getNet] [list $tap_input] \
+      [$tap getLocation]
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: %s strip from %.1f to %.1f ps with %d delay buffers (latest %.1f)" $strip \
+    [dict get $strip_means $strip] [mean_arrival $sinks] $count $latest]
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Ungated registers to the gated ones' latency
