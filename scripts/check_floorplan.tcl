@@ -245,8 +245,9 @@ if {$level eq "dpe_slice"} {
   }
   result [expr {[llength $wrong] == 0}] "macro orientation" [expr {[llength $wrong] ? [join $wrong {; }] : "8 banks in 4 facing pairs"}]
 } else {
-  # Edges of the top's interfaces
-  set wanted {cpg_* west hreq_* east hrsp_* east fw_* east axil_* north clk north ctl_clk north rst_n north ctl_rst_n north scan_* north}
+  # Edges of the top's interfaces: the south row's scan chains (20 to 39) on the south edge, the rest of scan north
+  set wanted {cpg_* west hreq_* east hrsp_* east fw_* east axil_* north clk north ctl_clk north rst_n north ctl_rst_n north
+              scan_in\\\[2?\\\] south scan_out\\\[2?\\\] south scan_in\\\[3?\\\] south scan_out\\\[3?\\\] south scan_* north}
   set misplaced {}
   dict for {edge names} $edges {
     foreach name $names {

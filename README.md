@@ -30,7 +30,7 @@ full sign-off have not been run to completion.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup -20.5 ps (SS, 9 endpoints), hold +7.7 ps (FF) | `slice_signoff_2` |
+| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +5,382 ps (SS) | `slice_signoff_3` |
 | Core clock, top | 850 MHz | after its tree, with placement parasitics: no setup or hold miss (hold +13.5 ps at FF) | `top_grt_3` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +5.2 ps | `slice_final_2`, `top_grt_3` |
 | Page decode, long-match page | 64 cycles | 64 | bench `long_match` |
@@ -38,15 +38,15 @@ full sign-off have not been run to completion.
 | Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 11 in the workload | bench `merged`, `workload` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
 | Top size | about 16,000 cells | 24,452 logic cells and 11,664 flops after placement (storage added by the second review) | `top_grt_2` |
-| SLVT share | at most 25% of cells | slice 12.5% (routed), top 7.7% (tree) | `slice_signoff_2`, `top_grt_3` |
+| SLVT share | at most 25% of cells | slice 12.6% (routed, `check-layout-slice`), top 8.3% (global route) | `slice_signoff_3`, `top_grt_4` |
 | Scan | chains of at most 500 flops | slice 10 x 317 or 318, top 25 x 463 or 464 (`clk`) and 1 x 85 (`ctl_clk`), all 66 shifted in simulation (routed slice netlist, placed top netlist of `top_grt_3`) | `check-scan-slice`, `check-scan-top` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_signoff_2` |
 | Die | (goal to come) | slice 129.816 x 85.320 um, top 338.256 x 223.020 um, 8 um channels | `top_grt_3` |
-| Clock slew, slice | 60 ps | 50.2 ps at TT | `slice_signoff_2` |
-| Static IR drop | 1% slice, 2% top | slice 0.63%, top not run | `slice_signoff_2` |
-| DRC, LVS | no class beyond a stock block's | slice: both pass; top not run | `slice_signoff_2` |
-| Power | | slice 53.8 mW at the workload's activity | `slice_signoff_2` |
-| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.4% / 97.9% | `slice_signoff_2`, CI |
+| Clock slew, slice | 60 ps | 50.2 ps at TT | `slice_signoff_3` |
+| Static IR drop | 1% slice, 2% top | slice 0.63%, top not run | `slice_signoff_3` |
+| DRC, LVS | no class beyond a stock block's | slice: both pass; top not run | `slice_signoff_3` |
+| Power | | slice 53.8 mW at the workload's activity | `slice_signoff_3` |
+| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.4% / 97.9% | `slice_signoff_3`, CI |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
 window macros have only a typical timing view, so every path through them is an estimate.
