@@ -72,12 +72,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop dpe_sync in its own domain and used synchronously from there"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "scan_en selects the scan input of every flop, so in shift the reset pins reach no register and the chains shift through the flops' own scan muxes"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
