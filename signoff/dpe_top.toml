@@ -85,6 +85,17 @@ what = "unread_input"
 names = ["hreq_addr[0]", "hreq_addr[1]", "hreq_addr[2]", "hreq_addr[3]", "hreq_addr[4]", "hreq_addr[5]"]
 reason = "a host read is for a whole 64-byte line, so the byte offset within the line is ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["cpg_rd_slot[0]", "cpg_rd_slot[1]"]
+reason = "a beat goes into the buffer that cpg_rd_sub names, and the engine does not check the slot tag (interface, section Compressed-page requests and read data)"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["cpg_req_count[0]", "cpg_req_count[1]", "cpg_req_count[2]", "cpg_req_count[3]"]
+reason = "every request asks for one beat, so the count is always 1 (interface, section Compressed-page requests and read data)"
+
 # Supply
 # Bumps on M9 at a pitch of 43.2 um on each rail (two M9 strap pitches). The VSS grid sits 19.6 um east and 21.6 um
 # north of the VDD grid, so that every bump lands on a strap of its own net. Each bump is a 16 um pad, fed at three
