@@ -79,6 +79,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement by our own odb script"
 
+# Registers that synthesis replaced by constants
+# Each has no reset and only ever loads a constant: the collector's line number of slice s holds s in bits 4:3,
+# and the fetch asks for one beat at a time. Synthesis puts the constant in place of the register, so the RTL's
+# register, free in the comparison's start state, has no partner.
+[[retimed]]
+registers = ["u_collect.line_number[9]", "u_collect.line_number[16]", "u_collect.line_number[21]", "u_collect.line_number[22]",
+             "done_line[9]", "done_line[16]", "done_line[21]", "done_line[22]", "cpg_req_count[0]"]
+reason = "registers without reset that only ever load a constant (slice number bits of the line number, the one-beat request count), which synthesis replaced by that constant"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
