@@ -8,38 +8,36 @@ The design is SystemVerilog, implemented on ASAP7 at 850 MHz in two levels, `dpe
 and `dpe_top`, with 35 SRAM macros. The 128x64 two-port SRAM is withdrawn by the memory release, so each
 slice window is rebanked onto eight 64x64 two-port macros.
 
-![dpe_top after its clock tree](runs/layout_top.png)
+![dpe_top routed](runs/layout_top.png)
 
-The picture is `dpe_top` after its clock tree (run `top_grt_3`): the four slices in a 2 x 2 array with their
-channels kept free, the fetch (cyan) in the 18 um west strip and the north and south strips, the collector
-(orange) and intake (purple) in the east strip beside the three table macros (grey), and the control unit
-(green) under the AXI4-Lite pins.
-`runs/layout_slice.png` shows the routed slice (run `slice_final_2`), with its eight window banks along the
-inner edge.
+The picture is the routed `dpe_top` (run `top_final_1`): the four slices in a 2 x 2 array with their channels
+kept free, the fetch (cyan) in the 18 um west strip and the north and south strips, the collector (orange) and
+intake (purple) in the east strip beside the three table macros (grey), and the control unit (green) under the
+AXI4-Lite pins. `runs/layout_slice.png` shows the routed slice, with its eight window banks along the inner edge.
 
-**Status: not signed off.** RTL is frozen at commit `9b64814`. The slice is routed to GDS with its hand-off
-views, and its second full `signoff` run passes 22 checks. It misses setup by 20.5 ps at SS on nine
-clock-gate enables behind `out_ready`, and 15 pins exceed the 0.32 ns slew limit; both stand in
-`signoff/pending` (run record `slice_signoff_2`). The top's clock tree is built. The plan's 8 um west strip was too narrow for the 512-bit read-data edge
-(run record `top_grt_1`), and cells in the channels sent wires across the slices (`top_grt_2`). With an 18 um
-west strip, channels kept for wires and the south row's scan ports on the south edge, the top's global route
-converges with no overflow (`top_grt_3`). The top's timing repair at global route, detailed routing, GDS and
-full sign-off have not been run to completion.
+**Status: the slice is signed off, the top is not.** RTL is frozen at commit `9b64814`. The slice is routed to
+GDS with its hand-off views, and its full `signoff` run gives SIGNOFF PASS with its row in `runs/signoff.csv`
+(run records `slice_signoff_3`, `slice_record_1`). The top is routed to GDS with its views (`top_final_1`) on its
+own clock trunk, which runs down the channels to a tap in each strip (`top_grt_4`). Its first full `signoff` run
+(`top_signoff_1`) fails setup by 18.4 ps at SS and hold by 4.9 ps at FF, and fails slew, clock slew and IR drop;
+those stand in `signoff/pending` with their figures. The project's flat timing across both levels fails too
+(see Open items).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +5,382 ps (SS) | `slice_signoff_3` |
-| Core clock, top | 850 MHz | after its tree, with placement parasitics: no setup or hold miss (hold +13.5 ps at FF) | `top_grt_3` |
+| Core clock, top | 850 MHz, routed | setup -18.4 ps (SS, 31 endpoints), +114.2 (TT), +181.3 (FF); hold +19.0 (SS), +4.4 (TT), -4.9 ps (FF, 7 endpoints); shift: setup +1,112 ps, hold as in func | `top_signoff_1` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +5.2 ps | `slice_final_2`, `top_grt_3` |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS setup -53.1 ps (73 endpoints), FF hold -4.9 ps (7); port skew -104.3 (SS), -70.0 (TT), -53.4 ps (FF); shift passes | `check-flat-timing` on `top_final_1` |
 | Page decode, long-match page | 64 cycles | 64 | bench `long_match` |
 | Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | bench `drain`, `workload` |
 | Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 11 in the workload | bench `merged`, `workload` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
-| Top size | about 16,000 cells | 24,452 logic cells and 11,664 flops after placement (storage added by the second review) | `top_grt_2` |
-| SLVT share | at most 25% of cells | slice 12.6% (routed, `check-layout-slice`), top 8.3% (global route) | `slice_signoff_3`, `top_grt_4` |
-| Scan | chains of at most 500 flops | slice 10 x 317 or 318, top 25 x 463 or 464 (`clk`) and 1 x 85 (`ctl_clk`), all 66 shifted in simulation (routed slice netlist, placed top netlist of `top_grt_3`) | `check-scan-slice`, `check-scan-top` |
+| Top size | about 16,000 cells | 25,330 logic cells and 11,664 flops, 49,951 cells in all, routed (storage added by the second review) | `top_final_1` |
+| SLVT share | at most 25% of cells | slice 12.6%, top 8.7%, overall 11.5% (routed, `check-layout-top`) | `slice_signoff_3`, `top_final_1` |
+| Scan | chains of at most 500 flops | slice 10 x 317 or 318, top 25 x 463 or 464 (`clk`) and 1 x 85 (`ctl_clk`), all 66 shifted in simulation (routed netlists of `slice_signoff_3` and `top_final_1`) | `check-scan-slice`, `check-scan-top` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_signoff_2` |
 | Die | (goal to come) | slice 129.816 x 85.320 um, top 338.256 x 223.020 um, 8 um channels | `top_grt_3` |
 | Clock slew, slice | 60 ps | 50.2 ps at TT | `slice_signoff_3` |
