@@ -195,3 +195,35 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 4,234 in the probe
      - not run
      - not kept
+   * - slice_signoff_3
+     - ECO with clock-gate and slew swaps; full sign-off (SIGNOFF PASS with the record in slice_record_1)
+     - +8.1 (SS), +172.3 (TT), +246.7 (FF)
+     - 0
+     - +19.6 (SS), +15.7 (TT), +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921
+   * - top_grt_4
+     - own clock trunk to a tap in each strip; tree and global route with repair
+     - -30.1 (global route)
+     - -450
+     - +5.5 (FF)
+     - 0
+     - not run
+     - 8,276
+   * - top_final_1
+     - detailed route, ECO, fill, GDS and views
+     - +3.6 (SS, flow's extraction)
+     - 0
+     - -4.9 (FF, 7 endpoints)
+     - 0
+     - 0 router violations after 7 passes
+     - 8,276
+   * - top_signoff_1
+     - full sign-off of top_final_1
+     - -18.4 (SS), +114.2 (TT), +181.3 (FF)
+     - -190 (SS)
+     - +19.0 (SS), +4.4 (TT), -4.9 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 8,276
