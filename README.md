@@ -38,21 +38,52 @@ those stand in `signoff/pending` with their figures. The project's flat timing a
 | Top size | about 16,000 cells | 25,330 logic cells and 11,664 flops, 49,951 cells in all, routed (storage added by the second review) | `top_final_1` |
 | SLVT share | at most 25% of cells | slice 12.6%, top 8.7%, overall 11.5% (routed, `check-layout-top`) | `slice_signoff_3`, `top_final_1` |
 | Scan | chains of at most 500 flops | slice 10 x 317 or 318, top 25 x 463 or 464 (`clk`) and 1 x 85 (`ctl_clk`), all 66 shifted in simulation (routed netlists of `slice_signoff_3` and `top_final_1`) | `check-scan-slice`, `check-scan-top` |
-| Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_signoff_2` |
-| Die | (goal to come) | slice 129.816 x 85.320 um, top 338.256 x 223.020 um, 8 um channels | `top_grt_3` |
-| Clock slew, slice | 60 ps | 50.2 ps at TT | `slice_signoff_3` |
-| Static IR drop | 1% slice, 2% top | slice 0.63%, top not run | `slice_signoff_3` |
-| DRC, LVS | no class beyond a stock block's | slice: both pass; top not run | `slice_signoff_3` |
-| Power | | slice 53.8 mW at the workload's activity | `slice_signoff_3` |
-| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.4% / 97.9% | `slice_signoff_3`, CI |
+| Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_signoff_3` |
+| Die | (goal to come) | slice 129.816 x 85.320 um, top 338.256 x 223.020 um, channels 7.99 to 8.10 um | `top_signoff_1`, `check-layout-top` |
+| Clock slew | 60 ps | slice 50.2 ps, top 118.97 ps (20 pins over) at TT | `slice_signoff_3`, `top_signoff_1` |
+| Static IR drop | 1% slice, 2% top | slice 0.63%, top 6.70% (VDD) and 6.45% (VSS) | `slice_signoff_3`, `top_signoff_1` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker on the windows that ran) | `slice_signoff_3`, `top_signoff_1` |
+| Power | | slice 53.8 mW, top 240.0 mW (four slices and the tables 228.4 mW) at the workload's activity | `slice_signoff_3`, `top_signoff_1` |
+| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.4% / 97.9% | `slice_signoff_3`, `top_signoff_1` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
 proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. In
-`slice_signoff_2` the slice's mutants score 96.7%; the survivor that only the slice's ports show
-(`merged_tag[0]`, run record `mutants_1`) is caught by the slice's own bench.
+`slice_signoff_3` the slice's mutants score 96.7% and in `top_signoff_1` the top's 100%; the survivor that only
+the slice's ports show (`merged_tag[0]`, run record `mutants_1`) is caught by the slice's own bench.
+
+## Open items
+
+The top is not signed off. Its misses in `top_signoff_1`, each with its figure and cause in `signoff/pending`:
+
+* Setup at SS: -18.4 ps on 31 clock-gate enables of the fetch's read-data buffers, reached from the west edge.
+* Hold at FF: -4.9 ps on 7 scan links inside fetch buffer 6, in both modes.
+* Slew: 181 pins over 0.32 ns at SS (up to 0.4127 ns), most of them the fetch buffers' read-data D pins. The
+  global-route repair met the limit on its own parasitics; the detailed routes are longer, and the ECO only
+  swaps Vt. The next pass repairs slew at global route with a margin.
+* Clock slew: 118.97 ps at TT on 20 register clock pins of one leaf net in the north strip.
+* IR drop: 6.70% on VDD and 6.45% on VSS against 2%, peaking inside the slices, which the top feeds only at their
+  M6 pins.
+* The record row of the top, which waits for a passing full run.
+
+The project's own flat timing (`make check-flat-timing`, on `top_final_1` and `slice_signoff_3`) fails three of
+its six sessions: setup at SS -53.1 ps on 73 endpoints, paths from the fetch into slice 3's parser whose slow
+input slews the slice's hold buffers pass on; hold at FF -4.9 ps on the same 7 endpoints as the top's own run;
+and the port-register skew, -104.3 ps at SS, -70.0 at TT and -53.4 at FF against 58.8 ps: a slice's
+registers sit 135.7 to 237.5 ps behind its clock pin at SS (its insertion-delay view), while the top hangs each
+slice pin on the 208.0 ps mean. The
+shift-mode sessions pass.
+
+Known weaknesses left as they are:
+
+* The flow's per-corner summaries (`reports/*.corners.rpt`) print the first path group's worst path when no
+  endpoint fails, which is the reset synchronisers' `max_delay` group, not the worst of all groups; the stage
+  reports' `wns_ps` is the design's worst. The summary's script is an input of every stage from the clock tree
+  on, so it is left until the next pass rebuilds those stages.
+* The slice's hold margin at FF is 4.5 ps (`slice_signoff_3`), less than the 4 to 6 ps by which flat timing
+  can read a block's hold worse inside its top.
 
 ## Building
 
