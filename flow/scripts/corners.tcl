@@ -47,9 +47,15 @@ proc corner_slack {corner} {
       set total [expr {$total + $slack}]
       incr count
     }
+    # Nothing fails: the worst over every path group, since each group gives its own worst path
     if {$count == 0} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-      set worst [expr {$path eq "" ? 0.0 : [$path slack]}]
+      set slacks [lmap path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        $path slack
+      }]
+      if {![llength $slacks]} {
+        error "no $side path at the $corner corner"
+      }
+      set worst [tcl::mathfunc::min {*}$slacks]
     }
     lappend figures [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $count
   }
