@@ -119,14 +119,19 @@ slice-abstract: slice-place
 	  rm -rf build/dpe_slice/views_placed && for corner in slow typical fast; do \
 	    export CORNER=$$corner; $(call openroad_stage,dpe_slice,flow/scripts/views_placed.tcl,views_placed_$$corner) || exit 1; done)
 
-# Top, with the slice as a hardened block: synthesized against the placed slice, laid out with the routed one
+# Top, with the slice as a hardened block: synthesized against the placed slice, laid out with the routed one.
+# The top's stages hash the slice views that they read, not the slice's stage records, so a slice rebuilt to the
+# same views leaves the top as it is.
+SLICE_PLACED_VIEWS := $(addprefix build/dpe_slice/views_placed/,dpe_slice.lef dpe_slice_slow.lib)
+SLICE_VIEWS := $(addprefix build/dpe_slice/views/,dpe_slice.lef dpe_slice_slow.lib dpe_slice_typical.lib \
+  dpe_slice_fast.lib dpe_slice_slow.latency)
 top-synth: platform slice-abstract
-	$(call stage,top-synth,$(STAMPS)/platform $(STAMPS)/slice-abstract flow/dpe_top/config.mk $(TOP_RTL),\
+	$(call stage,top-synth,$(STAMPS)/platform $(SLICE_PLACED_VIEWS) flow/dpe_top/config.mk $(TOP_RTL),\
 	  rm -rf build/dpe_top/synth && mkdir -p build/dpe_top && TMPDIR=/tmp $(ORFS_MAKE) DESIGN_CONFIG=flow/dpe_top/config.mk synth \
 	  > build/dpe_top/synth.log 2>&1 && cp build/dpe_top/synth/results/asap7/dpe_top/base/1_2_yosys.v build/dpe_top/synth.v)
 
 top-floorplan: top-synth slice-views
-	$(call stage,top-floorplan,$(STAMPS)/top-synth $(STAMPS)/slice-views flow/dpe_top/floorplan.tcl $(TOP_STAGE),\
+	$(call stage,top-floorplan,$(STAMPS)/top-synth $(SLICE_VIEWS) flow/dpe_top/floorplan.tcl $(TOP_STAGE),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/floorplan.tcl,floorplan))
 
 top-scan: top-floorplan
@@ -146,7 +151,7 @@ top-place: top-gpl
 	  $(call openroad_stage,dpe_top,flow/scripts/place.tcl,place))
 
 top-cts: top-place
-	$(call stage,top-cts,$(STAMPS)/top-place $(STAMPS)/slice-views flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
+	$(call stage,top-cts,$(STAMPS)/top-place $(SLICE_VIEWS) flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/cts.tcl,cts))
 
 top-grt: top-cts
@@ -164,7 +169,7 @@ top-eco: top-route
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco_apply.tcl,eco_apply))
 
 top-final: top-eco
-	$(call stage,top-final,$(STAMPS)/top-eco $(STAMPS)/slice-final flow/scripts/final.tcl $(TOP_CLOCKED) $(GDS_INPUTS),\
+	$(call stage,top-final,$(STAMPS)/top-eco build/dpe_slice/final.gds flow/scripts/final.tcl $(TOP_CLOCKED) $(GDS_INPUTS),\
 	  $(call openroad_stage,dpe_top,flow/scripts/final.tcl,final) \
 	  && $(call gds,dpe_top,$(TOP_LEFS),fake.*,build/dpe_slice/final.gds))
 
@@ -177,3 +182,8 @@ top-views: top-final
 ci-flow: slice-gpl
 	$(call openroad_stage,dpe_slice,flow/scripts/ci_check.tcl,ci_check)
 	@tail -1 build/dpe_slice/ci_check.log
+
+# Bump feed points of the top's sign-off configuration, from its grid
+.PHONY: bump-grid
+bump-grid:
+	openroad -exit -no_splash flow/dpe_top/bumps.tcl

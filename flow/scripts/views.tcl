@@ -43,7 +43,33 @@ if {[llength $arrivals] == 0} {
   error "no registers to measure the insertion delay at"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Port registers: those that a data input reaches in one stage, whose edge the level above must meet. Outputs
+# are left out, since get_fanin from an output port crashes OpenROAD's sta (findFaninPins, signal 11).
+set port_clocks [dict create]
+foreach port [all_inputs] {
+  if {[regexp {^(clk|ctl_clk|rst_n|ctl_rst_n|scan_.*)$} [get_name $port]]} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [$pin instance]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        dict set port_clocks [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+      }
+    }
+  }
+}
+set port_arrivals [dict values $port_clocks]
+if {[llength $port_arrivals] == 0} {
+  error "no port registers to measure the insertion delay at"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+
 set stream [open $views/${level}_$corner.latency w]
-puts $stream [format "mean %.1f min %.1f max %.1f registers %d" $mean [tcl::mathfunc::min {*}$arrivals] \
-  [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+puts $stream [format "mean %.1f min %.1f max %.1f registers %d port_mean %.1f port_min %.1f port_max %.1f port_registers %d" \
+  $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] \
+  $port_mean [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [llength $port_arrivals]]
 close $stream
