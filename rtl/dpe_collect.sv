@@ -24,7 +24,8 @@ module dpe_collect
   input  logic [SLICES-1:0][15:0]   head_tag,
   input  logic [SLICES-1:0][15:0]   merged_tag,
   input  logic [SLICES-1:0]         merged_wanted,
-  output logic [SLICES-1:0]         may_complete,
+  input  logic [SLICES-1:0]         merged_sent,
+  output logic [SLICES-1:0]         line_completing,
 
   input  logic                     reply_valid,
   input  logic                     reply_more,
@@ -233,15 +234,37 @@ module dpe_collect
       response_pending <= '0;
       merged_full <= '0;
       out_ready <= '0;
-      may_complete <= '0;
     end else begin
       stored <= stored_next;
       write_pending <= write_pending_next;
       response_pending <= response_pending_next;
       merged_full <= merged_full_next;
       out_ready <= ready_next;
-      for (int s = 0; s < SLICES; s++) begin
-        may_complete[s] <= last_next[s] ? !complete[s] : (line_take[s] && position[s] == 2'd2);
+    end
+  end
+
+  // A line's fourth chunk is taken in this cycle
+  // The intake needs it in the same cycle, because a first waiting read linked now is not yet in the head
+  // register that decides whether the completing line owes a response.
+  assign line_completing = complete;
+
+  // Merged-read age, set when the intake sends the read to its slice
+  // older[i][j] is set while slice i's merged read went out before slice j's. Reads sent in one cycle are
+  // ordered by slice index.
+  logic [SLICES-1:0][SLICES-1:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLICES; i++) begin
+      for (int j = 0; j < SLICES; j++) begin
+        if (core_reset || i == j) begin
+          older[i][j] <= 1'b0;
+        end else if (merged_sent[i] && merged_sent[j]) begin
+          older[i][j] <= (i < j);
+        end else if (merged_sent[j]) begin
+          older[i][j] <= 1'b1;
+        end else if (merged_sent[i]) begin
+          older[i][j] <= 1'b0;
+        end
       end
     end
   end
@@ -283,6 +306,22 @@ module dpe_collect
     lowest = request & ~(request - 1'b1);
   endfunction
 
+  // Merged lines leave in the order their reads were sent, so each waits only for reads accepted before it
+  logic [SLICES-1:0] merged_request;
+  logic [SLICES-1:0] merged_oldest;
+
+  always_comb begin
+    merged_request = merged_full_next | merged_soon;
+    for (int j = 0; j < SLICES; j++) begin
+      merged_oldest[j] = merged_request[j];
+      for (int i = 0; i < SLICES; i++) begin
+        if (merged_request[i] && older[i][j]) begin
+          merged_oldest[j] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     next_line_stream = '0;
     next_line_stored = '0;
@@ -293,9 +332,9 @@ module dpe_collect
       next_line_stored = lowest(held_response);
     end else if ((line_soon & owes) != '0) begin
       next_line_stream = lowest(line_soon & owes);
-    end else if ((merged_full_next | merged_soon) != '0) begin
-      next_merged_stored = lowest(merged_full_next | merged_soon) & merged_full_next;
-      next_merged_stream = lowest(merged_full_next | merged_soon) & merged_soon;
+    end else if (merged_request != '0) begin
+      next_merged_stored = lowest(merged_oldest) & merged_full_next;
+      next_merged_stream = lowest(merged_oldest) & merged_soon;
     end else if (reply_waiting) begin
       next_reply = 1'b1;
     end else if ((line_later & owes) != '0) begin
@@ -305,25 +344,32 @@ module dpe_collect
     end
   end
 
-  // The frame-write register favours a slice with a merged read outstanding, because a held slice also holds
-  // back the merged line behind its decode line.
-  logic [SLICES-1:0] write_first;
-  logic [SLICES-1:0] soon_first;
-  logic [SLICES-1:0] later_first;
+  // The frame-write register goes first to a slice with a merged read outstanding, because a held slice also holds
+  // back the merged line behind its decode line. A line that may finish later never goes ahead of a held line,
+  // since its slice can take many cycles to send the fourth chunk.
+  logic [SLICES-1:0] held_wanted;
+  logic [SLICES-1:0] soon_wanted;
+  logic [SLICES-1:0] later_wanted;
 
-  assign write_first = ((held_write & merged_wanted) != '0) ? (held_write & merged_wanted) : held_write;
-  assign soon_first = ((line_soon & merged_wanted) != '0) ? (line_soon & merged_wanted) : line_soon;
-  assign later_first = ((line_later & merged_wanted) != '0) ? (line_later & merged_wanted) : line_later;
+  assign held_wanted = held_write & merged_wanted;
+  assign soon_wanted = line_soon & merged_wanted;
+  assign later_wanted = line_later & merged_wanted;
 
   always_comb begin
     next_write_stream = '0;
     next_write_stored = '0;
-    if (held_write != '0) begin
-      next_write_stored = lowest(write_first);
+    if (held_wanted != '0) begin
+      next_write_stored = lowest(held_wanted);
+    end else if (soon_wanted != '0) begin
+      next_write_stream = lowest(soon_wanted);
+    end else if (held_write != '0) begin
+      next_write_stored = lowest(held_write);
     end else if (line_soon != '0) begin
-      next_write_stream = lowest(soon_first);
+      next_write_stream = lowest(line_soon);
+    end else if (later_wanted != '0) begin
+      next_write_stream = lowest(later_wanted);
     end else begin
-      next_write_stream = lowest(later_first);
+      next_write_stream = lowest(line_later);
     end
   end
 

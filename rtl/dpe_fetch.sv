@@ -66,25 +66,52 @@ module dpe_fetch
     end
   end
 
-  // Read data goes straight from the port into the beat buffer named by its sub-block
-  logic       read_take;
-  logic       read_valid;
-  logic [2:0] read_sub;
+  // Read data register
+  // A beat is registered beside the west pins and reaches the beat buffer named by its sub-block a cycle later.
+  // Loaded straight from the pins, each data bit had to reach eight buffers along the west strip in what was left
+  // of the cycle after the port's input delay.
+  logic         read_take;
+  logic         beat_valid;
+  logic [2:0]   beat_sub;
+  logic [511:0] beat_data;
+  logic [6:0]   beat_bytes;
+  logic         beat_last;
+  logic         beat_err;
+  logic         beat_clk;
+  logic         read_valid;
+  logic [2:0]   read_sub;
 
   assign read_take = cpg_rd_valid && cpg_rd_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cpg_rd_ready <= 1'b0;
+      beat_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       cpg_rd_ready <= 1'b1;
-      read_valid <= read_take;
+      beat_valid <= read_take;
+      read_valid <= beat_valid;
     end
   end
 
+  dpe_icg u_beat_gate (
+    .clk       (clk),
+    .enable    (read_take),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_sub <= cpg_rd_sub;
+    beat_data <= cpg_rd_data;
+    beat_bytes <= cpg_rd_bytes;
+    beat_last <= cpg_rd_last;
+    beat_err <= cpg_rd_err;
+  end
+
   always_ff @(posedge clk) begin
-    read_sub <= cpg_rd_sub;
+    read_sub <= beat_sub;
   end
 
   // Per-slice page progress
@@ -156,7 +183,7 @@ module dpe_fetch
     logic         last;
     logic         err;
 
-    assign load = read_take && cpg_rd_sub == {b[0], 2'(b / 2)};
+    assign load = beat_valid && beat_sub == {b[0], 2'(b / 2)};
 
     dpe_icg u_gate (
       .clk       (clk),
@@ -166,10 +193,10 @@ module dpe_fetch
     );
 
     always_ff @(posedge buffer_clk) begin
-      data <= cpg_rd_data;
-      bytes <= cpg_rd_bytes;
-      last <= cpg_rd_last;
-      err <= cpg_rd_err;
+      data <= beat_data;
+      bytes <= beat_bytes;
+      last <= beat_last;
+      err <= beat_err;
     end
 
     assign buffer_data[b] = data;

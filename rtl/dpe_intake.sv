@@ -36,7 +36,7 @@ module dpe_intake
   output logic [SLICES-1:0]        head_pending,
   output logic [SLICES-1:0][15:0]  head_tag,
   output logic [SLICES-1:0][15:0]  merged_tag,
-  input  logic [SLICES-1:0]        may_complete,
+  input  logic [SLICES-1:0]        line_completing,
   output logic [SLICES-1:0]        hit_busy,
 
   output logic                    reply_valid,
@@ -233,9 +233,9 @@ module dpe_intake
 
   assign drain_match = |(match_busy & drain_slot);
 
-  // A first waiting read on a line whose fourth chunk may be taken in this cycle could miss the collector's
-  // decision to answer from the line, so it goes to the entry table and is re-issued once the line is in.
-  assign kind_late = kind_first && drain_match && may_complete[lookup_slice];
+  // A first waiting read on a line whose fourth chunk is taken in this cycle would miss the collector's decision
+  // to answer from the line, so it goes to the entry table and is re-issued once the line is in.
+  assign kind_late = kind_first && drain_match && line_completing[lookup_slice];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin

@@ -151,7 +151,7 @@ module dpe_top
   logic [2:0]                page_sub;
   logic [SLICES-1:0]         head_valid;
   logic [SLICES-1:0]         head_pending;
-  logic [SLICES-1:0]         may_complete;
+  logic [SLICES-1:0]         line_completing;
   logic [SLICES-1:0]         hit_busy;
   logic [SLICES-1:0][15:0]   head_tag;
   logic [SLICES-1:0][15:0]   merged_tag;
@@ -203,7 +203,7 @@ module dpe_top
     .head_pending      (head_pending),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
-    .may_complete      (may_complete),
+    .line_completing   (line_completing),
     .hit_busy          (hit_busy),
     .reply_valid       (reply_valid),
     .reply_more        (reply_more),
@@ -287,7 +287,8 @@ module dpe_top
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
     .merged_wanted     (hit_busy),
-    .may_complete      (may_complete),
+    .merged_sent       (hit_valid),
+    .line_completing   (line_completing),
     .reply_valid       (reply_valid),
     .reply_more        (reply_more),
     .reply_take        (reply_take),
