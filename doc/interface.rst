@@ -417,8 +417,11 @@ The engine keeps to these rules:
   of reset. Memory must not send a beat that was not asked for.
 * After a decode error in a sub-block, the engine still asks for and takes its remaining beats.
 
-A beat goes into the buffer named by ``cpg_rd_sub`` alone. ``cpg_rd_slot`` must still equal the request's slot, but the
-engine does not check it.
+An accepted beat is registered once beside the west pins, in a register whose clock gate is enabled only by a
+transfer, and it moves from there into the beat buffer named by ``cpg_rd_sub`` alone one cycle later. That register
+adds one cycle between a beat's transfer and its first chunk at the slice. It is not visible at the port, where
+``cpg_rd_ready`` is still high whenever the core is out of reset. ``cpg_rd_slot`` must still equal the request's slot,
+but the engine does not check it.
 
 A beat with ``cpg_rd_err`` set is taken like any other, and the sub-block ends in a decode error at the first byte that
 needs it. Which lines then carry an error is given in the specification, section Decode errors.
@@ -567,59 +570,208 @@ rules are these:
 Where requests meet
 -------------------
 
+The tables below give, for every place where two requests can meet on one line, slot, bank, register or reset edge,
+the outcome as built, or say that the order is free where the ports cannot tell. The last column names the runs of
+the top-level testbench (``make sim RUN=name``) in which the meeting occurs, so that the run's checks of every
+response, frame write and register access apply to it. The testbench does not check the cycle-level details of an
+outcome. We found the runs by simulating all thirteen runs at seed 1 with a monitor on the design's internal signals,
+which is not part of the testbench, and counting the cycles in which each meeting occurs. A meeting that no run reaches
+is marked so, and where a Murphi model covers it instead, the model is named.
+
+Reads of one line
+~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 52 18
 
    * - Case
-     - Outcome
-   * - Two reads of one line that is still being decoded, or the faulting read and a later read of its line
-     - Both get the line, or both get a decode error. The faulting read, or on any other line the first read to wait, is
-       answered from the completing line. The other is issued again as a merged-line read once the line is in the window,
-       or answered with a decode error if the line failed. Reads issued again leave in the order in which they were
-       accepted, over all lines. The order of the two responses is free.
-   * - Two reads of one line that is already decoded
-     - Both are merged hits and get the line. The second is looked up only once the first has left its slice, and reads
-       accepted after it wait too. Only the first is held to the merged-hit bound. The order of the responses is free.
-   * - Reads of the same page on consecutive cycles
-     - The first is a miss and takes a slot and a frame. Every later read matches that slot, even one looked up in the
-       very next cycle, so the page is fetched and decoded once, into one frame.
-   * - A read of a line whose decode completes in the cycle in which the read is looked up
-     - The read is a merged hit and gets the line from the window. A read looked up one cycle earlier waits on the line
-       and is answered when it completes, from the completing line or, if it became the first waiting read in the
-       line's last cycle, issued again as a merged-line read. Neither is lost.
-   * - A read of a page whose slot still owes responses or whose last frame write has not been accepted
-     - The slot has not retired, so the read is a merged hit and gets the line. It adds to what the slot owes, and the
-       slot stays until the response is accepted.
-   * - A read of a page looked up in the cycle in which its slot retires
-     - A read looked up in the cycle in which the retire is decided gets a retry. That cycle is not visible at the ports,
-       so a read near it gets either the line or a retry (order free), and never data of another page.
+     - Outcome as built
+     - Bench case
+   * - Two reads of a line that is still being decoded, or the faulting read and a later read of its line
+     - Both get the line, or both get a decode error. The faulting read, or on any other line the first read to wait,
+       is answered from the completing line. Every later read waits in the entry table and is issued again as a
+       merged-line read once its line is in the window, or answered with ``hrsp_err`` if the line failed. The order of
+       the two responses is free.
+     - ``race``, ``workload``, ``resources``
+   * - Reads issued again from the entry table
+     - They leave in the order in which they were looked up, over all lines and slots. The oldest waits until its own
+       line has completed and holds back the reads behind it, whose lines may already be complete.
+     - ``race``, ``workload``, ``resources``
+   * - A later read of a line that failed, issued again
+     - It is answered with ``hrsp_err`` through the answer queue, and no window is read.
+     - none reaches it
+   * - A first waiting read looked up in the cycle in which the collector reports the line's first chunk
+     - It is loaded straight into the slice's head register and answered from the completing line.
+     - ``race``
+   * - A first waiting read looked up in the cycle in which the collector takes the line's fourth chunk
+     - It goes into the entry table, not the head register, and is issued again as a merged-line read once the line
+       has completed. A first waiting read looked up in any earlier cycle goes into the head register and is answered
+       from the completing line.
+     - ``race``, ``merged``
+   * - A read looked up in the cycle in which its line's completion is reported
+     - It counts the line as completed and is a merged hit, or gets ``hrsp_err`` if the line failed.
+     - ``race``, ``merged`` (merged hits only)
+   * - A first waiting read that needs the head table while the table is being read for another line's first chunk
+     - The table read goes first and the read waits one cycle.
+     - ``workload``, ``cases``, ``ctl_reset``
+   * - Two merged hits to one slice, on the same line or on different lines
+     - Both get their line. A slice takes one merged-line read at a time, so the second lookup waits until the collector
+       has taken the first one's line into the response register, and every read accepted after it waits too. Only a
+       hit that finds its slice free is held to the merged-hit bound.
+     - ``race``, ``workload``, ``backpressure``, ``resources``
+   * - A merged hit found by the lookup and a read issued again from the entry table, for one slice in the same cycle
+     - The lookup's merged-line read goes to the slice, and the other waits for the slice.
+     - ``resources``
+   * - Retry or error answers when the two-place answer queue is full
+     - The lookup waits, with every read behind it, until the response register takes an answer.
+     - none reaches it. ``backpressure`` fills the queue, but no lookup then needs it
+   * - An error answer from the lookup and one from the entry table in the same cycle
+     - The lookup's answer is queued first.
+     - none reaches it
+
+Reads of one page and slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome as built
+     - Bench case
+   * - Reads of one page looked up in consecutive cycles
+     - The first is a miss and takes a slot and a frame. The next one matches that slot, even in the very next cycle,
+       so the page is fetched and decoded once, into one frame.
+     - ``drain``, ``core_reset``, ``workload`` and others
+   * - A read of a page whose last frame write has been accepted while the slot still owes responses
+     - The slot has not retired, so the read is a merged hit and gets the line, or gets ``hrsp_err`` on a failed line.
+       A merged hit adds to what the slot owes, and the slot stays until its response has been taken.
+     - ``backpressure``, ``resources`` (merged hits only)
+   * - ``hrsp_ready`` held low while the page's last frame write is accepted
+     - The slot does not retire while it owes a response. Reads of the page meanwhile are merged hits. Once the last
+       owed response has been taken the slot retires, and later reads get a retry.
+     - ``backpressure``
+   * - A read looked up in the cycle in which its slot's retire is decided
+     - It is compared as retired and gets a retry, which is not counted against the slot. That cycle is not visible at
+       the ports, so a read near it gets either the line or a retry (order free), and never data of another page.
+     - none reaches the cycle itself. ``backpressure`` offers reads every 14 cycles across a retire, and the Murphi
+       model of the intake pipeline covers the cycle
+   * - A read accepted while its slot is busy and looked up after the slot has retired
+     - It gets a retry.
+     - none reaches it
    * - A read of a page whose slot has retired
-     - Retry at once, counted in ``RETRIES``. Once the slot has been taken by another page, a read of the old page is a
-       miss, and the page is decoded again into a new frame.
-   * - A free-list push against a pop in the same core cycle
-     - Both take effect. No frame is lost or handed out twice, and frames leave in push order.
-   * - A free-list push when the list holds 256 frames
-     - SLVERR and no effect. If a pop meets the push, the push may be accepted or refused (order free), and its response
-       says which.
-   * - An AXI4-Lite access during a core reset and in its release cycles
-     - Core-side registers answer SLVERR with no effect, and ``ID`` and ``STATUS`` answer OKAY. The first access accepted
-       after ``STATUS`` bit 0 reads 0 takes effect.
-   * - A free-list push in flight when the control domain is reset
-     - No response is given. The push may or may not have entered the list, and ``STATUS`` shows the count.
-   * - An AXI4-Lite read and write of the same register in flight together
-     - The read returns the value from before or after the write (order free).
-   * - ``CTRL`` bit 1 written while a counter counts an event
-     - The event is either counted after the clear or lost with it (order free).
+     - Retry at once, counted in ``RETRIES``.
+     - ``backpressure``, ``workload``, ``axil``
+   * - A read of such a page after its slot has been taken by another page
+     - It is a miss, and the page is fetched and decoded again into a new frame.
+     - none reaches it
    * - A read when no slot, frame or waiting-read entry is free
      - The read is not accepted, because ``hreq_ready`` is low until one is free. An accepted read is never refused.
-   * - ``hrsp_ready`` held low while a slot retires
-     - The slot is not retired while it owes a response, even after its last frame write has been accepted. Reads of the
-       page meanwhile are merged hits. Once the last response is accepted the slot retires, and later reads get a retry.
-   * - Two lines that complete in the same cycle, each with a waiting read
-     - Both are answered, one a cycle after the other, within the line-drain bound.
+     - ``resources``
+
+Lines and responses in the collector and the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome as built
+     - Bench case
+   * - Two or more lines that complete in the same cycle, each with a waiting read
+     - All are answered, one per cycle. The lines that do not find an output register wait in their line buffers and
+       hold their slices. Four lines that complete together are answered within the line-drain bound.
+     - ``drain``, ``workload``
+   * - Lines and answers that want the response register in the same cycle
+     - The register takes, in this order, a held decode line that owes a response, a decode line whose third chunk was
+       just taken, a merged line, the answer queue, and a decode line that is slower to finish. Merged lines of several
+       slices leave in the order in which their reads were sent to the slices, and reads sent in one cycle in slice
+       order. The others wait in their buffers.
+     - ``backpressure``, ``resources``, ``workload``
+   * - A merged-line read into a slice whose decode line has had its last byte written, or whose error line has
+       started to leave
+     - The decode line's remaining chunks leave first, which delays the merged line by up to two cycles, or three behind
+       an error line. Otherwise the merged line goes first and the copy engine is held for its four chunks.
+     - ``merged``, ``workload``, ``race``
    * - A line's frame write and its response
-     - They leave on separate channels and either may be accepted first.
+     - They leave on separate channels, and either may be accepted first. A line held for one of them holds its slice.
+     - ``backpressure``
+   * - A merged-line read and a decode write or a copy-engine read on one window bank
+     - Both take effect. The banks have a read and a write port, and a merged read and a decode write are never on the
+       same row. Against a copy-engine read the merged read takes the read port, and it waits only while the copy
+       engine is held with a window read in progress. The details are in the note Window rebank.
+     - ``merged``, ``race``, ``workload``, and the wait in ``workload`` and ``resources``
+
+A merged hit that meets its slice's finishing decode line, or merged lines of earlier reads at the response register,
+takes more than its ten cycles. How much of that the merged-hit bound covers is given in the Rigaudon-DPE
+specification, section Latency budgets.
+
+Free list and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome as built
+     - Bench case
+   * - A free-list push against a pop in the same core cycle
+     - The pop takes the table. The push waits in its one-entry register and is written in the next cycle without a
+       pop. Both take effect, no frame is lost or handed out twice, and frames leave in push order.
+     - none reaches it
+   * - A free-list push when the list holds 256 frames
+     - SLVERR and no effect.
+     - ``axil``
+   * - A push to a full list in the cycle of a pop
+     - The push is refused, because the count seen is the one before the pop. At the port the push may be accepted
+       or refused (order free), and its response says which.
+     - none reaches it
+   * - A free-list push in flight when the control domain is reset
+     - No response is given. The push may or may not have entered the list, and ``STATUS`` shows the count.
+     - none reaches it. ``ctl_reset`` resets the control domain with a ``STATUS`` read in flight, which gets no
+       response
+   * - An AXI4-Lite read and write of the same register in flight together
+     - The read returns the value from before or after the write (order free).
+     - none reaches it, because the testbench's master makes one access at a time
+   * - ``CTRL`` bit 1 written in the cycle in which a counter counts an event
+     - The clear wins and the event is lost. An event in any later cycle is counted. At the port the event is either
+       counted after the clear or lost with it (order free).
+     - none reaches it. ``axil`` clears the counters while the engine is idle
+
+Reset edges
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome as built
+     - Bench case
+   * - ``rst_n`` falls while a response, frame write or compressed-page request is offered
+     - The offer is dropped without a transfer, with every page in flight.
+     - ``core_reset``
+   * - An AXI4-Lite access during a core reset and in its release cycles
+     - Core-side registers answer SLVERR with no effect, and ``ID`` and ``STATUS`` answer OKAY. The first access
+       accepted after ``STATUS`` bit 0 reads 0 takes effect.
+     - ``core_reset``
+   * - A free-list push offered from the edge at which ``rst_n`` rises
+     - In the ``core_reset`` run it answers SLVERR and has no effect, because the release reaches the control side only
+       after the push has been decided. That cycle is not visible at the port, so software waits for ``STATUS`` bit 0
+       to read 0 before it pushes.
+     - ``core_reset``
+   * - A host read offered from the edge at which ``rst_n`` rises
+     - It is taken once a frame has been pushed, and it is a miss.
+     - ``core_reset``
+   * - An AXI4-Lite access offered from the edge at which ``ctl_rst_n`` rises
+     - It is handled normally once the readies rise.
+     - ``ctl_reset``
+   * - ``rst_n`` and ``ctl_rst_n`` released together
+     - The core reset lasts until the control domain has left reset and its strobe runs.
+     - every run, at power-up
 
 
 Slice partition ports
@@ -736,7 +888,7 @@ The slice follows these rules at its ports:
   after ``hit_valid``, and the four chunks follow in order on consecutive cycles, marked with ``out_merged``, tagged
   with ``hit_slot``, ``hit_half`` and chunk ``{hit_line, k}``, and with ``out_err`` low.
 * A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written, or an
-  error line that has started, sends its remaining chunks first, which delays the merged line by up to three cycles. The
-  copy engine is stalled while merged chunks use the stream.
+  error line that has started, sends its remaining chunks first, which delays the merged line by up to two cycles, or
+  three behind an error line. The copy engine is stalled while merged chunks use the stream.
 * The slice has no per-slot state and no release port. The top never sends input for a slot before the collector has
   retired the slot's previous page.

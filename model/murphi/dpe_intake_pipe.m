@@ -107,7 +107,6 @@ type
     line_slot: slot_t;
     line_data: data_t;
     last_next: boolean;
-    may_complete: boolean;
     stored: boolean;
     write_pending: boolean;
     response_pending: boolean;
@@ -176,6 +175,7 @@ type
 
     -- merged reads and the answer queue
     hit: array[line_t] of hit_t;
+    older: array[line_t] of array[line_t] of boolean;
     reply: array[0..REPLIES-1] of reply_t;
     reply_valid: boolean;
     reply_more: boolean;
@@ -292,7 +292,6 @@ var
   held_write: array[line_t] of boolean;
   reply_waiting: boolean;
   found: boolean;
-  prefer: boolean;
   cs: slot_t;
 
   -- intake
@@ -332,6 +331,7 @@ var
   lookup_hit_free: boolean;
   lookup_hit: boolean;
   reissue_hit: boolean;
+  sent: array[line_t] of boolean;
   reply_free: boolean;
   lookup_reply: boolean;
   reissue_fail: boolean;
@@ -510,11 +510,6 @@ begin
     elsif line_soon[s] then
       hw.collect[s].last_next := true;
     end;
-    if o.collect[s].last_next then
-      hw.collect[s].may_complete := !complete[s];
-    else
-      hw.collect[s].may_complete := line_soon[s];
-    end;
     hw.collect[s].stored := stored_next[s];
     hw.collect[s].write_pending := write_pending_next[s];
     hw.collect[s].response_pending := response_pending_next[s];
@@ -561,7 +556,8 @@ begin
     end;
   end;
   for s: line_t do
-    if !found & (merged_full_next[s] | merged_soon[s]) then
+    if !found & (merged_full_next[s] | merged_soon[s])
+       & !(exists i: line_t do (merged_full_next[i] | merged_soon[i]) & o.older[i][s] end) then
       found := true;
       if merged_full_next[s] then
         hw.pick_response := PickMergedStored;
@@ -582,37 +578,24 @@ begin
     end;
   end;
 
-  -- picks for the next cycle, frame-write register (a slice with a merged read outstanding first)
+  -- picks for the next cycle, frame-write register
+  -- A slice with a merged read outstanding goes first, held or not, then the others with a held line first.
   hw.pick_write := WriteNone;
   undefine hw.pick_write_slice;
-  if exists s: line_t do held_write[s] end then
-    prefer := exists s: line_t do held_write[s] & o.hit[s].busy end;
-    found := false;
-    for s: line_t do
-      if !found & held_write[s] & (!prefer | o.hit[s].busy) then
-        found := true;
-        hw.pick_write := WriteStored;
-        hw.pick_write_slice := s;
-      end;
-    end;
-  elsif exists s: line_t do line_soon[s] end then
-    prefer := exists s: line_t do line_soon[s] & o.hit[s].busy end;
-    found := false;
-    for s: line_t do
-      if !found & line_soon[s] & (!prefer | o.hit[s].busy) then
-        found := true;
-        hw.pick_write := WriteStream;
-        hw.pick_write_slice := s;
-      end;
-    end;
-  else
-    prefer := exists s: line_t do line_later[s] & o.hit[s].busy end;
-    found := false;
-    for s: line_t do
-      if !found & line_later[s] & (!prefer | o.hit[s].busy) then
-        found := true;
-        hw.pick_write := WriteStream;
-        hw.pick_write_slice := s;
+  found := false;
+  for pass: 0..1 do
+    for class: 0..2 do
+      for s: line_t do
+        if !found & (pass = 0 -> o.hit[s].busy)
+           & ((class = 0 & held_write[s]) | (class = 1 & line_soon[s]) | (class = 2 & line_later[s])) then
+          found := true;
+          if class = 0 then
+            hw.pick_write := WriteStored;
+          else
+            hw.pick_write := WriteStream;
+          end;
+          hw.pick_write_slice := s;
+        end;
       end;
     end;
   end;
@@ -727,7 +710,7 @@ begin
   kind_merged := hit_any & line_decoded & !line_failed;
   kind_first := hit_any & !line_decoded & !line_waiting;
   kind_later := hit_any & !line_decoded & line_waiting;
-  kind_late := kind_first & drain_match & o.collect[l].may_complete;
+  kind_late := kind_first & drain_match & complete[l];
 
   -- head table port, a head read for a starting line first
   for s: line_t do
@@ -848,10 +831,35 @@ begin
       hw.hit[s].slot := o.reissue.slot;
       hw.hit[s].tag := o.reissue.tag;
     end;
-    if (lookup_hit & l = s) | (reissue_hit & o.reissue.line = s) then
+    sent[s] := (lookup_hit & l = s) | (reissue_hit & o.reissue.line = s);
+    if sent[s] then
       assert !o.slice[s].merged_ready "merged read issued over a merged line in the slice";
       hw.slice[s].merged_ready := true;
       hw.slice[s].merged_slot := hw.hit[s].slot;
+    end;
+  end;
+
+  -- merged-read age: a read sent later is younger, and reads sent together are ordered by slice
+  for i: line_t do
+    for j: line_t do
+      if i != j then
+        if sent[i] & sent[j] then
+          hw.older[i][j] := i < j;
+        elsif sent[j] then
+          hw.older[i][j] := true;
+        elsif sent[i] then
+          hw.older[i][j] := false;
+        end;
+      end;
+    end;
+  end;
+
+  -- the age only matters while both slices have a merged read out
+  if !(forall s: line_t do hw.hit[s].busy end) then
+    for i: line_t do
+      for j: line_t do
+        hw.older[i][j] := false;
+      end;
     end;
   end;
 
@@ -939,6 +947,9 @@ begin
     assert allocate "read waits in the queue for a slot";
   end;
   entry_push := (kind_later | kind_late) & proceed;
+  if kind_late & proceed then
+    cover "first waiting read sent to the entry table as its line completes" true;
+  end;
 
   -- entry table
   entry_read := !entry_push & o.fifo_count > 0 & !o.reissue.valid & !o.entry_reading;
@@ -1167,7 +1178,6 @@ begin
     hw.slice[s].merged_ready := false;
     hw.collect[s].position := 0;
     hw.collect[s].last_next := false;
-    hw.collect[s].may_complete := false;
     hw.collect[s].stored := false;
     hw.collect[s].write_pending := false;
     hw.collect[s].response_pending := false;
@@ -1178,6 +1188,11 @@ begin
     hw.done[s].valid := false;
     hw.head_release[s] := false;
     hw.merged_done[s] := false;
+  end;
+  for i: line_t do
+    for j: line_t do
+      hw.older[i][j] := false;
+    end;
   end;
   hw.fifo_count := 0;
   hw.entry_reading := false;
@@ -1321,12 +1336,6 @@ liveness "every read answered"
   forall t: tag_t do reads[t].state != ReadLookup & reads[t].state != ReadPending end;
 
 -- reachability of the hard cases
-
-cover "first waiting read sent to the entry table while its line may complete"
-  exists i: 0..ENTRIES-1 do
-    i < hw.fifo_count & hw.draining[hw.fifo[i].line].valid & hw.collect[hw.fifo[i].line].may_complete
-    & !hw.marked[hw.fifo[i].slot][hw.fifo[i].line]
-  end;
 
 cover "read in the entry table behind a re-issue that waits for its line"
   hw.fifo_count > 0 & hw.reissue.valid & !hw.completed[hw.reissue.slot][hw.reissue.line];

@@ -1,4 +1,4 @@
--- Intake merge protocol, one message at a time
+-- Intake merge protocol as built, one message or one unit's step at a time
 
 const
   SLOTS: 2;
@@ -6,21 +6,19 @@ const
   PAGES: 3;
   READS: 3;
   ENTRIES: 2;
+  QUEUE: 2;
+  REPLIES: 2;
   FRAMES: 2;
-  EVENT_DEPTH: 2;
-  SLICE_DEPTH: 1;
+  EVENTS: 3;
 
 type
   slot_t: 0..SLOTS-1;
   line_t: 0..LINES-1;
   page_t: scalarset(PAGES);
   tag_t: 0..READS-1;
-  gen_t: 0..1;
-  entry_t: 0..ENTRIES-1;
-  pointer_t: 0..ENTRIES;
-  owed_t: 0..READS;
-  frames_t: 0..FRAMES;
   tags_t: 0..READS;
+  gen_t: 0..1;
+  owed_t: 0..READS;
 
   outcome_t: enum { Pending, Good, Bad };
 
@@ -30,8 +28,8 @@ type
     err: boolean;
   end;
 
-  -- host side
-  read_state_t: enum { ReadIdle, ReadSent, ReadQueued, ReadAnswered };
+  -- host and checker
+  read_state_t: enum { ReadIdle, ReadQueued, ReadPending, ReadAnswered };
   read_t: record
     state: read_state_t;
     page: page_t;
@@ -42,15 +40,7 @@ type
     counted: boolean;
   end;
 
-  response_t: record
-    tag: tag_t;
-    data: data_t;
-    retry: boolean;
-    owed: boolean;
-    slot: slot_t;
-  end;
-
-  -- intake tables
+  -- intake
   slot_state_t: enum { SlotNew, SlotBusy, SlotRetired };
   slot_reg_t: record
     state: slot_state_t;
@@ -63,272 +53,251 @@ type
     written: boolean;
   end;
 
-  line_state_t: record
-    decoded: boolean;
-    failed: boolean;
-    waiting: boolean;
-    head: pointer_t;
+  head_state_t: enum { HeadEmpty, HeadReading, HeadLoaded };
+  head_reg_t: record
+    state: head_state_t;
+    slot: slot_t;
+    word: tag_t;
   end;
 
-  entry_reg_t: record
-    used: boolean;
+  entry_t: record
     tag: tag_t;
-    next: pointer_t;
+    slot: slot_t;
+    line: line_t;
   end;
 
   reissue_t: record
-    entry: entry_t;
-    slot: slot_t;
-    line: line_t;
-  end;
-
-  -- collector to intake
-  event_kind_t: enum { LineComplete, FrameDone, ResponseTaken };
-  event_t: record
-    kind: event_kind_t;
-    slot: slot_t;
-    line: line_t;
-    data: data_t;
+    valid: boolean;
     tag: tag_t;
-  end;
-
-  -- slice to collector
-  slice_kind_t: enum { DecodedLine, MergedLine };
-  slice_message_t: record
-    kind: slice_kind_t;
     slot: slot_t;
     line: line_t;
-    tag: tag_t;
-    data: data_t;
   end;
 
+  reply_t: record
+    tag: tag_t;
+    err: boolean;
+    retry: boolean;
+    owed: boolean;
+    slot: slot_t;
+  end;
+
+  -- merged-line read on a slice's hit port, one outstanding per slice
+  hit_state_t: enum { HitIdle, HitSent, HitReturned };
   hit_t: record
+    state: hit_state_t;
+    slot: slot_t;
+    tag: tag_t;
+  end;
+
+  -- slice: pages in allocation order, and where its line of the first one has got to
+  phase_t: enum { LineIdle, LineDraining };
+  slice_t: record
+    pending: array[0..SLOTS-1] of slot_t;
+    pending_count: 0..SLOTS;
+    phase: phase_t;
+  end;
+
+  -- collector buffers of one slice
+  line_buffer_t: record
     valid: boolean;
     slot: slot_t;
-    line: line_t;
+    data: data_t;
+    write_pending: boolean;
+    response_pending: boolean;
+  end;
+
+  merged_buffer_t: record
+    valid: boolean;
+    slot: slot_t;
+    data: data_t;
+  end;
+
+  response_t: record
+    valid: boolean;
     tag: tag_t;
+    data: data_t;
+    err: boolean;
+    retry: boolean;
+    owed: boolean;
+    slot: slot_t;
   end;
 
   frame_write_t: record
     valid: boolean;
     slot: slot_t;
-    line: line_t;
     page: page_t;
     data: data_t;
+    last: boolean;
   end;
 
-  decode_t: record
-    active: boolean;
-    page: page_t;
-    gen: gen_t;
-    done: array[line_t] of boolean;
+  -- collector to intake, one cycle late in the design
+  event_kind_t: enum { MergedTaken, ResponseTaken, PageWritten };
+  event_t: record
+    kind: event_kind_t;
+    slice: line_t;
+    slot: slot_t;
   end;
 
 var
-  -- host
+  -- host and checker
   reads: array[tag_t] of read_t;
   next_tag: tags_t;
-  request_valid: boolean;
-  request_tag: tag_t;
-  responses: array[tags_t] of response_t;
-  response_count: tags_t;
-
-  -- intake
-  slot: array[slot_t] of slot_reg_t;
-  last_retired: slot_t;
-  line: array[slot_t] of array[line_t] of line_state_t;
-  entry: array[entry_t] of entry_reg_t;
-  reissue: array[entry_t] of reissue_t;
-  reissue_count: pointer_t;
-  frames: frames_t;
-
-  -- slice
-  decode: array[slot_t] of decode_t;
-  window: array[slot_t] of array[line_t] of data_t;
-  hit: hit_t;
-  slice_out: array[0..SLICE_DEPTH-1] of slice_message_t;
-  slice_count: 0..SLICE_DEPTH;
-
-  -- collector
-  events: array[0..EVENT_DEPTH-1] of event_t;
-  event_count: 0..EVENT_DEPTH;
-  frame_write: frame_write_t;
-  lines_written: array[slot_t] of 0..LINES;
-
-  -- decode outcome per slot and generation, for the checker
   outcome: array[slot_t] of array[gen_t] of array[line_t] of outcome_t;
 
--- queues
+  -- intake
+  queue: array[0..QUEUE-1] of tag_t;
+  queue_count: 0..QUEUE;
+  slot: array[slot_t] of slot_reg_t;
+  retired_order: array[0..SLOTS-1] of slot_t;
+  retired_count: 0..SLOTS;
+  completed: array[slot_t] of array[line_t] of boolean;
+  marked: array[slot_t] of array[line_t] of boolean;
+  head_table: array[slot_t] of array[line_t] of tag_t;
+  draining: array[line_t] of boolean;
+  draining_slot: array[line_t] of slot_t;
+  head: array[line_t] of head_reg_t;
+  fifo: array[0..ENTRIES-1] of entry_t;
+  fifo_count: 0..ENTRIES;
+  reissue: reissue_t;
+  hit: array[line_t] of hit_t;
+  reply: array[0..REPLIES-1] of reply_t;
+  reply_count: 0..REPLIES;
+  frames: 0..FRAMES;
 
-procedure push_event(kind: event_kind_t; s: slot_t; l: line_t; d: data_t);
+  -- slices and windows
+  slice: array[line_t] of slice_t;
+  window: array[slot_t] of array[line_t] of data_t;
+
+  -- collector, output ports and expander
+  line_buffer: array[line_t] of line_buffer_t;
+  merged_buffer: array[line_t] of merged_buffer_t;
+  hrsp: response_t;
+  fw: frame_write_t;
+  written_lines: array[slot_t] of 0..LINES;
+  events: array[0..EVENTS-1] of event_t;
+  event_count: 0..EVENTS;
+
+-- helpers
+
+function waiting(k: slot_t; l: line_t): boolean;
 begin
-  assert event_count < EVENT_DEPTH "event queue overflow";
+  return !completed[k][l] & marked[k][l];
+end;
+
+function free_slots(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for k: slot_t do
+    if slot[k].state = SlotNew then
+      n := n + 1;
+    end;
+  end;
+  return n + retired_count;
+end;
+
+-- every read still to be looked up, and the one offered now, may need a slot, a frame and an entry
+function hreq_ready(): boolean;
+var need: 0..QUEUE+1;
+begin
+  need := queue_count + 1;
+  return queue_count < QUEUE & free_slots() >= need & frames >= need & ENTRIES - fifo_count >= need;
+end;
+
+procedure push_event(kind: event_kind_t; s: line_t; k: slot_t);
+begin
+  assert event_count < EVENTS "event queue overflow";
   events[event_count].kind := kind;
-  events[event_count].slot := s;
-  if kind = LineComplete then
-    events[event_count].line := l;
-    events[event_count].data := d;
+  if kind = MergedTaken then
+    events[event_count].slice := s;
+  else
+    events[event_count].slot := k;
   end;
   event_count := event_count + 1;
 end;
 
-procedure pop_event();
+procedure push_reply(t: tag_t; err: boolean; retry: boolean; owed: boolean; k: slot_t);
 begin
-  for i: 0..EVENT_DEPTH-2 do
-    events[i] := events[i+1];
-  end;
-  undefine events[EVENT_DEPTH-1];
-  event_count := event_count - 1;
-end;
-
-procedure push_response(t: tag_t; d: data_t; retry: boolean; owed: boolean; s: slot_t);
-begin
-  assert response_count < READS "response queue overflow";
-  responses[response_count].tag := t;
-  responses[response_count].retry := retry;
-  responses[response_count].owed := owed;
-  if !retry then
-    responses[response_count].data := d;
-  end;
+  assert reply_count < REPLIES "answer queue overflow";
+  reply[reply_count].tag := t;
+  reply[reply_count].err := err;
+  reply[reply_count].retry := retry;
+  reply[reply_count].owed := owed;
   if owed then
-    responses[response_count].slot := s;
+    reply[reply_count].slot := k;
   end;
-  reads[t].state := ReadQueued;
-  response_count := response_count + 1;
+  reply_count := reply_count + 1;
 end;
 
-procedure pop_response();
+procedure push_entry(t: tag_t; k: slot_t; l: line_t);
 begin
-  for i: 0..READS-1 do
-    responses[i] := responses[i+1];
-  end;
-  undefine responses[READS];
-  response_count := response_count - 1;
+  assert fifo_count < ENTRIES "read waits for an entry";
+  fifo[fifo_count].tag := t;
+  fifo[fifo_count].slot := k;
+  fifo[fifo_count].line := l;
+  fifo_count := fifo_count + 1;
 end;
 
-procedure push_slice(kind: slice_kind_t; s: slot_t; l: line_t; t: tag_t; d: data_t);
+procedure send_hit(s: line_t; k: slot_t; t: tag_t);
 begin
-  assert slice_count < SLICE_DEPTH "slice output overflow";
-  slice_out[slice_count].kind := kind;
-  slice_out[slice_count].slot := s;
-  slice_out[slice_count].line := l;
-  if kind = MergedLine then
-    slice_out[slice_count].tag := t;
-  end;
-  slice_out[slice_count].data := d;
-  slice_count := slice_count + 1;
+  assert hit[s].state = HitIdle "merged read over a merged read";
+  hit[s].state := HitSent;
+  hit[s].slot := k;
+  hit[s].tag := t;
 end;
 
-procedure pop_slice();
+procedure retire_if_done(k: slot_t);
 begin
-  for i: 0..SLICE_DEPTH-1 do
-    if i + 1 < SLICE_DEPTH then
-      slice_out[i] := slice_out[i+1];
-    end;
-  end;
-  undefine slice_out[SLICE_DEPTH-1];
-  slice_count := slice_count - 1;
-end;
-
--- intake functions
-
-function free_entry(): pointer_t;
-begin
-  for e: entry_t do
-    if !entry[e].used then
-      return e;
-    end;
-  end;
-  return ENTRIES;
-end;
-
-function free_slot(): slot_t;
-var found: boolean;
-    choice: slot_t;
-begin
-  -- never-used first, else the one retired longest ago
-  found := false;
-  for s: slot_t do
-    if !found & slot[s].state = SlotNew then
-      found := true;
-      choice := s;
-    end;
-  end;
-  if !found then
-    for s: slot_t do
-      if !found & slot[s].state = SlotRetired & !(s = last_retired) then
-        found := true;
-        choice := s;
+  if slot[k].written & slot[k].owed = 0 then
+    for l: line_t do
+      if waiting(k, l) then
+        error "retire with a waiting read";
+      end;
+      if !completed[k][l] then
+        error "retire before the page decoded";
       end;
     end;
-  end;
-  if !found then
-    for s: slot_t do
-      if !found & slot[s].state = SlotRetired then
-        found := true;
-        choice := s;
-      end;
-    end;
-  end;
-  assert found "no slot to allocate";
-  return choice;
-end;
-
-function slot_available(): boolean;
-begin
-  return exists s: slot_t do slot[s].state != SlotBusy end;
-end;
-
-function hreq_ready(): boolean;
-begin
-  return slot_available() & frames > 0 & free_entry() != ENTRIES;
-end;
-
-procedure retire_if_done(s: slot_t);
-begin
-  if slot[s].written & slot[s].owed = 0 then
-    for l: line_t do
-      assert !line[s][l].waiting "retire with a waiting read";
-      assert line[s][l].head = ENTRIES "retire with a list";
-      assert line[s][l].decoded | line[s][l].failed "retire before the page decoded";
-    end;
-    slot[s].state := SlotRetired;
-    undefine slot[s].fault_tag;
-    undefine slot[s].fault_line;
-    undefine slot[s].owed;
-    undefine slot[s].written;
-    slot[s].fault_waiting := false;
-    for l: line_t do
-      undefine line[s][l];
-    end;
-    last_retired := s;
+    slot[k].state := SlotRetired;
+    undefine slot[k].fault_tag;
+    undefine slot[k].fault_line;
+    undefine slot[k].owed;
+    undefine slot[k].written;
+    slot[k].fault_waiting := false;
+    undefine completed[k];
+    undefine marked[k];
+    undefine head_table[k];
+    retired_order[retired_count] := k;
+    retired_count := retired_count + 1;
   end;
 end;
 
-procedure move_list_to_reissue(s: slot_t; l: line_t; p: pointer_t);
-var q: pointer_t;
-begin
-  q := p;
-  while q != ENTRIES do
-    assert reissue_count < ENTRIES "reissue overflow";
-    reissue[reissue_count].entry := q;
-    reissue[reissue_count].slot := s;
-    reissue[reissue_count].line := l;
-    reissue_count := reissue_count + 1;
-    q := entry[q].next;
-  end;
-end;
-
-function reads_counted(s: slot_t): owed_t;
+function reads_counted(k: slot_t): owed_t;
 var n: owed_t;
 begin
   n := 0;
   for t: tag_t do
-    if reads[t].counted & reads[t].slot = s then
+    if reads[t].counted & reads[t].slot = k then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function owed_in_flight(k: slot_t): owed_t;
+var n: owed_t;
+begin
+  n := 0;
+  for i: 0..EVENTS-1 do
+    if i < event_count & events[i].kind = ResponseTaken & events[i].slot = k then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function owed_somewhere(t: tag_t): boolean;
+begin
+  return reads[t].state = ReadPending & reads[t].counted;
 end;
 
 startstate
@@ -343,460 +312,707 @@ begin
     reads[t].counted := false;
   end;
   next_tag := 0;
-  request_valid := false;
-  undefine request_tag;
-  undefine responses;
-  response_count := 0;
-
-  for s: slot_t do
-    slot[s].state := SlotNew;
-    undefine slot[s].page;
-    undefine slot[s].gen;
-    undefine slot[s].fault_tag;
-    undefine slot[s].fault_line;
-    slot[s].fault_waiting := false;
-    undefine slot[s].owed;
-    undefine slot[s].written;
-    undefine line[s];
-    decode[s].active := false;
-    undefine decode[s].page;
-    undefine decode[s].gen;
-    undefine decode[s].done;
-    undefine window[s];
-    lines_written[s] := 0;
+  for k: slot_t do
     for g: gen_t do
       for l: line_t do
-        outcome[s][g][l] := Pending;
+        outcome[k][g][l] := Pending;
       end;
     end;
   end;
-  undefine last_retired;
-  for e: entry_t do
-    entry[e].used := false;
-    undefine entry[e].tag;
-    undefine entry[e].next;
-  end;
-  undefine reissue;
-  reissue_count := 0;
-  frames := FRAMES;
 
-  hit.valid := false;
-  undefine hit.slot;
-  undefine hit.line;
-  undefine hit.tag;
-  undefine slice_out;
-  slice_count := 0;
+  undefine queue;
+  queue_count := 0;
+  for k: slot_t do
+    slot[k].state := SlotNew;
+    undefine slot[k].page;
+    undefine slot[k].gen;
+    undefine slot[k].fault_tag;
+    undefine slot[k].fault_line;
+    slot[k].fault_waiting := false;
+    undefine slot[k].owed;
+    undefine slot[k].written;
+    written_lines[k] := 0;
+  end;
+  undefine retired_order;
+  retired_count := 0;
+  undefine completed;
+  undefine marked;
+  undefine head_table;
+  for s: line_t do
+    draining[s] := false;
+    undefine draining_slot[s];
+    head[s].state := HeadEmpty;
+    undefine head[s].slot;
+    undefine head[s].word;
+    hit[s].state := HitIdle;
+    undefine hit[s].slot;
+    undefine hit[s].tag;
+    undefine slice[s].pending;
+    slice[s].pending_count := 0;
+    slice[s].phase := LineIdle;
+    line_buffer[s].valid := false;
+    undefine line_buffer[s].slot;
+    undefine line_buffer[s].data;
+    undefine line_buffer[s].write_pending;
+    undefine line_buffer[s].response_pending;
+    merged_buffer[s].valid := false;
+    undefine merged_buffer[s].slot;
+    undefine merged_buffer[s].data;
+  end;
+  undefine fifo;
+  fifo_count := 0;
+  reissue.valid := false;
+  undefine reissue.tag;
+  undefine reissue.slot;
+  undefine reissue.line;
+  undefine reply;
+  reply_count := 0;
+  frames := FRAMES;
+  undefine window;
+
+  hrsp.valid := false;
+  undefine hrsp.tag;
+  undefine hrsp.data;
+  undefine hrsp.err;
+  undefine hrsp.retry;
+  undefine hrsp.owed;
+  undefine hrsp.slot;
+  fw.valid := false;
+  undefine fw.slot;
+  undefine fw.page;
+  undefine fw.data;
+  undefine fw.last;
   undefine events;
   event_count := 0;
-  frame_write.valid := false;
-  undefine frame_write.slot;
-  undefine frame_write.line;
-  undefine frame_write.page;
-  undefine frame_write.data;
 end;
 
--- host issues a read
+-- host offers a read, taken while hreq_ready is high
 
 ruleset p: page_t; l: line_t do
   rule "host read"
-    next_tag < READS & !request_valid
+    next_tag < READS & hreq_ready()
   ==>
   begin
-    reads[next_tag].state := ReadSent;
+    reads[next_tag].state := ReadQueued;
     reads[next_tag].page := p;
     reads[next_tag].line := l;
-    request_valid := true;
-    request_tag := next_tag;
+    queue[queue_count] := next_tag;
+    queue_count := queue_count + 1;
     next_tag := next_tag + 1;
   end;
 end;
 
--- control refills the free list
+-- software pushes a frame
 
-rule "frame refill"
+rule "frame push"
   frames < FRAMES
 ==>
 begin
   frames := frames + 1;
 end;
 
--- intake takes a read and compares it
+-- intake looks up the read at the head of its queue
 
-rule "intake read"
-  request_valid & hreq_ready() & !hit.valid
+rule "lookup"
+  queue_count > 0
 ==>
 var t: tag_t;
     p: page_t;
     l: line_t;
-    matched: boolean;
-    s: slot_t;
-    e: pointer_t;
-    d: data_t;
+    k: slot_t;
+    busy: boolean;
+    retired: boolean;
+    proceed: boolean;
+    g: gen_t;
 begin
-  t := request_tag;
+  t := queue[0];
   p := reads[t].page;
   l := reads[t].line;
-  request_valid := false;
-  undefine request_tag;
-  reads[t].retry := false;
 
-  matched := false;
+  busy := false;
+  retired := false;
   for i: slot_t do
     if slot[i].state = SlotBusy & slot[i].page = p then
-      assert !matched "page in two busy slots";
-      matched := true;
-      s := i;
+      if busy then
+        error "page in two busy slots";
+      end;
+      busy := true;
+      k := i;
+    end;
+    if slot[i].state = SlotRetired & slot[i].page = p then
+      retired := true;
     end;
   end;
 
-  if matched then
-    -- hit on a page in flight
-    reads[t].slot := s;
-    reads[t].gen := slot[s].gen;
-    if line[s][l].failed then
-      d.page := p;
-      d.gen := slot[s].gen;
-      d.err := true;
-      push_response(t, d, false, false, s);
-    elsif line[s][l].decoded then
-      slot[s].owed := slot[s].owed + 1;
-      reads[t].counted := true;
-      hit.valid := true;
-      hit.slot := s;
-      hit.line := l;
-      hit.tag := t;
-    else
-      e := free_entry();
-      entry[e].used := true;
-      entry[e].tag := t;
-      entry[e].next := line[s][l].head;
-      line[s][l].head := e;
-      line[s][l].waiting := true;
-      slot[s].owed := slot[s].owed + 1;
-      reads[t].counted := true;
-    end;
-  else
-    for i: slot_t do
-      if slot[i].state = SlotRetired & slot[i].page = p then
-        matched := true;
-      end;
-    end;
-    if matched then
-      -- retired page
-      reads[t].retry := true;
-      push_response(t, d, true, false, 0);
-    else
-      -- miss
-      s := free_slot();
-      frames := frames - 1;
-      slot[s].state := SlotBusy;
-      slot[s].page := p;
-      if isundefined(slot[s].gen) then
-        slot[s].gen := 0;
+  proceed := true;
+  if busy then
+    if completed[k][l] & marked[k][l] then
+      -- failed line, error answer without a window read
+      if reply_count < REPLIES then
+        push_reply(t, true, false, false, k);
       else
-        slot[s].gen := 1 - slot[s].gen;
+        proceed := false;
       end;
-      slot[s].fault_tag := t;
-      slot[s].fault_line := l;
-      slot[s].fault_waiting := true;
-      slot[s].owed := 1;
+    elsif completed[k][l] then
+      -- merged hit
+      if hit[l].state = HitIdle then
+        send_hit(l, k, t);
+        reads[t].counted := true;
+      else
+        proceed := false;
+      end;
+    elsif !marked[k][l] then
+      -- first waiting read
+      if draining[l] & draining_slot[l] = k then
+        if head[l].state != HeadEmpty then
+          error "first waiting read finds the head register in use";
+        end;
+        head[l].state := HeadLoaded;
+        head[l].slot := k;
+        head[l].word := t;
+        marked[k][l] := true;
+        cover "first waiting read linked straight into the head register" true;
+      else
+        head_table[k][l] := t;
+        marked[k][l] := true;
+      end;
       reads[t].counted := true;
-      slot[s].written := false;
-      for i: line_t do
-        line[s][i].decoded := false;
-        line[s][i].failed := false;
-        line[s][i].waiting := false;
-        line[s][i].head := ENTRIES;
-        outcome[s][slot[s].gen][i] := Pending;
-      end;
-      reads[t].slot := s;
-      reads[t].gen := slot[s].gen;
-      assert !decode[s].active "slice still decoding a reused slot";
-      decode[s].active := true;
-      decode[s].page := p;
-      decode[s].gen := slot[s].gen;
-      for i: line_t do
-        decode[s].done[i] := false;
+    else
+      -- later waiting read
+      push_entry(t, k, l);
+      reads[t].counted := true;
+    end;
+    if proceed then
+      reads[t].retry := false;
+      if reads[t].counted then
+        reads[t].slot := k;
+        reads[t].gen := slot[k].gen;
+        slot[k].owed := slot[k].owed + 1;
       end;
     end;
-  end;
-end;
-
--- intake re-issues a second or later waiting read as a merged read
-
-rule "intake reissue"
-  reissue_count > 0 & !hit.valid
-==>
-var e: entry_t;
-    s: slot_t;
-    l: line_t;
-    d: data_t;
-begin
-  e := reissue[0].entry;
-  s := reissue[0].slot;
-  l := reissue[0].line;
-  for i: 0..ENTRIES-2 do
-    reissue[i] := reissue[i+1];
-  end;
-  undefine reissue[ENTRIES-1];
-  reissue_count := reissue_count - 1;
-
-  assert slot[s].state = SlotBusy "reissue for a slot not in flight";
-  if line[s][l].failed then
-    d.page := slot[s].page;
-    d.gen := slot[s].gen;
-    d.err := true;
-    push_response(entry[e].tag, d, false, true, s);
+  elsif retired then
+    if reply_count < REPLIES then
+      push_reply(t, false, true, false, 0);
+      reads[t].retry := true;
+    else
+      proceed := false;
+    end;
   else
-    hit.valid := true;
-    hit.slot := s;
-    hit.line := l;
-    hit.tag := entry[e].tag;
-  end;
-  entry[e].used := false;
-  undefine entry[e].tag;
-  undefine entry[e].next;
-end;
-
--- intake takes an event from the collector
-
-rule "intake event"
-  event_count > 0
-==>
-var s: slot_t;
-    l: line_t;
-    d: data_t;
-    first: pointer_t;
-begin
-  s := events[0].slot;
-  switch events[0].kind
-  case LineComplete:
-    l := events[0].line;
-    d := events[0].data;
-    if slot[s].state != SlotBusy then
-      error "line complete for a slot not in flight";
-    end;
-    if line[s][l].decoded | line[s][l].failed then
-      error "line completed twice";
-    end;
-    if d.err then
-      line[s][l].failed := true;
+    -- miss: a never-used slot first, else the one retired longest ago
+    assert free_slots() > 0 "read waits for a slot";
+    assert frames > 0 "read waits for a frame";
+    k := 0;
+    if exists i: slot_t do slot[i].state = SlotNew end then
+      for i: slot_t do
+        if slot[SLOTS-1-i].state = SlotNew then
+          k := SLOTS-1-i;
+        end;
+      end;
+      if isundefined(slot[k].gen) then
+        g := 0;
+      else
+        g := 1 - slot[k].gen;
+      end;
     else
-      line[s][l].decoded := true;
+      k := retired_order[0];
+      cover "retired slot taken by a new page" true;
+      for i: 0..SLOTS-2 do
+        if i + 1 < retired_count then
+          retired_order[i] := retired_order[i+1];
+        else
+          undefine retired_order[i];
+        end;
+      end;
+      undefine retired_order[SLOTS-1];
+      retired_count := retired_count - 1;
+      g := 1 - slot[k].gen;
     end;
-    first := line[s][l].head;
-    line[s][l].waiting := false;
-    line[s][l].head := ENTRIES;
-    if slot[s].fault_waiting & slot[s].fault_line = l then
-      -- faulting read takes the completing line, every waiting read is re-issued
-      push_response(slot[s].fault_tag, d, false, true, s);
-      slot[s].fault_waiting := false;
-      move_list_to_reissue(s, l, first);
-    elsif first != ENTRIES then
-      push_response(entry[first].tag, d, false, true, s);
-      move_list_to_reissue(s, l, entry[first].next);
-      entry[first].used := false;
-      undefine entry[first].tag;
-      undefine entry[first].next;
+    for s: line_t do
+      for j: 0..SLOTS-1 do
+        if j < slice[s].pending_count & slice[s].pending[j] = k then
+          error "page sent into a slot that a slice still holds";
+        end;
+      end;
     end;
-
-  case FrameDone:
-    if slot[s].state != SlotBusy then
-      error "frame done for a slot not in flight";
+    frames := frames - 1;
+    slot[k].state := SlotBusy;
+    slot[k].page := p;
+    slot[k].gen := g;
+    slot[k].fault_tag := t;
+    slot[k].fault_line := l;
+    slot[k].fault_waiting := true;
+    slot[k].owed := 1;
+    slot[k].written := false;
+    for j: line_t do
+      completed[k][j] := false;
+      marked[k][j] := (j = l);
+      undefine head_table[k][j];
+      outcome[k][g][j] := Pending;
+      slice[j].pending[slice[j].pending_count] := k;
+      slice[j].pending_count := slice[j].pending_count + 1;
     end;
-    if slot[s].written then
-      error "frame done twice";
-    end;
-    slot[s].written := true;
-    retire_if_done(s);
-
-  case ResponseTaken:
-    if slot[s].state != SlotBusy then
-      error "response taken for a slot not in flight";
-    end;
-    if slot[s].owed = 0 then
-      error "response taken with none owed";
-    end;
-    slot[s].owed := slot[s].owed - 1;
-    reads[events[0].tag].counted := false;
-    undefine reads[events[0].tag].slot;
-    undefine reads[events[0].tag].gen;
-    retire_if_done(s);
+    reads[t].slot := k;
+    reads[t].gen := g;
+    reads[t].retry := false;
+    reads[t].counted := true;
   end;
-  pop_event();
+
+  if proceed then
+    reads[t].state := ReadPending;
+    for i: 0..QUEUE-2 do
+      if i + 1 < queue_count then
+        queue[i] := queue[i+1];
+      else
+        undefine queue[i];
+      end;
+    end;
+    undefine queue[QUEUE-1];
+    queue_count := queue_count - 1;
+  end;
 end;
 
--- slice decodes a line
+-- intake moves the oldest entry into the re-issue register
 
-ruleset s: slot_t; l: line_t; bad: boolean do
-  rule "slice line"
-    decode[s].active & !decode[s].done[l] & slice_count < SLICE_DEPTH
+rule "entry read"
+  fifo_count > 0 & !reissue.valid
+==>
+begin
+  reissue.valid := true;
+  reissue.tag := fifo[0].tag;
+  reissue.slot := fifo[0].slot;
+  reissue.line := fifo[0].line;
+  for i: 0..ENTRIES-2 do
+    if i + 1 < fifo_count then
+      fifo[i] := fifo[i+1];
+    else
+      undefine fifo[i];
+    end;
+  end;
+  undefine fifo[ENTRIES-1];
+  fifo_count := fifo_count - 1;
+end;
+
+-- intake re-issues it once its line has completed, holding back the entries behind it until then
+
+rule "re-issue"
+  reissue.valid & completed[reissue.slot][reissue.line]
+  & (marked[reissue.slot][reissue.line] -> reply_count < REPLIES)
+  & (!marked[reissue.slot][reissue.line] -> hit[reissue.line].state = HitIdle)
+==>
+begin
+  if slot[reissue.slot].state != SlotBusy then
+    error "re-issue for a slot not in flight";
+  end;
+  if marked[reissue.slot][reissue.line] then
+    push_reply(reissue.tag, true, false, true, reissue.slot);
+  else
+    send_hit(reissue.line, reissue.slot, reissue.tag);
+  end;
+  reissue.valid := false;
+  undefine reissue.tag;
+  undefine reissue.slot;
+  undefine reissue.line;
+end;
+
+-- head table read for a line that started with a waiting read
+
+ruleset s: line_t do
+  rule "head table read"
+    head[s].state = HeadReading
   ==>
-  var d: data_t;
   begin
-    d.page := decode[s].page;
-    d.gen := decode[s].gen;
-    d.err := bad;
-    window[s][l] := d;
-    if bad then
-      outcome[s][d.gen][l] := Bad;
+    if isundefined(head_table[head[s].slot][s]) then
+      error "head table read for a line with no waiting read";
+    end;
+    head[s].state := HeadLoaded;
+    head[s].word := head_table[head[s].slot][s];
+    undefine head_table[head[s].slot][s];
+  end;
+end;
+
+-- slice: its line of the oldest page leaves as chunks, of which the collector and the intake see the first and
+-- the fourth
+
+ruleset s: line_t do
+  rule "first chunk"
+    slice[s].pending_count > 0 & slice[s].phase = LineIdle & !line_buffer[s].valid
+  ==>
+  var k: slot_t;
+  begin
+    k := slice[s].pending[0];
+    if slot[k].state != SlotBusy then
+      error "chunk for a slot not in flight";
+    end;
+    if draining[s] | head[s].state != HeadEmpty then
+      error "line start while the last line still drains";
+    end;
+    slice[s].phase := LineDraining;
+    draining[s] := true;
+    draining_slot[s] := k;
+    if slot[k].fault_waiting & slot[k].fault_line = s then
+      head[s].state := HeadLoaded;
+      head[s].slot := k;
+      head[s].word := slot[k].fault_tag;
+      slot[k].fault_waiting := false;
+      undefine slot[k].fault_tag;
+      undefine slot[k].fault_line;
+    elsif waiting(k, s) then
+      head[s].state := HeadReading;
+      head[s].slot := k;
+    end;
+  end;
+
+  ruleset bad: boolean do
+    rule "fourth chunk"
+      slice[s].phase = LineDraining & !line_buffer[s].valid
+    ==>
+    var k: slot_t;
+        d: data_t;
+    begin
+      k := slice[s].pending[0];
+      d.page := slot[k].page;
+      d.gen := slot[k].gen;
+      d.err := bad;
+      window[k][s] := d;
+      if bad then
+        outcome[k][d.gen][s] := Bad;
+      else
+        outcome[k][d.gen][s] := Good;
+      end;
+
+      -- the collector answers the line's first waiting read from it when the head register has one
+      line_buffer[s].valid := true;
+      line_buffer[s].slot := k;
+      line_buffer[s].data := d;
+      line_buffer[s].write_pending := true;
+      line_buffer[s].response_pending := head[s].state != HeadEmpty;
+
+      -- the intake completes the line in order with its lookups
+      if completed[k][s] then
+        error "line completed twice";
+      end;
+      completed[k][s] := true;
+      marked[k][s] := bad;
+      draining[s] := false;
+      undefine draining_slot[s];
+
+      for j: 0..SLOTS-2 do
+        if j + 1 < slice[s].pending_count then
+          slice[s].pending[j] := slice[s].pending[j+1];
+        else
+          undefine slice[s].pending[j];
+        end;
+      end;
+      undefine slice[s].pending[SLOTS-1];
+      slice[s].pending_count := slice[s].pending_count - 1;
+      slice[s].phase := LineIdle;
+    end;
+  end;
+
+  -- the slice reads the whole row for a merged read and sends it as one merged line
+  rule "merged line"
+    hit[s].state = HitSent & !line_buffer[s].valid
+  ==>
+  begin
+    if isundefined(window[hit[s].slot][s].page) then
+      error "merged read of a line not in the window";
+    end;
+    if window[hit[s].slot][s].err then
+      error "merged read of an error line";
+    end;
+    if merged_buffer[s].valid then
+      error "merged line over a merged line";
+    end;
+    merged_buffer[s].valid := true;
+    merged_buffer[s].slot := hit[s].slot;
+    merged_buffer[s].data := window[hit[s].slot][s];
+    hit[s].state := HitReturned;
+  end;
+
+  -- collector loads the output registers from a slice's buffers
+  rule "line to frame write"
+    line_buffer[s].valid & line_buffer[s].write_pending & !fw.valid
+  ==>
+  var k: slot_t;
+  begin
+    k := line_buffer[s].slot;
+    fw.valid := true;
+    fw.slot := k;
+    fw.page := slot[k].page;
+    fw.data := line_buffer[s].data;
+    fw.last := written_lines[k] = LINES - 1;
+    if written_lines[k] = LINES - 1 then
+      written_lines[k] := 0;
     else
-      outcome[s][d.gen][l] := Good;
+      written_lines[k] := written_lines[k] + 1;
     end;
-    decode[s].done[l] := true;
-    push_slice(DecodedLine, s, l, 0, d);
-    if forall i: line_t do decode[s].done[i] end then
-      decode[s].active := false;
-      undefine decode[s].page;
-      undefine decode[s].gen;
-      undefine decode[s].done;
+    line_buffer[s].write_pending := false;
+    if !line_buffer[s].response_pending then
+      line_buffer[s].valid := false;
+      undefine line_buffer[s].slot;
+      undefine line_buffer[s].data;
+      undefine line_buffer[s].write_pending;
+      undefine line_buffer[s].response_pending;
     end;
   end;
+
+  rule "line to response"
+    line_buffer[s].valid & line_buffer[s].response_pending & head[s].state = HeadLoaded & !hrsp.valid
+  ==>
+  begin
+    hrsp.valid := true;
+    hrsp.tag := head[s].word;
+    hrsp.data := line_buffer[s].data;
+    hrsp.err := line_buffer[s].data.err;
+    hrsp.retry := false;
+    hrsp.owed := true;
+    hrsp.slot := line_buffer[s].slot;
+    head[s].state := HeadEmpty;
+    undefine head[s].slot;
+    undefine head[s].word;
+    line_buffer[s].response_pending := false;
+    if !line_buffer[s].write_pending then
+      line_buffer[s].valid := false;
+      undefine line_buffer[s].slot;
+      undefine line_buffer[s].data;
+      undefine line_buffer[s].write_pending;
+      undefine line_buffer[s].response_pending;
+    end;
+  end;
+
+  rule "merged to response"
+    merged_buffer[s].valid & !hrsp.valid & event_count < EVENTS
+  ==>
+  begin
+    if hit[s].state != HitReturned then
+      error "merged line with no merged read";
+    end;
+    hrsp.valid := true;
+    hrsp.tag := hit[s].tag;
+    hrsp.data := merged_buffer[s].data;
+    hrsp.err := false;
+    hrsp.retry := false;
+    hrsp.owed := true;
+    hrsp.slot := merged_buffer[s].slot;
+    merged_buffer[s].valid := false;
+    undefine merged_buffer[s].slot;
+    undefine merged_buffer[s].data;
+    push_event(MergedTaken, s, 0);
+  end;
 end;
 
--- slice answers a merged-line read from its window
-
-rule "slice merged read"
-  hit.valid & slice_count < SLICE_DEPTH
+rule "answer to response"
+  reply_count > 0 & !hrsp.valid
 ==>
 begin
-  if isundefined(window[hit.slot][hit.line].page) then
-    error "merged read of a line not in the window";
+  hrsp.valid := true;
+  hrsp.tag := reply[0].tag;
+  undefine hrsp.data;
+  hrsp.err := reply[0].err;
+  hrsp.retry := reply[0].retry;
+  hrsp.owed := reply[0].owed;
+  if reply[0].owed then
+    hrsp.slot := reply[0].slot;
   end;
-  if window[hit.slot][hit.line].err then
-    error "merged read of an error line";
+  for i: 0..REPLIES-2 do
+    if i + 1 < reply_count then
+      reply[i] := reply[i+1];
+    else
+      undefine reply[i];
+    end;
   end;
-  push_slice(MergedLine, hit.slot, hit.line, hit.tag, window[hit.slot][hit.line]);
-  hit.valid := false;
-  undefine hit.slot;
-  undefine hit.line;
-  undefine hit.tag;
+  undefine reply[REPLIES-1];
+  reply_count := reply_count - 1;
 end;
 
--- collector takes a slice message
+-- host takes the response and checks it
 
-rule "collector slice message"
-  slice_count > 0 & event_count < EVENT_DEPTH & !frame_write.valid
-==>
-begin
-  switch slice_out[0].kind
-  case DecodedLine:
-    push_event(LineComplete, slice_out[0].slot, slice_out[0].line, slice_out[0].data);
-    frame_write.valid := true;
-    frame_write.slot := slice_out[0].slot;
-    frame_write.line := slice_out[0].line;
-    frame_write.page := slice_out[0].data.page;
-    frame_write.data := slice_out[0].data;
-  case MergedLine:
-    push_response(slice_out[0].tag, slice_out[0].data, false, true, slice_out[0].slot);
-  end;
-  pop_slice();
-end;
-
--- expander accepts a frame write
-
-rule "frame write accepted"
-  frame_write.valid & event_count < EVENT_DEPTH
-==>
-var s: slot_t;
-begin
-  s := frame_write.slot;
-  if frame_write.data.page != frame_write.page then
-    error "frame write carries another page";
-  end;
-  lines_written[s] := lines_written[s] + 1;
-  if lines_written[s] = LINES then
-    lines_written[s] := 0;
-    push_event(FrameDone, s, 0, frame_write.data);
-  end;
-  frame_write.valid := false;
-  undefine frame_write.slot;
-  undefine frame_write.line;
-  undefine frame_write.page;
-  undefine frame_write.data;
-end;
-
--- host takes a response
-
-rule "host response"
-  response_count > 0 & event_count < EVENT_DEPTH
+rule "host takes response"
+  hrsp.valid & event_count < EVENTS
 ==>
 var t: tag_t;
+    o: outcome_t;
 begin
-  t := responses[0].tag;
-  if reads[t].state != ReadQueued then
+  t := hrsp.tag;
+  if reads[t].state != ReadPending then
     error "response for a read not outstanding";
   end;
-  if responses[0].retry != reads[t].retry then
+  if hrsp.retry != reads[t].retry then
     error "retry flag wrong";
   end;
-  if !reads[t].retry then
-    if outcome[reads[t].slot][reads[t].gen][reads[t].line] = Pending then
-      error "response before its line decoded";
-    end;
-    if responses[0].data.err != (outcome[reads[t].slot][reads[t].gen][reads[t].line] = Bad) then
+  if !reads[t].retry & !reads[t].counted then
+    -- error answer at the lookup, to a read of a failed line
+    if !hrsp.err then
       error "err flag wrong";
     end;
-    if !responses[0].data.err then
-      if responses[0].data.page != reads[t].page then
+  elsif !reads[t].retry then
+    o := outcome[reads[t].slot][reads[t].gen][reads[t].line];
+    if o = Pending then
+      error "response before its line decoded";
+    end;
+    if hrsp.err != (o = Bad) then
+      error "err flag wrong";
+    end;
+    if !hrsp.err then
+      if hrsp.data.page != reads[t].page then
         error "response carries another page";
       end;
-      if responses[0].data.gen != reads[t].gen then
+      if hrsp.data.gen != reads[t].gen then
         error "response carries another decode of the slot";
       end;
     end;
   end;
-  if responses[0].owed then
-    push_event(ResponseTaken, responses[0].slot, 0, responses[0].data);
-    events[event_count-1].tag := t;
-  else
-    undefine reads[t].slot;
-    undefine reads[t].gen;
+  if hrsp.owed != reads[t].counted then
+    error "owed flag does not match the read";
+  end;
+  if hrsp.owed then
+    push_event(ResponseTaken, 0, hrsp.slot);
   end;
   reads[t].state := ReadAnswered;
+  reads[t].counted := false;
   undefine reads[t].page;
   undefine reads[t].line;
   undefine reads[t].retry;
-  pop_response();
+  undefine reads[t].slot;
+  undefine reads[t].gen;
+  hrsp.valid := false;
+  undefine hrsp.tag;
+  undefine hrsp.data;
+  undefine hrsp.err;
+  undefine hrsp.retry;
+  undefine hrsp.owed;
+  undefine hrsp.slot;
+end;
+
+-- expander takes the frame write
+
+rule "expander takes frame write"
+  fw.valid & event_count < EVENTS
+==>
+begin
+  if fw.data.page != fw.page then
+    error "frame write carries another page";
+  end;
+  if fw.last then
+    push_event(PageWritten, 0, fw.slot);
+  end;
+  fw.valid := false;
+  undefine fw.slot;
+  undefine fw.page;
+  undefine fw.data;
+  undefine fw.last;
+end;
+
+-- intake takes the oldest collector event
+
+rule "intake event"
+  event_count > 0
+==>
+var k: slot_t;
+    s: line_t;
+begin
+  switch events[0].kind
+  case MergedTaken:
+    s := events[0].slice;
+    if hit[s].state != HitReturned then
+      error "merged line taken with no merged read out";
+    end;
+    hit[s].state := HitIdle;
+    undefine hit[s].slot;
+    undefine hit[s].tag;
+  case ResponseTaken:
+    k := events[0].slot;
+    if slot[k].state != SlotBusy then
+      error "response taken for a slot not in flight";
+    end;
+    if slot[k].owed = 0 then
+      error "response taken with none owed";
+    end;
+    slot[k].owed := slot[k].owed - 1;
+    retire_if_done(k);
+  case PageWritten:
+    k := events[0].slot;
+    if slot[k].state != SlotBusy then
+      error "page written for a slot not in flight";
+    end;
+    if slot[k].written then
+      error "page written twice";
+    end;
+    slot[k].written := true;
+    retire_if_done(k);
+  end;
+  for i: 0..EVENTS-2 do
+    if i + 1 < event_count then
+      events[i] := events[i+1];
+    else
+      undefine events[i];
+    end;
+  end;
+  undefine events[EVENTS-1];
+  event_count := event_count - 1;
 end;
 
 -- properties
 
-invariant "no list entry leaks"
-  forall e: entry_t do
-    entry[e].used ->
-      (exists s: slot_t do exists l: line_t do
-         slot[s].state = SlotBusy & line[s][l].waiting
-       end end)
-      | (exists i: entry_t do i < reissue_count & reissue[i].entry = e end)
-  end;
+function entry_belongs(t: tag_t; k: slot_t; l: line_t): boolean;
+begin
+  return owed_somewhere(t) & reads[t].slot = k & reads[t].line = l & slot[k].state = SlotBusy;
+end;
+
+invariant "no entry leaks"
+  (forall i: 0..ENTRIES-1 do
+     i < fifo_count -> entry_belongs(fifo[i].tag, fifo[i].slot, fifo[i].line)
+   end)
+  & (reissue.valid -> entry_belongs(reissue.tag, reissue.slot, reissue.line));
+
+invariant "a page is held by one slot"
+  forall i: slot_t do forall j: slot_t do
+    i != j & slot[i].state != SlotNew & slot[j].state != SlotNew -> slot[i].page != slot[j].page
+  end end;
 
 invariant "owed count matches the reads"
-  forall s: slot_t do
-    slot[s].state = SlotBusy -> slot[s].owed = reads_counted(s)
+  forall k: slot_t do
+    slot[k].state = SlotBusy -> slot[k].owed = reads_counted(k) + owed_in_flight(k)
   end;
 
-invariant "a slot with responses owed stays in flight"
+invariant "no slot reused while a response is owed"
   forall t: tag_t do
-    (reads[t].state = ReadSent | reads[t].state = ReadQueued)
-    & !isundefined(reads[t].retry) & !reads[t].retry
-    & !(exists i: tags_t do i < response_count & responses[i].tag = t & !responses[i].owed end)
-    -> slot[reads[t].slot].state = SlotBusy & slot[reads[t].slot].gen = reads[t].gen
+    reads[t].counted -> slot[reads[t].slot].state = SlotBusy & slot[reads[t].slot].gen = reads[t].gen
+  end;
+
+invariant "head register holds a waiting read of its line"
+  forall s: line_t do
+    (draining[s] & waiting(draining_slot[s], s) -> head[s].state != HeadEmpty)
+    & (head[s].state = HeadLoaded -> owed_somewhere(head[s].word) & reads[head[s].word].line = s
+                                     & (draining[s] -> reads[head[s].word].slot = draining_slot[s]))
   end;
 
 liveness "every read answered"
-  forall t: tag_t do reads[t].state != ReadSent & reads[t].state != ReadQueued end;
+  forall t: tag_t do reads[t].state != ReadQueued & reads[t].state != ReadPending end;
 
 -- reachability of the hard cases
 
-cover "second read re-issued"
-  reissue_count > 0;
+cover "re-issue waits for its line with an entry behind it"
+  fifo_count > 0 & reissue.valid & !completed[reissue.slot][reissue.line];
+
+cover "head register read from the head table"
+  exists s: line_t do head[s].state = HeadReading end;
+
+cover "line held for a head register still loading"
+  exists s: line_t do line_buffer[s].valid & line_buffer[s].response_pending & head[s].state = HeadReading end;
+
+cover "answer queue full"
+  reply_count = REPLIES;
 
 cover "slot reused by a new page"
-  exists s: slot_t do !isundefined(slot[s].gen) & slot[s].gen = 1 end;
+  exists k: slot_t do !isundefined(slot[k].gen) & slot[k].gen = 1 end;
 
-cover "retry queued"
-  exists i: tags_t do i < response_count & responses[i].retry end;
+cover "retry answered"
+  hrsp.valid & hrsp.retry;
+
+cover "error answer to a re-issued read"
+  exists i: 0..REPLIES-1 do i < reply_count & reply[i].owed end;
 
 cover "merged read in flight while its page is written"
-  hit.valid & slot[hit.slot].state = SlotBusy & slot[hit.slot].written;
+  exists s: line_t do hit[s].state != HitIdle & slot[hit[s].slot].state = SlotBusy & slot[hit[s].slot].written end;
+
