@@ -43,8 +43,159 @@ Clocks and resets
 The two clocks are timed together as related clocks, with no offset between their rising edges at the pins. Skew that
 the chip adds between the two pins must stay small against the 35 ps setup and 8 ps hold uncertainty that the block is
 signed off with, so both should be taken from one point of the chip's tree. Every port budget is measured against the
-mean clock arrival at the block's port registers, and the chip balances its tree against the insertion delay that comes
-with the views (see Hand-off views).
+mean clock arrival at the block's registers, and the chip balances its tree against the insertion delay below.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level's hand-off has a ``.latency`` file for every corner with the clock arrival at its registers, counted from the
+level's own clock port. It is the late arrival of the rising edge, 5% late derate included, on the level's extracted
+parasitics, with no source latency and no driver at the clock port. The top's file counts only the top's own 11,664
+registers, on ``clk`` and ``ctl_clk`` together. A register inside a slice sees the top's arrival at that slice's ``clk``
+pin plus the slice's own figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 12 14 24
+
+   * - Level
+     - Corner
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Registers
+     - Run
+   * - ``dpe_slice``
+     - SS
+     - 208.0
+     - 135.7
+     - 237.5
+     - 3,171
+     - ``slice_signoff_3``
+   * - ``dpe_slice``
+     - TT
+     - 152.8
+     - 107.2
+     - 179.4
+     - 3,171
+     - ``slice_signoff_3``
+   * - ``dpe_slice``
+     - FF
+     - 121.9
+     - 92.2
+     - 147.9
+     - 3,171
+     - ``slice_signoff_3``
+   * - ``dpe_top``
+     - SS
+     - 494.1
+     - 448.2
+     - 550.5
+     - 11,664
+     - ``top_final_1``
+   * - ``dpe_top``
+     - TT
+     - 358.7
+     - 329.2
+     - 399.6
+     - 11,664
+     - ``top_final_1``
+   * - ``dpe_top``
+     - FF
+     - 281.5
+     - 260.5
+     - 313.0
+     - 11,664
+     - ``top_final_1``
+
+From the next build of the views on, the file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival
+taken over the port registers alone, that is the registers that a data port reaches in one stage. These are the
+registers whose edge the level above must meet. A slice's registers sit anywhere from 135.7 to 237.5 ps behind its
+``clk`` pin at SS, and the top's tree hangs each slice pin on the 208.0 ps mean of all of them, so a port register can
+sit far from that mean. This is why the port-register skew of our flat timing check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Level
+     - Corner
+     - ``port_mean`` (ps)
+     - ``port_min`` (ps)
+     - ``port_max`` (ps)
+     - Run
+   * - ``dpe_slice``
+     - SS, TT, FF
+     - (final run)
+     - (final run)
+     - (final run)
+     - (final run)
+   * - ``dpe_top``
+     - SS, TT, FF
+     - (final run)
+     - (final run)
+     - (final run)
+     - (final run)
+
+The port budgets do not count from these late figures. They count from sign-off's mean clock arrival, which is midway
+between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - ``dpe_slice``
+     - ``clk``
+     - 218.0
+     - 156.9
+     - 123.4
+     - ``slice_signoff_3``
+   * - ``dpe_top``
+     - ``clk``
+     - 471.3
+     - 341.4
+     - 267.6
+     - ``top_signoff_1``
+   * - ``dpe_top``
+     - ``ctl_clk``
+     - 478.9
+     - 338.7
+     - 257.5
+     - ``top_signoff_1``
+
+The top's tree reaches the four slice pins at these arrivals (rising edge, with the driver at the ``clk`` port and the
+OCV derates, from ``make handoff-check`` on the database of ``top_final_1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pin
+     - SS early / late (ps)
+     - TT early / late (ps)
+     - FF early / late (ps)
+   * - ``u_slice0/clk``
+     - 287.9 / 331.4
+     - 213.9 / 245.8
+     - 170.8 / 195.8
+   * - ``u_slice1/clk``
+     - 283.4 / 326.3
+     - 210.1 / 241.5
+     - 167.6 / 192.1
+   * - ``u_slice2/clk``
+     - 250.2 / 288.0
+     - 185.5 / 213.2
+     - 147.9 / 169.5
+   * - ``u_slice3/clk``
+     - 239.0 / 276.7
+     - 174.9 / 202.2
+     - 138.5 / 159.7
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. Each must stay low for
@@ -94,14 +245,15 @@ must be held low, with ``scan_in`` static.
 
 Bit ``n`` of ``scan_in`` feeds the chain that ends at bit ``n`` of ``scan_out``. Every scan flop has only an inverted
 output, so the data inverts at each flop along a chain, and patterns must allow for it. The chain lengths are those of
-the current placement of each level, and the stitcher sets them again at every placement.
+the routed netlists of ``slice_signoff_3`` and ``top_final_1``, where ``make check-scan-slice`` and ``make
+check-scan-top`` shift through all 66 chains. The stitcher sets them again at every placement.
 
 
 Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, and no power switching. Its own grid runs from the cell rails on
-M1 and M2 to full-height straps on M9, which are the block's supply pins.
+M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_1``.
 
 .. list-table::
    :header-rows: 1
@@ -134,15 +286,15 @@ M1 and M2 to full-height straps on M9, which are the block's supply pins.
    * - M9
      - 1.6
      - 21.6
-     - supply pins, 15 ``VDD`` and 15 ``VSS`` straps from ``y`` = 0.53 to 216.01
+     - supply pins, 16 ``VDD`` and 16 ``VSS`` straps from ``y`` = 0.53 to 222.49
 
 On M9 the ``VSS`` straps are at ``x`` = 4.54 + 21.6 ``k`` and the ``VDD`` straps at ``x`` = 6.54 + 21.6 ``k``, for ``k`` = 0
-to 14.
+to 15, in the routed database of ``top_final_1``.
 
-The block's IR drop is checked against an assumed bump grid on these straps. Each rail's bumps are at a 43.2 um pitch
-in both directions, on every second strap of their own net, and the ``VSS`` grid sits 19.6 um east and 21.6 um north of
-the ``VDD`` grid, so that each bump lands on a strap of its own net. Each bump is taken as a 16 um pad, fed at three
-points 6 um apart along its strap.
+The block's IR drop is checked against an assumed bump grid on these straps, given here as ``top_signoff_1`` read it.
+Each rail's bumps are at a 43.2 um pitch in both directions, on every second strap of their own net, and the ``VSS``
+grid sits 19.6 um east and 21.6 um north of the ``VDD`` grid, so that each bump lands on a strap of its own net. Each
+bump is taken as a 16 um pad, fed at three points 6 um apart along its strap.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +318,24 @@ cells and 1% inside a slice. It counts from the bumps, so the drop in the chip's
 it. The chip must place bumps at these points, or feed every M9 strap at least as well. The macro power behind the
 budget is 1.2 mW for each of the 32 window macros and 2.0 mW for each of the three 256-word macros.
 
+The slice meets its share with 0.63% (``slice_signoff_3``). The top does not meet its share: ``top_signoff_1`` gives 6.70%
+on ``VDD`` and 6.45% on ``VSS`` against 2%, peaking inside the slices, which the top's M7 straps feed only at their M6
+pins. This is one of the top's open sign-off items.
+
 
 What the chip must provide
 --------------------------
+
+The chip must provide the following:
+
+* ``clk`` and ``ctl_clk`` from one divider with their rising edges aligned, taken from one point of its tree and balanced
+  against the insertion delay in Clocks and resets
+* ``rst_n`` and ``ctl_rst_n`` low for at least two cycles of their own clock with that clock running, and memory and host
+  partners that are reset together with ``rst_n``
+* ``scan_en`` low and ``scan_in`` static in functional mode
+* bumps on the M9 straps as in Power, or a feed at least as good
+* port timing within the budgets below, with drivers and loads no weaker than the ones modelled
+* memory and host partners that keep the rules below
 
 Port budgets
 ~~~~~~~~~~~~
@@ -211,6 +378,10 @@ The reset pins have no budget. Inside the block their wire to the first synchron
 period. Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R``, and every output as loading 5 fF, so the chip
 must buffer next to the pins where its drive is weaker or its load larger.
 
+In the hand-off SDC each budget is a plain number of picoseconds against one named register clock pin of the block
+(``-reference_pin``), the register whose arrival is nearest the mean at all three corners. Its arrival is within 0.4 ps
+of the register that sign-off picks at each corner alone in the slice, and within 1.73 ps in the top (see Hand-off).
+
 Memory and host partners
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -228,44 +399,334 @@ are these:
 * The expander takes exactly 64 frame writes per page, in any order, and owns the frame after ``fw_last``.
 * Software keeps the free list filled, since the engine never returns a frame to it.
 
-
-Hand-off views
---------------
-
-Both levels are handed off, the slice because the top's netlist instantiates it four times. The Liberty models are
-written at the slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners, one corner a
-session. The SRAM macros have only a typical view, so every path through them is derated by 10% and is an estimate.
+The engine needs no particular memory latency. Every request asks for one beat, since ``cpg_req_count`` is always 1, and
+the testbench's memory model offers that beat a set number of cycles after it takes the request. The runs use 2 to 100
+cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 30 20 50
 
-   * - View
-     - ``dpe_slice`` (``make slice-final slice-views``)
-     - ``dpe_top`` (``make top-final top-views``)
-   * - GDS
-     - ``build/dpe_slice/final.gds``
-     - ``build/dpe_top/final.gds``
-   * - LEF
-     - ``build/dpe_slice/views/dpe_slice.lef``
-     - ``build/dpe_top/views/dpe_top.lef``
-   * - Liberty
-     - ``build/dpe_slice/views/dpe_slice_{slow,typical,fast}.lib``
-     - ``build/dpe_top/views/dpe_top_{slow,typical,fast}.lib``
-   * - Netlist
-     - ``build/dpe_slice/views/dpe_slice.v``
-     - ``build/dpe_top/views/dpe_top.v``
-   * - SPEF
-     - ``build/dpe_slice/views/dpe_slice_{slow,typical,fast}.spef``
-     - ``build/dpe_top/views/dpe_top_{slow,typical,fast}.spef``
-   * - SDC, as timed
-     - ``build/dpe_slice/views/dpe_slice.sdc``
-     - ``build/dpe_top/views/dpe_top.sdc``
-   * - SDC, by mode
-     - ``constraints/dpe_slice.func.sdc``, ``constraints/dpe_slice.shift.sdc``
-     - ``constraints/dpe_top.func.sdc``, ``constraints/dpe_top.shift.sdc``
-   * - Clock insertion delay
-     - ``build/dpe_slice/views/dpe_slice_{slow,typical,fast}.latency``
-     - ``build/dpe_top/views/dpe_top_{slow,typical,fast}.latency``
+   * - Run
+     - Latency (cycles)
+     - Why
+   * - ``workload``
+     - 6 to 14
+     - sustained traffic, the activity behind the power figures
+   * - ``long_match``, ``literal_page``
+     - 100
+     - the 64-cycle decode of a long-match page holds behind a slow memory, because both halves of a page are asked
+       for at its start
+   * - ``merged``, ``drain``
+     - 8, 20
+     - latency figures, which count from the window write and the accepted read, not from memory
+   * - ``backpressure``
+     - 2 to 30
+     - random stalls on every port
+   * - other runs
+     - 4 to 60
+     - cases, errors, resets, resources and AXI4-Lite
 
-``make views`` builds both columns.
+A page made mostly of literals waits a memory round trip for every beat in each slice, so it takes 98 to 237 cycles at a
+latency of 6 cycles (Rigaudon-DPE specification, section Sizing parameter and throughput) and longer behind a slower
+memory. The workload's throughput was measured at 6 to 14 cycles, and a slower memory lowers it for every page that is
+not made of long matches.
+
+
+Hand-off
+--------
+
+Both levels are handed off, the slice because the top's netlist instantiates it four times. ``make handoff``, run after
+the views of both levels (``make views``), fills ``build/handoff/dpe_slice`` and then ``build/handoff/dpe_top`` from
+each level's final database. It rebuilds no stage of the flow, and it stops when a level's views are older than its
+database or carry another SPEF than the database's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File (``LEVEL`` = ``dpe_slice`` or ``dpe_top``)
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's has the four slices merged
+   * - ``LEVEL.lef``
+     - abstract, with the pins and the obstructions of every routed layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - gate netlist, without taps and fill
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed level; ASAP7 has one set of extraction rules, so the three are the same extraction
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, which read on their own
+   * - ``LEVEL_slow.latency``, ``LEVEL_typical.latency``, ``LEVEL_fast.latency``
+     - clock insertion delay (see Clocks and resets)
+   * - ``LEVEL.source``
+     - SHA-256 of the final database that the folder comes from
+   * - ``LEVEL.sha256``
+     - SHA-256 of every other file, for ``sha256sum -c``
+
+The kit has no layout of the SRAM macros (``fakeregfile_64x64``, ``fakeram7_256x34`` and ``fakeram7_256x32``), so
+their cells in the GDS are empty, and their Liberty and LEF come from the kit. They have only a typical timing view,
+which the SDC derates by 10% at every corner, so every path through them is an estimate.
+
+Reading a level
+~~~~~~~~~~~~~~~
+
+A level reads in a bare ``sta`` with its own files and the kit's. This is the top at SS in functional mode:
+
+.. code-block:: tcl
+
+   foreach vt {RVT LVT SLVT} {
+     foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                         OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+       read_liberty $asap7/lib/NLDM/asap7sc7p5t_$group
+     }
+   }
+   read_liberty $asap7/lib/NLDM/fakeram7_256x34.lib
+   read_liberty $asap7/lib/NLDM/fakeram7_256x32.lib
+   read_liberty build/handoff/dpe_slice/dpe_slice_slow.lib
+   read_verilog build/handoff/dpe_top/dpe_top.v
+   link_design dpe_top
+   read_sdc build/handoff/dpe_top/dpe_top.func.sdc
+   read_spef build/handoff/dpe_top/dpe_top_slow.spef
+   report_checks
+
+Here ``$asap7`` is the kit's platform folder (our build reads its copy in ``build/platform/asap7``, without the withdrawn
+register file), and TT and FF take the ``TT`` and ``FF`` files. The SDC goes in before the SPEF, since a load that is
+set after the SPEF is not timed right until the SPEF is read again (sign-off command's help, section timing). The slice
+reads the same way with ``fakeregfile_64x64.lib`` as its only macro.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is the mode's own constraints as sign-off reads them, written back with ``write_sdc``. The writer
+(``flow/scripts/handoff_sdc.tcl``) loads the routed database with all three corners and their parasitics, sets the
+mode's variables from ``signoff/LEVEL.toml`` (``SCAN_EN_CASE`` = 0 in ``func``), marks the clock tree as built and reads
+the mode's SDC. Clocks are therefore propagated, nothing is sourced, and every budget is a number, like this input of the
+top:
+
+.. code-block:: tcl
+
+   set_input_delay 530.0000 -clock [get_clocks {clk}] -max -add_delay \
+     -reference_pin [get_pins {u_collect/may_complete[1]$_SDFF_PP0_/CLK}] [get_ports {cpg_rd_data[0]}]
+
+The mean clock arrival that the budgets count from becomes the register clock pin nearest that mean at all three
+corners. Sign-off picks its register at each corner alone, and two registers equally near the mean can still differ by a
+picosecond or two in their late or early arrival, which moves every port path by as much.
+
+The writer records every constraint as the mode's SDC sets it and holds the written file to that list, one entry for
+each constraint on each object, with the same options and values. ``make handoff`` fails on any difference. These are
+the entries of the build from ``slice_signoff_3`` and ``top_final_1``, each written file holding all of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Command
+     - ``dpe_slice``, either mode
+     - ``dpe_top``, either mode
+     - Covers
+   * - ``create_clock``
+     - 1
+     - 2
+     - clocks
+   * - ``set_clock_uncertainty``
+     - 2
+     - 4
+     - setup and hold uncertainty
+   * - ``set_propagated_clock``
+     - 1
+     - 2
+     - clock latency from the tree
+   * - ``set_input_delay``, ``set_output_delay``
+     - 320, 300
+     - 1,450, 2,550
+     - port budgets, minimum and maximum
+   * - ``set_case_analysis``
+     - 1
+     - 1
+     - ``scan_en``
+   * - ``set_max_delay``, ``set_false_path``
+     - 0
+     - 1, 1
+     - reset inputs
+   * - ``set_timing_derate``
+     - 8
+     - 14
+     - OCV, and the macros' 10%, once for each corner's copy of their library
+   * - ``set_driving_cell``, ``set_load``
+     - 161, 150
+     - 729, 1,275
+     - drivers and loads
+
+Check
+~~~~~
+
+``make handoff-check`` reads every level, mode and corner in a fresh ``sta`` session (``scripts/handoff_check.tcl``)
+that loads only the hand-off's netlist, Liberty, SPEF and SDC, the kit's cells and macros, and, for the top, the slice's
+hand-off models. A session fails when the SDC holds anything but plain SDC commands on literal objects, when a step
+prints a warning or an error, when a loaded driver has no parasitics, when ``check_setup`` finds an unconstrained
+endpoint, a register without a clock or a loop, or when its worst setup or hold slack is more than 1 ps from sign-off's
+figure for the same mode and corner. The figure comes from ``build/signoff/LEVEL/report.json``, and the session first
+checks that sign-off read the same database and, for the top, the same slice models. Where sign-off's reference register
+differs from the SDC's, the difference in their arrival is allowed on top of the 1 ps. An endpoint that ``check_setup``
+lists but that a ``set_max_delay`` bounds (the first stage of each reset synchronizer) counts as constrained.
+
+``make handoff-check-faults`` damages a copy of the slice's hand-off twice and expects the check to fail each time, for
+the reason given. On the slice's hand-off of ``slice_signoff_3`` both were caught: an SDC that sources a file failed
+with ``SDC line 1 is not plain SDC (command source)``, and a missing SPEF with ``dpe_slice_slow.spef is missing``.
+
+The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_signoff_3`` and
+``top_final_1``, against sign-off's figures of ``slice_signoff_3`` and ``top_signoff_1``. Slack is in ps, and the
+functional mode passes at both levels. The shift mode fails at both levels, for the reason given under Known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 7 11 11 11 11 11 17
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Sign-off setup
+     - Hold
+     - Sign-off hold
+     - Unconstrained endpoints
+     - Verdict
+   * - ``dpe_slice``
+     - ``func``
+     - SS
+     - +7.9
+     - +8.1
+     - +19.9
+     - +19.6
+     - 0
+     - pass
+   * - ``dpe_slice``
+     - ``func``
+     - TT
+     - +172.3
+     - +172.3
+     - +15.7
+     - +15.7
+     - 0
+     - pass
+   * - ``dpe_slice``
+     - ``func``
+     - FF
+     - +247.0
+     - +246.7
+     - +4.5
+     - +4.5
+     - 0
+     - pass
+   * - ``dpe_slice``
+     - ``shift``
+     - SS
+     - +5,369.7
+     - +5,382.1
+     - +51.5
+     - +19.6
+     - 5,606
+     - fail
+   * - ``dpe_slice``
+     - ``shift``
+     - TT
+     - +5,537.1
+     - +5,546.3
+     - +29.0
+     - +15.7
+     - 5,606
+     - fail
+   * - ``dpe_slice``
+     - ``shift``
+     - FF
+     - +5,613.6
+     - +5,620.7
+     - +13.9
+     - +4.5
+     - 5,606
+     - fail
+   * - ``dpe_top``
+     - ``func``
+     - SS
+     - -17.9
+     - -18.4
+     - +19.6
+     - +19.0
+     - 0
+     - pass
+   * - ``dpe_top``
+     - ``func``
+     - TT
+     - +116.0
+     - +114.2
+     - +4.4
+     - +4.4
+     - 0
+     - pass, 1.73 ps allowed for the reference register
+   * - ``dpe_top``
+     - ``func``
+     - FF
+     - +182.7
+     - +181.3
+     - -4.9
+     - -4.9
+     - 0
+     - pass, 1.34 ps allowed for the reference register
+   * - ``dpe_top``
+     - ``shift``
+     - SS
+     - +1,111.6
+     - +1,111.6
+     - +25.0
+     - +19.0
+     - 10,312
+     - fail
+   * - ``dpe_top``
+     - ``shift``
+     - TT
+     - +1,131.1
+     - +1,131.1
+     - +19.4
+     - +4.4
+     - 10,312
+     - fail
+   * - ``dpe_top``
+     - ``shift``
+     - FF
+     - +1,140.4
+     - +1,140.4
+     - +4.6
+     - -4.9
+     - 10,312
+     - fail
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+In mode ``shift``, OpenSTA stops the rising clock at every clock gate. ``scan_en`` is held at 1 by case analysis, and
+it drives the test pin of each ``ICGx*`` gate. The gate's output is a state-table function in the kit's Liberty, and
+``report_disabled_edges`` lists its ``CLK`` to ``GCLK`` arc as disabled by the constant. Registers behind a gate then have
+no rising clock edge, so their data and scan inputs are unconstrained (4,321 of the slice's 5,606 unconstrained
+endpoints and 9,165 of the top's 10,312 are at such registers), and the scan links between them are not timed. At FF
+the top's shift hold reads +4.6 ps, where sign-off finds -4.9 ps on seven scan links of fetch buffer 6. The mode's own
+SDC, read directly in ``sta`` and in OpenROAD, gives the same figures as the hand-off SDC, so the fault is not in the
+hand-off, and our flat timing check's shift sessions have the same gap. Sign-off's shift figures do not show it. Its shift
+hold is equal to its functional hold at every corner. The writer also takes the shift mode's reference register from
+the registers that still see a clock, so it differs from sign-off's. In a trial in ``sta`` on the slice's hand-off of
+``slice_signoff_3``, holding only the scan flops' ``SE`` pins at 1 and leaving the gates' test pins free left no
+unconstrained endpoint at SS, with hold +24.3 ps and setup +4,639.4 ps (the gates' enable checks then count). The
+mode's SDC is not changed here.
+
+The flow's own final figures at SS, +0.8 ps for the slice and +3.6 ps for the top (``reports/final.rpt``), are not what
+the check compares with. The flow's final stage and its views session read the SDC before the SPEF, so
+``at_mean_arrival`` picks its reference register on delays estimated before extraction. In the slice the launch of the
+worst path hangs on a register at 244.3 ps late arrival in ``final.rpt`` and at 237.2 ps in the hand-off, which is the
+7.1 ps between +0.8 and +7.9 ps. The views' own ``LEVEL.sdc`` was written the same way, and the hand-off SDC replaces
+it.
+
+The top's hand-off reads the slice's hand-off models. When the slice is rebuilt and the top is not, the two no longer
+match, and the check then fails on the top with ``timed the dpe_slice with another model``. The check also fails while
+sign-off has not run on the database that the hand-off comes from, because it has no figure to compare with.
