@@ -306,6 +306,14 @@ this is the faulting line, or from the head table if the line's waiting bit is s
 is already draining goes straight into the register. The head table is read only for lines with a waiting read, so line
 events at the full decode rate leave the intake free to take one read per cycle.
 
+The one exception is a first waiting read looked up in the cycle in which the collector takes the line's fourth chunk.
+The collector has already decided in that cycle whether the line owes a response, so the read goes into the entry table
+and is re-issued once the line has completed. The collector reports the fourth chunk to the intake in the same cycle
+(``line_completing``), not a cycle later, because a slice can take many cycles between a line's third and fourth chunk.
+A read linked in any earlier cycle is in the head register when the fourth chunk arrives, and the collector answers it
+from the completing line. For example, with the third chunk of line 34 taken in cycle 100 and the fourth in cycle 113,
+a first waiting read looked up in cycle 105 goes into the head register and is answered from line 34, not re-issued.
+
 When a line completes, its first waiting read (on the faulting line, the faulting read) takes the response made from
 the completing line. Every other read that waited on the line is re-issued later as a merged-line read, or as an error
 answer if the line failed. The entry table is one queue of later waiting reads in arrival order. The re-issue takes the
@@ -357,8 +365,8 @@ Four rules cover reads that meet an event in the same cycle:
   Holding the retire for a cycle in which the lookup hits the slot would also close it, but would let a read of a
   written page start a window read.
 * The collector picks the register for a line's fourth chunk in the cycle before that chunk arrives (see Collector). A
-  first waiting read looked up in that last cycle could miss the pick, so it goes into the entry table instead of the
-  head register and is re-issued once the line has completed.
+  first waiting read looked up in the cycle in which the fourth chunk is taken could miss the pick, so it goes into the
+  entry table instead of the head register and is re-issued once the line has completed.
 * A head-table read for a line's first chunk takes the single-port table ahead of a link, which waits a cycle. First
   chunks of several slices in one cycle read the table one after another, and the collector holds a completed line
   whose head register is still loading until it is loaded.
@@ -366,7 +374,12 @@ Four rules cover reads that meet an event in the same cycle:
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Both were found by the pipeline model before the fixes above, and both are bench cases (see Design review).
+Both were found by the pipeline model before the fixes above. The traces are as the model found them, on the protocol
+of that time. In the design as built, B in C1 is a later read of the faulting line, whose waiting bit is set at
+allocation, and it waits in the entry table. The case remains for the first waiting read of every other line, and the
+``race`` run reaches it, with a read looked up in the cycle in which its line's first chunk reaches the collector. No
+bench run reaches C2's cycle itself. The ``backpressure`` run offers reads every 14 cycles across a retire (see Design
+review), and the pipeline model covers the cycle.
 
 C1, a link in the cycle of the line's first chunk, with ``hrsp_ready`` and ``fw_ready`` low until the end:
 
@@ -426,9 +439,9 @@ would be answered with the new page's bytes under its own tag and no error.
 Models
 ~~~~~~
 
-The protocol was model-checked in Murphi before the intake's RTL was written. ``make model`` generates both models with
-rumur (2 threads), compiles them with ``-O2 -mcx16``, runs each under a 300 s time-out and fails on an error, a time-out
-or a missing "No error found". It runs outside CI.
+The protocol was model-checked in Murphi before the intake's RTL was written, and both models have since been brought
+to the protocol as built. ``make model`` generates each model with rumur (2 threads), compiles it with ``-O2 -mcx16``,
+runs it under a 300 s time-out and fails on an error, a time-out or a missing "No error found". It runs outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -440,52 +453,107 @@ or a missing "No error found". It runs outside CI.
      - Rules fired
      - Run time
    * - message level (``dpe_messages``)
-     - 2 slots, 2 lines, 3 pages, 3 reads, 2 list entries, 2 frames
-     - 2,621,927
-     - 8,311,918
-     - 52 to 62 s
+     - 2 slots, 2 slices with one line each, 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues,
+       2 frames, a 3-place event queue
+     - 1,133,845
+     - 4,349,322
+     - 30 s
    * - intake pipeline, one rule per cycle (``dpe_intake_pipe``)
-     - 2 slots, 2 lines (one slice each), 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues
-     - 412,604
-     - 2,872,039
-     - 244 s
+     - 2 slots, 2 slices with one line each, 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues
+     - 402,308
+     - 2,793,348
+     - 246 s
 
-Both end with no error in their final form. The first message model, with a 3-deep event queue, a 2-deep slice queue
-and pages as plain numbers, ran for 763 s (34,064,023 states). It was cut down by making pages a scalarset, which loses
-nothing because pages are interchangeable, and by shortening the two internal queues to 2 and 1, which leaves out deeper
-reordering of collector events that the pipeline model covers cycle by cycle.
+The figures are from one ``make model`` run, which took 5.5 minutes with compiling, on a machine shared with other
+jobs. Both models end with no error.
+Rumur counts a cover point that is never reached as an error, so every cover point of both models (10 and 12) is
+reached in these runs. The pipeline model's run time is close to the time-out on a loaded machine.
 
-Both models check that every accepted read gets exactly one response, and that a response carries the page and decode
-generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when the read
-matched a retired slot at its lookup. They check that each slot's count equals its unanswered counted reads, that no slot
-is retired or reused while a read counted against it is unanswered, and that no list entry leaks. They check that from
-every reachable state a state with no outstanding read can be reached, with the host free to raise ``hrsp_ready`` and
-``fw_ready``. Rumur's stuck-state check is off, because a finished run idles in one state. The message model also treats
-every message that a component's state does not expect as an error. The pipeline model also checks that the head
-register always equals the draining line's list head, that the lookup never finds a resource short (the ``hreq_ready``
-rule) and that the response and frame-write registers are never overwritten.
+Both models check that every accepted read gets exactly one response, and that the response carries the page and
+decode generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when
+the lookup found the read's page in a retired slot. They check that each slot's count equals its unanswered counted
+reads, that no slot retires or is reused while a read counted against it is unanswered, and that every entry in the
+entry table and the re-issue register belongs to an unanswered read of a slot in flight. Their liveness property asks
+that from every reachable state a state with no outstanding read can be reached, with the host free to take responses
+and frame writes whenever it likes. Rumur's stuck-state check is off, because a finished run idles in one state.
+
+The message model takes one step of one unit, or one message, at a time, in any order. Its units are the host, the
+intake, two slices, the collector, the expander and the software that pushes frames onto the free list. It follows the
+intake as built, with these parts:
+
+* the two-entry read queue and the ``hreq_ready`` rule, which counts a slot, a frame and an entry for every read in the
+  queue and one more
+* the lookup in order, with its six outcomes, and the lookup waiting while its slice's ``hit_`` port or the answer
+  queue is busy
+* slot allocation (never-used first, then the slot that retired longest ago), the owed counts, and the retire once the
+  page is written and nothing is owed, with the retired slot keeping its page for retries
+* the line state, the head table, and a head register per slice that is loaded at the line's first chunk from the
+  faulting read or by a read of the head table, which is a step of its own, or straight from a first waiting read on
+  a draining line
+* the entry table as one queue in arrival order, with the re-issue register holding its oldest read until that read's
+  line has completed, and the two-place answer queue
+* one merged-line read per slice, answered from the window
+
+A slice sends its line of each page in allocation order, seen as the first chunk and the fourth, and a merged line
+whenever it has a merged read. The collector keeps a completed line in its slice's line buffer until the frame-write
+register has taken it and, if the head register held a read, the response register too, and the slice sends nothing
+meanwhile. The intake takes a line's first chunk, its completion and the response that empties the head register in
+the same step as the collector, which stands for the design's same-cycle bypasses. A merged line taken into the
+response register, a counted response taken by the host and a page's last frame write reach the intake through the
+event queue, as they arrive a cycle late in the design.
+
+Every message that its receiver's state does not expect is an error in the message model. Examples are a line start
+while the slice's last line still drains, a second completion of a line, a merged read of a line that is not in the
+window or failed, a head-table read with nothing written there, a response for a read that is not outstanding and an
+owed-count drop with nothing owed. The model also checks that a page is held by at most one slot, busy or retired, and
+that a loaded head register holds an unanswered read of its own line. Each of five planted faults, one at a time,
+makes the model fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Planted fault
+     - First failure
+   * - a slot retires once written, whatever it owes
+     - invariant that every entry belongs to an unanswered read
+   * - the re-issue register does not wait for its line
+     - a response before its line decoded
+   * - a read of a retired page is looked up as a miss
+     - invariant that a page is held by one slot
+   * - the head register is not loaded from the head table at a line's first chunk
+     - head-register invariant
+   * - a merged hit is not counted against its slot
+     - a wrong error flag in a response
 
 The pipeline model follows ``dpe_intake`` and ``dpe_collect`` register by register: the two-entry read queue, the
 ``hreq_ready`` rule, line state with the same-cycle completion bypass, the head table as a single-port memory read one
-cycle ahead, the entry table as one queue with its re-issue register, the answer queue, the late first waiting read sent
-to the entry table while its line may complete, the response pick made a cycle ahead, the frame-write pick, the owed
-counts with the host's response taken a cycle before the count drops, and one retire a cycle. All twelve of its cover
-points are reached, so rumur also runs its liveness check. With the late-read rule switched off the model fails that
-check within 16 s, because the read then waits in a head register that nobody answers.
+cycle ahead, the entry table as one queue with its re-issue register, the answer queue, a first waiting read that
+arrives in the cycle in which its line's fourth chunk is taken sent to the entry table, the response pick made a cycle
+ahead with merged lines in the order in which their reads were sent, the frame-write pick, owed counts with the host's
+response taken a cycle before the count drops, and one retire a cycle. It also checks that a draining line with a
+waiting read has its head register loaded or loading and that a loaded register holds an unanswered read of that line,
+that the lookup never finds a slot or an entry short, that an output register is never loaded from an empty buffer, and
+that a slice never gets a merged read while it still holds one. With the late-read rule switched off, the model fails
+its head-register invariant within 15 s, because the read then waits in a head register that nobody answers.
 
 The models leave out these parts of the design:
 
-* slices three and four, since two slices with one line each are modelled, and the slices' own timing, since chunks and
-  merged chunks arrive at free times
-* head-table port conflicts between two waiting lines that start together, and two reads in the entry table at once,
-  which need a fourth read
-* a short free list, ``CTRL`` enable, the AXI4-Lite side and resets
-* frame numbers and data, of which only the count of ``fw_last`` writes is checked
+* slices three and four and the other lines of a slice, since each model has two slices with one line each
+* in the message model, all order within a cycle: the head table's single port, the lookup going ahead of a re-issue,
+  the answer queue's priority, the collector's register picks and the chunk order on a slice's stream. The late-read
+  rule only matters in the cycle in which a line completes, so the message model leaves it out, and the pipeline model
+  shows that it is needed.
+* in the pipeline model, a short free list (it is taken as never short, which keeps the liveness check inside the
+  time-out), and head-table port conflicts between two waiting lines that start together, which need a fourth read
+* in both, the ``CTRL`` enable, the AXI4-Lite side and resets
+* frame numbers and line data, of which only the page, the decode generation and the error flag are carried, with the
+  count of frame writes checked through ``fw_last``
 
-The message model keeps the protocol as first planned, with a list per line, a walker that re-issues a completed line's
-list and the first waiting read always answered from the completing line. The RTL and the pipeline model replaced those
-with one entry-table queue and the late-read rule, so the message model no longer describes every message of the
-design. The bench runs ``race``, ``resources`` and ``backpressure`` cover the parts that neither model reaches.
+The testbench covers what neither model reaches: four slices and 64 lines a page in every run, head-table port
+conflicts in ``drain`` and ``resources``, an empty free list in ``resources``, the ``CTRL`` enable in ``axil`` and
+resets in ``core_reset`` and ``ctl_reset``. Neither model measures latency, so the order in which merged lines leave the
+collector is followed but not checked.
 
 Fetch and dispatch
 ~~~~~~~~~~~~~~~~~~
@@ -500,7 +568,9 @@ Requests waiting together are sent in this order: the faulting sub-block, the ot
 order after the faulting one, and then the other half. The first beats come back one per cycle on the single read
 channel, so the slices start in different cycles and on a uniform page their lines complete in different cycles. A beat
 goes into the buffer that its ``cpg_rd_sub`` names, and ``cpg_rd_slot`` is not used, since each buffer has at most one
-beat outstanding.
+beat outstanding. Each accepted beat is first registered beside the west pins, behind a clock gate of its own, and
+reaches its buffer a cycle later. Loaded straight from the pins, each data bit had to reach eight buffers along the west
+strip in what the port's input delay left of the cycle.
 
 The dispatch cuts each beat into 128-bit chunks and sends them to the slice under credits. A slice grants ``IN_DEPTH``
 (4) credits after reset and returns one each time an input-buffer entry is freed.
@@ -518,13 +588,18 @@ is how two lines completing together are spread over successive cycles.
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
 decode line whose third chunk was just taken and owes one, a merged line, the answer queue, and a decode line that is
-slower to finish. The frame-write register takes a held decode line first, then a line whose third chunk was just taken,
-and favours a slice with a merged read outstanding, because a held slice also holds back the merged line behind its
-decode line.
+slower to finish. Merged lines of several slices leave in the order in which the intake sent their reads, which the
+collector keeps as a 4 x 4 age matrix set by ``hit_valid``. Reads are accepted one per cycle, so a merged line then waits
+for the response register only behind lines of reads accepted before it, whose bounds end earlier.
 
-The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, each
-merged line taken into the response register, the host taking a counted response, and the acceptance of a page's last
-frame write. It counts the frame writes of each slot and sets ``fw_last`` on the 64th.
+The frame-write register goes first to a slice with a merged read outstanding, held or with its third chunk just taken,
+because a held slice also holds back the merged line behind its decode line. Then it takes a held decode line, a line
+whose third chunk was just taken, and a line that is slower to finish.
+
+The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, the
+fourth chunk of a line in the cycle in which it is taken, each merged line taken into the response register, the host
+taking a counted response, and the acceptance of a page's last frame write. It counts the frame writes of each slot and
+sets ``fw_last`` on the 64th.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
@@ -553,9 +628,23 @@ Latency budgets
 
 There is no pipeline register between a slice and the collector. The slice's output flops must reach the collector's
 output registers in one cycle, and that path is timed flat across both levels. With four lines completing together, the
-response register takes them in cycles 2, 3, 4 and 5. The merged hit's two cycles of margin cover waits for its slice's
-output stream and for the response register. Three merged hits accepted in consecutive cycles for three slices use both
-in the ``merged`` run.
+response register takes them in cycles 2, 3, 4 and 5.
+
+The merged hit's two cycles of margin cover the waits of its merged line on the way out. In the slice, the rest of a
+decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles (three behind an error
+line). In the collector, a merged line waits for merged lines of reads accepted before it, and for decode lines that owe
+a response. Three merged hits accepted in consecutive cycles for three slices use both cycles in the ``merged`` run.
+
+The margin does not cover a wait for the slice's ``hit_`` port. A merged-line read holds the port for about eight
+cycles, and a second read to the same slice needs eight more cycles of the slice's output stream, so it takes 14 to 18
+cycles. That is window contention, which the bound leaves out, so the measurement leaves out a hit that finds another
+merged-line read to its slice accepted and still unanswered, including a read accepted less than 3 cycles after its
+line completed and a waiting read that is re-issued.
+
+With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) meets both bounds at
+every seed but one. Seed 29 measures a merged hit of 13 cycles: its merged line waited two cycles behind a decode line in
+its slice and one more while the collector held that decode line for the frame-write register, one cycle beyond the
+margin. This is a known miss of the design. No seed misses the line-drain bound, and the worst line drain is 5 cycles.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 
@@ -567,8 +656,11 @@ The top-level testbench prints each figure once per run, as the worst case seen 
      - Measured as
    * - ``FIGURE merged_hit_cycles N``
      - from the cycle in which the read is accepted to the cycle in which its response is valid, over merged hits on
-       lines completed at least 3 cycles before, that find no other merged-line read outstanding to their slice and see
-       ``hrsp_ready`` high from their acceptance on
+       lines completed at least 3 cycles before, that see ``hrsp_ready`` high from their acceptance on and find no other
+       merged-line read to their slice accepted and still unanswered. Every read counts as a merged-line read except a
+       retry, a read of an error line and the first waiting read of a line (on the faulting line, the faulting read). The
+       first waiting read is the first read of the line accepted before the cycle in which the line's last byte is
+       written.
    * - ``FIGURE line_drain_cycles N``
      - from the cycle in which the slice writes the line's last byte into its window to the cycle in which the response is
        valid, over the first answered read of each line, accepted at least 8 cycles before that byte, with ``hrsp_ready``
@@ -576,6 +668,8 @@ The top-level testbench prints each figure once per run, as the worst case seen 
    * - ``FIGURE page_decode_cycles N``
      - for each slice, from its first window write of the page to its last, both included, and the largest over the four
        slices
+   * - ``FIGURE literal_page_decode_cycles N``
+     - as page decode, over a literal-heavy page
 
 The page-decode test pages are a zero page and a repeated-pattern page, as a standard LZ4 block encoder writes them, with
 the final five literals of each sub-block. The testbench does not reach inside the design. Instead, the simulation model
@@ -583,6 +677,13 @@ of the window macro reports every write (instance path, row and bit mask) to the
 the testbench derives from these events the cycle in which each line's last byte is written and each slice's first and
 last write of a page. The instance path names the slice as ``u_slice<N>`` and the bank as ``g_bank[<b>]``, so
 ``dpe_window`` names its bank generate block ``g_bank`` and the ``dpe_wbank`` instance in it ``u_bank``.
+
+The literal-heavy page is the ``text`` test case, English-like words as a standard LZ4 block encoder writes them. About
+65% of its bytes are literals, its matches are 4 to 10 bytes long, and the page takes 59 beats. Each slice waits a memory
+round trip for every beat, so this figure follows the memory latency and the fetch pipeline, not the copy engine, and it
+has no bound. The ``literal_page`` run fetches the page twice, with the faulting read in slice 0 and then in slice 1,
+from a memory with a latency of 100 cycles, as ``long_match`` does for the page-decode test pages. The sign-off bench
+takes at most twelve runs, so ``literal_page`` runs only in ``make sim``.
 
 
 Clocks

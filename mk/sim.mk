@@ -5,7 +5,8 @@ SIM_TOP := dpe_tb
 SIM_BIN := $(SIM_DIR)/V$(SIM_TOP)
 SIM_PERIOD ?= 1.176
 SIM_SEED ?= 1
-SIM_RUNS := workload long_match drain merged race cases errors core_reset ctl_reset backpressure resources axil
+# The sign-off bench takes at most twelve runs, so literal_page runs here alone
+SIM_RUNS := workload long_match drain merged race cases errors core_reset ctl_reset backpressure resources axil literal_page
 RUN ?= $(SIM_RUNS)
 
 # The probe package comes before the window model that calls it

@@ -218,7 +218,6 @@ module dpe_tb;
     longint accepted;
     bit must_retry;
     bit hit;
-    bit contended;
     int slice;
   } read_t;
 
@@ -265,7 +264,12 @@ module dpe_tb;
   bit fw_stalls = 0;
   int fw_budget = -1;
   longint last_hrsp_low = 0;
-  int hit_busy [4];
+
+  // Reads that can hold a slice's hit_ port
+  logic [63:0] waited_lines [longint];
+  bit first_waiting [int];
+  read_t just_accepted [$];
+  read_t rivals [int][$];
 
   // Allocations since the last core reset, in the order of their first fetch request
   alloc_t allocs [$];
@@ -289,11 +293,16 @@ module dpe_tb;
   bit measure_decode = 0;
   bit measure_drain = 0;
   bit measure_merged = 0;
+  bit measure_literal = 0;
   int fig_decode = -1;
+  int fig_literal = -1;
   int fig_drain = -1;
   int fig_merged = -1;
   int info_drain = -1;
   int info_merged = -1;
+  int hits_seen = 0;
+  int hits_contended = 0;
+  int hits_measured = 0;
 
   function automatic int slice_of(input int line);
     return (line >> 3) & 3;
@@ -350,9 +359,10 @@ module dpe_tb;
     foreach (slot_alloc[s]) begin
       slot_alloc[s] = -1;
     end
-    foreach (hit_busy[s]) begin
-      hit_busy[s] = 0;
-    end
+    waited_lines.delete();
+    first_waiting.delete();
+    just_accepted.delete();
+    rivals.delete();
     dpe_probe::clear_all();
   endfunction
 
@@ -361,6 +371,20 @@ module dpe_tb;
     read_t r;
     int a;
     longint done;
+
+    // A read accepted before its line's last window write waits on the line, and the first one takes the
+    // completing line's response. This is settled a cycle late, so that a write in the accepting cycle counts.
+    while (just_accepted.size() > 0) begin
+      r = just_accepted.pop_front();
+      done = line_done(r.page, r.line);
+      if (!waited_lines.exists(r.page)) begin
+        waited_lines[r.page] = '0;
+      end
+      if (!r.must_retry && (done < 0 || done > r.accepted) && !waited_lines[r.page][r.line]) begin
+        waited_lines[r.page][r.line] = 1;
+        first_waiting[r.id] = 1;
+      end
+    end
 
     if (presenting && hreq_valid && hreq_ready) begin
       if (judging) begin
@@ -372,10 +396,14 @@ module dpe_tb;
         r.slice = slice_of(presented.line);
         done = line_done(presented.page, presented.line);
         r.hit = done >= 0 && done <= now() - 3;
-        r.contended = r.hit && hit_busy[r.slice] > 0;
         if (r.hit) begin
-          hit_busy[r.slice]++;
+          foreach (outstanding[t]) begin
+            if (outstanding[t].slice == r.slice) begin
+              rivals[r.id].push_back(outstanding[t]);
+            end
+          end
         end
+        just_accepted.push_back(r);
         outstanding[hreq_tag] = r;
         accepted_at[presented.id] = now();
         reads_accepted++;
@@ -409,6 +437,14 @@ module dpe_tb;
     end
   end
 
+  // Every read but a first waiting read and one answered without window data becomes a merged-line read
+  function automatic bit merged_line_read(input read_t r);
+    if (first_waiting.exists(r.id) || r.must_retry || pages[r.page].line_err[r.line]) begin
+      return 0;
+    end
+    return !(answered_retry.exists(r.id) && answered_retry[r.id]);
+  endfunction
+
   // Host responses
   task automatic check_response();
     read_t r;
@@ -416,6 +452,7 @@ module dpe_tb;
     longint done;
     int a;
     int latency;
+    bit contended;
 
     if (!outstanding.exists(hrsp_tag)) begin
       fail($sformatf("response with tag %h, which no outstanding read has", hrsp_tag));
@@ -426,10 +463,18 @@ module dpe_tb;
     responses++;
     answered_at[r.id] = now();
     answered_retry[r.id] = hrsp_retry;
-    if (r.hit) begin
-      hit_busy[r.slice]--;
-    end
     p = pages[r.page];
+
+    // Merged-line reads of the slice unanswered at acceptance
+    contended = 0;
+    if (r.hit && rivals.exists(r.id)) begin
+      foreach (rivals[r.id][i]) begin
+        if (!(answered_at.exists(rivals[r.id][i].id) && answered_at[rivals[r.id][i].id] <= r.accepted) && merged_line_read(rivals[r.id][i])) begin
+          contended = 1;
+        end
+      end
+      rivals.delete(r.id);
+    end
 
     if (hrsp_retry) begin
       retries_seen++;
@@ -488,7 +533,12 @@ module dpe_tb;
         end
       end
     end
-    if (r.hit && !r.contended && last_hrsp_low < r.accepted) begin
+    if (r.hit) begin
+      hits_seen++;
+      hits_contended += contended;
+    end
+    if (r.hit && !contended && last_hrsp_low < r.accepted) begin
+      hits_measured++;
       latency = int'(now() - r.accepted);
       if (latency > info_merged) begin
         info_merged = latency;
@@ -594,6 +644,7 @@ module dpe_tb;
       allocs[a].done = 1;
       allocs[a].finished = now();
       page_finished_at[page] = now();
+      waited_lines.delete(page);
       pages_finished++;
       page_decode_figure(a, p);
     end
@@ -615,7 +666,7 @@ module dpe_tb;
         end
       end
     end
-    if (!measure_decode || !p.figure_page) begin
+    if (!(measure_decode && p.figure_page) && !(measure_literal && p.literal_figure_page)) begin
       return;
     end
     $display("page %s (%s) decoded in %0d cycles per slice", hex_page(allocs[a].page), p.name, worst);
@@ -623,6 +674,15 @@ module dpe_tb;
       fail($sformatf("no window write seen for page %s", hex_page(allocs[a].page)));
       return;
     end
+
+    // Literal-heavy pages have no bound
+    if (p.literal_figure_page) begin
+      if (worst > fig_literal) begin
+        fig_literal = worst;
+      end
+      return;
+    end
+
     if (worst > fig_decode) begin
       fig_decode = worst;
     end
@@ -1030,6 +1090,33 @@ module dpe_tb;
       new_page(base + i, order[i]);
       void'(request(base + i, faults[i]));
       wait_idle(5000, $sformatf("long-match page %0d", i));
+    end
+  endtask
+
+  // The standard-encoder text case behind the long-match run's 100-cycle memory. It is mostly literals and short
+  // matches, so each slice waits a memory round trip for every beat. One read a page keeps merged hits out of the decode.
+  task automatic run_literal_page();
+    string directory = "tests/cases";
+    longint base = 34'h0_00d0_0000;
+    int faults [2] = '{0, 40};
+    page_image text;
+
+    void'($value$plusargs("cases=%s", directory));
+    text = load_case(directory, "text");
+    if (text == null) begin
+      fail($sformatf("case text is missing or malformed in %s", directory));
+      return;
+    end
+    text.literal_figure_page = 1;
+    u_memory.latency_min = 100;
+    u_memory.latency_max = 100;
+    measure_literal = 1;
+    start_up(16);
+
+    for (int i = 0; i < 2; i++) begin
+      new_page(base + i, text);
+      void'(request(base + i, faults[i]));
+      wait_idle(20000, $sformatf("literal-heavy page %0d", i));
     end
   endtask
 
@@ -1976,6 +2063,13 @@ module dpe_tb;
         $display("FIGURE page_decode_cycles %0d", fig_decode);
       end
     end
+    if (measure_literal) begin
+      if (fig_literal < 0) begin
+        fail("no literal-heavy page decode was measured");
+      end else begin
+        $display("FIGURE literal_page_decode_cycles %0d", fig_literal);
+      end
+    end
     if (measure_drain) begin
       if (fig_drain < 0) begin
         fail("no line drain was measured");
@@ -1988,6 +2082,7 @@ module dpe_tb;
         fail("no merged hit was measured");
       end else begin
         $display("FIGURE merged_hit_cycles %0d", fig_merged);
+        $display("merged hits: %0d measured of %0d, %0d behind another merged-line read of their slice", hits_measured, hits_seen, hits_contended);
       end
     end
     $display("run %s: %0d reads, %0d responses (%0d retries), %0d frame writes, %0d pages, %0d cycles", test_name, reads_accepted, responses, retries_seen, frame_writes, pages_finished, now());
@@ -2003,9 +2098,6 @@ module dpe_tb;
     foreach (slot_alloc[s]) begin
       slot_alloc[s] = -1;
     end
-    foreach (hit_busy[s]) begin
-      hit_busy[s] = 0;
-    end
     dpe_probe::clear_all();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2020,6 +2112,7 @@ module dpe_tb;
     case (test_name)
       "workload": run_workload();
       "long_match": run_long_match();
+      "literal_page": run_literal_page();
       "drain": run_drain();
       "merged": run_merged();
       "race": run_race();

@@ -14,10 +14,12 @@ package dpe_tb_pkg;
     int read_err_beat [8];
     int fail_pos [8];
     bit figure_page;
+    bit literal_figure_page;
 
     function new(input string label);
       name = label;
       figure_page = 0;
+      literal_figure_page = 0;
       for (int s = 0; s < 8; s++) begin
         len[s] = 0;
         read_err[s] = 0;
