@@ -311,6 +311,23 @@ if {$level eq "dpe_slice"} {
   result [expr {[llength $channels] == 4 && [llength $too_wide] == 0}] channels \
     "widths [lsort -real -unique $channels] um between neighbouring slices, at most $limit"
 
+  # Outline
+  # The statement of work asks for about 1.4:1 with the long side west to east, which we hold to within 5%. The
+  # area goal is the one in the top's limits.
+  set file [open signoff/dpe_top.limits.toml]
+  set limits [read $file]
+  close $file
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> area_limit]} {
+    setup_failure "signoff/dpe_top.limits.toml gives no die_area_um2 goal"
+  }
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set aspect [expr {$die_width / $die_height}]
+  set area [expr {$die_width * $die_height}]
+  result [expr {$aspect >= 1.33 && $aspect <= 1.47}] "outline aspect" \
+    [format "%.3f x %.3f um, %.3f:1 west to east, 1.33 to 1.47 wanted" $die_width $die_height $aspect]
+  result [expr {$area <= $area_limit}] "outline area" [format "%.0f um2, at most %.0f" $area $area_limit]
+
   # Bump feed points of the sign-off configuration, each on a strap of its own net
   set file [open signoff/dpe_top.toml]
   set text [read $file]

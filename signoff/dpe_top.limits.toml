@@ -100,3 +100,10 @@ max = 5
 [[goal]]
 figure = "bench_max_merged_hit_cycles"
 max = 12
+
+# Outline, added at RTL freeze: slices at 48% (129.8 x 85.3 um each), 8 um channels, and strips sized by their
+# wires and by the east units at the slices' utilization. The first full pass came to 75,438 um2 at 1.52:1; an
+# outline of about 1.4:1 (long side west to east) must fit within this area.
+[[goal]]
+figure = "die_area_um2"
+max = 76000

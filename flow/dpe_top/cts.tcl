@@ -151,11 +151,13 @@ global_connect
 detailed_placement
 
 # Trees
-# As in the slice: wires estimated on M5, RVT buffers, no dummy loads (CTS-0118 with two corners).
+# As in the slice: wires estimated on M5, RVT buffers, no dummy loads (CTS-0118 with two corners). Leaves take
+# at most 12 sinks within 24 um: a BUFx8 leaf with 21 registers along the north strip gave 119 ps of clock slew
+# at TT against 60 (run top_signoff_1).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [concat $tap_nets ctl_clk] -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 24 \
   -dont_use_dummy_load -repair_clock_nets
 set ::clock_tree_built 1
 read_constraints
@@ -210,13 +212,14 @@ puts [format "Clock tree: %d buffers ahead of the ctl_clk tree, its registers at
   [mean_arrival $control_pins]]
 
 # Slices and tables on the tree
-# A slice's registers sit its own insertion delay behind its clock pin (the slice's hand-off figure), so each
-# slice pin is hung where its registers meet the top's. The tables are clocked with the registers: 50 ps ahead,
+# A slice's port registers sit their own insertion delay behind its clock pin (the slice's hand-off figure), so
+# each slice pin is hung where those registers meet the top's, which is what the port budgets assume. They sit
+# 9 ps ahead of the mean of all its registers, which the pins were hung on before. The tables are clocked with the registers: 50 ps ahead,
 # as the slice's banks are, the head table's address paths missed setup by 66 ps after the tree, and its 50 ps
 # of input hold is left to repair.
 set feeds [tree_feeds clk]
 set stream [open $slice_views/dpe_slice_slow.latency]
-set slice_latency [lindex [read $stream] 1]
+set slice_latency [dict get [read $stream] port_mean]
 close $stream
 foreach iterm $slice_pins {
   hang_on_tree [[$iterm getInst] getName]_clkbuf BUFx16f_ASAP7_75t_R [list $iterm] \

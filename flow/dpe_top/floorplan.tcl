@@ -23,14 +23,18 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 # Every bit of the 512-bit read data runs both north and south from its west pin, so the west strip must hold
 # about 512 vertical wires. At the plan's 8 um it held about 380 and the first global route did not converge
 # (run top_grt_1).
+# The north and south strips are sized for an outline of about 1.4:1 within the area goal. At 22 um the east
+# strip had to be 52.6 um and the die came to 1.52:1 (run top_signoff_1).
 set west_strip 18.0
-set north_strip 22.0
-set south_strip 22.0
+set north_strip 26.0
+set south_strip 26.0
 set channel 8.0
 set die_height [expr {0.540 * ceil(($south_strip + 2 * $slice_height + $channel + $north_strip) / 0.540)}]
 
 # The east strip is sized from the units that must sit beside the east pins, the intake and the collector,
-# at the slices' utilization, plus the tables' column. The planned 25 um is the least it gets.
+# at the slices' utilization, plus the tables' column. The collector's streams come out of the slices' north
+# and south edges, so those units also take the north and south strips over the eastern half of the east
+# column's slices. The planned 25 um is the least the strip gets.
 set east_area 0.0
 foreach inst [$block getInsts] {
   if {[regexp {^u_(intake|collect)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
@@ -41,7 +45,8 @@ foreach inst [$block getInsts] {
   }
 }
 set table_column [expr {[[$db findMaster fakeram7_256x34] getWidth] / double($dbu) + 2 * 2.0}]
-set east_strip [expr {max(25.0, $east_area / 0.48 / $die_height + $table_column)}]
+set corner_room [expr {($north_strip + $south_strip) * $slice_width / 2.0}]
+set east_strip [expr {max(25.0, ($east_area / 0.48 - $corner_room) / $die_height + $table_column)}]
 puts [format "Floorplan: intake and collector %.1f um2, east strip %.2f um" $east_area $east_strip]
 set die_width [expr {0.432 * ceil(($west_strip + 2 * $slice_width + $channel + $east_strip) / 0.432)}]
 set margin 0.540

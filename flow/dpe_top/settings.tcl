@@ -7,3 +7,44 @@ set sdc_file $root/constraints/dpe_top.func.sdc
 
 set top_signal_layer M7
 set place_density 0.55
+
+# Global-route repair
+# Slew is repaired to 20% inside the limit: the detailed routes came out longer than their global-route estimate,
+# and the routed top broke 0.32 ns on 181 pins, up to 0.4127 ns (run top_signoff_1). Hold keeps 25 ps in hand,
+# since the scan links in the fetch lost 10 ps from global route to extraction there.
+set grt_design_margins {-slew_margin 20 -cap_margin 10}
+set grt_hold_margin 25
+
+# Slice inputs
+# The slice's Liberty view gives its inputs scalar setup and hold, so the top sees no cost in a slow slew at a
+# slice pin, while the slice was closed with a BUFx4 on every input. Flat timing read setup 53 ps short at SS on
+# slice inputs with 0.3 to 0.4 ns of slew (run top_final_1). So every data input of a slice whose slew is over
+# 100 ps gets a buffer of its own beside the pin.
+# insert_buffer crashes in this hierarchical database (signal 11 in makeNewInstName), so the buffers are made in odb.
+proc level_repair {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set limit 100.0
+  set count 0
+  foreach pin [get_pins u_slice*/*] {
+    if {[get_property $pin direction] ne "input" || [regexp {/(clk|scan_en)$} [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    set feed [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master slice_input_buffer_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block slice_input_buffer_${count}_net]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    incr count
+  }
+  puts "Slice inputs: $count buffers at pins over [format %.0f $limit] ps"
+}

@@ -5,6 +5,13 @@ source $root/flow/scripts/corners.tcl
 
 load_clocked_stage cts {slow fast}
 
+# A level may set its own repair margins, and a repair step of its own (level_repair) after repair_design
+foreach {name default} {grt_design_margins {} grt_hold_margin 15} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+
 # Layer capacity
 # A quarter of each layer is held back for the detailed router. The placed slice's trial route used M2 to
 # 53% and M3 to 44% with this setting and left the upper layers half empty, so no layer gets more.
@@ -15,7 +22,10 @@ estimate_parasitics -global_routing
 report_corners grt_first {slow fast}
 
 # Repair on global-route parasitics
-repair_design
+repair_design {*}$grt_design_margins
+if {[llength [info procs level_repair]]} {
+  level_repair
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -24,7 +34,7 @@ estimate_parasitics -global_routing
 # Setup keeps 25 ps in hand: the first routed slice lost 36 ps from global-route estimates to extraction
 # (run slice_final_1).
 repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin $grt_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
