@@ -9,8 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable held high, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable held high at every scan flop, so that each takes its scan input. It is held at the flops' SE pins and
+# not at the port: OpenSTA passes no clock edge through a clock gate whose SE input is held at 1, and a port held
+# so left every gated register unclocked in a plain sta session. The clock gates' SE pins are timed as data.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

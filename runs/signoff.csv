@@ -1,7 +1,7 @@
 name,figure,value
-dpe_slice,bench_cycles,15625
+dpe_slice,bench_cycles,16338
 dpe_slice,bench_line_drain_cycles,3
-dpe_slice,bench_merged_hit_cycles,11
+dpe_slice,bench_merged_hit_cycles,12
 dpe_slice,bench_page_decode_cycles,64
 dpe_slice,cell_area_um2,3921.45
 dpe_slice,core_area_um2,10844.7
@@ -10,8 +10,8 @@ dpe_slice,excepted_endpoints,0
 dpe_slice,exceptions,2
 dpe_slice,hold_slack_ns,0.004533
 dpe_slice,period_ns,1.176
-dpe_slice,power_mw,53.7828
+dpe_slice,power_mw,53.575
 dpe_slice,setup_slack_ns,0.008106
 dpe_slice,synth_cells,30102
-dpe_slice,timed_endpoints,15906
+dpe_slice,timed_endpoints,16231
 dpe_slice,wire_length_um,262770

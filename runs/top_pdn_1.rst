@@ -44,7 +44,10 @@ M7 5.4 um, 0.8 um wide, M8 and M9 5.4 um, 2.0 um wide         1.30%          32%
 
 M8 and M9 take no signal wires at the top and 2.0 um is the widest strap that the technology LEF allows
 (PDN-0107 at 3.2 um). M7 is the only signal layer over the slices, so it was held to a third. The last row
-is the committed grid (``flow/dpe_top/pdn.tcl``). The bump feed points are now generated from the grid
+was committed first; the flow's DRC deck, read afterwards, allows M7 at most 0.64 um wide (M7.W.2, which is not
+among the rules that stock blocks break) and only in odd multiples of 32 nm (M7.W.3), so the committed grid
+(``flow/dpe_top/pdn.tcl``) has M7 at 0.608 um on the same 5.4 um pitch, between the 0.544 um row (1.51%) and
+the 0.8 um row (1.30%), and was not run in this trial. The deck's M8 and M9 limit is 2.0 um (M8.W.5, M9.W.5). The bump feed points are now generated from the grid
 (``make bump-grid``), since the M9 strap centres moved with the new width.
 
 Not yet measured: the drop on VSS and the drop with the top's own cells, which only sign-off on the routed

@@ -212,14 +212,17 @@ puts [format "Clock tree: %d buffers ahead of the ctl_clk tree, its registers at
   [mean_arrival $control_pins]]
 
 # Slices and tables on the tree
-# A slice's port registers sit their own insertion delay behind its clock pin (the slice's hand-off figure), so
-# each slice pin is hung where those registers meet the top's, which is what the port budgets assume. They sit
-# 9 ps ahead of the mean of all its registers, which the pins were hung on before. The tables are clocked with the registers: 50 ps ahead,
+# A slice's port registers sit their own insertion delay behind its clock pin (the slice's hand-off figure), and
+# flat timing holds each pair of registers across a slice pin within 58.8 ps. The slice's port registers spread
+# from port_min to port_max (137.8 to 231.7 ps at SS in the slice's latency view): hung on their mean (199.3), the
+# earliest stands 61.5 ps off a top register at the target, so each slice pin is hung on the middle of that
+# range, which leaves every port register within 47 ps of it. The tables are clocked with the registers: 50 ps ahead,
 # as the slice's banks are, the head table's address paths missed setup by 66 ps after the tree, and its 50 ps
 # of input hold is left to repair.
 set feeds [tree_feeds clk]
 set stream [open $slice_views/dpe_slice_slow.latency]
-set slice_latency [dict get [read $stream] port_mean]
+set slice_view [read $stream]
+set slice_latency [expr {([dict get $slice_view port_min] + [dict get $slice_view port_max]) / 2.0}]
 close $stream
 foreach iterm $slice_pins {
   hang_on_tree [[$iterm getInst] getName]_clkbuf BUFx16f_ASAP7_75t_R [list $iterm] \

@@ -12,14 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # In sign-off's analysis each slice draws its current at the middle of its M6 strap pins, so the drop is set
 # by the M7 straps next to those points and by the M8 and M9 mesh above them. With M7 at 10.8 um and M8 and M9
 # at 21.6 um the top dropped 6.70% against 2% (run top_signoff_1). A trial with the slices' power alone read
-# 4.85% on that grid, and 1.3% with M7 at 5.4 um, 0.8 um wide, and M8 and M9 at 5.4 um, 2 um wide (the LEF's
-# widest). M7 is the only signal layer over the slices, and its straps take 32% of it.
+# 4.85% on that grid, 1.51% with M7 at 5.4 um, 0.544 um wide, and M8 and M9 at 5.4 um, 2 um wide (the LEF's
+# and the deck's widest), and 1.30% with M7 0.8 um wide. The deck allows M7 at most 0.64 um wide (M7.W.2), and
+# only in odd multiples of its least width (M7.W.3), so M7 takes 0.608 um. M7 is the only signal layer over the
+# slices, and its straps take a quarter of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.8 -spacing 0.128 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
