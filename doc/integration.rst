@@ -108,11 +108,12 @@ pin plus the slice's own figure.
      - 11,664
      - ``top_final_1``
 
-From the next build of the views on, the file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival
-taken over the port registers alone, that is the registers that a data port reaches in one stage. These are the
-registers whose edge the level above must meet. A slice's registers sit anywhere from 135.7 to 237.5 ps behind its
-``clk`` pin at SS, and the top's tree hangs each slice pin on the 208.0 ps mean of all of them, so a port register can
-sit far from that mean. This is why the port-register skew of our flat timing check fails.
+The file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival taken over the port registers alone,
+that is the 793 registers that a data port of the slice reaches in one stage. These are the registers whose edge the
+level above must meet. The slice's port registers sit from 137.8 to 231.7 ps behind its ``clk`` pin at SS, so the
+top's tree hangs each slice pin on the middle of that range, 184.8 ps ahead of the top's own registers, which keeps
+every pair of registers across a slice pin nearest together (until ``top_final_1`` it hung them on the 208.0 ps mean
+of all the slice's registers, and the port-register skew of our flat timing check failed).
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +126,23 @@ sit far from that mean. This is why the port-register skew of our flat timing ch
      - ``port_max`` (ps)
      - Run
    * - ``dpe_slice``
-     - SS, TT, FF
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
+     - SS
+     - 199.3
+     - 137.8
+     - 231.7
+     - ``slice_record_2``
+   * - ``dpe_slice``
+     - TT
+     - 147.2
+     - 102.8
+     - 175.7
+     - ``slice_record_2``
+   * - ``dpe_slice``
+     - FF
+     - 118.2
+     - 83.9
+     - 144.2
+     - ``slice_record_2``
    * - ``dpe_top``
      - SS, TT, FF
      - (final run)

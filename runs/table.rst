@@ -227,3 +227,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck: no judged marker; LVS passes
      - 8,276
+   * - slice_record_2
+     - slice rebuilt from an empty build folder; full sign-off with the record (SIGNOFF PASS)
+     - +8.1 (SS), +172.3 (TT), +246.7 (FF)
+     - 0
+     - +19.6 (SS), +15.7 (TT), +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921
+   * - top_grt_5
+     - 1.40:1 outline, new grid, smaller clock leaves; tree and global route with slew margin and slice input buffers
+     - -12.6 (global route, 1 endpoint)
+     - -13
+     - +15.8 (FF)
+     - 0
+     - not run
+     - 9,650

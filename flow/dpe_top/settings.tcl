@@ -21,7 +21,11 @@ set grt_hold_margin 25
 # slice inputs with 0.3 to 0.4 ns of slew (run top_final_1). So every data input of a slice whose slew is over
 # 100 ps gets a buffer of its own beside the pin.
 # insert_buffer crashes in this hierarchical database (signal 11 in makeNewInstName), so the buffers are made in odb.
+# They are made inside an incremental global route, which learns of each new net from odb's callbacks: made
+# before it, they were unknown to the router, and the legalization after them stopped with signal 11 in
+# GlobalRouter::addDirtyNet.
 proc level_repair {} {
+  global_route -start_incremental
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set limit 100.0
@@ -47,4 +51,6 @@ proc level_repair {} {
     incr count
   }
   puts "Slice inputs: $count buffers at pins over [format %.0f $limit] ps"
+  detailed_placement
+  global_route -end_incremental
 }
