@@ -12,7 +12,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable held high at every scan flop, so that each takes its scan input. It is held at the flops' SE pins and
 # not at the port: OpenSTA passes no clock edge through a clock gate whose SE input is held at 1, and a port held
 # so left every gated register unclocked in a plain sta session. The clock gates' SE pins are timed as data.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  # Scan enable at every scan flop
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  # A netlist before scan insertion (the synthesized top, which the early check reads) has no SE pin, and only the
+  # clock gates and the slices take scan_en: it is held at the port
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
