@@ -266,7 +266,8 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, and no power switching. Its own grid runs from the cell rails on
-M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_1``.
+M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_2``
+(run record ``top_pdn_1`` for how it was chosen).
 
 .. list-table::
    :header-rows: 1
@@ -289,42 +290,25 @@ M1 and M2 to full-height straps on M9, which are the block's supply pins. The ta
      - 5.4
      - straps
    * - M7
-     - 0.544
-     - 10.8
+     - 0.608
+     - 5.4
      - straps, also joined to each slice's M6 strap pins
    * - M8
-     - 1.6
-     - 21.6
+     - 2.0
+     - 5.4
      - straps
    * - M9
-     - 1.6
-     - 21.6
-     - supply pins, 16 ``VDD`` and 16 ``VSS`` straps from ``y`` = 0.53 to 222.49
+     - 2.0
+     - 5.4
+     - supply pins, ``VDD`` and ``VSS`` straps alternating, full height
 
-On M9 the ``VSS`` straps are at ``x`` = 4.54 + 21.6 ``k`` and the ``VDD`` straps at ``x`` = 6.54 + 21.6 ``k``, for ``k`` = 0
-to 15, in the routed database of ``top_final_1``.
-
-The block's IR drop is checked against an assumed bump grid on these straps, given here as ``top_signoff_1`` read it.
-Each rail's bumps are at a 43.2 um pitch in both directions, on every second strap of their own net, and the ``VSS``
-grid sits 19.6 um east and 21.6 um north of the ``VDD`` grid, so that each bump lands on a strap of its own net. Each
-bump is taken as a 16 um pad, fed at three points 6 um apart along its strap.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 34 10
-
-   * - Rail
-     - ``x`` (um)
-     - ``y`` (um)
-     - Bumps
-   * - ``VDD``
-     - 6.54 + 43.2 ``i``, ``i`` = 0 to 7
-     - 25.0 + 43.2 ``j``, ``j`` = 0 to 4
-     - 40
-   * - ``VSS``
-     - 26.14 + 43.2 ``i``, ``i`` = 0 to 6
-     - 46.6 + 43.2 ``j``, ``j`` = 0 to 3
-     - 28
+The block's IR drop is checked against an assumed bump grid on these straps, which ``make bump-grid``
+(``flow/dpe_top/bumps.tcl``) generates from the grid into the sign-off configuration. Each rail has a bump every 43.2 um
+across its straps and every 43.2 um along them; the ``VSS`` bumps take the straps halfway between the ``VDD`` ones and
+sit 21.6 um north of the ``VDD`` rows, so that the two rails interleave. Each bump is taken as a 16 um pad, fed at three
+points 6 um apart along its strap: 40 ``VDD`` bumps (120 points) and 35 ``VSS`` bumps (105 points) on the grid of
+``top_final_2``. On that database ``signoff --only ir`` read 1.843% on ``VDD`` (12.9 mV at ``u_slice0``) and 2.583% on
+``VSS`` (18.1 mV at ``u_slice3``), against 2% (run record ``top_signoff_2``).
 
 The static IR-drop limit of 3% per rail is shared between the levels, 2% from the bumps to the slice pins and the top's
 cells and 1% inside a slice. It counts from the bumps, so the drop in the chip's own package and bump grid is not part of
@@ -719,19 +703,16 @@ functional mode passes at both levels. The shift mode fails at both levels, for 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-In mode ``shift``, OpenSTA stops the rising clock at every clock gate. ``scan_en`` is held at 1 by case analysis, and
-it drives the test pin of each ``ICGx*`` gate. The gate's output is a state-table function in the kit's Liberty, and
-``report_disabled_edges`` lists its ``CLK`` to ``GCLK`` arc as disabled by the constant. Registers behind a gate then have
-no rising clock edge, so their data and scan inputs are unconstrained (4,321 of the slice's 5,606 unconstrained
-endpoints and 9,165 of the top's 10,312 are at such registers), and the scan links between them are not timed. At FF
-the top's shift hold reads +4.6 ps, where sign-off finds -4.9 ps on seven scan links of fetch buffer 6. The mode's own
-SDC, read directly in ``sta`` and in OpenROAD, gives the same figures as the hand-off SDC, so the fault is not in the
-hand-off, and our flat timing check's shift sessions have the same gap. Sign-off's shift figures do not show it. Its shift
-hold is equal to its functional hold at every corner. The writer also takes the shift mode's reference register from
-the registers that still see a clock, so it differs from sign-off's. In a trial in ``sta`` on the slice's hand-off of
-``slice_signoff_3``, holding only the scan flops' ``SE`` pins at 1 and leaving the gates' test pins free left no
-unconstrained endpoint at SS, with hold +24.3 ps and setup +4,639.4 ps (the gates' enable checks then count). The
-mode's SDC is not changed here.
+Until commit ``7059efb`` the shift mode held ``scan_en`` at 1 at the port, and OpenSTA stopped the rising clock at
+every clock gate: ``scan_en`` drives the test pin of each ``ICGx*`` gate, the gate's output is a state-table function in
+the kit's Liberty, and ``report_disabled_edges`` listed its ``CLK`` to ``GCLK`` arc as disabled by the constant. Registers
+behind a gate then had no rising clock edge (4,321 of the slice's 5,606 unconstrained endpoints and 9,165 of the top's
+10,312 in the hand-off of ``slice_signoff_3`` and ``top_final_1``), and the scan links between them were not timed.
+Sign-off's own shift figures did not show it. The mode's SDC now holds the scan enable at 1 on the ``SE`` pins of the
+scan flops only, and the gates' test pins are timed as data; on a netlist without scan flops, such as the synthesized
+top that the early check reads, it still holds the port. On the slice's hand-off of ``slice_record_2`` the three shift
+sessions then pass with no unconstrained endpoint, and sign-off's timing checks pass with it, with 325 more timed
+endpoints, one for each clock gate's test pin.
 
 The flow's own final figures at SS, +0.8 ps for the slice and +3.6 ps for the top (``reports/final.rpt``), are not what
 the check compares with. The flow's final stage and its views session read the SDC before the SPEF, so

@@ -243,3 +243,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - not run
      - 9,650
+   * - top_final_2
+     - detailed route, ECO, fill, GDS and views of top_grt_5
+     - -20.5 (SS, flow's extraction, 32 endpoints)
+     - -317
+     - +4.1 (FF)
+     - 0
+     - 1 router violation (M6 short at u_slice1)
+     - 9,650 after global route
+   * - top_signoff_2
+     - partial sign-off of top_final_2 (timing and IR only)
+     - -20.5 (SS)
+     - -317 (SS)
+     - +4.1 (FF)
+     - 0
+     - not run
+     - 9,650 after global route
