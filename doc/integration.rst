@@ -574,6 +574,12 @@ lists but that a ``set_max_delay`` bounds (the first stage of each reset synchro
 the reason given. On the slice's hand-off of ``slice_signoff_3`` both were caught: an SDC that sources a file failed
 with ``SDC line 1 is not plain SDC (command source)``, and a missing SPEF with ``dpe_slice_slow.spef is missing``.
 
+On the databases of ``slice_record_2`` and ``top_final_2``, with the shift mode's scan enable held at the scan flops,
+``make handoff`` and ``make handoff-check`` passed all twelve sessions: no unconstrained endpoint, no loaded driver
+without parasitics and no warning in any, and every worst setup and hold within the allowed distance of sign-off's
+figure from the partial run ``top_signoff_2`` (top setup at SS -20.5 ps in both). That includes the six shift sessions,
+which failed before the change.
+
 The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_signoff_3`` and
 ``top_final_1``, against sign-off's figures of ``slice_signoff_3`` and ``top_signoff_1``. Slack is in ps, and the
 functional mode passes at both levels. The shift mode fails at both levels, for the reason given under Known weaknesses.
