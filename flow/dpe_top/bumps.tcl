@@ -1,6 +1,8 @@
 # Bump feed points of the top for signoff/dpe_top.toml, from the M9 straps of the grid
-# Each rail has a bump every 43.2 um across its straps and every 43.2 um along them. The VSS bumps take the
-# straps halfway between the VDD ones and sit 21.6 um north of the VDD rows, so that the two rails interleave. A bump is a 16 um pad, so it feeds its strap at three points 6 um apart.
+# Each rail has a bump every BUMP_PITCH_X um across its straps and every BUMP_PITCH_Y um along them. The VSS bumps
+# sit halfway between the VDD ones in both directions, so that the two rails interleave, and every bump lands on
+# a strap of its own net. A bump is a 16 um pad on the straps of its net that run under it: it feeds each of them
+# at five points along the pad.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 read_db $root/build/dpe_top/pdn.odb
 set block [ord::get_db_block]
@@ -20,21 +22,30 @@ proc straps {net_name} {
   return [lsort -integer -index 0 -unique $found]
 }
 
-set bump_pitch 43.2
+set bump_pitch_x 32.4
+set bump_pitch_y 43.2
+set pad 16.0
 set lines {}
 foreach {net half first_row} {VDD 0 25.0 VSS 1 46.6} {
   set net_straps [straps $net]
   set strap_pitch [expr {double([lindex $net_straps 1 0] - [lindex $net_straps 0 0]) / $dbu}]
-  set step [expr {round($bump_pitch / $strap_pitch)}]
+  set step [expr {round($bump_pitch_x / $strap_pitch)}]
   set points {}
   set index 0
   foreach strap $net_straps {
     lassign $strap x0 y0 x1 y1
     if {$index % $step == $half * $step / 2} {
       set x [expr {($x0 + $x1) / 2.0 / $dbu}]
-      for {set y $first_row} {($y + 6.0) * $dbu <= $y1 && ($y - 6.0) * $dbu >= $y0} {set y [expr {$y + 43.2}]} {
-        foreach offset {-6.0 0.0 6.0} {
-          lappend points [format {["M9", %.2f, %.1f]} $x [expr {$y + $offset}]]
+      set under [lmap other $net_straps {
+        expr {abs(([lindex $other 0] + [lindex $other 2]) / 2.0 / $dbu - $x) < $pad / 2.0 ? $other : [continue]}
+      }]
+      for {set y $first_row} {($y + $pad / 2.0) * $dbu <= $y1 && ($y - $pad / 2.0) * $dbu >= $y0} \
+          {set y [expr {$y + $bump_pitch_y}]} {
+        foreach other $under {
+          set strap_x [expr {([lindex $other 0] + [lindex $other 2]) / 2.0 / $dbu}]
+          foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
+            lappend points [format {["M9", %.2f, %.1f]} $strap_x [expr {$y + $offset}]]
+          }
         }
       }
     }

@@ -25,6 +25,47 @@ puts "Clock tree: [llength $slice_pins] slice and [llength $table_pins] table cl
 
 # Clock gates split
 puts "Clock tree: [split_gates 24 25.0] clock gate copies, at most 24 registers and 25 um each"
+
+# Gate enables fanned out by location
+# Splitting leaves every copy of a gate on its original's enable net. The collector's response and write gates
+# became 30 copies along the east strip on one net, which global-route repair drove from one BUFx16f with
+# 180 ps of slew, and each gate then wanted 81 ps of enable setup: the ten worst setup endpoints of the routed
+# top (run top_final_2). So the gate enables of a net with more than 8 of them are split by location into groups
+# of at most 8 within 30 um, each driven by a BUFx4 at its centre.
+proc split_enables {limit span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set span [expr {$span * [$block getDbUnitsPerMicron]}]
+  set nets [dict create]
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      set enable [$gate findITerm ENA]
+      dict lappend nets [[$enable getNet] getName] $enable
+    }
+  }
+  set made 0
+  dict for {name enables} $nets {
+    if {[llength $enables] <= $limit} {
+      continue
+    }
+    set feed [$block findNet $name]
+    foreach group [split_sinks $enables $limit $span] {
+      set buffer [odb::dbInst_create $block $master gate_enable_buffer_$made]
+      set net [odb::dbNet_create $block gate_enable_buffer_${made}_net]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation {*}[centre $group]
+      $buffer setPlacementStatus PLACED
+      incr made
+    }
+  }
+  return $made
+}
+puts "Clock tree: [split_enables 8 30.0] gate enable buffers"
 global_connect
 detailed_placement
 
@@ -190,6 +231,82 @@ estimate_parasitics -placement
 
 # Ungated registers to the gated ones' latency
 set target [balance_ungated clk]
+
+# Wide delay nets split by location
+# The builder's sink clustering left some leaf nets far wider than 24 um, and the ungated registers of such a
+# leaf share one delay chain: the last buffer of clkdelay_129 and 130 drove three registers 135 um apart in the
+# west strip, the worst clock slew of the routed top (97.6 ps at TT against 60, run top_signoff_2), and eight
+# more delay nets spanned 30 to 85 um (read from that run's tree database). So the registers of each last delay
+# buffer are split like gated registers, at most 12 within 24 um, and every further group gets a copy of the
+# buffer at its centre, fed from the same net.
+proc split_delay_nets {prefix limit span} {
+  set block [ord::get_db_block]
+  set span [expr {$span * [$block getDbUnitsPerMicron]}]
+  set copies 0
+  foreach buffer [$block getInsts] {
+    if {![string match ${prefix}_* [$buffer getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $sinks]} {
+      continue
+    }
+    set groups [split_sinks $sinks $limit $span]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      add_clock_buffer [$buffer getName]_split$index [[$buffer getMaster] getName] \
+        [[$buffer findITerm A] getNet] $group [centre $group]
+      incr copies
+    }
+  }
+  return $copies
+}
+puts "Clock tree: [split_delay_nets clkdelay 12 24.0] delay buffer copies for wide delay nets"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Early gates delayed to the target
+# The builder balances the gates' clock pins only coarsely: the fetch buffers' registers spread from 566 to 643 ps
+# at this stage and from 472 to 583 ps once routed, and the earliest of buffers 4 to 7 stood 114 ps before the
+# parser registers that they feed in slices 2 and 3, against the 58.8 ps that flat timing allows at a slice
+# pin (run top_final_2, flat timing at SS). So each gate copy whose registers' mean arrival is more than 20 ps
+# before the target gets up to two BUFx4 ahead of its clock pin, one for each 35 ps short.
+proc delay_early_gates {target margin step} {
+  set block [ord::get_db_block]
+  set late {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $sinks]} {
+      continue
+    }
+    set short [expr {$target - [mean_arrival $sinks]}]
+    if {$short > $margin} {
+      lappend late [list $gate [expr {min(2, int($short / $step + 0.5))}]]
+    }
+  }
+  set added 0
+  foreach entry $late {
+    lassign $entry gate count
+    set clock_pin [$gate findITerm CLK]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      add_clock_buffer [$gate getName]_delay$stage BUFx4_ASAP7_75t_R [$clock_pin getNet] [list $clock_pin] \
+        [$gate getLocation]
+      incr added
+    }
+  }
+  puts "Clock tree: $added delay buffers ahead of [llength $late] gate copies over $margin ps early"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+delay_early_gates $target 20.0 35.0
 
 # Control clock to the core clock's latency
 # Paths between the two clocks are timed as ordinary single-cycle paths, so the small ctl_clk tree gets a

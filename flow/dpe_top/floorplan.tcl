@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
     set east_area [expr {$east_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set table_column [expr {[[$db findMaster fakeram7_256x34] getWidth] / double($dbu) + 2 * 2.0}]
+# The tables stand 4.32 um east of the eastern slices, a routing channel with no rows: at their 2 um halo, the
+# 1.9 um left between them held two repair buffers' nets that the router led into the slice's outline, one short
+# on M6 left after 64 passes (run top_final_2).
+set table_channel 4.32
+set table_column [expr {[[$db findMaster fakeram7_256x34] getWidth] / double($dbu) + $table_channel + 2.0}]
 set corner_room [expr {($north_strip + $south_strip) * $slice_width / 2.0}]
 set east_strip [expr {max(25.0, ($east_area / 0.48 - $corner_room) / $die_height + $table_column)}]
 puts [format "Floorplan: intake and collector %.1f um2, east strip %.2f um" $east_area $east_strip]
@@ -108,7 +112,7 @@ if {[llength $tables] != 3} {
 }
 set table_height 42.0
 set table_gap [expr {2 * $halo}]
-set table_x [snap [expr {$east_column + $slice_width + $halo}] 0.432]
+set table_x [snap [expr {$east_column + $slice_width + $table_channel}] 0.432]
 set table_y [snap [expr {($die_height - 3 * $table_height - 2 * $table_gap) / 2.0}] 0.540]
 foreach name $tables {
   place_macro -macro_name $name -location [list $table_x $table_y] -orientation MY
@@ -178,6 +182,26 @@ if {$placed != [llength [port_names *]]} {
 # Taps, with rows cut around the slices and tables
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
+
+# Row slivers in the tables' channel
+# The halos leave 0.432 um of rows between the eastern slices and the tables, room for taps and no logic. They
+# are taken out with their taps, so that the channel holds only wires.
+set slivers 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= 1.0 * $dbu} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr slivers
+}
+puts "Floorplan: $slivers row slivers under 1 um taken out"
 
 repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]

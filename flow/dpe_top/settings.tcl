@@ -53,4 +53,10 @@ proc level_repair {} {
   puts "Slice inputs: $count buffers at pins over [format %.0f $limit] ps"
   detailed_placement
   global_route -end_incremental
+  # The slice's Liberty view states no slew limit at its inputs, so repair_design left the nets into them as
+  # long as placement made them: up to 255 um, whose slew at the new buffers' inputs read 790 ps at global
+  # route and 851 ps at sign-off (run top_final_2). With the buffers in place their nets are repaired again.
+  global grt_design_margins
+  estimate_parasitics -global_routing
+  repair_design {*}$grt_design_margins
 }
