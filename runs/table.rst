@@ -259,3 +259,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - not run
      - 9,650 after global route
+   * - top_bumps_1
+     - IR-drop trials of the bump feed points on the database of top_final_2 (IR only; chosen trial VDD 1.598%, VSS 1.887%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,650 after global route
+   * - top_grt_6
+     - table channel, gate enables split by location, wide delay nets split, early gates delayed, slice input nets repaired again; tree and global route
+     - -15.1 (global route, 27 endpoints)
+     - -132
+     - +16.2 (FF)
+     - 0
+     - not run
+     - 9,677
