@@ -254,6 +254,9 @@ proc split_delay_nets {prefix limit span} {
       continue
     }
     set groups [split_sinks $sinks $limit $span]
+    # The original keeps the first group and moves to its centre: left where it stood, clkdelay_149 drove its one
+    # register from 77 um away, 75.3 ps of clock slew at TT (run top_signoff_3)
+    $buffer setLocation {*}[centre [lindex $groups 0]]
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
