@@ -50,7 +50,7 @@ Clock insertion delay
 
 Each level's hand-off has a ``.latency`` file for every corner with the clock arrival at its registers, counted from the
 level's own clock port. It is the late arrival of the rising edge, 5% late derate included, on the level's extracted
-parasitics, with no source latency and no driver at the clock port. The top's file counts only the top's own 11,664
+parasitics, with no source latency and no driver at the clock port. The top's file counts only the top's own 12,197
 registers, on ``clk`` and ``ctl_clk`` together. A register inside a slice sees the top's arrival at that slice's ``clk``
 pin plus the slice's own figure.
 
@@ -71,49 +71,49 @@ pin plus the slice's own figure.
      - 135.7
      - 237.5
      - 3,171
-     - ``slice_signoff_3``
+     - ``slice_record_2``
    * - ``dpe_slice``
      - TT
      - 152.8
      - 107.2
      - 179.4
      - 3,171
-     - ``slice_signoff_3``
+     - ``slice_record_2``
    * - ``dpe_slice``
      - FF
      - 121.9
      - 92.2
      - 147.9
      - 3,171
-     - ``slice_signoff_3``
+     - ``slice_record_2``
    * - ``dpe_top``
      - SS
-     - 494.1
-     - 448.2
-     - 550.5
-     - 11,664
-     - ``top_final_1``
+     - 528.5
+     - 488.3
+     - 619.6
+     - 12,197
+     - ``top_final_3``
    * - ``dpe_top``
      - TT
-     - 358.7
-     - 329.2
-     - 399.6
-     - 11,664
-     - ``top_final_1``
+     - 383.1
+     - 355.6
+     - 462.8
+     - 12,197
+     - ``top_final_3``
    * - ``dpe_top``
      - FF
-     - 281.5
-     - 260.5
-     - 313.0
-     - 11,664
-     - ``top_final_1``
+     - 300.0
+     - 278.1
+     - 373.4
+     - 12,197
+     - ``top_final_3``
 
-The file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival taken over the port registers alone,
-that is the 793 registers that a data port of the slice reaches in one stage. These are the registers whose edge the
-level above must meet. The slice's port registers sit from 137.8 to 231.7 ps behind its ``clk`` pin at SS, so the
-top's tree hangs each slice pin on the middle of that range, 184.8 ps ahead of the top's own registers, which keeps
-every pair of registers across a slice pin nearest together (until ``top_final_1`` it hung them on the 208.0 ps mean
-of all the slice's registers, and the port-register skew of our flat timing check failed).
+The file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival taken over the port registers
+alone, that is the registers that a data port reaches in one stage (793 in the slice, 1,030 in the top). These are the
+registers whose edge the level above must meet. The slice's port registers sit from 137.8 to 231.7 ps behind its
+``clk`` pin at SS, so the top's tree hangs each slice pin on the middle of that range, 184.8 ps ahead of the top's own
+registers, which keeps every pair of registers across a slice pin nearest together (until ``top_final_1`` it hung them
+on the 208.0 ps mean of all the slice's registers).
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +144,23 @@ of all the slice's registers, and the port-register skew of our flat timing chec
      - 144.2
      - ``slice_record_2``
    * - ``dpe_top``
-     - SS, TT, FF
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
+     - SS
+     - 527.7
+     - 499.5
+     - 566.0
+     - ``top_final_3``
+   * - ``dpe_top``
+     - TT
+     - 382.0
+     - 363.0
+     - 408.8
+     - ``top_final_3``
+   * - ``dpe_top``
+     - FF
+     - 298.5
+     - 281.9
+     - 319.2
+     - ``top_final_3``
 
 The port budgets do not count from these late figures. They count from sign-off's mean clock arrival, which is midway
 between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock port.
@@ -303,21 +315,22 @@ M1 and M2 to full-height straps on M9, which are the block's supply pins. The ta
      - supply pins, ``VDD`` and ``VSS`` straps alternating, full height
 
 The block's IR drop is checked against an assumed bump grid on these straps, which ``make bump-grid``
-(``flow/dpe_top/bumps.tcl``) generates from the grid into the sign-off configuration. Each rail has a bump every 43.2 um
-across its straps and every 43.2 um along them; the ``VSS`` bumps take the straps halfway between the ``VDD`` ones and
-sit 21.6 um north of the ``VDD`` rows, so that the two rails interleave. Each bump is taken as a 16 um pad, fed at three
-points 6 um apart along its strap: 40 ``VDD`` bumps (120 points) and 35 ``VSS`` bumps (105 points) on the grid of
-``top_final_2``. On that database ``signoff --only ir`` read 1.843% on ``VDD`` (12.9 mV at ``u_slice0``) and 2.583% on
-``VSS`` (18.1 mV at ``u_slice3``), against 2% (run record ``top_signoff_2``).
+(``flow/dpe_top/bumps.tcl``) generates from the grid into the sign-off configuration. Each rail has a bump every 32.4 um
+across its straps and every 43.2 um along them. The ``VSS`` bumps stand halfway between the ``VDD`` ones across the
+straps and 21.6 um north of them, so the two rails interleave with 27 um between the nearest bumps of opposite rails.
+Each bump is a 16 um pad on the two or three straps of its own net that run under it, and feeds each of them at five
+points along the pad: 50 ``VDD`` bumps (725 points) and 50 ``VSS`` bumps (750 points) on the grid of ``top_final_3``.
+On that database sign-off read 1.598% on ``VDD`` (11.2 mV at ``u_slice3``) and 1.886% on ``VSS`` (13.2 mV at
+``u_slice1``), against 2% (run record ``top_signoff_3``; ``top_bumps_1`` for how the grid was chosen).
 
 The static IR-drop limit of 3% per rail is shared between the levels, 2% from the bumps to the slice pins and the top's
 cells and 1% inside a slice. It counts from the bumps, so the drop in the chip's own package and bump grid is not part of
 it. The chip must place bumps at these points, or feed every M9 strap at least as well. The macro power behind the
 budget is 1.2 mW for each of the 32 window macros and 2.0 mW for each of the three 256-word macros.
 
-The slice meets its share with 0.63% (``slice_signoff_3``). The top does not meet its share: ``top_signoff_1`` gives 6.70%
-on ``VDD`` and 6.45% on ``VSS`` against 2%, peaking inside the slices, which the top's M7 straps feed only at their M6
-pins. This is one of the top's open sign-off items.
+The slice meets its share with 0.62% (``slice_record_2``), and the top meets its own with 1.886% on the worse rail.
+Sign-off gives each slice one node, at the middle of its M6 strap pins, so about 10 mV of the top's figure at a slice
+is the spread from that node into the M7 straps around it.
 
 
 What the chip must provide

@@ -275,3 +275,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - not run
      - 9,677
+   * - top_final_3
+     - detailed route, ECO with the scan-enable step, fill, GDS and views of top_grt_6
+     - +7.2 (SS, flow's extraction)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router violations
+     - 9,677 after global route
+   * - top_signoff_3
+     - full sign-off of top_final_3: SIGNOFF FAIL, open on clock slew, port skew at SS and slew
+     - +7.2 (SS)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - deck passes (258 rules), LVS passes
+     - 9,677 after global route
