@@ -180,22 +180,22 @@ between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t
      - 218.0
      - 156.9
      - 123.4
-     - ``slice_signoff_3``
+     - ``slice_record_2``
    * - ``dpe_top``
      - ``clk``
-     - 471.3
-     - 341.4
-     - 267.6
-     - ``top_signoff_1``
+     - 503.2
+     - 364.1
+     - 284.8
+     - ``top_signoff_3``
    * - ``dpe_top``
      - ``ctl_clk``
-     - 478.9
-     - 338.7
-     - 257.5
-     - ``top_signoff_1``
+     - 523.4
+     - 369.6
+     - 280.1
+     - ``top_signoff_3``
 
 The top's tree reaches the four slice pins at these arrivals (rising edge, with the driver at the ``clk`` port and the
-OCV derates, from ``make handoff-check`` on the database of ``top_final_1``):
+OCV derates, from ``make handoff-check`` on the database of ``top_final_3``):
 
 .. list-table::
    :header-rows: 1
@@ -206,21 +206,21 @@ OCV derates, from ``make handoff-check`` on the database of ``top_final_1``):
      - TT early / late (ps)
      - FF early / late (ps)
    * - ``u_slice0/clk``
-     - 287.9 / 331.4
-     - 213.9 / 245.8
-     - 170.8 / 195.8
+     - 303.7 / 350.3
+     - 223.1 / 257.0
+     - 176.4 / 202.7
    * - ``u_slice1/clk``
-     - 283.4 / 326.3
-     - 210.1 / 241.5
-     - 167.6 / 192.1
+     - 304.5 / 351.1
+     - 223.8 / 257.7
+     - 176.9 / 203.3
    * - ``u_slice2/clk``
-     - 250.2 / 288.0
-     - 185.5 / 213.2
-     - 147.9 / 169.5
+     - 315.9 / 363.5
+     - 232.0 / 266.9
+     - 183.9 / 211.6
    * - ``u_slice3/clk``
-     - 239.0 / 276.7
-     - 174.9 / 202.2
-     - 138.5 / 159.7
+     - 305.2 / 352.1
+     - 223.6 / 258.0
+     - 177.1 / 204.3
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. Each must stay low for
@@ -270,7 +270,7 @@ must be held low, with ``scan_in`` static.
 
 Bit ``n`` of ``scan_in`` feeds the chain that ends at bit ``n`` of ``scan_out``. Every scan flop has only an inverted
 output, so the data inverts at each flop along a chain, and patterns must allow for it. The chain lengths are those of
-the routed netlists of ``slice_signoff_3`` and ``top_final_1``, where ``make check-scan-slice`` and ``make
+the routed netlists of ``slice_record_2`` and ``top_final_3``, where ``make check-scan-slice`` and ``make
 check-scan-top`` shift through all 66 chains. The stitcher sets them again at every placement.
 
 
@@ -278,7 +278,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, and no power switching. Its own grid runs from the cell rails on
-M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_2``
+M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_3``
 (run record ``top_pdn_1`` for how it was chosen).
 
 .. list-table::
@@ -527,15 +527,15 @@ picosecond or two in their late or early arrival, which moves every port path by
 
 The writer records every constraint as the mode's SDC sets it and holds the written file to that list, one entry for
 each constraint on each object, with the same options and values. ``make handoff`` fails on any difference. These are
-the entries of the build from ``slice_signoff_3`` and ``top_final_1``, each written file holding all of them:
+the entries of the build from ``slice_record_2`` and ``top_final_3``, each written file holding all of them:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Command
-     - ``dpe_slice``, either mode
-     - ``dpe_top``, either mode
+     - ``dpe_slice``
+     - ``dpe_top``
      - Covers
    * - ``create_clock``
      - 1
@@ -554,9 +554,9 @@ the entries of the build from ``slice_signoff_3`` and ``top_final_1``, each writ
      - 1,450, 2,550
      - port budgets, minimum and maximum
    * - ``set_case_analysis``
-     - 1
-     - 1
-     - ``scan_en``
+     - 1 (``func``), 3,171 (``shift``)
+     - 1 (``func``), 12,197 (``shift``)
+     - ``scan_en``, at the port in ``func`` and at each scan flop's ``SE`` pin in ``shift``
    * - ``set_max_delay``, ``set_false_path``
      - 0
      - 1, 1
@@ -584,7 +584,7 @@ differs from the SDC's, the difference in their arrival is allowed on top of the
 lists but that a ``set_max_delay`` bounds (the first stage of each reset synchronizer) counts as constrained.
 
 ``make handoff-check-faults`` damages a copy of the slice's hand-off twice and expects the check to fail each time, for
-the reason given. On the slice's hand-off of ``slice_signoff_3`` both were caught: an SDC that sources a file failed
+the reason given. On the slice's hand-off of ``slice_record_2`` both were caught: an SDC that sources a file failed
 with ``SDC line 1 is not plain SDC (command source)``, and a missing SPEF with ``dpe_slice_slow.spef is missing``.
 
 On the databases of ``slice_record_2`` and ``top_final_2``, with the shift mode's scan enable held at the scan flops,
@@ -593,9 +593,9 @@ without parasitics and no warning in any, and every worst setup and hold within 
 figure from the partial run ``top_signoff_2`` (top setup at SS -20.5 ps in both). That includes the six shift sessions,
 which failed before the change.
 
-The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_signoff_3`` and
-``top_final_1``, against sign-off's figures of ``slice_signoff_3`` and ``top_signoff_1``. Slack is in ps, and the
-functional mode passes at both levels. The shift mode fails at both levels, for the reason given under Known weaknesses.
+The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_record_2`` and
+``top_final_3``, against sign-off's figures of ``slice_record_2`` and ``top_signoff_3``. Slack is in ps. Every session
+passes, with no unconstrained endpoint, no loaded driver without parasitics and no warning.
 
 .. list-table::
    :header-rows: 1
@@ -640,84 +640,84 @@ functional mode passes at both levels. The shift mode fails at both levels, for 
    * - ``dpe_slice``
      - ``shift``
      - SS
-     - +5,369.7
-     - +5,382.1
-     - +51.5
+     - +4,651.7
+     - +4,651.9
+     - +19.9
      - +19.6
-     - 5,606
-     - fail
+     - 0
+     - pass
    * - ``dpe_slice``
      - ``shift``
      - TT
-     - +5,537.1
-     - +5,546.3
-     - +29.0
+     - +4,918.3
+     - +4,918.3
      - +15.7
-     - 5,606
-     - fail
+     - +15.7
+     - 0
+     - pass
    * - ``dpe_slice``
      - ``shift``
      - FF
-     - +5,613.6
-     - +5,620.7
-     - +13.9
+     - +5,077.8
+     - +5,077.5
      - +4.5
-     - 5,606
-     - fail
+     - +4.5
+     - 0
+     - pass
    * - ``dpe_top``
      - ``func``
      - SS
-     - -17.9
-     - -18.4
-     - +19.6
-     - +19.0
+     - +7.2
+     - +7.2
+     - +27.6
+     - +27.6
      - 0
      - pass
    * - ``dpe_top``
      - ``func``
      - TT
-     - +116.0
-     - +114.2
-     - +4.4
-     - +4.4
+     - +166.4
+     - +166.0
+     - +19.2
+     - +19.2
      - 0
-     - pass, 1.73 ps allowed for the reference register
+     - pass
    * - ``dpe_top``
      - ``func``
      - FF
-     - +182.7
-     - +181.3
-     - -4.9
-     - -4.9
+     - +247.7
+     - +248.1
+     - +3.5
+     - +3.5
      - 0
-     - pass, 1.34 ps allowed for the reference register
+     - pass
    * - ``dpe_top``
      - ``shift``
      - SS
-     - +1,111.6
-     - +1,111.6
-     - +25.0
-     - +19.0
-     - 10,312
-     - fail
+     - +652.8
+     - +653.6
+     - +27.6
+     - +27.6
+     - 0
+     - pass
    * - ``dpe_top``
      - ``shift``
      - TT
-     - +1,131.1
-     - +1,131.1
-     - +19.4
-     - +4.4
-     - 10,312
-     - fail
+     - +1,139.4
+     - +1,139.4
+     - +19.2
+     - +19.2
+     - 0
+     - pass
    * - ``dpe_top``
      - ``shift``
      - FF
-     - +1,140.4
-     - +1,140.4
-     - +4.6
-     - -4.9
-     - 10,312
-     - fail
+     - +1,147.1
+     - +1,147.1
+     - +3.5
+     - +3.5
+     - 0
+     - pass
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -49,8 +49,11 @@ What is left
   buffer ``clkdelay_149``, which stayed at the old group's centre 77 um away. The split now moves the original to
   its own group's centre, for the next run.
 - Port skew: the collector's response registers of quarter 3 sit at 563.9 ps against a mean of 503.2 ps over the
-  2,013 port registers, 1.9 ps over the 58.8 ps bound at SS (55.7 ps at TT, 50.6 ps at FF). Which registers pull the
-  mean down was not traced.
+  2,013 port registers, 1.9 ps over the 58.8 ps bound at SS (55.7 ps at TT, 50.6 ps at FF). Traced in the database:
+  their gate copy (``u_response_gate/u_cell_split12``, in the north-east corner) hangs on a leaf of the north strip's
+  tree (``clkbuf_leaf_58``) that the builder fed from a branch at x 100 um through the repair buffer
+  ``max_length19212``, 146 um of wire along the strip, while the rest of the 512 response registers sit from 478.6 ps.
+  The north and south strips each span the die from one tap; a tap for each half would bound such runs.
 - Slew: 17 pins at SS, the worst on the collector's bit-50 chunk registers of ``u_slice0``, whose slice output drives
   them across the die, then the inputs of five slice input buffers and the SE pins of a few clock-gate copies. They
   need buffers, so they wait for the next placement.

@@ -76,8 +76,9 @@ closure:
   register left is on the split's original buffer, which stayed 77 um away. The split now moves that buffer (commit
   after `top_signoff_3`), for the next run.
 * Port-register skew at SS (sign-off): 60.7 ps on 16 of 2,013 port registers against 58.8, the collector's
-  quarter-3 response registers 60.7 ps after the mean. TT and FF pass. It was 40.4 ps in `top_final_2`; the cause
-  of the rise was not traced.
+  quarter-3 response registers 60.7 ps after the mean. TT and FF pass. Their gate copy in the north-east corner
+  hangs on a leaf of the north strip's tree that the builder fed from a branch 146 um to the west; the north and
+  south strips span the die with one tap each, and a tap for each half would bound such runs.
 * IR drop: closed. 1.598% on VDD and 1.886% on VSS on a bump grid of 32.4 x 43.2 um with each 16 um pad fed on the
   straps under it (run record `top_bumps_1` for the trials).
 * Routing: closed. No router violation; the tables now stand 4.32 um from the eastern slices.
