@@ -34,7 +34,6 @@ puts "Clock tree: [split_gates 24 25.0] clock gate copies, at most 24 registers 
 # of at most 8 within 30 um, each driven by a BUFx4 at its centre.
 proc split_enables {limit span} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set span [expr {$span * [$block getDbUnitsPerMicron]}]
   set nets [dict create]
   foreach gate [$block getInsts] {
@@ -50,16 +49,8 @@ proc split_enables {limit span} {
     }
     set feed [$block findNet $name]
     foreach group [split_sinks $enables $limit $span] {
-      set buffer [odb::dbInst_create $block $master gate_enable_buffer_$made]
-      set net [odb::dbNet_create $block gate_enable_buffer_${made}_net]
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation {*}[centre $group]
-      $buffer setPlacementStatus PLACED
+      set net [add_clock_buffer gate_enable_buffer_$made BUFx4_ASAP7_75t_R $feed $group [centre $group]]
+      $net setSigType SIGNAL
       incr made
     }
   }
