@@ -88,6 +88,9 @@ closure:
   the worst are fetch buffer 2's registers, now late against slice 1's parser, the core reset and the slices'
   credit returns.
 * Outline: closed. 324.864 x 231.120 um, 1.406:1, 75,083 um2 against at most 76,000.
+* The next top run, from the tree stage: the delay-buffer split fix (committed), a tap for each half of the north
+  and south strips, slew repair after global route's timing repair (the 25 slew misses there came from nets that
+  timing repair reworked), and a scan-enable tree in place of the placement buffers' chain.
 * The record row of the top waits for a passing full run. No clean-checkout `make signoff` of both levels has been
   made on this commit: the top's flow takes about 3.5 hours and the slice's about 50 minutes.
 
@@ -117,7 +120,7 @@ closure:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 589 s on a clean clone at `0511969` with the top's routing beside it |
+| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 473 s on a clean clone at `c04a240` |
 | `make sim` | the top-level testbench (13 runs, Verilator), `make sim RUN=drain` for one run |
 | `make model` | the two Murphi models of the merge protocol (outside CI, about 5.5 minutes) |
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
