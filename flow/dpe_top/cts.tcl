@@ -93,12 +93,18 @@ set row_gap [lsort -integer -unique $row_gap]
 set hub_x [expr {([lindex $column_gap 1] + [lindex $column_gap 2]) / 2}]
 set hub_y [expr {([lindex $row_gap 1] + [lindex $row_gap 2]) / 2}]
 
+# Each strip is cut in two at the crossing's line, and each half gets a tap of its own. With one tap a strip, the
+# builder fed a leaf at the north strip's east end from a branch at x 100 um, 146 um along the strip: the
+# collector's quarter-3 response registers on it came 60.7 ps after the port registers' mean at SS, against
+# 58.8 (sign-off's port skew, run top_signoff_3).
 proc strip_of {x y} {
-  global west_edge east_edge south_edge north_edge
-  if {$x < $west_edge} { return west }
-  if {$x > $east_edge} { return east }
-  if {$y > $north_edge} { return north }
-  if {$y < $south_edge} { return south }
+  global west_edge east_edge south_edge north_edge hub_x hub_y
+  set across [expr {$x < $hub_x ? "west" : "east"}]
+  set along [expr {$y < $hub_y ? "south" : "north"}]
+  if {$x < $west_edge} { return west_$along }
+  if {$x > $east_edge} { return east_$along }
+  if {$y > $north_edge} { return north_$across }
+  if {$y < $south_edge} { return south_$across }
   return channel
 }
 set strips [dict create]
@@ -156,11 +162,11 @@ dict for {strip sinks} $strips {
   # Along the channel to the strip's edge, then to the tap. The north strip, where the port stands, is fed from
   # the crossing too: fed from the port, it needed ten delay buffers to wait for the others (a trial on the
   # third floorplan).
-  switch $strip {
-    west    { set entry [list $west_edge $hub_y] }
-    east    { set entry [list $east_edge $hub_y] }
-    south   { set entry [list $hub_x $south_edge] }
-    north   { set entry [list $hub_x $north_edge] }
+  switch -glob $strip {
+    west_*  { set entry [list $west_edge $hub_y] }
+    east_*  { set entry [list $east_edge $hub_y] }
+    south_* { set entry [list $hub_x $south_edge] }
+    north_* { set entry [list $hub_x $north_edge] }
     default { set entry $hub_point }
   }
   set points [concat [trunk_points $hub_point $entry $trunk_step] [list $entry] [trunk_points $entry $tap_point $trunk_step]]
@@ -197,7 +203,9 @@ estimate_parasitics -placement
 
 # Strips to one latency
 # The trees under the taps are not balanced against each other, so each early strip gets BUFx8 ahead of its
-# tap until its sinks' mean arrival comes within 10 ps of the latest strip's.
+# tap until its sinks' mean arrival comes within 10 ps of the latest strip's. A buffer that overshoots the latest
+# strip by more than it was short is taken out again: the west strip's second buffer took it from 463.3 to
+# 525.9 ps against 508.2 (run top_final_3).
 set strip_means [dict create]
 dict for {strip sinks} $strips {
   dict set strip_means $strip [mean_arrival $sinks]
@@ -207,11 +215,22 @@ dict for {strip sinks} $strips {
   set tap [$block findInst clk_tap_$strip]
   set tap_input [$tap findITerm A]
   set count 0
-  while {[mean_arrival $sinks] < $latest - 10.0 && $count < 16} {
-    add_clock_buffer clk_tap_${strip}_delay_$count BUFx8_ASAP7_75t_R [$tap_input getNet] [list $tap_input] \
-      [$tap getLocation]
-    incr count
+  while {[set before [mean_arrival $sinks]] < $latest - 10.0 && $count < 16} {
+    set feed [$tap_input getNet]
+    set name clk_tap_${strip}_delay_$count
+    add_clock_buffer $name BUFx8_ASAP7_75t_R $feed [list $tap_input] [$tap getLocation]
     estimate_parasitics -placement
+    if {[mean_arrival $sinks] - $latest > $latest - $before} {
+      set buffer [$block findInst $name]
+      set net [[$buffer findITerm Y] getNet]
+      $tap_input disconnect
+      $tap_input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    incr count
   }
   puts [format "Clock tree: %s strip from %.1f to %.1f ps with %d delay buffers (latest %.1f)" $strip \
     [dict get $strip_means $strip] [mean_arrival $sinks] $count $latest]
@@ -302,6 +321,83 @@ proc delay_early_gates {target margin step} {
 }
 delay_early_gates $target 20.0 35.0
 
+# Late gates fed earlier
+# The builder also leaves some gate copies late: at the tree stage of run top_final_3 a fetch buffer-2 copy's
+# registers came 150 ps after the mean and the collector's quarter-3 response copy's 100 ps, and these were the
+# worst pairs of flat timing's port skew (95.4 ps at SS against 58.8) and of sign-off's (60.7 ps). So each gate
+# copy whose registers' mean arrival is more than 20 ps after the target gets its clock pin from a BUFx4 fed by
+# the tree net (an ungated buffer's output, or the port) that best gives the registers the target, with half
+# a ps counted for each um to that net; a feed more than 50 um away gets a second buffer at its end.
+proc advance_late_gates {target margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The trunk's nets are left to the taps
+  set feeds [lmap feed [tree_feeds clk] {expr {[string match clk_trunk_* [[lindex $feed 0] getName]] ? [continue] : $feed}}]
+  set late {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [clock_root [$gate findITerm CLK]] ne "clk"} {
+      continue
+    }
+    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $sinks]} {
+      continue
+    }
+    set over [expr {[mean_arrival $sinks] - $target}]
+    if {$over > $margin} {
+      lappend late [list $gate $sinks $over]
+    }
+  }
+  set index 0
+  set moves {}
+  foreach entry $late {
+    lassign $entry gate sinks over
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set wanted [expr {[arrival $clock_pin] - $over}]
+    lassign [best_feed $feeds $wanted 35.0 $x $y] net feed_arrival feed_x feed_y
+    set name clk_early_$index
+    set old_net [$clock_pin getNet]
+    add_clock_buffer $name BUFx4_ASAP7_75t_R $net [list $clock_pin] [list $x $y]
+    set made [list [$block findInst $name]]
+    if {abs($feed_x - $x) + abs($feed_y - $y) > 50.0 * $dbu} {
+      add_clock_buffer ${name}_drive BUFx4_ASAP7_75t_R $net [list [[$block findInst $name] findITerm A]] \
+        [list $feed_x $feed_y]
+      lappend made [$block findInst ${name}_drive]
+    }
+    lappend moves [list $gate $sinks $over $old_net $made]
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  # A gate that the new feed made no earlier goes back to its old net
+  set kept 0
+  set still 0
+  foreach move $moves {
+    lassign $move gate sinks over old_net made
+    set now [expr {[mean_arrival $sinks] - $target}]
+    if {$now >= $over - 5.0} {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      foreach buffer $made {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set now $over
+    } else {
+      incr kept
+    }
+    if {$now > $margin} {
+      incr still
+    }
+  }
+  estimate_parasitics -placement
+  puts "Clock tree: [llength $late] gate copies over $margin ps late, $kept fed earlier, $still still over"
+}
+advance_late_gates $target 20.0
+
 # Control clock to the core clock's latency
 # Paths between the two clocks are timed as ordinary single-cycle paths, so the small ctl_clk tree gets a
 # chain of BUFx8 at its root until its registers meet the core registers.
@@ -322,12 +418,73 @@ estimate_parasitics -placement
 puts [format "Clock tree: %d buffers ahead of the ctl_clk tree, its registers at %.1f ps (mean)" $count \
   [mean_arrival $control_pins]]
 
+# Top registers across a slice's pins
+# The slice's per-pin view gives, for each data pin, the earliest and latest clock arrival of the registers behind
+# it, counted from the slice's clock pin. Each top register that launches into a slice input or captures from a
+# slice output is returned with the pin's figures, once for each pin that it meets.
+proc read_slice_ports {file} {
+  set ports {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "unparsed line in [file tail $file]: $line"
+    }
+    lappend ports $line
+  }
+  close $stream
+  if {![llength $ports]} {
+    error "no pins in [file tail $file]"
+  }
+  return $ports
+}
+proc slice_port_registers {slice ports} {
+  set found {}
+  foreach entry $ports {
+    lassign $entry port direction earliest latest
+    set pin [get_pins -quiet [$slice getName]/$port]
+    if {![llength $pin]} {
+      error "no pin [$slice getName]/$port"
+    }
+    set ends [expr {$direction eq "input" ? [get_fanin -to $pin -startpoints_only -flat] \
+      : [get_fanout -from $pin -endpoints_only -flat]}]
+    foreach end $ends {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$end instance]]
+      if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found [list [$inst findITerm CLK] $earliest $latest]
+      }
+    }
+  }
+  return $found
+}
+# The slice clock pin's arrival that puts every register pair across its pins nearest the limit's middle: each pair
+# bounds the pin from below by the top register's arrival less the slice register's latest less the limit, and
+# from above by the arrival less the earliest plus the limit
+proc slice_pin_wanted {registers limit} {
+  set low -1e30
+  set high 1e30
+  foreach entry $registers {
+    lassign $entry clock_pin earliest latest
+    set at [arrival $clock_pin]
+    set low [expr {max($low, $at - $earliest - $limit)}]
+    set high [expr {min($high, $at - $latest + $limit)}]
+  }
+  list [expr {($low + $high) / 2.0}] [expr {($high - $low) / 2.0}]
+}
+
 # Slices and tables on the tree
 # A slice's port registers sit their own insertion delay behind its clock pin (the slice's hand-off figure), and
 # flat timing holds each pair of registers across a slice pin within 58.8 ps. The slice's port registers spread
 # from port_min to port_max (137.8 to 231.7 ps at SS in the slice's latency view): hung on their mean (199.3), the
-# earliest stands 61.5 ps off a top register at the target, so each slice pin is hung on the middle of that
-# range, which leaves every port register within 47 ps of it. The tables are clocked with the registers: 50 ps ahead,
+# earliest stands 61.5 ps off a top register at the target. Hung on the middle of that range, flat timing's worst
+# pairs were still 65 to 95 ps apart at SS (run top_final_3), since the top registers across a pin sit around the
+# target and the pin's own registers at one end of the range. So each slice pin is hung where the pairs across its
+# own pins, pin by pin, leave the most room (slice_pin_wanted). The tables are clocked with the registers: 50 ps ahead,
 # as the slice's banks are, the head table's address paths missed setup by 66 ps after the tree, and its 50 ps
 # of input hold is left to repair.
 set feeds [tree_feeds clk]
@@ -335,9 +492,16 @@ set stream [open $slice_views/dpe_slice_slow.latency]
 set slice_view [read $stream]
 set slice_latency [expr {([dict get $slice_view port_min] + [dict get $slice_view port_max]) / 2.0}]
 close $stream
+set slice_ports [read_slice_ports $slice_views/dpe_slice_slow.ports]
+set slice_registers [dict create]
 foreach iterm $slice_pins {
-  hang_on_tree [[$iterm getInst] getName]_clkbuf BUFx16f_ASAP7_75t_R [list $iterm] \
-    [expr {$target - $slice_latency}] 35.0 $feeds
+  set slice [$iterm getInst]
+  set registers [slice_port_registers $slice $slice_ports]
+  dict set slice_registers [$slice getName] $registers
+  lassign [slice_pin_wanted $registers 58.8] wanted room
+  puts [format "Clock tree: %s pin wanted at %.1f ps, %.1f ps either side for its %d register pairs (%.1f at the mean)" \
+    [$slice getName] $wanted $room [llength $registers] [expr {$target - $slice_latency}]]
+  hang_on_tree [$slice getName]_clkbuf BUFx16f_ASAP7_75t_R [list $iterm] $wanted 35.0 $feeds
 }
 foreach iterm $table_pins {
   hang_on_tree [[$iterm getInst] getName]_clkbuf BUFx8_ASAP7_75t_R [list $iterm] $target 40.0 $feeds
@@ -347,4 +511,98 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Clock tree: slice pins at %.1f ps (registers %.1f ps behind), tables at %.1f ps (mean)" \
   [mean_arrival $slice_pins] $slice_latency [mean_arrival $table_pins]]
+
+# Port registers to their slice pins
+# Flat timing holds each pair of registers across a slice pin within 58.8 ps, and a pin's registers inside the
+# slice sit anywhere from 137.8 to 235.4 ps behind its clock pin (the slice's per-pin view at SS). A top register
+# at the target met the slice's mean but missed the pins whose registers sit at either end: the credit returns
+# (slice register at 235.4 ps) and the core reset (197.2 to 235.4 ps) read 65 to 90 ps at SS (run top_final_3).
+# So each top register across a slice pin gets the window that every pin it meets leaves it, 5 ps inside the
+# limit, and the registers early for their window get a BUFx4 chain of their own, fed from their clock net,
+# one buffer for each 30 ps short and no more than the window's room. Late registers are counted, not moved.
+proc align_port_registers {slice_pins slice_registers limit margin step} {
+  set block [ord::get_db_block]
+  set windows [dict create]
+  foreach slice_clock $slice_pins {
+    set base [arrival $slice_clock]
+    foreach entry [dict get $slice_registers [[$slice_clock getInst] getName]] {
+      lassign $entry clock_pin earliest latest
+      set low [expr {$base + $latest - $limit + $margin}]
+      set high [expr {$base + $earliest + $limit - $margin}]
+      set name [[$clock_pin getInst] getName]
+      if {[dict exists $windows $name]} {
+        lassign [dict get $windows $name] old_low old_high
+        set low [expr {max($low, $old_low)}]
+        set high [expr {min($high, $old_high)}]
+      }
+      dict set windows $name [list $low $high]
+    }
+  }
+  set nets [dict create]
+  set late 0
+  set closed 0
+  dict for {name window} $windows {
+    lassign $window low high
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set at [arrival $clock_pin]
+    if {$high < $low} {
+      incr closed
+    } elseif {$at < $low} {
+      dict lappend nets [[$clock_pin getNet] getName] [list $clock_pin [expr {$low - $at}] [expr {$high - $at}]]
+    } elseif {$at > $high} {
+      incr late
+    }
+  }
+  set added 0
+  set moved 0
+  dict for {net_name entries} $nets {
+    # The count that leaves the least miss either side, none if no buffer helps; a chain takes the registers
+    # that it brings nearer their window, and the others stay where they are
+    set count 0
+    set best [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    for {set try 1} {$try <= 3} {incr try} {
+      set miss 0.0
+      foreach entry $entries {
+        lassign $entry pin short room
+        set miss [expr {max($miss, min($short, max($short - $try * $step, $try * $step - $room)))}]
+      }
+      if {$miss < $best - 1.0} {
+        set best $miss
+        set count $try
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set pins {}
+    foreach entry $entries {
+      lassign $entry pin short room
+      if {max($short - $count * $step, $count * $step - $room) < $short} {
+        lappend pins $pin
+      }
+    }
+    set feed [$block findNet $net_name]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set feed [add_clock_buffer clk_port_$added BUFx4_ASAP7_75t_R $feed $pins [centre $pins]]
+      incr added
+    }
+    incr moved [llength $pins]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set outside 0
+  set worst 0.0
+  dict for {name window} $windows {
+    lassign $window low high
+    set at [arrival [[$block findInst $name] findITerm CLK]]
+    if {$at < $low || $at > $high} {
+      incr outside
+      set worst [expr {max($worst, $low - $at, $at - $high)}]
+    }
+  }
+  puts "Clock tree: [dict size $windows] top registers across slice pins: $moved early ones on $added buffers,\
+    $late late, $closed with no window; $outside outside their window after, by up to [format %.1f $worst] ps"
+}
+align_port_registers $slice_pins $slice_registers 58.8 5.0 30.0
 repair_after_tree

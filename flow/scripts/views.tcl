@@ -68,6 +68,45 @@ if {[llength $port_arrivals] == 0} {
 }
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
 
+# The same arrivals pin by pin, for the level above to meet each pin's registers: the earliest and latest
+# register clock behind each data input, and ahead of each data output (reached from the output's driver pin)
+set stream [open $views/${level}_$corner.ports w]
+puts $stream "# port direction earliest latest registers (ps, clock arrival at the port's registers; made by views.tcl)"
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_name $port]
+  if {[regexp {^(clk|ctl_clk|scan_.*)$} $name]} {
+    continue
+  }
+  set direction [get_property $port direction]
+  set clock_pins {}
+  if {$direction eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set drivers {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set ends [expr {[llength $drivers] ? [get_fanin -to $drivers -startpoints_only -flat] : {}}]
+  }
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [$pin instance]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        lappend clock_pins [get_property $clock_pin arrival_max_rise]
+      }
+    }
+  }
+  if {[llength $clock_pins]} {
+    puts $stream [format "%s %s %.1f %.1f %d" $name $direction [tcl::mathfunc::min {*}$clock_pins] \
+      [tcl::mathfunc::max {*}$clock_pins] [llength $clock_pins]]
+  }
+}
+close $stream
+
 set stream [open $views/${level}_$corner.latency w]
 puts $stream [format "mean %.1f min %.1f max %.1f registers %d port_mean %.1f port_min %.1f port_max %.1f port_registers %d" \
   $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] \
