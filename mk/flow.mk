@@ -151,7 +151,7 @@ top-place: top-gpl
 	  $(call openroad_stage,dpe_top,flow/scripts/place.tcl,place))
 
 top-cts: top-place
-	$(call stage,top-cts,$(STAMPS)/top-place $(SLICE_VIEWS) flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
+	$(call stage,top-cts,$(STAMPS)/top-place $(SLICE_VIEWS) build/dpe_slice/views/dpe_slice_slow.ports flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/cts.tcl,cts))
 
 top-grt: top-cts
@@ -162,14 +162,19 @@ top-route: top-grt
 	$(call stage,top-route,$(STAMPS)/top-grt flow/scripts/route.tcl $(TOP_STAGE),\
 	  $(call openroad_stage,dpe_top,flow/scripts/route.tcl,route))
 
-# The slices' GDS goes in whole; the tables and the slices' banks have no layout in the kit
+# The slew ECO's buffers first, then the timing ECO's Vt swaps on its database (ECO_SOURCE)
 top-eco: top-route
 	$(call stage,top-eco,$(STAMPS)/top-route flow/scripts/eco.tcl flow/dpe_top/eco_scan.tcl flow/scripts/eco_apply.tcl \
-	  constraints/dpe_top.shift.sdc $(TOP_CLOCKED),\
-	  $(call openroad_stage,dpe_top,flow/scripts/eco.tcl,eco) \
+	  flow/dpe_top/eco_slew.tcl constraints/dpe_top.shift.sdc $(TOP_CLOCKED),\
+	  export ECO_SLEW_STEP=extract ECO_SOURCE=slew \
+	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_slew.tcl,eco_slew_extract) \
+	  && export ECO_SLEW_STEP=repair \
+	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_slew.tcl,eco_slew) \
+	  && $(call openroad_stage,dpe_top,flow/scripts/eco.tcl,eco) \
 	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_scan.tcl,eco_scan) \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco_apply.tcl,eco_apply))
 
+# The slices' GDS goes in whole; the tables and the slices' banks have no layout in the kit
 top-final: top-eco
 	$(call stage,top-final,$(STAMPS)/top-eco build/dpe_slice/final.gds flow/scripts/final.tcl $(TOP_CLOCKED) $(GDS_INPUTS),\
 	  $(call openroad_stage,dpe_top,flow/scripts/final.tcl,final) \

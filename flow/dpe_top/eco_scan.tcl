@@ -7,7 +7,7 @@
 source [file join [file dirname [info script]] .. scripts setup.tcl]
 source $root/flow/scripts/corners.tcl
 
-read_db $build/route.odb
+read_db $build/$::env(ECO_SOURCE).odb
 set block [ord::get_db_block]
 set swaps_file $build/eco_swaps.txt
 set stream [open $swaps_file]
@@ -41,7 +41,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set seen [dict create]
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
-      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      # The timer names cells without the database's escapes, so the cell is found through the timer
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
       }

@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/scripts/report.tcl
 source $root/flow/scripts/corners.tcl
 
-load_clocked_stage route {slow fast}
+# The routed database that the swaps start from: route.odb, or a level's own earlier ECO step's (ECO_SOURCE)
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+load_clocked_stage $eco_source {slow fast}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routed.spef
 foreach corner {slow fast} {
@@ -45,6 +47,15 @@ proc faster_master {inst {kinds logic}} {
   return [[ord::get_db] findMaster $faster]
 }
 
+# The database's cell of a timer's pin, NULL for a port. The timer names cells without the database's escapes
+# (g_slice[0] for g_slice\[0\]), so a lookup by name missed every cell inside a generate block.
+proc db_inst {pin} {
+  if {[get_property $pin is_port]} {
+    return NULL
+  }
+  sta::sta_to_db_inst [$pin instance]
+}
+
 proc swap_faster {inst kinds} {
   set master [faster_master $inst $kinds]
   if {$master eq "" || $master eq "NULL"} {
@@ -63,15 +74,14 @@ for {set round 1} {$round <= 12} {incr round} {
   set failing 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] {
     incr failing
-    set end_inst [$block findInst [file dirname [get_full_name [$path_end pin]]]]
+    set end_inst [db_inst [$path_end pin]]
     if {$end_inst ne "NULL" && [string match ICG* [[$end_inst getMaster] getName]]} {
       dict set gates [$end_inst getName] $end_inst
     }
     foreach pin [[$path_end path] pins] {
-      set inst_name [file dirname [get_full_name $pin]]
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && ![dict exists $candidates $inst_name]} {
-        dict set candidates $inst_name $inst
+      set inst [db_inst $pin]
+      if {$inst ne "NULL" && ![dict exists $candidates [$inst getName]]} {
+        dict set candidates [$inst getName] $inst
       }
     }
   }
@@ -105,7 +115,11 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       error "ECO: unparsed slew report line: $line"
     }
-    set iterm [$block findITerm $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }

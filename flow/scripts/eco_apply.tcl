@@ -1,7 +1,8 @@
 # The ECO's cell masters onto the routed database, which keeps the router's patches
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route.odb
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+read_db $build/$eco_source.odb
 set block [ord::get_db_block]
 set stream [open $build/eco_swaps.txt]
 set swapped 0
