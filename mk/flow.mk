@@ -162,14 +162,10 @@ top-route: top-grt
 	$(call stage,top-route,$(STAMPS)/top-grt flow/scripts/route.tcl $(TOP_STAGE),\
 	  $(call openroad_stage,dpe_top,flow/scripts/route.tcl,route))
 
-# The slew ECO's buffers first, then the timing ECO's Vt swaps on its database (ECO_SOURCE)
 top-eco: top-route
 	$(call stage,top-eco,$(STAMPS)/top-route flow/scripts/eco.tcl flow/dpe_top/eco_scan.tcl flow/scripts/eco_apply.tcl \
-	  flow/dpe_top/eco_slew.tcl constraints/dpe_top.shift.sdc $(TOP_CLOCKED),\
-	  export ECO_SLEW_STEP=extract ECO_SOURCE=slew \
-	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_slew.tcl,eco_slew_extract) \
-	  && export ECO_SLEW_STEP=repair \
-	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_slew.tcl,eco_slew) \
+	  constraints/dpe_top.shift.sdc $(TOP_CLOCKED),\
+	  export ECO_SOURCE=route \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco.tcl,eco) \
 	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_scan.tcl,eco_scan) \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco_apply.tcl,eco_apply))

@@ -291,3 +291,27 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck passes (258 rules), LVS passes
      - 9,677 after global route
+   * - top_grt_7
+     - a tap for each half strip, late gate copies fed earlier, slice pins hung by their own register pairs, early top registers across slice pins delayed; tree and global route from top_grt_6's placement
+     - +9.7 (global route)
+     - 0
+     - +23.7 (FF)
+     - 0
+     - not run
+     - 9,549
+   * - top_final_4
+     - detailed route, ECO (cells found through the timer; a slew step with buffers tried and dropped), fill, GDS and views of top_grt_7
+     - -22.1 (SS, 26 endpoints, flow's extraction)
+     - -298
+     - +13.7 (FF)
+     - 0
+     - 0 router violations
+     - 9,549 after global route
+   * - top_signoff_4
+     - full sign-off of top_final_4 (after the slice's own run on its rebuilt GDS): clock slew and port skew now pass; open on setup at SS and slew
+     - -22.1 (SS)
+     - -298
+     - +14.8
+     - 0
+     - see run record
+     - 9,549 after global route

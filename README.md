@@ -10,7 +10,7 @@ slice window is rebanked onto eight 64x64 two-port macros.
 
 ![dpe_top routed](runs/layout_top.png)
 
-The picture is the routed `dpe_top` of run `top_final_3`: the four slices in a 2 x 2 array with their channels
+The picture is the routed `dpe_top` of run `top_final_4`: the four slices in a 2 x 2 array with their channels
 kept free, the fetch (cyan) in the 18 um west strip and the western halves of the north and south strips, the
 collector (orange) in the east strip and the north-east, the intake (purple) in the south-east, the control unit
 (green) under the AXI4-Lite pins, and the three table macros (grey) in a column beside the eastern slices, with a
@@ -19,80 +19,81 @@ along the inner edge.
 
 **Status: the slice is signed off, the top is not.** The slice was rebuilt from an empty build folder at
 commit `3e7a69b` and its full `signoff` run gives SIGNOFF PASS, with its rows in `runs/signoff.csv` (run
-record `slice_record_2`). The top was placed and routed again at commit `4880cd9` (runs `top_grt_6` and
-`top_final_3`), and its full `signoff` run (`top_signoff_3`) gives SIGNOFF FAIL on three items: clock slew
-(75.3 ps at TT on one register clock pin against 60), port-register skew at SS (60.7 ps on 16 of 2,013 port
-registers against 58.8) and signal slew (17 pins at SS up to 0.3667 ns against 0.32). Setup and hold are met in
-both modes at every corner, IR drop, DRC, LVS, routing, power, the gate-level bench, coverage and mutants pass.
-The three misses stand in `signoff/pending` with their figures and causes. Figures below name the run that made
-them.
+record `slice_record_2`); its own run on the GDS that the current top merges passes too (`slice_signoff_4`). The
+top's tree, routing and ECO were built again with the committed flow (runs `top_grt_7` and
+`top_final_4`), and its full `signoff` run (`top_signoff_4`) gives SIGNOFF OPEN (not signed off) on two items: setup at SS (-22.1 ps
+on 26 clock-gate enables of the collector) and signal slew (14 pins at SS up to 0.3822 ns against 0.32, 30 at FF).
+Clock slew (43.5 ps at TT) and port-register skew (48.5 ps at SS) now pass, and hold, IR drop, DRC, LVS, routing,
+power, the gate-level bench, coverage and mutants pass. The two misses stand in `signoff/pending` with their figures
+and causes. The previous top, `top_final_3` / `top_signoff_3`, met setup (+7.2 ps) and missed clock slew, port skew
+and slew; the committed flow no longer builds it. Figures below name the run that made them.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2` |
-| Core clock, top | 850 MHz, routed | setup +7.2 ps (SS); hold +3.5 ps (worst, FF); met in both modes at every corner | `top_signoff_3` |
+| Core clock, top | 850 MHz, routed | setup -22.1 ps (SS, 26 of 26,364 endpoints), +7.2 ps in `top_signoff_3`; hold +14.8 ps (worst); shift mode met | `top_signoff_4` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
-| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS setup -0.04 ps (1 endpoint); hold met (FF +3.5); port skew 95.4 (SS), 78.1 (TT), 71.5 ps (FF); shift passes | `check-flat-timing` on `top_final_3` and `slice_record_2` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `23f71ff`; sign-off benches of `slice_record_2` and `top_signoff_3` |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `23f71ff`; `top_signoff_3` reads 3 in the workload |
-| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `23f71ff`; `top_signoff_3` reads 12 |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -25.7 ps (30 endpoints), port skew 74.1 ps; func TT (55.8 ps) and FF (49.5 ps) pass; shift passes at every corner | `check-flat-timing` on `top_final_4` and the slice of `slice_record_2` |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `23f71ff`; sign-off benches of `slice_record_2` and `top_signoff_4` |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `23f71ff`; `top_signoff_4` reads 3 in the workload |
+| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `23f71ff`; `top_signoff_4` reads 12 |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `23f71ff` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
-| Top size | about 16,000 cells | 26,132 logic cells without buffers and 12,197 flops, 65,263 cells in all after global-route repair (storage added by the second review) | `top_grt_6` |
-| SLVT share | at most 25% of cells | slice 12.6%, top 7.3%, overall 10.8% (routed, `check-layout-top`) | `slice_record_2`, `top_final_3` |
-| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 26 chains, longest 485; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` on `top_grt_6`, `check-scan-top` on `top_final_3` |
+| Top size | about 16,000 cells | 26,132 logic cells without buffers and 12,197 flops, 63,540 cells in all after global-route repair (storage added by the second review) | `top_grt_7` |
+| SLVT share | at most 25% of cells | slice 12.6%, top 7.4%, overall 10.8% (routed, `check-layout-top`) | `slice_record_2`, `top_final_4` |
+| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 26 chains, longest 485; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` on `top_final_4` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_record_2` |
-| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `slice_record_2`, `check-floorplan-top` on `top_grt_6` |
-| Clock slew | 60 ps | slice 50.2 ps at TT; top 75.3 ps at TT on 1 of 12,197 pins | `slice_record_2`, `top_signoff_3` |
-| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `top_signoff_3` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `slice_record_2`, `top_signoff_3` |
-| Power | | slice 53.6 mW; top 242.1 mW at the workload's activity, TT | `slice_record_2`, `top_signoff_3` |
-| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `top_signoff_3` |
+| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `slice_record_2`, `check-floorplan-top` on `top_final_4` |
+| Clock slew | 60 ps | slice 50.2 ps at TT; top 43.5 ps at TT | `slice_record_2`, `top_signoff_4` |
+| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `top_signoff_4` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `slice_record_2`, `top_signoff_4` |
+| Power | | slice 53.6 mW; top 242.0 mW at the workload's activity, TT | `slice_record_2`, `top_signoff_4` |
+| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `top_signoff_4` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
 proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. In
-`slice_record_2` the slice's mutants score 96.7% and in `top_signoff_3` the top's 96.7% (control logic 100%);
+`slice_record_2` the slice's mutants score 96.7% and in `top_signoff_4` the top's 96.7% (control logic 100%);
 the survivor that only the slice's ports show (`merged_tag[0]`, run record `mutants_1`) is caught by the slice's
 own bench.
 
 ## Open items
 
-The top is not signed off. Its rows in `signoff/pending` come from `top_signoff_3`. By the classes of the
+The top is not signed off. Its rows in `signoff/pending` come from `top_signoff_4`. By the classes of the
 closure:
 
-* Setup and hold: closed. Setup +7.2 ps at SS and hold +3.5 ps at FF in both modes. The collector's gate enables
-  were split into groups of at most 8 behind their own buffers, and a scan-enable step in the ECO swaps the
-  scan_en chain to a faster Vt for the shift mode (run records `top_grt_6`, `top_final_3`).
-* Slew: 17 pins at SS up to 0.3667 ns (140 up to 0.8513 in `top_final_2`). The nets into the slice input buffers
-  are now repaired at global route; what is left are the collector's bit-50 chunk registers of `u_slice0`, driven
-  by the slice's output across the die, five slice input buffers and a few clock-gate SE pins. They need buffers,
-  which the routed ECO's Vt swaps can't give.
-* Clock slew: 75.3 ps at TT on one pin (97.6 ps on 22 before). Wide delay nets are now split by location; the one
-  register left is on the split's original buffer, which stayed 77 um away. The split now moves that buffer (commit
-  after `top_signoff_3`), for the next run.
-* Port-register skew at SS (sign-off): 60.7 ps on 16 of 2,013 port registers against 58.8, the collector's
-  quarter-3 response registers 60.7 ps after the mean. TT and FF pass. Their gate copy in the north-east corner
-  hangs on a leaf of the north strip's tree that the builder fed from a branch 146 um to the west; the north and
-  south strips span the die with one tap each, and a tap for each half would bound such runs.
-* IR drop: closed. 1.598% on VDD and 1.886% on VSS on a bump grid of 32.4 x 43.2 um with each 16 um pad fed on the
-  straps under it (run record `top_bumps_1` for the trials).
-* Routing: closed. No router violation; the tables now stand 4.32 um from the eastern slices.
-* Flat timing (`make check-flat-timing`): the three functional sessions fail on port-register skew (95.4, 78.1 and
-  71.5 ps against 58.8; 113.7 at SS before), SS also on one setup endpoint at -0.04 ps. Gate copies whose registers
-  came more than 20 ps early now get delay buffers, which took the pairs over 58.8 ps at SS from about 100 to 23;
-  the worst are fetch buffer 2's registers, now late against slice 1's parser, the core reset and the slices'
-  credit returns.
-* Outline: closed. 324.864 x 231.120 um, 1.406:1, 75,083 um2 against at most 76,000.
-* The next top run, from the tree stage: the delay-buffer split fix (committed), a tap for each half of the north
-  and south strips, slew repair after global route's timing repair (the 25 slew misses there came from nets that
-  timing repair reworked), and a scan-enable tree in place of the placement buffers' chain.
+* Setup: -22.1 ps at SS on 26 clock-gate enables of the collector's response gates (+7.2 ps in `top_signoff_3`).
+  The path leaves `u_slice0/out_chunk[1]` 434 ps after the slice's clock pin and crosses the die through four
+  SLVT placement buffers, all SLVT already. The tree stage of `top_grt_7` now feeds late gate copies earlier and
+  hangs each slice where its own register pairs leave most room; those response gates were the late copies, and
+  routed they stand about 50 ps before the mean, so their enables lost that much of the cycle (run record
+  `top_final_4`). Hold is met everywhere (+14.8 ps worst).
+* Slew: 14 pins at SS up to 0.3822 ns, 30 at FF (17 up to 0.3667 at SS in `top_signoff_3`): the inputs of seven
+  slice input buffers and five repair and placement buffers whose nets routing lengthened, three fetch data inputs
+  and 26 clock-gate SE pins on the scan-enable chain of placement buffers. A slew step with buffers on the routed
+  database (`repair_design` on the extraction, with only its new cells legalized and their nets routed again) was
+  tried in `top_final_4` and dropped: its detailed route stalled at 2,551 violations. The ECO's Vt swaps now reach
+  every cell (by name they had missed the cells inside generate blocks), and found no faster Vt left for 29 drivers.
+* Clock slew: closed. 43.5 ps at TT (75.3 ps on one pin in `top_signoff_3`), after the split delay buffer moved to
+  its group's centre.
+* Port-register skew (sign-off): closed. 48.5 ps at SS, 33.0 at TT, 24.1 at FF against 58.8 (60.7 at SS before),
+  with a tap for each half of every strip.
+* IR drop, routing and outline: closed (`top_signoff_3`, `top_signoff_4`); the die stays 324.864 x 231.120 um, 1.406:1,
+  75,083 um2.
+* Flat timing (`make check-flat-timing`): one session of six fails, func at SS (three in `top_final_3`): setup -25.7 ps
+  on the same collector enables, and port skew 74.1 ps, the same response and write registers of quarter 3, now
+  early (456 to 482 ps) against slice 1's drain registers (527 to 547 ps). TT (55.8 ps) and FF (49.5 ps) pass. The
+  tree stage's figures are estimates on placement: the late copies it fed earlier came out about 50 ps early once
+  routed, and the slice pins were hung within the shared step's 15 ps tolerance of a window about 0 ps wide.
+* The next top run: the late-gate step bounded to what the estimates can place (or judged on global-route
+  parasitics), the response gates' enables given their cycle back, the scan enable as a buffer tree instead of a
+  chain of placement buffers, and slew repair that holds once routed.
 * The record row of the top waits for a passing full run. No clean-checkout `make signoff` of both levels has been
-  made on this commit: the top's flow takes about 3.5 hours and the slice's about 50 minutes.
+  made on this commit: the top's flow takes about 2.5 hours and the slice's about 50 minutes.
 
 ## Known weaknesses
 
@@ -108,8 +109,10 @@ closure:
   read a block's hold worse inside its top.
 * The pipeline Murphi model (`make model`) takes 211 to 261 s against its 300 s time-out, and `make model` as a
   whole takes about 5.5 minutes; it is outside CI.
-* The top's global-route hold repair with its 25 ps margin takes over an hour: about 75 minutes and 3,964 buffers
-  in `top_grt_6` for 8,786 endpoints under the margin. It is the longest step of the top's flow.
+* The top's hold repair makes many buffers: 7,225 at the tree stage and 7,947 at global route in `top_grt_7` (3,964
+  at global route in `top_grt_6`), since the flow times the scan links (scan_en is left free) and the tree moves
+  single registers and gate copies away from their scan neighbours' latency. Global route with that repair took 58
+  minutes in `top_grt_7` (108 in `top_grt_6`).
 * The flow repairs and swaps on the functional mode alone. The scan enable's buffer chain, about 70 stages across
   the die, is only checked in shift mode by a step of the ECO (`flow/dpe_top/eco_scan.tcl`), which can swap Vt but
   not rebuild the chain as a tree.
