@@ -88,32 +88,33 @@ pin plus the slice's own figure.
      - ``slice_record_2``
    * - ``dpe_top``
      - SS
-     - 528.5
-     - 488.3
-     - 619.6
+     - 530.2
+     - 478.2
+     - 574.1
      - 12,197
-     - ``top_final_3``
+     - ``top_final_4``
    * - ``dpe_top``
      - TT
-     - 383.1
-     - 355.6
-     - 462.8
+     - 384.2
+     - 345.4
+     - 412.1
      - 12,197
-     - ``top_final_3``
+     - ``top_final_4``
    * - ``dpe_top``
      - FF
-     - 300.0
-     - 278.1
-     - 373.4
+     - 301.2
+     - 263.7
+     - 321.1
      - 12,197
-     - ``top_final_3``
+     - ``top_final_4``
 
 The file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival taken over the port registers
 alone, that is the registers that a data port reaches in one stage (793 in the slice, 1,030 in the top). These are the
 registers whose edge the level above must meet. The slice's port registers sit from 137.8 to 231.7 ps behind its
-``clk`` pin at SS, so the top's tree hangs each slice pin on the middle of that range, 184.8 ps ahead of the top's own
-registers, which keeps every pair of registers across a slice pin nearest together (until ``top_final_1`` it hung them
-on the 208.0 ps mean of all the slice's registers).
+``clk`` pin at SS. The slice's views also give the range pin by pin (``dpe_slice_slow.ports``, written with the
+latency file), and the top's tree hangs each slice pin where the pairs of registers across that slice's own pins leave
+the most room within 58.8 ps (since ``top_grt_7``; until then on the middle of the whole range, 184.8 ps ahead of the
+top's own registers, and until ``top_final_1`` on the 208.0 ps mean of all the slice's registers).
 
 .. list-table::
    :header-rows: 1
@@ -145,22 +146,22 @@ on the 208.0 ps mean of all the slice's registers).
      - ``slice_record_2``
    * - ``dpe_top``
      - SS
-     - 527.7
-     - 499.5
-     - 566.0
-     - ``top_final_3``
+     - 526.0
+     - 484.4
+     - 550.1
+     - ``top_final_4``
    * - ``dpe_top``
      - TT
-     - 382.0
-     - 363.0
-     - 408.8
-     - ``top_final_3``
+     - 380.9
+     - 345.4
+     - 399.1
+     - ``top_final_4``
    * - ``dpe_top``
      - FF
-     - 298.5
-     - 281.9
-     - 319.2
-     - ``top_final_3``
+     - 298.3
+     - 263.7
+     - 312.6
+     - ``top_final_4``
 
 The port budgets do not count from these late figures. They count from sign-off's mean clock arrival, which is midway
 between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock port.
@@ -183,19 +184,19 @@ between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t
      - ``slice_record_2``
    * - ``dpe_top``
      - ``clk``
-     - 503.2
-     - 364.1
-     - 284.8
-     - ``top_signoff_3``
+     - 504.8
+     - 365.3
+     - 286.3
+     - ``top_signoff_4``
    * - ``dpe_top``
      - ``ctl_clk``
-     - 523.4
-     - 369.6
-     - 280.1
-     - ``top_signoff_3``
+     - 490.9
+     - 346.7
+     - 262.9
+     - ``top_signoff_4``
 
 The top's tree reaches the four slice pins at these arrivals (rising edge, with the driver at the ``clk`` port and the
-OCV derates, from ``make handoff-check`` on the database of ``top_final_3``):
+OCV derates, from ``make handoff-check`` on the database of ``top_final_4``):
 
 .. list-table::
    :header-rows: 1
@@ -206,21 +207,21 @@ OCV derates, from ``make handoff-check`` on the database of ``top_final_3``):
      - TT early / late (ps)
      - FF early / late (ps)
    * - ``u_slice0/clk``
-     - 303.7 / 350.3
-     - 223.1 / 257.0
-     - 176.4 / 202.7
+     - 301.1 / 347.6
+     - 221.5 / 254.9
+     - 176.4 / 202.4
    * - ``u_slice1/clk``
-     - 304.5 / 351.1
-     - 223.8 / 257.7
-     - 176.9 / 203.3
+     - 325.8 / 375.8
+     - 238.3 / 274.0
+     - 188.6 / 216.2
    * - ``u_slice2/clk``
-     - 315.9 / 363.5
-     - 232.0 / 266.9
-     - 183.9 / 211.6
+     - 316.2 / 364.5
+     - 230.8 / 265.2
+     - 182.3 / 208.8
    * - ``u_slice3/clk``
-     - 305.2 / 352.1
-     - 223.6 / 258.0
-     - 177.1 / 204.3
+     - 293.2 / 338.5
+     - 214.6 / 246.9
+     - 170.1 / 195.0
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. Each must stay low for
@@ -270,7 +271,7 @@ must be held low, with ``scan_in`` static.
 
 Bit ``n`` of ``scan_in`` feeds the chain that ends at bit ``n`` of ``scan_out``. Every scan flop has only an inverted
 output, so the data inverts at each flop along a chain, and patterns must allow for it. The chain lengths are those of
-the routed netlists of ``slice_record_2`` and ``top_final_3``, where ``make check-scan-slice`` and ``make
+the routed netlists of ``slice_record_2`` and ``top_final_4``, where ``make check-scan-slice`` and ``make
 check-scan-top`` shift through all 66 chains. The stitcher sets them again at every placement.
 
 
@@ -278,7 +279,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, and no power switching. Its own grid runs from the cell rails on
-M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_3``
+M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_4``
 (run record ``top_pdn_1`` for how it was chosen).
 
 .. list-table::
@@ -319,9 +320,10 @@ The block's IR drop is checked against an assumed bump grid on these straps, whi
 across its straps and every 43.2 um along them. The ``VSS`` bumps stand halfway between the ``VDD`` ones across the
 straps and 21.6 um north of them, so the two rails interleave with 27 um between the nearest bumps of opposite rails.
 Each bump is a 16 um pad on the two or three straps of its own net that run under it, and feeds each of them at five
-points along the pad: 50 ``VDD`` bumps (725 points) and 50 ``VSS`` bumps (750 points) on the grid of ``top_final_3``.
+points along the pad: 50 ``VDD`` bumps (725 points) and 50 ``VSS`` bumps (750 points) on the grid of ``top_final_4``.
 On that database sign-off read 1.598% on ``VDD`` (11.2 mV at ``u_slice3``) and 1.886% on ``VSS`` (13.2 mV at
-``u_slice1``), against 2% (run record ``top_signoff_3``; ``top_bumps_1`` for how the grid was chosen).
+``u_slice1``), against 2% (run record ``top_signoff_4``, the same as ``top_signoff_3``; ``top_bumps_1`` for how the grid
+was chosen).
 
 The static IR-drop limit of 3% per rail is shared between the levels, 2% from the bumps to the slice pins and the top's
 cells and 1% inside a slice. It counts from the bumps, so the drop in the chip's own package and bump grid is not part of
@@ -527,7 +529,7 @@ picosecond or two in their late or early arrival, which moves every port path by
 
 The writer records every constraint as the mode's SDC sets it and holds the written file to that list, one entry for
 each constraint on each object, with the same options and values. ``make handoff`` fails on any difference. These are
-the entries of the build from ``slice_record_2`` and ``top_final_3``, each written file holding all of them:
+the entries of the build from ``slice_record_2`` and ``top_final_4``, each written file holding all of them:
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +595,11 @@ without parasitics and no warning in any, and every worst setup and hold within 
 figure from the partial run ``top_signoff_2`` (top setup at SS -20.5 ps in both). That includes the six shift sessions,
 which failed before the change.
 
-The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_record_2`` and
-``top_final_3``, against sign-off's figures of ``slice_record_2`` and ``top_signoff_3``. Slack is in ps. Every session
-passes, with no unconstrained endpoint, no loaded driver without parasitics and no warning.
+The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_record_2`` (its flow
+rebuilt to the same netlist and views, ``slice_signoff_4``) and ``top_final_4``, against sign-off's figures of
+``slice_record_2`` and ``top_signoff_4``. Slack is in ps. Every session passes, with no unconstrained endpoint, no
+loaded driver without parasitics and no warning; the top's setup at SS is sign-off's own miss, which the hand-off
+reproduces.
 
 .. list-table::
    :header-rows: 1
@@ -667,55 +671,55 @@ passes, with no unconstrained endpoint, no loaded driver without parasitics and 
    * - ``dpe_top``
      - ``func``
      - SS
-     - +7.2
-     - +7.2
-     - +27.6
-     - +27.6
+     - -22.1
+     - -22.1
+     - +29.4
+     - +29.3
      - 0
      - pass
    * - ``dpe_top``
      - ``func``
      - TT
-     - +166.4
-     - +166.0
-     - +19.2
-     - +19.2
+     - +130.9
+     - +130.3
+     - +26.4
+     - +25.8
      - 0
      - pass
    * - ``dpe_top``
      - ``func``
      - FF
-     - +247.7
-     - +248.1
-     - +3.5
-     - +3.5
+     - +195.1
+     - +195.1
+     - +14.6
+     - +14.8
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - SS
-     - +652.8
-     - +653.6
-     - +27.6
-     - +27.6
+     - +689.0
+     - +689.1
+     - +29.4
+     - +29.3
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - TT
-     - +1,139.4
-     - +1,139.4
-     - +19.2
-     - +19.2
+     - +1,133.3
+     - +1,133.3
+     - +26.4
+     - +25.8
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - FF
-     - +1,147.1
-     - +1,147.1
-     - +3.5
-     - +3.5
+     - +1,144.3
+     - +1,144.3
+     - +14.6
+     - +14.8
      - 0
      - pass
 
