@@ -123,7 +123,7 @@ closure:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 473 s on a clean clone at `c04a240` |
+| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 470 s on a clean clone at `1c775c5` |
 | `make sim` | the top-level testbench (13 runs, Verilator), `make sim RUN=drain` for one run |
 | `make model` | the two Murphi models of the merge protocol (outside CI, about 5.5 minutes) |
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
