@@ -19,6 +19,9 @@ set place_density 0.55
 # trials on the tree stage of run top_grt_8.
 set grt_design_margins {-slew_margin 30 -cap_margin 10}
 set grt_hold_margin 25
+# Slew repair reads placement parasitics first: on global-route ones each buffer cost a global route of its own,
+# and the two repairs took over 4 hours in the rebuild at 78113fb (the global-route script says more)
+set grt_design_parasitics placement
 
 # Global route
 # Layers by resistance for the critical nets: the router otherwise left the long nets across the die on the thin
@@ -32,11 +35,9 @@ set grt_route_args {-resistance_aware}
 # slice inputs with 0.3 to 0.4 ns of slew (run top_final_1). So every data input of a slice whose slew is over
 # 100 ps gets a buffer of its own beside the pin.
 # insert_buffer crashes in this hierarchical database (signal 11 in makeNewInstName), so the buffers are made in odb.
-# They are made inside an incremental global route, which learns of each new net from odb's callbacks: made
-# before it, they were unknown to the router, and the legalization after them stopped with signal 11 in
-# GlobalRouter::addDirtyNet.
+# They are made outside any incremental global route, and the global-route script routes the design again in full
+# after this step, since the slew repair here reads placement parasitics (grt_design_parasitics above).
 proc level_repair {} {
-  global_route -start_incremental
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set limit 100.0
@@ -62,13 +63,12 @@ proc level_repair {} {
     incr count
   }
   puts "Slice inputs: $count buffers at pins over [format %.0f $limit] ps"
-  detailed_placement
-  global_route -end_incremental {*}$::grt_route_args
   # The slice's Liberty view states no slew limit at its inputs, so repair_design left the nets into them as
   # long as placement made them: up to 255 um, whose slew at the new buffers' inputs read 790 ps at global
   # route and 851 ps at sign-off (run top_final_2). With the buffers in place their nets are repaired again.
   global grt_design_margins
-  estimate_parasitics -global_routing
+  estimate_parasitics -$::grt_design_parasitics
   set_max_fanout 32 [current_design]
   repair_design {*}$grt_design_margins
+  detailed_placement
 }
