@@ -154,9 +154,11 @@ top-cts: top-place
 	$(call stage,top-cts,$(STAMPS)/top-place $(SLICE_VIEWS) build/dpe_slice/views/dpe_slice_slow.ports flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/cts.tcl,cts))
 
+# The top's slew repair runs on placement parasitics in a session of its own (flow/dpe_top/grt_design.tcl says why)
 top-grt: top-cts
-	$(call stage,top-grt,$(STAMPS)/top-cts flow/scripts/grt.tcl $(TOP_CLOCKED),\
-	  $(call openroad_stage,dpe_top,flow/scripts/grt.tcl,grt))
+	$(call stage,top-grt,$(STAMPS)/top-cts flow/dpe_top/grt_design.tcl flow/scripts/grt.tcl $(TOP_CLOCKED),\
+	  $(call openroad_stage,dpe_top,flow/dpe_top/grt_design.tcl,grt_design) \
+	  && export GRT_SOURCE=grt_design && $(call openroad_stage,dpe_top,flow/scripts/grt.tcl,grt))
 
 top-route: top-grt
 	$(call stage,top-route,$(STAMPS)/top-grt flow/scripts/route.tcl $(TOP_STAGE),\

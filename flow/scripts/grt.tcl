@@ -3,11 +3,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/scripts/report.tcl
 source $root/flow/scripts/corners.tcl
 
-load_clocked_stage cts {slow fast}
+# The stage that the route starts from: the tree's, or a level's own earlier global-route step's (GRT_SOURCE),
+# which has then made that level's own repair step (level_repair) already
+set grt_source [expr {[info exists ::env(GRT_SOURCE)] ? $::env(GRT_SOURCE) : "cts"}]
+load_clocked_stage $grt_source {slow fast}
 
-# A level may set its own repair margins, options of its own for the global router, a repair step of its own
-# (level_repair) after repair_design, and the parasitics that its slew repair reads first (grt_design_parasitics)
-foreach {name default} {grt_design_margins {} grt_hold_margin 15 grt_route_args {} grt_design_parasitics global_routing} {
+# A level may set its own repair margins, options of its own for the global router, and a repair step of its own
+# (level_repair) after repair_design
+foreach {name default} {grt_design_margins {} grt_hold_margin 15 grt_route_args {}} {
   if {![info exists $name]} {
     set $name $default
   }
@@ -23,36 +26,9 @@ estimate_parasitics -global_routing
 report_corners grt_first {slow fast}
 
 # Repair on global-route parasitics
-# With global-route parasitics, every buffer that repair_design makes has the global router route its dirty
-# nets again before the buffer is sized (updateDirtyRoutes under Resizer::resizeToTargetSlew, read from stack
-# samples of the top's stage). On the top that took about 6 s a buffer, over 100 minutes for 868 buffers. A level
-# may so repair on placement parasitics instead (grt_design_parasitics). The global route is then made again in full after each placement-parasitics
-# repair: an incremental one of the top after 455 buffers stopped with GRT-0228 (edge usage 65535, an underflow),
-# and nets made outside an incremental route are unknown to it (signal 11 in GlobalRouter::addDirtyNet), both in
-# trials on the tree database of top_grt_8's flow. A level_repair step leaves its changes legalized but unrouted.
-proc route_again {} {
-  global_route -congestion_iterations 50 {*}$::grt_route_args
-  estimate_parasitics -global_routing
-}
-set design_on_placement [expr {$grt_design_parasitics ne "global_routing"}]
-if {$design_on_placement} {
-  estimate_parasitics -$grt_design_parasitics
-  repair_design {*}$grt_design_margins
-  detailed_placement
-  route_again
-} else {
-  repair_design {*}$grt_design_margins
-}
-if {[llength [info procs level_repair]]} {
+repair_design {*}$grt_design_margins
+if {[llength [info procs level_repair]] && $grt_source eq "cts"} {
   level_repair
-}
-# A repair_design on the global routes after that stopped in the global router's update of its dirty nets with
-# GRT-0183 (heap underflow in the 3D maze, fixed after the OpenROAD version installed here), so the placement
-# repair's margin carries the slew, and the slew limit's misses on the global routes are counted here.
-if {$design_on_placement} {
-  route_again
-  report_corners grt_design {slow fast}
-  puts "Slew limit misses on global-route parasitics after the slew repair: [sta::max_slew_violation_count]"
 }
 global_route -start_incremental
 detailed_placement
