@@ -8,7 +8,7 @@
 # nets that the router took 2 times their half perimeter round a slice on M2 to M4 (trial on the tree database of
 # top_grt_8's flow). Incremental routes in this session after such a repair stopped with GRT-0228 (edge usage
 # 65535, an underflow), and a repair on the routes after a second full route with GRT-0183 (heap underflow in the
-# 3D maze); a fresh session's global route, as in top_grt_8, did not.
+# 3D maze), both with layers by resistance; the second session routes without them (the top's settings say why).
 source [file join [file dirname [info script]] .. scripts setup.tcl]
 source $root/flow/scripts/report.tcl
 source $root/flow/scripts/corners.tcl
@@ -17,7 +17,7 @@ load_clocked_stage cts {slow fast}
 
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 pin_access
-global_route -congestion_iterations 50 -verbose {*}$grt_route_args
+global_route -congestion_iterations 50 -verbose {*}$grt_design_route_args
 estimate_parasitics -global_routing
 report_corners grt_design_first {slow fast}
 
@@ -26,7 +26,7 @@ repair_design {*}$grt_design_margins
 detailed_placement
 
 # The slice pins to buffer are chosen on the global routes' slews, as before
-global_route -congestion_iterations 50 {*}$grt_route_args
+global_route -congestion_iterations 50 {*}$grt_design_route_args
 estimate_parasitics -global_routing
 level_repair
 

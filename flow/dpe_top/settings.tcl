@@ -19,15 +19,21 @@ set place_density 0.55
 # trials on the tree stage of run top_grt_8.
 set grt_design_margins {-slew_margin 30 -cap_margin 10}
 set grt_hold_margin 25
-# Slew repair reads placement parasitics first: on global-route ones each buffer cost a global route of its own,
-# and the two repairs took over 4 hours in the rebuild at 78113fb (the global-route script says more)
+# Slew repair reads placement parasitics first, in a global-route session of its own (grt_design.tcl says why)
 set grt_design_parasitics placement
 
 # Global route
-# Layers by resistance for the critical nets: the router otherwise left the long nets across the die on the thin
-# lower layers. On the tree stage's database of run top_grt_7, its first global route read setup at SS -437.5 ps
-# on 1,552 endpoints before repair, and -54.2 ps on 311 with resistance-aware layers (trial in run record top_grt_8).
-set grt_route_args {-resistance_aware}
+# Layers by resistance in the first session (grt_design.tcl), for the critical nets: the router otherwise left the
+# long nets across the die on the thin lower layers. On the tree stage's database of run top_grt_7, its first
+# global route read setup at SS -437.5 ps on 1,552 endpoints before repair, and -54.2 ps on 311 with
+# resistance-aware layers (trial in run record top_grt_8).
+# The second session (the global-route script) routes without them. With them, each buffer of its repair on the
+# global routes cost about 6 s in the router's update of its dirty nets (the 3D maze), and on the first session's
+# database the update stopped with GRT-0183 (heap underflow in the 3D maze, fixed after the OpenROAD version
+# installed here). Without them, on the same database, that repair made 848 buffers in 4 minutes and setup repair
+# reached +25.3 ps at SS from -481.6 ps (run record top_grt_9).
+set grt_design_route_args {-resistance_aware}
+set grt_route_args {}
 
 # Slice inputs
 # The slice's Liberty view gives its inputs scalar setup and hold, so the top sees no cost in a slow slew at a
