@@ -339,3 +339,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck: no judged marker; LVS passes
      - 3,921
+   * - top_grt_9
+     - global route in two sessions: slew repair on placement parasitics, then a fresh global route without resistance-aware layers and repair on it (trial A on the first session's database of the flow run at 350e97e)
+     - +3.6 (global route)
+     - 0
+     - +17.9 (FF)
+     - 0
+     - not run
+     - 9,795
+   * - slice_signoff_7
+     - slice stages redone after the global-route script changed (same netlist and views), full sign-off (SIGNOFF PASS, every figure as slice_record_2)
+     - +8.1 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921

@@ -31,9 +31,12 @@ The committed top flow is newer than `top_final_4`. Its placement, tree and glob
 clock-gate enables with the room that the tree will leave them, hang the slice pins closer to their wanted
 arrival and route long nets on the wider layers: global route met setup (+3.4 ps at SS) and hold (+20.1 ps at
 FF) with 223 hold buffers instead of 7,947. A first detailed route of it read hold at FF 9.0 ps short on 20
-endpoints, so the ECO gained a hold step of Vt swaps (commit `78113fb`). That flow has not yet been run through
-detailed route, ECO and `signoff` in a build that was kept, so no sign-off figure of the top comes from it; the
-committed flow no longer builds `top_final_4`. Figures below name the run that made them.
+endpoints, so the ECO gained a hold step of Vt swaps (commit `78113fb`). The global route then took over four
+hours in a rebuild, so it now runs in two sessions (commit `670fda2`, run record `top_grt_9`): slew repair on
+placement parasitics first, then a fresh global route without resistance-aware layers and repair on it. That
+flow has been run only through its first session and, as a trial, its second; it has not yet been routed in
+detail, given an ECO or run through `signoff` in a build that was kept, so no sign-off figure of the top comes
+from it, and the committed flow no longer builds `top_final_4`. Figures below name the run that made them.
 
 ## Targets and results
 
@@ -102,10 +105,14 @@ closure:
   (0.3 to 11.5 ps off at the tree stage, against 12 to 17 ps), and slew repair 30% inside the limit with fanout cut
   at 32 for the scan-enable nets. Whether they hold once routed is not measured yet. Still open in that flow: the
   scan enable as a buffer tree instead of a chain of placement buffers.
-* The top's global route now takes about two hours at 8 threads (113 minutes in `top_grt_8`, 58 in `top_grt_7`),
-  most of it in the two single-threaded slew repairs with global-route parasitics. In the rebuild at `78113fb` the
-  first of them took about 105 minutes and the second ran over 160 minutes without a progress line before the build was stopped. A full `make signoff` of both
-  levels therefore takes about five hours (the slice's flow 35 minutes and its sign-off 16 in `slice_signoff_6`).
+* The top's global route took over four hours in the rebuild at `78113fb`: with global-route parasitics each
+  buffer of `repair_design` has the router route its dirty nets again, about 6 s a buffer with resistance-aware
+  layers (stack samples, run record `top_grt_9`). The flow now repairs slew on placement parasitics in a session
+  of its own and then on a global route without resistance-aware layers (848 buffers in 4 minutes in trial A of
+  `top_grt_9`). Resistance-aware routes can't be repaired on in this OpenROAD: the router's update stopped with
+  GRT-0183 (heap underflow in the 3D maze) in every attempt on that database. Setup repair reached +25.3 ps at SS
+  there, and the global route met setup (+3.6 ps at SS) and hold (+17.9 ps at FF) with no overflow, at the
+  cost of about 7,840 hold buffers. That flow has not been routed in detail yet.
 * The record row of the top waits for a passing full run. No clean-checkout `make signoff` of both levels has
   passed yet.
 
@@ -125,7 +132,10 @@ closure:
   whole takes about 5.5 minutes; it is outside CI.
 * The top's tree stage makes many hold buffers: 6,969 in `top_grt_8` (7,225 in `top_grt_7`), since the flow times
   the scan links (scan_en is left free) and the tree moves single registers and gate copies away from their scan
-  neighbours' latency. Global route now adds 223 (7,947 in `top_grt_7`).
+  neighbours' latency. Global route added 223 in `top_grt_8` (7,947 in `top_grt_7`), and about 7,840 in the two-session global route
+  (trial A of `top_grt_9`, 25 ps margin against the tree stage's 15), nearly all on scan links.
+* The global router does not repeat exactly here: three 8-thread runs on the same tree stage read 906,570,
+  906,439 and 906,386 um (`top_grt_9`), so a rebuilt top can differ a little from its run record.
 * The ECO's hold step can only swap cells to a slower Vt. A miss on a path with no cell left to slow, or with no
   setup room, stays: a hold buffer on the routed top would need the whole design routed again, since on a one-buffer trial of that kind on the
   routed slice the detailed router took up the whole design again (828,657 violations 60% into its first pass).
