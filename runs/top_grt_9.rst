@@ -133,8 +133,9 @@ about 7,840 at global route against 223 in ``top_grt_8``, nearly all on scan lin
 links that the tree stage had repaired to 15 ps; the next run should read whether routing keeps them met before
 that margin is cut.
 
-A flow run of ``670fda2`` was started from the floorplan (the top's settings changed) and had reached the hold
-repair of its second session when this record was written; it was not kept. Its figures so far are close to trial A's:
-first session 906,585 um and -24.3 ps at SS on 109 endpoints, 464 slice input buffers; second session 857
-buffers in 493 nets, setup repair to +25.1 ps (745 resized, 490 to a faster Vt), 7,934 hold endpoints inside the
-margin.
+A flow run of ``make top-grt`` at ``670fda2`` (8 threads; the top's settings changed, so from the floorplan, with
+the tree stage's figures as before) finished its global route at 02:40: first session 906,585 um and -24.3 ps at
+SS on 109 endpoints, 464 slice input buffers; second session 943,966 um, 857 buffers in 493 nets, setup repair to
++25.1 ps (745 resized, 490 to a faster Vt), 7,934 hold endpoints inside the margin; at the end setup -4.2 ps at
+SS on 9 endpoints (TNS -14.0 ps), hold +34.0 ps (SS) and +17.6 ps (FF), no overflow, 64,910 cells, 7.3% SLVT,
+utilization 39.8%. Its database was kept in the build folder but not yet routed in detail.
