@@ -355,3 +355,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck: no judged marker; LVS passes
      - 3,921
+   * - top_final_5
+     - detailed route, ECO, fill, GDS and views of the flow run of top_grt_9's committed flow (global route -4.2 ps at SS)
+     - -8.3 (SS, 8 endpoints, flow's extraction)
+     - -51
+     - +15.3 (FF)
+     - 0
+     - 0 router violations
+     - 9,803
+   * - top_signoff_5
+     - full sign-off of top_final_5: open on setup at SS (response gate enables) and slew (40 pins left by global route's repairs); levels fails (slice GDS re-dated since its own run); flat timing fails func at SS
+     - -8.3 (SS)
+     - -51
+     - +13.6
+     - 0
+     - DRC and LVS pass
+     - 9,803
