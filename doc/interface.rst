@@ -200,7 +200,7 @@ Ports
      - out
      - east
      - ``clk``
-     - the 64-byte line, byte 0 in bits [7:0], zero with ``hrsp_retry`` and without meaning with ``hrsp_err``
+     - the 64-byte line, byte 0 in bits [7:0], zero with ``hrsp_retry``, without meaning with ``hrsp_err`` and while ``hrsp_valid`` is low
    * - ``hrsp_err``
      - 1
      - out

@@ -592,6 +592,11 @@ slower to finish. Merged lines of several slices leave in the order in which the
 collector keeps as a 4 x 4 age matrix set by ``hit_valid``. Reads are accepted one per cycle, so a merged line then waits
 for the response register only behind lines of reads accepted before it, whose bounds end earlier.
 
+The response register's clock gate opens whenever the register is free and picked, also for a streamed line whose
+fourth chunk has not arrived in that cycle; the register then takes data that has no meaning, and ``hrsp_valid`` stays
+low. Only ``hrsp_valid``, ``hrsp_tag``, ``hrsp_err`` and ``hrsp_retry`` wait for the chunk. The stream's completion comes
+from the slices' output registers across the die, and as the gate's enable it was the top's worst setup path.
+
 The frame-write register goes first to a slice with a merged read outstanding, held or with its third chunk just taken,
 because a held slice also holds back the merged line behind its decode line. Then it takes a held decode line, a line
 whose third chunk was just taken, and a line that is slower to finish.

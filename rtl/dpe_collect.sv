@@ -195,6 +195,15 @@ module dpe_collect
   assign write_load = |{write_stream, write_stored};
   assign response_load = |{line_response_stream, line_response_stored, merged_response_stream, merged_response_stored, reply_take};
 
+  // The response data registers' clock gate opens on every pick that may load them in this cycle, without
+  // waiting for the streamed line's last chunk: the stream's completion comes from the slices' outputs late in
+  // the cycle, and through it the gate enables were the top's worst setup paths (run top_final_5). A register
+  // opened for a chunk that has not arrived takes data only while the response register is free, so hrsp_valid
+  // is low or falls in this cycle, and hrsp_data has no meaning while hrsp_valid is low.
+  logic response_gate_open;
+  assign response_gate_open = response_free && |{pick_line_stream & head_valid, pick_line_stored & head_valid,
+                                                 pick_merged_stream, pick_merged_stored, pick_reply && reply_valid};
+
   // Buffered lines
   logic [SLICES-1:0] stored;
   logic [SLICES-1:0] write_pending;
@@ -443,7 +452,7 @@ module dpe_collect
 
     dpe_icg u_response_gate (
       .clk       (clk),
-      .enable    (response_load),
+      .enable    (response_gate_open),
       .scan_en   (scan_en),
       .gated_clk (response_clk)
     );

@@ -43,6 +43,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_route_args
 estimate_parasitics -global_routing
+
+# Slew once more, on the routes that the timing repairs left: their buffers and the incremental route after them
+# left 55 pins of the top over the 320 ps limit, up to 547.5 ps, on nets that the incremental route led round a
+# slice on M2 and M3 (global route of run top_final_5). Detailed routing kept those nets as routed here.
+repair_design {*}$grt_design_margins
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$grt_route_args
+estimate_parasitics -global_routing
 global_connect
 
 # Antennas
