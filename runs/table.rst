@@ -371,3 +371,11 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - DRC and LVS pass
      - 9,803
+   * - slice_signoff_8
+     - slice stages redone after the global route gained a slew repair after the timing repairs (same netlist and views), full sign-off (SIGNOFF PASS, every figure as slice_record_2)
+     - +8.1 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921
