@@ -379,3 +379,27 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck: no judged marker; LVS passes
      - 3,921
+   * - top_grt_10
+     - response gate without the stream's completion (RTL), slew repair after the timing repairs at global route; synthesis to global route
+     - -33.8 (global route, 12 endpoints)
+     - -140
+     - +21.6 (FF)
+     - 0
+     - not run
+     - 9,841
+   * - top_final_6
+     - detailed route, ECO, fill, GDS and views of top_grt_10
+     - +14.7 (SS, flow's extraction)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router violations
+     - 9,841 after global route
+   * - top_signoff_6
+     - sign-off's slack, electrical and clocks checks alone on top_final_6: setup and slew pass (the pending rows were taken out)
+     - +14.7 (SS)
+     - 0
+     - +11.3
+     - 0
+     - not run
+     - 9,841 after global route

@@ -20,99 +20,92 @@ along the inner edge.
 **Status: the slice is signed off, the top is not.** The slice was rebuilt from an empty build folder at
 commit `3e7a69b` and its full `signoff` run gives SIGNOFF PASS, with its rows in `runs/signoff.csv` (run
 record `slice_record_2`). It was rebuilt from an empty build folder again at `78113fb` and gave SIGNOFF PASS with
-every figure the same, and its own checks pass (`slice_signoff_6`). The top's last full `signoff` run
-(`top_signoff_4`, on `top_final_4`) gives SIGNOFF OPEN (not signed off) on two items: setup at SS (-22.1 ps on 26
-clock-gate enables of the collector) and signal slew (14 pins at SS up to 0.3822 ns against 0.32, 30 at FF).
-Clock slew (43.5 ps at TT) and port-register skew (48.5 ps at SS) pass there, and hold, IR drop, DRC, LVS,
-routing, power, the gate-level bench, coverage and mutants pass. The two misses stand in `signoff/pending` with
-their figures and causes.
+every figure the same, and its own checks pass (`slice_signoff_6`); rebuilt at `e9e5311` it gave the same views and
+SIGNOFF PASS again (`slice_signoff_8`). The top's last full `signoff` run (`top_signoff_5`, on `top_final_5`,
+commit `f4af5af`) gives SIGNOFF FAIL: open on setup at SS (-8.3 ps on 8 clock-gate enables of the collector's
+response gates) and signal slew (40 pins at SS up to 0.4522 ns against 0.32), and `levels` failed because the
+slice's GDS had been re-dated since its own run. Hold (+13.6 ps), clock slew (43.2 ps at TT), port-register skew
+(35.9 ps at SS), DRC, LVS, routing, the gate-level bench, coverage and mutants pass there. Those two misses were
+`signoff/pending`'s rows until `top_signoff_6` (below).
 
-The committed top flow is newer than `top_final_4`. Its placement, tree and global route (`top_grt_8`) time the
-clock-gate enables with the room that the tree will leave them, hang the slice pins closer to their wanted
-arrival and route long nets on the wider layers: global route met setup (+3.4 ps at SS) and hold (+20.1 ps at
-FF) with 223 hold buffers instead of 7,947. A first detailed route of it read hold at FF 9.0 ps short on 20
-endpoints, so the ECO gained a hold step of Vt swaps (commit `78113fb`). The global route then took over four
-hours in a rebuild, so it now runs in two sessions (commit `670fda2`, run record `top_grt_9`): slew repair on
-placement parasitics first, then a fresh global route without resistance-aware layers and repair on it. That
-flow has been run only through its first session and, as a trial, its second; it has not yet been routed in
-detail, given an ECO or run through `signoff` in a build that was kept, so no sign-off figure of the top comes
-from it, and the committed flow no longer builds `top_final_4`. Figures below name the run that made them.
+Commit `e9e5311` takes the stream's completion out of the response gate's enable and repairs slew once more at
+the end of global route. Its top, routed and given its ECO (`top_final_6`), meets setup in the flow's final report
+(+14.7 ps at SS, hold +8.3 ps at FF) with no pin over the slew limit (worst 312.0 ps), and `signoff` run on its
+slack, electrical and clock checks alone (`top_signoff_6`) reads the same: setup +14.7 ps at SS, hold +11.3 ps,
+slew 0.3120 ns at worst, so the two rows of `signoff/pending` for setup and slew were taken out. It has not had a
+full `signoff` run or the own checks yet. The committed flow
+after it adds two steps that no run has used yet: a setup repair after the last slew repair at global route, and
+late top registers across slice pins fed earlier at the tree stage (for flat timing's port skew). Figures below
+name the run that made them.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2` |
-| Core clock, top | 850 MHz, routed | setup -22.1 ps (SS, 26 of 26,364 endpoints), +7.2 ps in `top_signoff_3`; hold +14.8 ps (worst); shift mode met | `top_signoff_4` |
+| Core clock, top | 850 MHz, routed | setup +14.7 ps (SS), hold +11.3 ps (FF) in sign-off's slack check alone; the last full run read setup -8.3 ps (SS, 8 of 26,317 endpoints) before the response gate change | `top_signoff_6` on `top_final_6`; `top_signoff_5` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
-| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -25.7 ps (30 endpoints), port skew 74.1 ps; func TT (55.8 ps) and FF (49.5 ps) pass; shift passes at every corner | `check-flat-timing` on `top_final_4` and the slice of `slice_record_2` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `23f71ff`; sign-off benches of `slice_record_2` and `top_signoff_4` |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `23f71ff`; `top_signoff_4` reads 3 in the workload |
-| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `23f71ff`; `top_signoff_4` reads 12 |
-| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `23f71ff` |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -13.6 ps (18 endpoints), port skew 66.2 ps; func TT (51.8 ps) and FF (47.5 ps) pass; shift passes at every corner | `check-flat-timing` on `top_final_5` and the slice of `slice_record_2` |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `slice_record_2` and `top_signoff_5` |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `top_signoff_5` reads 3 in the workload |
+| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `top_signoff_5` reads 12 |
+| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `e9e5311` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
-| Top size | about 16,000 cells | 26,132 logic cells without buffers and 12,197 flops, 63,540 cells in all after global-route repair (storage added by the second review) | `top_grt_7` |
-| SLVT share | at most 25% of cells | slice 12.6%, top 7.4%, overall 10.8% (routed, `check-layout-top`) | `slice_record_2`, `top_final_4` |
-| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 26 chains, longest 485; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` on `top_final_4` |
+| Top size | about 16,000 cells | 26,087 logic cells without buffers and 12,197 flops, 64,910 cells in all routed (storage added by the second review) | `top_final_5` |
+| SLVT share | at most 25% of cells | slice 12.6%, top 7.7%, overall 10.9% (routed, `check-layout-top`) | `slice_record_2`, `top_final_5` |
+| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 26 chains, longest 485; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` on `top_final_5` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_record_2` |
-| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `slice_record_2`, `check-floorplan-top` on `top_final_4` |
-| Clock slew | 60 ps | slice 50.2 ps at TT; top 43.5 ps at TT | `slice_record_2`, `top_signoff_4` |
+| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `slice_record_2`, `check-floorplan-top` on `top_final_5` |
+| Clock slew | 60 ps | slice 50.2 ps at TT; top 43.2 ps at TT | `slice_record_2`, `top_signoff_5` |
 | Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `top_signoff_4` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `slice_record_2`, `top_signoff_4` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `slice_record_2`, `top_signoff_5` |
 | Power | | slice 53.6 mW; top 242.0 mW at the workload's activity, TT | `slice_record_2`, `top_signoff_4` |
-| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `top_signoff_4` |
+| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `top_signoff_5` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
 proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. In
-`slice_record_2` the slice's mutants score 96.7% and in `top_signoff_4` the top's 96.7% (control logic 100%);
+`slice_record_2` the slice's mutants score 96.7% and in `top_signoff_5` the top's 96.7% (control logic 100%);
 the survivor that only the slice's ports show (`merged_tag[0]`, run record `mutants_1`) is caught by the slice's
 own bench.
 
 ## Open items
 
-The top is not signed off. Its rows in `signoff/pending` come from `top_signoff_4`. By the classes of the
-closure:
+The top is not signed off. Its last full `signoff` run is `top_signoff_5`, on the committed flow of `f4af5af`; its
+setup and slew rows were taken out of `signoff/pending` after `top_signoff_6` (slack, electrical and clocks on
+`top_final_6`). By the classes of the closure:
 
-* Setup: -22.1 ps at SS on 26 clock-gate enables of the collector's response gates (+7.2 ps in `top_signoff_3`).
-  The path leaves `u_slice0/out_chunk[1]` 434 ps after the slice's clock pin and crosses the die through four
-  SLVT placement buffers, all SLVT already. The tree stage of `top_grt_7` now feeds late gate copies earlier and
-  hangs each slice where its own register pairs leave most room; those response gates were the late copies, and
-  routed they stand about 50 ps before the mean, so their enables lost that much of the cycle (run record
-  `top_final_4`). Hold is met everywhere (+14.8 ps worst).
-* Slew: 14 pins at SS up to 0.3822 ns, 30 at FF (17 up to 0.3667 at SS in `top_signoff_3`): the inputs of seven
-  slice input buffers and five repair and placement buffers whose nets routing lengthened, three fetch data inputs
-  and 26 clock-gate SE pins on the scan-enable chain of placement buffers. A slew step with buffers on the routed
-  database (`repair_design` on the extraction, with only its new cells legalized and their nets routed again) was
-  tried in `top_final_4` and dropped: its detailed route stalled at 2,551 violations. The ECO's Vt swaps now reach
-  every cell (by name they had missed the cells inside generate blocks), and found no faster Vt left for 29 drivers.
-* Clock slew: closed. 43.5 ps at TT (75.3 ps on one pin in `top_signoff_3`), after the split delay buffer moved to
-  its group's centre.
-* Port-register skew (sign-off): closed. 48.5 ps at SS, 33.0 at TT, 24.1 at FF against 58.8 (60.7 at SS before),
-  with a tap for each half of every strip.
-* IR drop, routing and outline: closed (`top_signoff_3`, `top_signoff_4`); the die stays 324.864 x 231.120 um, 1.406:1,
-  75,083 um2.
-* Flat timing (`make check-flat-timing`): one session of six fails, func at SS (three in `top_final_3`): setup -25.7 ps
-  on the same collector enables, and port skew 74.1 ps, the same response and write registers of quarter 3, now
-  early (456 to 482 ps) against slice 1's drain registers (527 to 547 ps). TT (55.8 ps) and FF (49.5 ps) pass. The
-  tree stage's figures are estimates on placement: the late copies it fed earlier came out about 50 ps early once
-  routed, and the slice pins were hung within the shared step's 15 ps tolerance of a window about 0 ps wide.
-* The next top run is the committed flow's detailed route, ECO (with its new hold step) and `signoff` on the
-  global route of `top_grt_8`'s flow. Its fixes aim at the classes above: the response gates' enables timed at
-  placement with the tree's cost (109 ps gained there in a trial), slice pins hung within 4 ps where a feed allows
-  (0.3 to 11.5 ps off at the tree stage, against 12 to 17 ps), and slew repair 30% inside the limit with fanout cut
-  at 32 for the scan-enable nets. Whether they hold once routed is not measured yet. Still open in that flow: the
-  scan enable as a buffer tree instead of a chain of placement buffers.
-* The top's global route took over four hours in the rebuild at `78113fb`: with global-route parasitics each
-  buffer of `repair_design` has the router route its dirty nets again, about 6 s a buffer with resistance-aware
-  layers (stack samples, run record `top_grt_9`). The flow now repairs slew on placement parasitics in a session
-  of its own and then on a global route without resistance-aware layers (848 buffers in 4 minutes in trial A of
-  `top_grt_9`). Resistance-aware routes can't be repaired on in this OpenROAD: the router's update stopped with
-  GRT-0183 (heap underflow in the 3D maze) in every attempt on that database. Setup repair reached +25.3 ps at SS
-  there, and the global route met setup (+3.6 ps at SS) and hold (+17.9 ps at FF) with no overflow, at the
-  cost of about 7,840 hold buffers. That flow has not been routed in detail yet.
+* Setup: -8.3 ps at SS on 8 clock-gate enables of the collector's response gates in `top_signoff_5` (-22.1 ps in
+  `top_signoff_4`). The path leaves `u_slice0/out_chunk[1]` at the slice's north edge, runs to the stream-complete
+  logic, which global placement puts in the south-east corner beside the collector's control registers, and back
+  north to the gates along the east strip (run record `top_final_5`). Commit `e9e5311` takes the stream's
+  completion out of the gate's enable (the register may then take data without meaning while `hrsp_valid` is low),
+  and no gate is among the failing endpoints of its global route (`top_grt_10`). Routed with its ECO
+  (`top_final_6`), setup meets: +14.7 ps at SS in sign-off's slack check (`top_signoff_6`, run on slack,
+  electrical and clocks alone). Closed there, pending a full run.
+* Slew: 40 pins at SS up to 0.4522 ns in `top_signoff_5`, on nets that the global route's incremental routes after
+  setup and hold repair led round a slice: the flow repaired slew only before those repairs, and its own report
+  listed 55 such pins at the end of global route. Commit `e9e5311` repairs slew once more after the timing
+  repairs: 2 pins over the limit at the end of `top_grt_10`'s global route, and none in sign-off's electrical check
+  of `top_final_6` (worst 0.3120 ns at SS, `top_signoff_6`). Closed there, pending a full run.
+* Setup after that slew repair: its buffers took the global route from -9.4 to -33.8 ps at SS, on the fetch's
+  select paths into slice 2 (`top_grt_10`). The committed flow (after `e9e5311`) repairs setup once more where the
+  slew repair made buffers; not run in a flow yet. A trial on that database's fresh global route did not settle it
+  (run record `top_grt_10`: the repair's own table reached its target, the corner report did not move).
+* Clock slew (43.2 ps at TT) and port-register skew (35.9 ps at SS) pass in `top_signoff_5`; hold +13.6 ps.
+* IR drop, routing and outline: closed (`top_signoff_3`, `top_signoff_4`; `top_signoff_5` counted no slice power,
+  see its record); the die stays 324.864 x 231.120 um, 1.406:1, 75,083 um2.
+* Flat timing (`make check-flat-timing`) on `top_final_5`: one session of six fails, func at SS: setup -13.6 ps on
+  the same response gate enables, and port skew 66.2 ps against 58.8 at `u_slice2/out_ready` (the collector's
+  `out_ready[2]` register at 509.5 ps, slice 2's bank macro read clock at 443.4 ps), 61.5 ps at `u_slice3/out_ready`
+  and 61.7 ps at `u_slice3/in_valid`. The tree stage counted 41 top registers later than their window but moved
+  none; the committed tree stage now feeds the ungated ones earlier (in a trial on `top_grt_10`'s placement: 4 fed
+  earlier, all inside their windows; 37 behind clock gates left, late by up to 3.2 ps), not yet run in a flow.
+* The global route of the top is not the same twice: a fresh route of `top_grt_10`'s database read 972,167 um
+  against the flow's 946,369 and had 11 pins over the slew limit (up to 738.9 ps) against 2, so every repair has to
+  be on the flow's own last routes, and a rebuilt top can differ from its run record.
 * The record row of the top waits for a passing full run. No clean-checkout `make signoff` of both levels has
   passed yet.
 
@@ -133,7 +126,8 @@ closure:
 * The top's tree stage makes many hold buffers: 6,969 in `top_grt_8` (7,225 in `top_grt_7`), since the flow times
   the scan links (scan_en is left free) and the tree moves single registers and gate copies away from their scan
   neighbours' latency. Global route added 223 in `top_grt_8` (7,947 in `top_grt_7`), and about 7,840 in the two-session global route
-  (trial A of `top_grt_9`, 25 ps margin against the tree stage's 15), nearly all on scan links.
+  (trial A of `top_grt_9`, 25 ps margin against the tree stage's 15; 8,227 endpoints repaired in `top_grt_10`),
+  nearly all on scan links.
 * The global router does not repeat exactly here: three 8-thread runs on the same tree stage read 906,570,
   906,439 and 906,386 um (`top_grt_9`), so a rebuilt top can differ a little from its run record.
 * The ECO's hold step can only swap cells to a slower Vt. A miss on a path with no cell left to slow, or with no
