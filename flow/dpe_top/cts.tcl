@@ -598,8 +598,7 @@ puts [format "Clock tree: slice pins at %.1f ps (registers %.1f ps behind), tabl
 # So each top register across a slice pin gets the window that every pin it meets leaves it, 5 ps inside the
 # limit, and the registers early for their window get a BUFx4 chain of their own, fed from their clock net,
 # one buffer for each 30 ps short and no more than the window's room. Late registers are counted, not moved.
-proc align_port_registers {slice_pins slice_registers limit margin step} {
-  set block [ord::get_db_block]
+proc port_windows {slice_pins slice_registers limit margin} {
   set windows [dict create]
   foreach slice_clock $slice_pins {
     set base [arrival $slice_clock]
@@ -616,6 +615,11 @@ proc align_port_registers {slice_pins slice_registers limit margin step} {
       dict set windows $name [list $low $high]
     }
   }
+  return $windows
+}
+proc align_port_registers {slice_pins slice_registers limit margin step} {
+  set block [ord::get_db_block]
+  set windows [port_windows $slice_pins $slice_registers $limit $margin]
   set nets [dict create]
   set late 0
   set closed 0
@@ -683,4 +687,78 @@ proc align_port_registers {slice_pins slice_registers limit margin step} {
     $late late, $closed with no window; $outside outside their window after, by up to [format %.1f $worst] ps"
 }
 align_port_registers $slice_pins $slice_registers 58.8 5.0 30.0
+
+# Late port registers fed earlier
+# The step above can only delay a register. The late ones stayed: at the tree stage of run top_grt_10, 41
+# top registers were up to 7.1 ps after their window, and routed, flat timing read 66.2 and 61.5 ps at SS against
+# 58.8 between the collector's out_ready registers of slices 2 and 3 (clocked at 509.5 and 510.1 ps) and the slices'
+# bank macros behind those pins (443.4 and 448.6 ps; run top_signoff_5). So each ungated late register gets its
+# clock pin from a BUFx4 of its own, fed by the tree net that best gives it its window's middle, as late gate copies
+# are (advance_late_gates), with a second buffer at a feed more than 50 um away. A register behind a clock gate
+# keeps its gate. A register that the new feed made no earlier goes back to its old net.
+proc advance_late_port_registers {slice_pins slice_registers limit margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows [port_windows $slice_pins $slice_registers $limit $margin]
+  set feeds [lmap feed [tree_feeds clk] {expr {[string match clk_trunk_* [[lindex $feed 0] getName]] ? [continue] : $feed}}]
+  set moves {}
+  set gated_late 0
+  set gated_worst 0.0
+  dict for {name window} $windows {
+    lassign $window low high
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set at [arrival $clock_pin]
+    if {$high < $low || $at <= $high} {
+      continue
+    }
+    if {[gated $clock_pin]} {
+      incr gated_late
+      set gated_worst [expr {max($gated_worst, $at - $high)}]
+      continue
+    }
+    lassign [[$block findInst $name] getLocation] x y
+    set wanted [expr {($low + $high) / 2.0}]
+    lassign [best_feed $feeds $wanted 30.0 $x $y] net feed_arrival feed_x feed_y
+    set buffer clk_port_early_[llength $moves]
+    set old_net [$clock_pin getNet]
+    add_clock_buffer $buffer BUFx4_ASAP7_75t_R $net [list $clock_pin] [list $x $y]
+    set made [list [$block findInst $buffer]]
+    if {abs($feed_x - $x) + abs($feed_y - $y) > 50.0 * $dbu} {
+      add_clock_buffer ${buffer}_drive BUFx4_ASAP7_75t_R $net [list [[$block findInst $buffer] findITerm A]] \
+        [list $feed_x $feed_y]
+      lappend made [$block findInst ${buffer}_drive]
+    }
+    lappend moves [list $name $clock_pin $at $high $old_net $made]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set kept 0
+  set still 0
+  set worst 0.0
+  foreach move $moves {
+    lassign $move name clock_pin before high old_net made
+    set now [arrival $clock_pin]
+    if {$now >= $before - 2.0} {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      foreach buffer $made {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set now $before
+    } else {
+      incr kept
+    }
+    if {$now > $high} {
+      incr still
+      set worst [expr {max($worst, $now - $high)}]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: %d ungated late top registers across slice pins, %d fed earlier, %d still late by up to %.1f ps; %d behind clock gates left, late by up to %.1f ps" \
+    [llength $moves] $kept $still $worst $gated_late $gated_worst]
+}
+advance_late_port_registers $slice_pins $slice_registers 58.8 5.0
 repair_after_tree

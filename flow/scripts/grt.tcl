@@ -47,7 +47,14 @@ estimate_parasitics -global_routing
 # Slew once more, on the routes that the timing repairs left: their buffers and the incremental route after them
 # left 55 pins of the top over the 320 ps limit, up to 547.5 ps, on nets that the incremental route led round a
 # slice on M2 and M3 (global route of run top_final_5). Detailed routing kept those nets as routed here.
+# Its buffers cost setup in turn: from -9.4 ps after setup repair to -33.8 ps at SS on the fetch's select paths
+# into slice 2 (run top_grt_10), so where it made buffers, setup is repaired once more, with the same margin, before
+# the last route. The slice's global route has no slew miss left at this point, and its flow stays as it was.
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_design {*}$grt_design_margins
+if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
+  repair_timing -setup -setup_margin 25 -repair_tns 100
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$grt_route_args
