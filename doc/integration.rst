@@ -88,25 +88,25 @@ pin plus the slice's own figure.
      - ``slice_record_2``
    * - ``dpe_top``
      - SS
-     - 530.2
-     - 478.2
-     - 574.1
+     - 533.9
+     - 493.4
+     - 581.1
      - 12,197
-     - ``top_final_4``
+     - ``clean_signoff_1``
    * - ``dpe_top``
      - TT
-     - 384.2
-     - 345.4
-     - 412.1
+     - 387.5
+     - 358.8
+     - 419.2
      - 12,197
-     - ``top_final_4``
+     - ``clean_signoff_1``
    * - ``dpe_top``
      - FF
-     - 301.2
-     - 263.7
-     - 321.1
+     - 304.1
+     - 276.0
+     - 328.2
      - 12,197
-     - ``top_final_4``
+     - ``clean_signoff_1``
 
 The file also gives ``port_mean``, ``port_min`` and ``port_max``, the same arrival taken over the port registers
 alone, that is the registers that a data port reaches in one stage (793 in the slice, 1,030 in the top). These are the
@@ -146,22 +146,22 @@ top's own registers, and until ``top_final_1`` on the 208.0 ps mean of all the s
      - ``slice_record_2``
    * - ``dpe_top``
      - SS
-     - 526.0
-     - 484.4
-     - 550.1
-     - ``top_final_4``
+     - 526.6
+     - 500.7
+     - 554.7
+     - ``clean_signoff_1``
    * - ``dpe_top``
      - TT
-     - 380.9
-     - 345.4
-     - 399.1
-     - ``top_final_4``
+     - 382.5
+     - 359.8
+     - 410.3
+     - ``clean_signoff_1``
    * - ``dpe_top``
      - FF
-     - 298.3
-     - 263.7
-     - 312.6
-     - ``top_final_4``
+     - 300.1
+     - 276.0
+     - 328.2
+     - ``clean_signoff_1``
 
 The port budgets do not count from these late figures. They count from sign-off's mean clock arrival, which is midway
 between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock port.
@@ -184,19 +184,19 @@ between each register's early and late arrival, with the SDC's ``BUFx4_ASAP7_75t
      - ``slice_record_2``
    * - ``dpe_top``
      - ``clk``
-     - 504.8
-     - 365.3
-     - 286.3
-     - ``top_signoff_4``
+     - 508.7
+     - 368.8
+     - 289.0
+     - ``clean_signoff_1``
    * - ``dpe_top``
      - ``ctl_clk``
-     - 490.9
-     - 346.7
-     - 262.9
-     - ``top_signoff_4``
+     - 513.3
+     - 361.8
+     - 274.7
+     - ``clean_signoff_1``
 
 The top's tree reaches the four slice pins at these arrivals (rising edge, with the driver at the ``clk`` port and the
-OCV derates, from ``make handoff-check`` on the database of ``top_final_4``):
+OCV derates, from ``make handoff-check`` on the database of ``clean_signoff_1``):
 
 .. list-table::
    :header-rows: 1
@@ -207,21 +207,21 @@ OCV derates, from ``make handoff-check`` on the database of ``top_final_4``):
      - TT early / late (ps)
      - FF early / late (ps)
    * - ``u_slice0/clk``
-     - 301.1 / 347.6
-     - 221.5 / 254.9
-     - 176.4 / 202.4
+     - 306.8 / 352.7
+     - 225.5 / 258.4
+     - 178.7 / 204.5
    * - ``u_slice1/clk``
-     - 325.8 / 375.8
-     - 238.3 / 274.0
-     - 188.6 / 216.2
+     - 308.5 / 356.6
+     - 225.4 / 259.7
+     - 177.7 / 204.4
    * - ``u_slice2/clk``
-     - 316.2 / 364.5
-     - 230.8 / 265.2
-     - 182.3 / 208.8
+     - 313.4 / 361.1
+     - 229.2 / 263.1
+     - 180.7 / 207.2
    * - ``u_slice3/clk``
-     - 293.2 / 338.5
-     - 214.6 / 246.9
-     - 170.1 / 195.0
+     - 316.5 / 365.2
+     - 231.5 / 266.2
+     - 182.7 / 209.8
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. Each must stay low for
@@ -263,7 +263,7 @@ must be held low, with ``scan_in`` static.
    * - ``[64:40]``
      - 25 in the top
      - ``clk``
-     - 463 or 464
+     - 484 or 485
    * - ``[65]``
      - 1 in the top
      - ``ctl_clk``
@@ -271,7 +271,7 @@ must be held low, with ``scan_in`` static.
 
 Bit ``n`` of ``scan_in`` feeds the chain that ends at bit ``n`` of ``scan_out``. Every scan flop has only an inverted
 output, so the data inverts at each flop along a chain, and patterns must allow for it. The chain lengths are those of
-the routed netlists of ``slice_record_2`` and ``top_final_4``, where ``make check-scan-slice`` and ``make
+the routed netlists of ``clean_signoff_1``, where ``make check-scan-slice`` and ``make
 check-scan-top`` shift through all 66 chains. The stitcher sets them again at every placement.
 
 
@@ -279,8 +279,8 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, and no power switching. Its own grid runs from the cell rails on
-M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``top_final_4``
-(run record ``top_pdn_1`` for how it was chosen).
+M1 and M2 to full-height straps on M9, which are the block's supply pins. The table gives the grid of ``clean_signoff_1``, the same as
+``top_final_4``'s (run record ``top_pdn_1`` for how it was chosen).
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ Each bump is a 16 um pad on the two or three straps of its own net that run unde
 points along the pad: 50 ``VDD`` bumps (725 points) and 50 ``VSS`` bumps (750 points) on the grid of ``top_final_4``.
 On that database sign-off read 1.598% on ``VDD`` (11.2 mV at ``u_slice3``) and 1.886% on ``VSS`` (13.2 mV at
 ``u_slice1``), against 2% (run record ``top_signoff_4``, the same as ``top_signoff_3``; ``top_bumps_1`` for how the grid
-was chosen).
+was chosen), and the same figures on the database of ``clean_signoff_1``.
 
 The static IR-drop limit of 3% per rail is shared between the levels, 2% from the bumps to the slice pins and the top's
 cells and 1% inside a slice. It counts from the bumps, so the drop in the chip's own package and bump grid is not part of
@@ -595,11 +595,11 @@ without parasitics and no warning in any, and every worst setup and hold within 
 figure from the partial run ``top_signoff_2`` (top setup at SS -20.5 ps in both). That includes the six shift sessions,
 which failed before the change.
 
-The results below are from ``make handoff`` and ``make handoff-check`` on the databases of ``slice_record_2`` (its flow
-rebuilt to the same netlist and views, ``slice_signoff_4``) and ``top_final_4``, against sign-off's figures of
-``slice_record_2`` and ``top_signoff_4``. Slack is in ps. Every session passes, with no unconstrained endpoint, no
-loaded driver without parasitics and no warning; the top's setup at SS is sign-off's own miss, which the hand-off
-reproduces.
+The results below are from ``make handoff`` and ``make handoff-check`` on the databases of the clean-checkout run
+``clean_signoff_1`` (the slice's netlist and views the same as ``slice_record_2``'s), against sign-off's figures of that
+run. Slack is in ps. Every session passes, with no unconstrained endpoint, no loaded driver without parasitics and no
+warning. (The same check on ``slice_record_2`` and ``top_final_4`` passed too, where the top's setup at SS was
+sign-off's own miss of -22.1 ps, reproduced by the hand-off.)
 
 .. list-table::
    :header-rows: 1
@@ -671,55 +671,55 @@ reproduces.
    * - ``dpe_top``
      - ``func``
      - SS
-     - -22.1
-     - -22.1
-     - +29.4
-     - +29.3
+     - +11.8
+     - +11.8
+     - +26.9
+     - +27.2
      - 0
      - pass
    * - ``dpe_top``
      - ``func``
      - TT
-     - +130.9
-     - +130.3
-     - +26.4
-     - +25.8
+     - +145.4
+     - +145.4
+     - +25.1
+     - +25.0
      - 0
      - pass
    * - ``dpe_top``
      - ``func``
      - FF
-     - +195.1
-     - +195.1
-     - +14.6
-     - +14.8
+     - +213.9
+     - +213.9
+     - +12.7
+     - +12.7
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - SS
-     - +689.0
-     - +689.1
-     - +29.4
-     - +29.3
+     - +549.7
+     - +549.7
+     - +26.9
+     - +27.2
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - TT
-     - +1,133.3
-     - +1,133.3
-     - +26.4
-     - +25.8
+     - +1,109.9
+     - +1,109.9
+     - +25.1
+     - +25.0
      - 0
      - pass
    * - ``dpe_top``
      - ``shift``
      - FF
-     - +1,144.3
-     - +1,144.3
-     - +14.6
-     - +14.8
+     - +1,125.2
+     - +1,125.2
+     - +12.7
+     - +12.7
      - 0
      - pass
 

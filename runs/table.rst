@@ -403,3 +403,35 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - not run
      - 9,841 after global route
+   * - clean_signoff_1 (slice)
+     - ``make signoff`` from a clean checkout at ed54629 (fcc85c3): slice rebuilt to the same views, SIGNOFF PASS
+     - +8.1 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921
+   * - clean_signoff_1 (top global route)
+     - the same run: setup repair after the last slew repair, late ungated registers fed earlier at the tree stage
+     - -32.2 (global route, 6 endpoints)
+     - -93
+     - +20.8 (FF)
+     - 0
+     - not run
+     - 9,839
+   * - clean_signoff_1 (top)
+     - the same run: detailed route (-45.1), ECO, fill, GDS, views; signoff: every check passes, the record row open
+     - +11.8 (SS)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,839
+   * - top_record_1
+     - signoff with --record on the build of clean_signoff_1: SIGNOFF PASS, the top's row written
+     - +11.8 (SS)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 9,839

@@ -10,104 +10,83 @@ slice window is rebanked onto eight 64x64 two-port macros.
 
 ![dpe_top routed](runs/layout_top.png)
 
-The picture is the routed `dpe_top` of run `top_final_4`: the four slices in a 2 x 2 array with their channels
+The picture is the routed `dpe_top` of run `clean_signoff_1`: the four slices in a 2 x 2 array with their channels
 kept free, the fetch (cyan) in the 18 um west strip and the western halves of the north and south strips, the
 collector (orange) in the east strip and the north-east, the intake (purple) in the south-east, the control unit
 (green) under the AXI4-Lite pins, and the three table macros (grey) in a column beside the eastern slices, with a
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: the slice is signed off, the top is not.** The slice was rebuilt from an empty build folder at
-commit `3e7a69b` and its full `signoff` run gives SIGNOFF PASS, with its rows in `runs/signoff.csv` (run
-record `slice_record_2`). It was rebuilt from an empty build folder again at `78113fb` and gave SIGNOFF PASS with
-every figure the same, and its own checks pass (`slice_signoff_6`); rebuilt at `e9e5311` it gave the same views and
-SIGNOFF PASS again (`slice_signoff_8`). The top's last full `signoff` run (`top_signoff_5`, on `top_final_5`,
-commit `f4af5af`) gives SIGNOFF FAIL: open on setup at SS (-8.3 ps on 8 clock-gate enables of the collector's
-response gates) and signal slew (40 pins at SS up to 0.4522 ns against 0.32), and `levels` failed because the
-slice's GDS had been re-dated since its own run. Hold (+13.6 ps), clock slew (43.2 ps at TT), port-register skew
-(35.9 ps at SS), DRC, LVS, routing, the gate-level bench, coverage and mutants pass there. Those two misses were
-`signoff/pending`'s rows until `top_signoff_6` (below).
-
-Commit `e9e5311` takes the stream's completion out of the response gate's enable and repairs slew once more at
-the end of global route. Its top, routed and given its ECO (`top_final_6`), meets setup in the flow's final report
-(+14.7 ps at SS, hold +8.3 ps at FF) with no pin over the slew limit (worst 312.0 ps), and `signoff` run on its
-slack, electrical and clock checks alone (`top_signoff_6`) reads the same: setup +14.7 ps at SS, hold +11.3 ps,
-slew 0.3120 ns at worst, so the two rows of `signoff/pending` for setup and slew were taken out. It has not had a
-full `signoff` run or the own checks yet. The committed flow
-after it adds two steps that no run has used yet: a setup repair after the last slew repair at global route, and
-late top registers across slice pins fed earlier at the tree stage (for flat timing's port skew). Figures below
-name the run that made them.
+**Status: both levels pass `signoff`; the project's flat-timing check fails at SS.** One `make signoff` from a
+clean checkout of commit `ed54629` (in this history as `fcc85c3`), with an empty build folder, rebuilt both levels to GDS and ran `signoff` on each
+and every own check in 4 h 29 min (run record `clean_signoff_1`). The slice gives SIGNOFF PASS, every figure as its
+record (`slice_record_2`). The top passes every check of `signoff` (setup +11.8 ps at SS, hold +12.7 ps at FF, no
+pin over the slew limit, clock slew 37.8 ps, port skew 34.1 ps, IR drop 1.886%, DRC, LVS, benches, coverage and
+mutants); its only open item was its record row, which no earlier run had written. The record run on that build
+(`top_record_1`) wrote the top's row into `runs/signoff.csv`, and `signoff/pending` is empty. Release runs
+(`--release`) on that build: both levels give SIGNOFF PASS (`runs/release_1_0.rst`). Of the own checks, 13 of 14 pass; flat timing
+(`make check-flat-timing`) fails its func session at SS: setup -18.3 ps on 4 registers of slice 1's parser and
+port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures below name the run that made them.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2` |
-| Core clock, top | 850 MHz, routed | setup +14.7 ps (SS), hold +11.3 ps (FF) in sign-off's slack check alone; the last full run read setup -8.3 ps (SS, 8 of 26,317 endpoints) before the response gate change | `top_signoff_6` on `top_final_6`; `top_signoff_5` |
+| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2`; the same in `clean_signoff_1` |
+| Core clock, top | 850 MHz, routed | setup +11.8 ps (SS), +145.4 (TT), +213.9 (FF); hold +27.2 (SS), +25.0 (TT), +12.7 ps (FF); shift setup +549.7 ps (SS) | `clean_signoff_1` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
-| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -13.6 ps (18 endpoints), port skew 66.2 ps; func TT (51.8 ps) and FF (47.5 ps) pass; shift passes at every corner | `check-flat-timing` on `top_final_5` and the slice of `slice_record_2` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `slice_record_2` and `top_signoff_5` |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `top_signoff_5` reads 3 in the workload |
-| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `top_signoff_5` reads 12 |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -18.3 ps (4 endpoints), port skew 61.0 ps; func TT (setup +135.0, port skew 54.6 ps) and FF (+204.5, 51.8 ps) pass; shift passes at every corner | `check-flat-timing` in `clean_signoff_1` |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `clean_signoff_1` (both levels) |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `clean_signoff_1` reads 3 in the workload |
+| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `clean_signoff_1` reads 12 |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `e9e5311` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
-| Top size | about 16,000 cells | 26,087 logic cells without buffers and 12,197 flops, 64,910 cells in all routed (storage added by the second review) | `top_final_5` |
-| SLVT share | at most 25% of cells | slice 12.6%, top 7.7%, overall 10.9% (routed, `check-layout-top`) | `slice_record_2`, `top_final_5` |
-| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 26 chains, longest 485; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` on `top_final_5` |
+| Top size | about 16,000 cells | 26,141 logic cells without buffers and 12,197 flops, 65,456 cells in all at global route (storage added by the second review) | `clean_signoff_1` |
+| SLVT share | at most 25% of cells | slice 12.6%, top 7.9%, overall 11.0% (routed, `check-layout-top`) | `clean_signoff_1` |
+| Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 25 chains of 484 or 485 and one of 85; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` in `clean_signoff_1` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_record_2` |
-| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `slice_record_2`, `check-floorplan-top` on `top_final_5` |
-| Clock slew | 60 ps | slice 50.2 ps at TT; top 43.2 ps at TT | `slice_record_2`, `top_signoff_5` |
-| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `top_signoff_4` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `slice_record_2`, `top_signoff_5` |
-| Power | | slice 53.6 mW; top 242.0 mW at the workload's activity, TT | `slice_record_2`, `top_signoff_4` |
-| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `top_signoff_5` |
+| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `clean_signoff_1` |
+| Clock slew | 60 ps | slice 50.2 ps at TT; top 37.8 ps at TT | `slice_record_2`, `clean_signoff_1` |
+| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `clean_signoff_1` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `clean_signoff_1` |
+| Power | | slice 53.6 mW; top 242.4 mW at the workload's activity, TT | `clean_signoff_1` |
+| Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `clean_signoff_1` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
 proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. In
-`slice_record_2` the slice's mutants score 96.7% and in `top_signoff_5` the top's 96.7% (control logic 100%);
+`slice_record_2` the slice's mutants score 96.7% and in `clean_signoff_1` the top's 96.7% (control logic 100%);
 the survivor that only the slice's ports show (`merged_tag[0]`, run record `mutants_1`) is caught by the slice's
 own bench.
 
 ## Open items
 
-The top is not signed off. Its last full `signoff` run is `top_signoff_5`, on the committed flow of `f4af5af`; its
-setup and slew rows were taken out of `signoff/pending` after `top_signoff_6` (slack, electrical and clocks on
-`top_final_6`). By the classes of the closure:
+By the classes of the closure, as of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this history as `fcc85c3`):
 
-* Setup: -8.3 ps at SS on 8 clock-gate enables of the collector's response gates in `top_signoff_5` (-22.1 ps in
-  `top_signoff_4`). The path leaves `u_slice0/out_chunk[1]` at the slice's north edge, runs to the stream-complete
-  logic, which global placement puts in the south-east corner beside the collector's control registers, and back
-  north to the gates along the east strip (run record `top_final_5`). Commit `e9e5311` takes the stream's
-  completion out of the gate's enable (the register may then take data without meaning while `hrsp_valid` is low),
-  and no gate is among the failing endpoints of its global route (`top_grt_10`). Routed with its ECO
-  (`top_final_6`), setup meets: +14.7 ps at SS in sign-off's slack check (`top_signoff_6`, run on slack,
-  electrical and clocks alone). Closed there, pending a full run.
-* Slew: 40 pins at SS up to 0.4522 ns in `top_signoff_5`, on nets that the global route's incremental routes after
-  setup and hold repair led round a slice: the flow repaired slew only before those repairs, and its own report
-  listed 55 such pins at the end of global route. Commit `e9e5311` repairs slew once more after the timing
-  repairs: 2 pins over the limit at the end of `top_grt_10`'s global route, and none in sign-off's electrical check
-  of `top_final_6` (worst 0.3120 ns at SS, `top_signoff_6`). Closed there, pending a full run.
-* Setup after that slew repair: its buffers took the global route from -9.4 to -33.8 ps at SS, on the fetch's
-  select paths into slice 2 (`top_grt_10`). The committed flow (after `e9e5311`) repairs setup once more where the
-  slew repair made buffers; not run in a flow yet. A trial on that database's fresh global route did not settle it
-  (run record `top_grt_10`: the repair's own table reached its target, the corner report did not move).
-* Clock slew (43.2 ps at TT) and port-register skew (35.9 ps at SS) pass in `top_signoff_5`; hold +13.6 ps.
-* IR drop, routing and outline: closed (`top_signoff_3`, `top_signoff_4`; `top_signoff_5` counted no slice power,
-  see its record); the die stays 324.864 x 231.120 um, 1.406:1, 75,083 um2.
-* Flat timing (`make check-flat-timing`) on `top_final_5`: one session of six fails, func at SS: setup -13.6 ps on
-  the same response gate enables, and port skew 66.2 ps against 58.8 at `u_slice2/out_ready` (the collector's
-  `out_ready[2]` register at 509.5 ps, slice 2's bank macro read clock at 443.4 ps), 61.5 ps at `u_slice3/out_ready`
-  and 61.7 ps at `u_slice3/in_valid`. The tree stage counted 41 top registers later than their window but moved
-  none; the committed tree stage now feeds the ungated ones earlier (in a trial on `top_grt_10`'s placement: 4 fed
-  earlier, all inside their windows; 37 behind clock gates left, late by up to 3.2 ps), not yet run in a flow.
+* Flat timing (`make check-flat-timing`) fails one session of six, func at SS. Setup -18.3 ps on 4 data registers
+  of slice 1's parser (`g_entry[0..3].data[109]`), launched by the fetch's `g_slice[1].select_chunk[0]`: the path
+  reaches slice 1's pin at 1,408.5 ps and then spends 209 ps inside the slice in its input buffer and three hold
+  buffers, the first taking 69.9 ps, after a slew of 93.8 ps at the slice pin. The top's sign-off times the slice
+  through its timing model, whose setup constraint at `in_data[109]` is one scalar (20.0 ps rise), characterized with
+  the slice SDC's `BUFx4` driving the pin; the flat path needs about 54 ps there, and the top reads +18.6 ps at that
+  pin where flat timing reads -18.3 (an `sta` session on the hand-off, after `clean_signoff_1`). So the model is
+  optimistic wherever the top drives a slice input more slowly than the slice was closed with. Next: bound the
+  slew at slice input pins in the top's flow to the slice's own, or characterize the model at the top's slew. Port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (the control unit's `core_reset` register
+  against slice 3's `u_parse/in_credit`), a register that the tree stage does not count among those it moves, since
+  it counts top registers across data pins. Attempts so far: the slice pins hung on the port registers' window
+  (`top_grt_7`), late gate copies and registers fed earlier (`ce57680`, `1f7ad7a`); best figures: setup -13.6 ps
+  (`top_final_5`), -18.3 ps here, port skew 61.0 ps here (66.2 in `top_final_5`). Still open.
+* Setup after the global route's last slew repair: the setup repair that `1f7ad7a` added reached +25.1 ps in its
+  own table but the corner report after the incremental route that follows read -32.2 ps at SS
+  (`clean_signoff_1`): legalisation and the reroute of the touched nets take back part of each repair. The routed
+  top read -45.1 ps and the ECO closed it (+11.8 ps), as in `top_final_6`.
+* Hold, slew, clock slew, port-register skew (sign-off's), IR drop, routing and outline: closed in
+  `clean_signoff_1`; `signoff/pending` holds no row.
 * The global route of the top is not the same twice: a fresh route of `top_grt_10`'s database read 972,167 um
   against the flow's 946,369 and had 11 pins over the slew limit (up to 738.9 ps) against 2, so every repair has to
   be on the flow's own last routes, and a rebuilt top can differ from its run record.
-* The record row of the top waits for a passing full run. No clean-checkout `make signoff` of both levels has
-  passed yet.
 
 ## Known weaknesses
 
@@ -149,7 +128,7 @@ setup and slew rows were taken out of `signoff/pending` after `top_signoff_6` (s
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
 | `make slice-views`, `make top-views`, `make views` | the flow of each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, insertion delay), stage by stage |
 | `make handoff`, `make handoff-check` | the hand-off folders of both levels, and a fresh `sta` session for each level, mode and corner that reads one alone |
-| `make signoff` | both levels to GDS, `signoff` on each, and every own check below |
+| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min from a clean checkout (`clean_signoff_1`) |
 | `make check-scan-slice`, `check-scan-top` | scan shift simulation through every chain of the routed netlists |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus: no control output unknown after reset |
 | `make check-flat-timing` | both levels' final netlists and SPEF in `sta`, every corner and mode, with the clock skew at the slice's port registers |
