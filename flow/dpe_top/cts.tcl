@@ -595,7 +595,7 @@ puts [format "Clock tree: slice pins at %.1f ps (registers %.1f ps behind), tabl
 # slice sit anywhere from 137.8 to 235.4 ps behind its clock pin (the slice's per-pin view at SS). A top register
 # at the target met the slice's mean but missed the pins whose registers sit at either end: the credit returns
 # (slice register at 235.4 ps) and the core reset (197.2 to 235.4 ps) read 65 to 90 ps at SS (run top_final_3).
-# So each top register across a slice pin gets the window that every pin it meets leaves it, 5 ps inside the
+# So each top register across a slice pin gets the window that every pin it meets leaves it, a margin inside the
 # limit, and the registers early for their window get a BUFx4 chain of their own, fed from their clock net,
 # one buffer for each 30 ps short and no more than the window's room. Late registers are counted, not moved.
 proc port_windows {slice_pins slice_registers limit margin} {
@@ -686,7 +686,11 @@ proc align_port_registers {slice_pins slice_registers limit margin step} {
   puts "Clock tree: [dict size $windows] top registers across slice pins: $moved early ones on $added buffers,\
     $late late, $closed with no window; $outside outside their window after, by up to [format %.1f $worst] ps"
 }
-align_port_registers $slice_pins $slice_registers 58.8 5.0 30.0
+# The margin inside the limit was 5 ps until run clean_signoff_1, whose routed flat timing read 61.0 ps at SS
+# (limit 58.8) between the control unit's core_reset register and slice 3's u_parse/in_credit behind rst_n: the
+# arrivals move between the tree's placement estimate and the routed extraction by more than 5 ps, so 8 ps are kept.
+set port_margin 8.0
+align_port_registers $slice_pins $slice_registers 58.8 $port_margin 30.0
 
 # Late port registers fed earlier
 # The step above can only delay a register. The late ones stayed: at the tree stage of run top_grt_10, 41
@@ -760,5 +764,5 @@ proc advance_late_port_registers {slice_pins slice_registers limit margin} {
   puts [format "Clock tree: %d ungated late top registers across slice pins, %d fed earlier, %d still late by up to %.1f ps; %d behind clock gates left, late by up to %.1f ps" \
     [llength $moves] $kept $still $worst $gated_late $gated_worst]
 }
-advance_late_port_registers $slice_pins $slice_registers 58.8 5.0
+advance_late_port_registers $slice_pins $slice_registers 58.8 $port_margin
 repair_after_tree

@@ -39,14 +39,19 @@ set grt_route_args {}
 # The slice's Liberty view gives its inputs scalar setup and hold, so the top sees no cost in a slow slew at a
 # slice pin, while the slice was closed with a BUFx4 on every input. Flat timing read setup 53 ps short at SS on
 # slice inputs with 0.3 to 0.4 ns of slew (run top_final_1). So every data input of a slice whose slew is over
-# 100 ps gets a buffer of its own beside the pin.
+# a limit gets a BUFx4 of its own beside the pin, which drives the pin as the slice's constraints do.
+# The limit was 100 ps until run clean_signoff_1, where flat timing still read setup -18.3 ps at SS on slice 1's
+# parser behind in_data[109]: its routed slew was 93.8 ps, under the limit, and the first cell inside the slice
+# took 69.9 ps after it, while the model's scalar setup there (20.0 ps) holds only for a BUFx4's slew; the path
+# needs about 54 ps at most. The limit is now 40 ps on the global routes, which leaves room for the 30% that
+# detailed routes add to a slew (the global-route margins below say where that figure comes from).
 # insert_buffer crashes in this hierarchical database (signal 11 in makeNewInstName), so the buffers are made in odb.
 # They are made outside any incremental global route, and the global-route script routes the design again in full
 # after this step, since the slew repair here reads placement parasitics (grt_design_parasitics above).
 proc level_repair {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set limit 100.0
+  set limit 40.0
   set count 0
   foreach pin [get_pins u_slice*/*] {
     if {[get_property $pin direction] ne "input" || [regexp {/(clk|scan_en)$} [get_full_name $pin]]} {
