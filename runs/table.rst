@@ -435,3 +435,27 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - deck: no judged marker; LVS passes
      - 9,839
+   * - clean_signoff_2 (slice)
+     - ``make signoff`` from a clean checkout at 7efba27: slice rebuilt, SIGNOFF PASS
+     - +8.1 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - deck: no judged marker; LVS passes
+     - 3,921
+   * - clean_signoff_2 (top global route)
+     - slice inputs over 40 ps buffered (623), port window 8 ps inside the limit
+     - -0.3 (global route, 1 endpoint)
+     - -0.3
+     - +10.7 (FF)
+     - 0
+     - not run
+     - 9,859
+   * - clean_signoff_2 (top)
+     - the same run: detailed route (-34.5), ECO, views; signoff FAIL on 2 slew pins; flat timing -1.0 ps, port skew passes
+     - +10.5 (SS)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,859

@@ -50,15 +50,29 @@ estimate_parasitics -global_routing
 # Its buffers cost setup in turn: from -9.4 ps after setup repair to -33.8 ps at SS on the fetch's select paths
 # into slice 2 (run top_grt_10), so where it made buffers, setup is repaired once more, with the same margin, before
 # the last route. The slice's global route has no slew miss left at this point, and its flow stays as it was.
-set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_design {*}$grt_design_margins
-if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
-  repair_timing -setup -setup_margin 25 -repair_tns 100
+# The incremental route after this repair can itself lead a net round a slice: in run clean_signoff_2 it left two
+# pins of the intake over the limit (1,091.7 and 435.9 ps at global route, 529.1 and 361.7 ps routed, a 2-pin net
+# of 130 um half perimeter from the east strip to the north strip), which the routed ECO, which only swaps Vt,
+# could not mend. So the repair and its route repeat, up to five rounds, until a repair makes no buffer. On that
+# run's global-route database, routed afresh (32 pins over the limit, since the router does not repeat), the rounds
+# left 4, 13 and 0 pins over the limit after their routes, with 150, 14 and 4 buffers, and setup at SS +25.7 ps
+# (trial in run record clean_signoff_2); a round can make new misses, so two rounds are kept beyond those three.
+for {set round 1} {$round <= 5} {incr round} {
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  repair_design {*}$grt_design_margins
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+  if {$added > 0} {
+    repair_timing -setup -setup_margin 25 -repair_tns 100
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$grt_route_args
+  estimate_parasitics -global_routing
+  puts "Global route: last slew repair, round $round: $added buffers; [sta::max_slew_violation_count] pins over the limit after its route"
+  if {$added == 0} {
+    break
+  }
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$grt_route_args
-estimate_parasitics -global_routing
 global_connect
 
 # Antennas

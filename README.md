@@ -17,7 +17,15 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: both levels pass `signoff`; the project's flat-timing check fails at SS.** One `make signoff` from a
+**Status: release 1.0 (`clean_signoff_1`) is signed off at both levels; the flow after it is not yet.** The
+second clean-checkout `make signoff` (`clean_signoff_2`, commit `7efba27`, 4 h 32 min), with slice inputs over
+40 ps buffered and the port window 8 ps inside its limit, gives the slice SIGNOFF PASS and the top SIGNOFF FAIL on
+2 pins over the slew limit (up to 0.5291 ns at SS, listed in `signoff/pending`; every other check passes, setup
++10.5 ps, hold +11.2 ps); flat timing's port skew now passes and its setup misses by 1.0 ps on one endpoint. The
+global route now repeats its last slew repair until a repair makes no buffer, which has not yet run in a full
+run (see Open items). The rest of this section describes release 1.0.
+
+**Release 1.0: both levels pass `signoff`; the project's flat-timing check fails at SS.** One `make signoff` from a
 clean checkout of commit `ed54629` (in this history as `fcc85c3`), with an empty build folder, rebuilt both levels to GDS and ran `signoff` on each
 and every own check in 4 h 29 min (run record `clean_signoff_1`). The slice gives SIGNOFF PASS, every figure as its
 record (`slice_record_2`). The top passes every check of `signoff` (setup +11.8 ps at SS, hold +12.7 ps at FF, no
@@ -63,7 +71,19 @@ own bench.
 
 ## Open items
 
-By the classes of the closure, as of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this history as `fcc85c3`):
+By the classes of the closure, as of `clean_signoff_2` (the clean-checkout `make signoff` at `7efba27`):
+
+* Slew, top: 2 pins over 0.32 ns at every corner (`u_intake/_17936_/A` 0.5291 ns and `u_intake/wire26157/A`
+  0.3617 ns at SS), loads of 2-pin nets from east-strip placement buffers that were over the limit at the end of
+  global route (1,091.7 and 435.9 ps), after its last slew repair and incremental route; the routed ECO only swaps
+  Vt. The global route now repeats that repair and its route until a repair makes no buffer (up to five rounds):
+  on that run's global-route database routed afresh it left 4, 13 and then 0 pins over the limit. Not yet in a
+  full run; `signoff/pending` lists the miss.
+* Flat timing fails func at SS by 1.0 ps on one endpoint (`u_fetch/g_slice[1].select_chunk[0]` to
+  `u_slice1/u_parse/g_entry[0].data[98]`), where the new `BUFx4` at the slice pin takes 97.8 ps; port skew passes
+  in every session (57.0 ps at SS against 58.8). Best figure so far; -18.3 ps and 61.0 ps in `clean_signoff_1`.
+
+As of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this history as `fcc85c3`):
 
 * Flat timing (`make check-flat-timing`) fails one session of six, func at SS. Setup -18.3 ps on 4 data registers
   of slice 1's parser (`g_entry[0..3].data[109]`), launched by the fetch's `g_slice[1].select_chunk[0]`: the path
@@ -128,7 +148,7 @@ By the classes of the closure, as of `clean_signoff_1` (the clean-checkout `make
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
 | `make slice-views`, `make top-views`, `make views` | the flow of each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, insertion delay), stage by stage |
 | `make handoff`, `make handoff-check` | the hand-off folders of both levels, and a fresh `sta` session for each level, mode and corner that reads one alone |
-| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min from a clean checkout (`clean_signoff_1`) |
+| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min and 4 h 32 min from a clean checkout (`clean_signoff_1`, `clean_signoff_2`) |
 | `make check-scan-slice`, `check-scan-top` | scan shift simulation through every chain of the routed netlists |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus: no control output unknown after reset |
 | `make check-flat-timing` | both levels' final netlists and SPEF in `sta`, every corner and mode, with the clock skew at the slice's port registers |
