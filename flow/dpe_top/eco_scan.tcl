@@ -75,3 +75,6 @@ foreach entry $added {
 }
 close $stream
 puts "ECO: [llength $added] scan_en swaps added to [file tail $swaps_file]"
+
+# The routed top with every swap so far, for the flat-timing ECO (eco_flat.tcl)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/eco_flat.v

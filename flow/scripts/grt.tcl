@@ -57,6 +57,8 @@ estimate_parasitics -global_routing
 # run's global-route database, routed afresh (32 pins over the limit, since the router does not repeat), the rounds
 # left 4, 13 and 0 pins over the limit after their routes, with 150, 14 and 4 buffers, and setup at SS +25.7 ps
 # (trial in run record clean_signoff_2); a round can make new misses, so two rounds are kept beyond those three.
+# The rounds also stop once a route leaves no pin over the limit: in run clean_signoff_3 the third round left none,
+# and the fourth's repair made one buffer and its route left 19 pins over the limit (the fifth left none again).
 for {set round 1} {$round <= 5} {incr round} {
   set cells_before [llength [[ord::get_db_block] getInsts]]
   repair_design {*}$grt_design_margins
@@ -68,8 +70,9 @@ for {set round 1} {$round <= 5} {incr round} {
   detailed_placement
   global_route -end_incremental {*}$grt_route_args
   estimate_parasitics -global_routing
-  puts "Global route: last slew repair, round $round: $added buffers; [sta::max_slew_violation_count] pins over the limit after its route"
-  if {$added == 0} {
+  set over [sta::max_slew_violation_count]
+  puts "Global route: last slew repair, round $round: $added buffers; $over pins over the limit after its route"
+  if {$added == 0 || $over == 0} {
     break
   }
 }
