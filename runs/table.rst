@@ -459,3 +459,27 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - 0 router violations; deck: no judged marker; LVS passes
      - 9,859
+   * - clean_signoff_3 (top global route)
+     - last slew repair repeated until a repair makes no buffer (five rounds: 2, 7, 0, 19, 0 pins over after each route)
+     - +22.2 (global route)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - not run
+     - 9,866
+   * - clean_signoff_3 (top)
+     - the same run: detailed route (-55.3), ECO (+10.2), views; every signoff check passes, the step failed on the stale pending row; flat timing -5.7 ps (4 endpoints)
+     - +10.2 (SS)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,866
+   * - top_eco_flat_1
+     - trial of the flat-timing ECO on clean_signoff_3's routed top: 58 swaps; flat func SS -5.7 to +10.8 ps, all six flat sessions pass
+     - +13.4 (SS, own timing)
+     - 0
+     - +10.5 (FF)
+     - not run
+     - not run
+     - not run

@@ -17,13 +17,14 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: release 1.0 (`clean_signoff_1`) is signed off at both levels; the flow after it is not yet.** The
-second clean-checkout `make signoff` (`clean_signoff_2`, commit `7efba27`, 4 h 32 min), with slice inputs over
-40 ps buffered and the port window 8 ps inside its limit, gives the slice SIGNOFF PASS and the top SIGNOFF FAIL on
-2 pins over the slew limit (up to 0.5291 ns at SS, listed in `signoff/pending`; every other check passes, setup
-+10.5 ps, hold +11.2 ps); flat timing's port skew now passes and its setup misses by 1.0 ps on one endpoint. The
-global route now repeats its last slew repair until a repair makes no buffer, which has not yet run in a full
-run (see Open items). The rest of this section describes release 1.0.
+**Status: release 1.0 (`clean_signoff_1`) is signed off at both levels; the flow after it reaches SIGNOFF PASS at
+both levels but not yet flat timing.** The third clean-checkout `make signoff` (`clean_signoff_3`, commit
+`deddeca`, 5 h 0 min), whose global route repeats its last slew repair, gives the slice SIGNOFF PASS and the top
+every check of `signoff` passing (no pin over the slew limit, setup +10.2 ps at SS, hold +10.5 ps at FF); its step
+failed only because `signoff/pending` still listed the slew miss that this run closed. With that row removed,
+`signoff` on the same build gives the top SIGNOFF PASS (31 passed). Flat timing fails at SS by 5.7 ps on 4 endpoints; a step of the ECO that
+times the flat design (`ef525f4`) passes all six flat sessions in a trial on that build (`top_eco_flat_1`), and has
+not yet run in a full run (see Open items). The rest of this section describes release 1.0.
 
 **Release 1.0: both levels pass `signoff`; the project's flat-timing check fails at SS.** One `make signoff` from a
 clean checkout of commit `ed54629` (in this history as `fcc85c3`), with an empty build folder, rebuilt both levels to GDS and ran `signoff` on each
@@ -43,7 +44,7 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 | Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2`; the same in `clean_signoff_1` |
 | Core clock, top | 850 MHz, routed | setup +11.8 ps (SS), +145.4 (TT), +213.9 (FF); hold +27.2 (SS), +25.0 (TT), +12.7 ps (FF); shift setup +549.7 ps (SS) | `clean_signoff_1` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
-| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -18.3 ps (4 endpoints), port skew 61.0 ps; func TT (setup +135.0, port skew 54.6 ps) and FF (+204.5, 51.8 ps) pass; shift passes at every corner | `check-flat-timing` in `clean_signoff_1` |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -5.7 ps (4 endpoints), port skew 55.5 ps; func TT (setup +143.7, port skew 49.1 ps) and FF (+212.2, 46.7 ps) pass; shift passes at every corner; all six pass in the trial of the flat-timing ECO (+10.8 ps at SS) | `check-flat-timing` in `clean_signoff_3`; trial `top_eco_flat_1` |
 | Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `clean_signoff_1` (both levels) |
 | Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `clean_signoff_1` reads 3 in the workload |
 | Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `clean_signoff_1` reads 12 |
@@ -71,17 +72,24 @@ own bench.
 
 ## Open items
 
-By the classes of the closure, as of `clean_signoff_2` (the clean-checkout `make signoff` at `7efba27`):
+By the classes of the closure, as of `clean_signoff_3` (the clean-checkout `make signoff` at `deddeca`):
 
-* Slew, top: 2 pins over 0.32 ns at every corner (`u_intake/_17936_/A` 0.5291 ns and `u_intake/wire26157/A`
-  0.3617 ns at SS), loads of 2-pin nets from east-strip placement buffers that were over the limit at the end of
-  global route (1,091.7 and 435.9 ps), after its last slew repair and incremental route; the routed ECO only swaps
-  Vt. The global route now repeats that repair and its route until a repair makes no buffer (up to five rounds):
-  on that run's global-route database routed afresh it left 4, 13 and then 0 pins over the limit. Not yet in a
-  full run; `signoff/pending` lists the miss.
-* Flat timing fails func at SS by 1.0 ps on one endpoint (`u_fetch/g_slice[1].select_chunk[0]` to
-  `u_slice1/u_parse/g_entry[0].data[98]`), where the new `BUFx4` at the slice pin takes 97.8 ps; port skew passes
-  in every session (57.0 ps at SS against 58.8). Best figure so far; -18.3 ps and 61.0 ps in `clean_signoff_1`.
+* Flat timing fails func at SS: setup -5.7 ps on 4 registers of slice 3's parser (`g_entry[0..3].data[68]`), all launched by
+  `u_fetch/g_slice[3].select_chunk[0]`, whose path passes the new `BUFx4` at the slice pin (119.0 ps); port skew
+  passes in every session (55.5 ps at SS against 58.8). The top's own timing reads that path at +10.2 ps through the slice's
+  timing model, whose input pin has one scalar setup constraint at one slew and load, while in the flat design the
+  top's `BUFx4` at the pin drives the slice's own input net. The top's ECO now has a step that times the flat
+  design in `sta` and swaps the top's cells on its paths under 10 ps to a faster Vt (`flow/dpe_top/eco_flat.tcl`,
+  `ef525f4`): on this run's routed top it made 58 swaps and took flat func SS from -5.7 ps (ECO extraction) to
+  +10.8 ps, all six sessions passing, the top's own setup +13.4 ps (run record `top_eco_flat_1`). Not yet in a full
+  run. Attempts before it: slice pins hung on the port window (`top_grt_7`), late registers fed earlier
+  (`1f7ad7a`), slew bound at slice inputs and a wider port window (`7efba27`, -1.0 ps in `clean_signoff_2`).
+* Slew, top: closed in `clean_signoff_3` (0 pins over, worst 0.3102 ns at SS), by the repeated last slew repair;
+  its loop ran all five rounds there (round 4 made 19 misses after round 3 left none) and now also stops once a
+  route leaves no pin over the limit (`ef525f4`, not yet in a full run). `signoff/pending` is empty.
+
+As of `clean_signoff_2` (the clean-checkout `make signoff` at `7efba27`): 2 pins over the slew limit (0.5291 ns),
+flat timing -1.0 ps on one endpoint; both now superseded by `clean_signoff_3`.
 
 As of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this history as `fcc85c3`):
 
@@ -148,7 +156,7 @@ As of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
 | `make slice-views`, `make top-views`, `make views` | the flow of each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, insertion delay), stage by stage |
 | `make handoff`, `make handoff-check` | the hand-off folders of both levels, and a fresh `sta` session for each level, mode and corner that reads one alone |
-| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min and 4 h 32 min from a clean checkout (`clean_signoff_1`, `clean_signoff_2`) |
+| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min, 4 h 32 min and 5 h 0 min from a clean checkout (`clean_signoff_1`, `clean_signoff_2`, `clean_signoff_3`) |
 | `make check-scan-slice`, `check-scan-top` | scan shift simulation through every chain of the routed netlists |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus: no control output unknown after reset |
 | `make check-flat-timing` | both levels' final netlists and SPEF in `sta`, every corner and mode, with the clock skew at the slice's port registers |
