@@ -483,3 +483,35 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - not run
      - not run
      - not run
+   * - clean_signoff_4 (slice)
+     - make signoff from a clean checkout of 25df10e: the slice's database as clean_signoff_3's; SIGNOFF PASS
+     - +8.1 (SS)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 3,921
+   * - clean_signoff_4 (top global route)
+     - last slew rounds stop once a route leaves no pin over (three rounds: 2, 7, 0 pins over after each route); the third route lost setup
+     - -51.2 (global route)
+     - -726
+     - +10.7 (FF)
+     - 0
+     - not run
+     - 9,865
+   * - clean_signoff_4 (top)
+     - the same run: detailed route (-59.5), ECO (+10.4; flat step 63 swaps), views; SIGNOFF PASS at both levels, every own check passes, flat timing passes all six sessions (+10.4 ps at SS)
+     - +10.4 (SS)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,865
+   * - clean_signoff_4 (trial)
+     - one more last slew round with setup repair, from that run's global-route database; exit rule with a setup floor (branch grt-last-setup-floor, not in main)
+     - +25.0 (global route)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - not run
+     - 9,865

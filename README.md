@@ -10,21 +10,19 @@ slice window is rebanked onto eight 64x64 two-port macros.
 
 ![dpe_top routed](runs/layout_top.png)
 
-The picture is the routed `dpe_top` of run `clean_signoff_1`: the four slices in a 2 x 2 array with their channels
+The picture is the routed `dpe_top` of run `clean_signoff_4`: the four slices in a 2 x 2 array with their channels
 kept free, the fetch (cyan) in the 18 um west strip and the western halves of the north and south strips, the
 collector (orange) in the east strip and the north-east, the intake (purple) in the south-east, the control unit
 (green) under the AXI4-Lite pins, and the three table macros (grey) in a column beside the eastern slices, with a
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: release 1.0 (`clean_signoff_1`) is signed off at both levels; the flow after it reaches SIGNOFF PASS at
-both levels but not yet flat timing.** The third clean-checkout `make signoff` (`clean_signoff_3`, commit
-`deddeca`, 5 h 0 min), whose global route repeats its last slew repair, gives the slice SIGNOFF PASS and the top
-every check of `signoff` passing (no pin over the slew limit, setup +10.2 ps at SS, hold +10.5 ps at FF); its step
-failed only because `signoff/pending` still listed the slew miss that this run closed. With that row removed,
-`signoff` on the same build gives the top SIGNOFF PASS (31 passed). Flat timing fails at SS by 5.7 ps on 4 endpoints; a step of the ECO that
-times the flat design (`ef525f4`) passes all six flat sessions in a trial on that build (`top_eco_flat_1`), and has
-not yet run in a full run (see Open items). The rest of this section describes release 1.0.
+**Status: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
+`make signoff` (`clean_signoff_4`, commit `25df10e`, 5 h 9 min) rebuilt both levels to GDS: the slice and the top
+give SIGNOFF PASS (top: setup +10.4 ps at SS, hold +10.9 ps at FF, no pin over the slew limit, clock slew 44.2 ps,
+port skew 29.9 ps, IR drop 1.886%), all 12 own checks pass, flat timing in all six sessions among them (func SS
++10.4 ps), and `signoff/pending` is empty. Release 1.0 (`clean_signoff_1`) stays the last release; no release run
+was made on this build. The paragraph below describes release 1.0.
 
 **Release 1.0: both levels pass `signoff`; the project's flat-timing check fails at SS.** One `make signoff` from a
 clean checkout of commit `ed54629` (in this history as `fcc85c3`), with an empty build folder, rebuilt both levels to GDS and ran `signoff` on each
@@ -42,23 +40,23 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2`; the same in `clean_signoff_1` |
-| Core clock, top | 850 MHz, routed | setup +11.8 ps (SS), +145.4 (TT), +213.9 (FF); hold +27.2 (SS), +25.0 (TT), +12.7 ps (FF); shift setup +549.7 ps (SS) | `clean_signoff_1` |
+| Core clock, top | 850 MHz, routed | setup +10.4 ps (SS), +155.1 (TT), +222.8 (FF); hold +22.0 (SS), +21.3 (TT), +10.9 ps (FF); shift setup +514.4 ps (SS) | `clean_signoff_4` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
-| Flat timing (own check) | no miss; port skew within 58.8 ps | func SS fails: setup -5.7 ps (4 endpoints), port skew 55.5 ps; func TT (setup +143.7, port skew 49.1 ps) and FF (+212.2, 46.7 ps) pass; shift passes at every corner; all six pass in the trial of the flat-timing ECO (+10.8 ps at SS) | `check-flat-timing` in `clean_signoff_3`; trial `top_eco_flat_1` |
+| Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +10.4 ps (SS), +144.8 (TT), +211.6 (FF), hold +24.5, +15.7, +4.5 ps; port skew 55.1, 49.1, 46.6 ps; shift passes at every corner | `check-flat-timing` in `clean_signoff_4` |
 | Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `clean_signoff_1` (both levels) |
 | Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `clean_signoff_1` reads 3 in the workload |
 | Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `clean_signoff_1` reads 12 |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `e9e5311` |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
 | Top size | about 16,000 cells | 26,141 logic cells without buffers and 12,197 flops, 65,456 cells in all at global route (storage added by the second review) | `clean_signoff_1` |
-| SLVT share | at most 25% of cells | slice 12.6%, top 7.9%, overall 11.0% (routed, `check-layout-top`) | `clean_signoff_1` |
+| SLVT share | at most 25% of cells | slice 12.6%, top 8.0%, overall 11.0% (routed, `check-layout-top`) | `clean_signoff_4` |
 | Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 25 chains of 484 or 485 and one of 85; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` in `clean_signoff_1` |
 | Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_record_2` |
-| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `clean_signoff_1` |
-| Clock slew | 60 ps | slice 50.2 ps at TT; top 37.8 ps at TT | `slice_record_2`, `clean_signoff_1` |
-| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `clean_signoff_1` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `clean_signoff_1` |
-| Power | | slice 53.6 mW; top 242.4 mW at the workload's activity, TT | `clean_signoff_1` |
+| Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `clean_signoff_1`, `clean_signoff_4` |
+| Clock slew | 60 ps | slice 50.2 ps at TT; top 44.2 ps at TT | `slice_record_2`, `clean_signoff_4` |
+| Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `clean_signoff_1`; the same in `clean_signoff_4` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels (no judged marker) | `clean_signoff_1`, `clean_signoff_4` |
+| Power | | slice 53.6 mW; top 242.4 mW at the workload's activity, TT | `clean_signoff_1`, `clean_signoff_4` |
 | Coverage | 90% of lines and branches | slice 98.0% / 98.0%, top 98.5% / 97.9% | `slice_record_2`, `clean_signoff_1` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
@@ -72,21 +70,26 @@ own bench.
 
 ## Open items
 
+As of `clean_signoff_4` (the clean-checkout `make signoff` at `25df10e`), no class of the closure is open: both
+levels give SIGNOFF PASS, every own check passes and `signoff/pending` is empty. Left open:
+
+* The global route's last slew rounds end once a route leaves no pin over the slew limit, and nothing checks setup
+  after that route: in `clean_signoff_4` the third round's route took setup at SS from +25.0 to -51.2 ps (the fetch's
+  select paths into slice 3), and the routed ECO closed it (-59.5 to +10.4 ps with Vt swaps). A setup floor in the
+  rounds' exit rule gave +25.0 ps in one more round on that database (trial in the run record); the change is on
+  branch `grt-last-setup-floor`, not in `main`, and has not run in a full flow.
+* Flat timing passes with the ECO's flat-timing step (63 swaps, -1.0 to +10.4 ps at SS); without it, the slice's
+  timing model reads paths into a slice 11 to 16 ps better than the flat design (`clean_signoff_3`), since each
+  slice input has one scalar setup constraint at one slew and load.
+
 By the classes of the closure, as of `clean_signoff_3` (the clean-checkout `make signoff` at `deddeca`):
 
-* Flat timing fails func at SS: setup -5.7 ps on 4 registers of slice 3's parser (`g_entry[0..3].data[68]`), all launched by
-  `u_fetch/g_slice[3].select_chunk[0]`, whose path passes the new `BUFx4` at the slice pin (119.0 ps); port skew
-  passes in every session (55.5 ps at SS against 58.8). The top's own timing reads that path at +10.2 ps through the slice's
-  timing model, whose input pin has one scalar setup constraint at one slew and load, while in the flat design the
-  top's `BUFx4` at the pin drives the slice's own input net. The top's ECO now has a step that times the flat
-  design in `sta` and swaps the top's cells on its paths under 10 ps to a faster Vt (`flow/dpe_top/eco_flat.tcl`,
-  `ef525f4`): on this run's routed top it made 58 swaps and took flat func SS from -5.7 ps (ECO extraction) to
-  +10.8 ps, all six sessions passing, the top's own setup +13.4 ps (run record `top_eco_flat_1`). Not yet in a full
-  run. Attempts before it: slice pins hung on the port window (`top_grt_7`), late registers fed earlier
-  (`1f7ad7a`), slew bound at slice inputs and a wider port window (`7efba27`, -1.0 ps in `clean_signoff_2`).
-* Slew, top: closed in `clean_signoff_3` (0 pins over, worst 0.3102 ns at SS), by the repeated last slew repair;
-  its loop ran all five rounds there (round 4 made 19 misses after round 3 left none) and now also stops once a
-  route leaves no pin over the limit (`ef525f4`, not yet in a full run). `signoff/pending` is empty.
+* Flat timing failed func at SS: setup -5.7 ps on 4 registers of slice 3's parser (`g_entry[0..3].data[68]`),
+  closed in `clean_signoff_4` by the ECO's flat-timing step (`ef525f4`; trial `top_eco_flat_1`). Attempts before it:
+  slice pins hung on the port window (`top_grt_7`), late registers fed earlier (`1f7ad7a`), slew bound at slice
+  inputs and a wider port window (`7efba27`, -1.0 ps in `clean_signoff_2`).
+* Slew, top: closed in `clean_signoff_3` (0 pins over, worst 0.3102 ns at SS) by the repeated last slew repair, and
+  again in `clean_signoff_4` (worst 0.3098 ns).
 
 As of `clean_signoff_2` (the clean-checkout `make signoff` at `7efba27`): 2 pins over the slew limit (0.5291 ns),
 flat timing -1.0 ps on one endpoint; both now superseded by `clean_signoff_3`.
@@ -156,7 +159,7 @@ As of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
 | `make slice-views`, `make top-views`, `make views` | the flow of each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, insertion delay), stage by stage |
 | `make handoff`, `make handoff-check` | the hand-off folders of both levels, and a fresh `sta` session for each level, mode and corner that reads one alone |
-| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min, 4 h 32 min and 5 h 0 min from a clean checkout (`clean_signoff_1`, `clean_signoff_2`, `clean_signoff_3`) |
+| `make signoff` | both levels to GDS, `signoff` on each, and every own check below; 4 h 29 min, 4 h 32 min, 5 h 0 min and 5 h 9 min from a clean checkout (`clean_signoff_1` to `clean_signoff_4`) |
 | `make check-scan-slice`, `check-scan-top` | scan shift simulation through every chain of the routed netlists |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus: no control output unknown after reset |
 | `make check-flat-timing` | both levels' final netlists and SPEF in `sta`, every corner and mode, with the clock skew at the slice's port registers |
