@@ -40,10 +40,13 @@ Clocks and resets
      - 425 MHz
      - control clock from the same divider as ``clk``, rising edges aligned, also the scan clock in mode ``shift``
 
-The two clocks are timed together as related clocks, with no offset between their rising edges at the pins. Skew that
-the chip adds between the two pins must stay small against the 35 ps setup and 8 ps hold uncertainty that the block is
-signed off with, so both should be taken from one point of the chip's tree. Every port budget is measured against the
-mean clock arrival at the block's registers, and the chip balances its tree against the insertion delay below.
+The two clocks are timed together as related clocks, with no offset between their rising edges at the pins. The
+registers of the strobe transfer and the control side's copy of the core reset are single-cycle paths between the two
+clocks, correct only while both pins see the same edge. The hand-off Liberty, written by ``write_timing_model``, holds
+no arc between those registers, so a chip timing run on the hand-off views cannot check them. Both clocks should be
+taken from one point of the chip's tree, and the chip checks these paths by flat timing with the hand-off netlist and
+SPEF of both levels and its own clock arrivals at the two pins. Every port budget is measured against the mean clock
+arrival at the block's registers, and the chip balances its tree against the insertion delay below.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -223,12 +226,13 @@ OCV derates, from ``make handoff-check`` on the database of ``clean_signoff_1``)
      - 231.5 / 266.2
      - 182.7 / 209.8
 
-``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and released
-through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. Each must stay low for
-at least two cycles of its own clock, with that clock running. The core leaves reset only on a strobe from the control
-domain, so a core reset that ends before the control reset lasts until the control reset ends. The port timing of both
-resets is given in the Rigaudon-DPE interface, section Resets at the ports, and what each reset does alone in the
-Rigaudon-DPE specification, section Resets.
+``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low, asserted asynchronously and
+released through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. ``rst_n``
+must stay low for at least 6 ``clk`` cycles, the core ports' quiet limit, and ``ctl_rst_n`` for at least two ``ctl_clk``
+cycles, each with its clock running. The core leaves reset only on a strobe from the control domain, so a core reset
+that ends before the control reset lasts until the control reset ends. The port timing of both resets is given in the
+Rigaudon-DPE interface, section Resets at the ports, and what each reset does alone in the Rigaudon-DPE specification,
+section Resets.
 
 A power-up sequence that works is this:
 
@@ -342,8 +346,10 @@ The chip must provide the following:
 
 * ``clk`` and ``ctl_clk`` from one divider with their rising edges aligned, taken from one point of its tree and balanced
   against the insertion delay in Clocks and resets
-* ``rst_n`` and ``ctl_rst_n`` low for at least two cycles of their own clock with that clock running, and memory and host
-  partners that are reset together with ``rst_n``
+* flat timing with the hand-off netlist and SPEF of both levels as the check of the paths between the two clocks (the
+  strobe-transfer registers and the control side's copy of the core reset) under the chip's own clock arrivals
+* ``rst_n`` low for at least 6 ``clk`` cycles, the core ports' quiet limit, and ``ctl_rst_n`` for at least two
+  ``ctl_clk`` cycles, with both clocks running, and memory and host partners that are reset together with ``rst_n``
 * ``scan_en`` low and ``scan_in`` static in functional mode
 * bumps on the M9 straps as in Power, or a feed at least as good
 * port timing within the budgets below, with drivers and loads no weaker than the ones modelled
@@ -439,10 +445,10 @@ cycles:
      - 4 to 60
      - cases, errors, resets, resources and AXI4-Lite
 
-A page made mostly of literals waits a memory round trip for every beat in each slice, so it takes 98 to 237 cycles at a
-latency of 6 cycles (Rigaudon-DPE specification, section Sizing parameter and throughput) and longer behind a slower
-memory. The workload's throughput was measured at 6 to 14 cycles, and a slower memory lowers it for every page that is
-not made of long matches.
+A page made mostly of literals waits a memory round trip for every beat in each slice, so a page of incompressible
+sub-blocks takes 245 cycles per slice at a latency of 6 cycles (Rigaudon-DPE specification, section Sizing parameter and
+throughput) and longer behind a slower memory. The workload's throughput was measured at 6 to 14 cycles, and a slower
+memory lowers it for every page that is not made of long matches.
 
 
 Hand-off

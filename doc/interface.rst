@@ -390,11 +390,12 @@ looked up:
 
 ``hreq_ready`` is registered. It is high in a cycle only if, after the cycle before, the engine's read queue holds at
 most one read not yet looked up, and a slot (never used or retired), a frame and a waiting-read entry are free for each
-read in the queue and one more. It is low while ``CTRL`` bit 0 is clear and while the core is in reset. A lookup can
-also wait for a few cycles, while a merged hit waits for its slice's merged-line port, while two retry or error answers
-wait for ``hrsp_ready``, or while the waiting-read table is busy, and ``hreq_ready`` then falls once the queue is full.
-With the engine idle, enabled and out of reset, and with frames in the free list, it is high. An accepted read is never
-refused or dropped.
+read in the queue and one more. The entry table holds 256 later waiting reads, and the re-issue register takes the
+oldest of them at once and holds it until its line has completed, so 257 fit. It is low while ``CTRL`` bit 0 is clear
+and while the core is in reset. A lookup can also wait for a few cycles, while a merged hit waits for its slice's
+merged-line port, while two retry or error answers wait for ``hrsp_ready``, or while the waiting-read table is busy, and
+``hreq_ready`` then falls once the queue is full. With the engine idle, enabled and out of reset, and with frames in the
+free list, it is high. An accepted read is never refused or dropped.
 
 
 Compressed-page requests and read data
@@ -409,9 +410,12 @@ The engine keeps to these rules:
 
 * Every request asks for one beat, and the engine has at most one request outstanding for each half of each slice,
   which is at most one per sub-block and eight in all.
-* When all four slices are free, the first request for a page is for the sub-block that holds the faulting line. A
-  slice that is still decoding an earlier page takes up the new page only when it has finished, so the requests of two
-  pages can interleave, and the order is otherwise free.
+* Each slice ranks its requests by its own page: the half that holds the faulting line before the other half, and
+  within a half the faulting line's slice first and then the slices after it in cyclic order (for a faulting line in
+  slice 2: slices 2, 3, 0, 1). Requests waiting together are sent in rank order, and of two with equal ranks, from
+  slices on different pages, the one of the lower-numbered slice goes first. When all four slices are free, the first
+  request for a page is therefore for the sub-block that holds the faulting line. A slice that is still decoding an
+  earlier page takes up the new page only when it has finished, so the requests of two pages can interleave.
 * Within a sub-block, beats are asked for in order, and never past the beat that came back with ``cpg_rd_last``.
 * The engine asks only for beats that it has buffer space for, and so ``cpg_rd_ready`` is high whenever the core is out
   of reset. Memory must not send a beat that was not asked for.
@@ -508,28 +512,32 @@ Access rules:
   been accepted, and the next read only after the previous read data has been accepted. A read and a write in flight
   together are handled in either order.
 * Responses are OKAY (0b00), SLVERR (0b10) and DECERR (0b11). Read data is zero with SLVERR and DECERR.
-* An access to a core-side register is answered one ``ctl_clk`` cycle later than an access to ``ID`` or ``STATUS``,
-  because it goes through the strobe transfer.
+* Reads of ``STATUS``, and, while the core is out of reset, reads of ``CTRL``, ``FREE_PUSH``, ``PAGES``, ``ERRORS`` and
+  ``RETRIES``, writes of ``CTRL`` with ``axil_wstrb[0]`` set and writes of ``FREE_PUSH`` with all four strobes, are
+  answered one ``ctl_clk`` cycle later than every other access, because they go through the strobe transfer.
 * An offset that is not in the table, an unaligned one included, answers DECERR and has no effect.
 * A write to a read-only register answers OKAY and has no effect. A read of ``FREE_PUSH`` answers OKAY with zero data.
 * ``FREE_PUSH`` needs all four byte strobes. A partial write answers SLVERR and is ignored. A push answered OKAY has entered
   the free list, and one answered SLVERR has not. The list holds 256 frames, and a push to a full list answers SLVERR.
   A pushed frame reaches the list through a one-entry register, because a pop in the same cycle takes the table first,
   so it may be counted in ``STATUS`` and handed out a few cycles after the OKAY.
-* ``CTRL`` takes byte 0 when ``axil_wstrb[0]`` is set, and otherwise answers OKAY with no effect.
+* ``CTRL`` takes byte 0 when ``axil_wstrb[0]`` is set, and otherwise answers OKAY with no effect. No read is accepted
+  once the response to a ``CTRL`` write that clears bit 0 is valid.
 * While the core is in reset, release cycles included, every access to a core-side register answers SLVERR and has no
   effect. ``ID`` and ``STATUS`` answer OKAY, and ``STATUS`` then reads 0x00000001. ``STATUS`` bit 0 is the signal that
   decides this, so an access accepted once it reads 0 takes effect.
-* ``STATUS`` and the counters reach the control side through the strobe transfer and lag the core by a few ``ctl_clk``
-  cycles. A testbench compares them after the engine has been idle for at least that long.
+* ``STATUS`` and the counters reach the control side through the strobe transfer and lag the core by up to 3
+  ``ctl_clk`` cycles, counted from the cycle of a transfer at the ports to the cycle in which the read data is valid. A
+  testbench compares them after the engine has been idle for at least that long.
 
 
 Resets at the ports
 -------------------
 
 Each reset input is synchronized in its own domain. What each reset does inside the engine is given in the
-specification, section Resets. The port timing is below, in ``clk`` cycles counted from the edge at which the input
-changes. The engine's own figures come from its RTL, and the limits are the ones that the testbench enforces.
+specification, section Resets. The port timing is below, in ``clk`` cycles counted from the first ``clk`` edge that
+samples the new level. The engine's own figures come from its RTL, and the limits are the ones that the testbench
+enforces.
 
 .. list-table::
    :header-rows: 1
@@ -539,24 +547,26 @@ changes. The engine's own figures come from its RTL, and the limits are the ones
      - Engine
      - Limit
    * - ``rst_n`` falls, core ports quiet
-     - 4
+     - 3
      - 6
    * - ``rst_n`` rises alone, ``cpg_rd_ready`` high
-     - 4 or 5
+     - 3 or 4
      - 16
    * - ``rst_n`` and ``ctl_rst_n`` rise together, ``cpg_rd_ready`` high
-     - about 10
+     - 8 or 9
      - 16
    * - ``ctl_rst_n`` falls, AXI4-Lite ports quiet
-     - 5 or 6
+     - 4 or 5
      - 10
    * - ``ctl_rst_n`` rises, AXI4-Lite readies can rise
-     - 5 or 6
+     - 4 or 5
      -
 
-The core reset ends on a strobe, and the strobe starts only once the control domain is out of reset, so a core reset
-that ends during a control reset, or together with it, lasts until the control domain has left reset. At the ports the
-rules are these:
+The core reset ends on a strobe, and the strobe stops a few cycles after ``ctl_rst_n`` falls and starts again only once
+the control domain is out of reset. A core reset whose ``rst_n`` rises up to 3 cycles after ``ctl_rst_n`` falls, counted
+as in the table, therefore ends without waiting for the control reset, and one whose ``rst_n`` rises 4 to 6 cycles after
+it may or may not, depending on the phase of the strobe. A core reset whose ``rst_n`` rises later, or together with
+``ctl_rst_n``, lasts until the control domain has left reset. At the ports the rules are these:
 
 * While the core is in reset, release cycles included, ``hreq_ready``, ``cpg_rd_ready``, ``cpg_req_valid``,
   ``hrsp_valid`` and ``fw_valid`` are low. A response, frame write or request that was being offered when the reset
@@ -617,8 +627,9 @@ Reads of one line
      - ``workload``, ``cases``, ``ctl_reset``
    * - Two merged hits to one slice, on the same line or on different lines
      - Both get their line. A slice takes one merged-line read at a time, so the second lookup waits until the collector
-       has taken the first one's line into the response register, and every read accepted after it waits too. Only a
-       hit that finds its slice free is held to the merged-hit bound.
+       has taken the first one's line into the response register, and every read accepted after it waits too. The
+       merged-hit bound leaves out a hit that finds its slice busy and a read accepted while an earlier merged-line
+       read waits for its slice's ``hit_`` port.
      - ``race``, ``workload``, ``backpressure``, ``resources``
    * - A merged hit found by the lookup and a read issued again from the entry table, for one slice in the same cycle
      - The lookup's merged-line read goes to the slice, and the other waits for the slice.
@@ -654,7 +665,9 @@ Reads of one page and slot
      - ``backpressure``
    * - A read looked up in the cycle in which its slot's retire is decided
      - It is compared as retired and gets a retry, which is not counted against the slot. That cycle is not visible at
-       the ports, so a read near it gets either the line or a retry (order free), and never data of another page.
+       the ports, so a read near it gets either the line or a retry (order free), and never data of another page. A read
+       accepted 8 or more cycles after both the page's last frame write and its slot's last counted response is
+       answered with a retry.
      - none reaches the cycle itself. ``backpressure`` offers reads every 14 cycles across a retire, and the Murphi
        model of the intake pipeline covers the cycle
    * - A read accepted while its slot is busy and looked up after the slot has retired
@@ -686,9 +699,10 @@ Lines and responses in the collector and the slices
      - ``drain``, ``workload``
    * - Lines and answers that want the response register in the same cycle
      - The register takes, in this order, a held decode line that owes a response, a decode line whose third chunk was
-       just taken, a merged line, the answer queue, and a decode line that is slower to finish. Merged lines of several
-       slices leave in the order in which their reads were sent to the slices, and reads sent in one cycle in slice
-       order. The others wait in their buffers.
+       just taken, a merged line, the answer queue, and a decode line that is slower to finish. Among complete merged
+       lines, the response register takes the one whose read was sent first, and of reads sent in one cycle the one in
+       the lower-numbered slice. A merged line whose chunks are still on their way can be overtaken. The others wait in
+       their buffers.
      - ``backpressure``, ``resources``, ``workload``
    * - A merged-line read into a slice whose decode line has had its last byte written, or whose error line has
        started to leave
@@ -730,7 +744,8 @@ Free list and registers
        or refused (order free), and its response says which.
      - none reaches it
    * - A free-list push in flight when the control domain is reset
-     - No response is given. The push may or may not have entered the list, and ``STATUS`` shows the count.
+     - No response is given. A push offered when ``ctl_rst_n`` falls, taken or not, may or may not enter the list, and
+       ``STATUS`` shows the count.
      - none reaches it. ``ctl_reset`` resets the control domain with a ``STATUS`` read in flight, which gets no
        response
    * - An AXI4-Lite read and write of the same register in flight together

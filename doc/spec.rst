@@ -88,6 +88,7 @@ Each sub-block is compressed on its own in the LZ4 block format and decodes to e
 byte, the literal-length extension bytes, the literal bytes, a 16-bit little-endian offset and the match-length extension
 bytes. The token's high nibble is the literal count and its low nibble the match length minus 4. A nibble of 15 means that
 extension bytes follow, each adding its value, until one below 255. The last sequence of a sub-block has literals only.
+A sub-block whose last match reaches byte 512, with no literals after it, decodes normally.
 
 An incompressible sub-block is stored as a single literal run of 1 + 2 + 512 = 515 bytes (token, two extension bytes and
 the literals), so a compressed sub-block takes at most 9 beats of 64 bytes. Memory returns the beats of a sub-block in
@@ -118,9 +119,10 @@ then goes on with its next sub-block.
    * - memory read error on beat ``b`` of the sub-block (``cpg_rd_err``)
      - as if the input ended at input byte 64 x ``b``
 
-A read error on a beat that the decode does not reach is therefore no error. Reaching byte 512 ends the decode, and the
-input after it is ignored. A match that reaches before the sub-block start is always an error and writes nothing, so no
-byte of an earlier sub-block can reach the output.
+A run or match that would end past byte 511 fails at its first byte, also when the input ends inside it. A read error on
+a beat that the decode does not reach is therefore no error. Reaching byte 512 ends the decode, and the input after it
+is ignored. A match that reaches before the sub-block start is always an error and writes nothing, so no byte of an
+earlier sub-block can reach the output.
 
 Every line of an errored sub-block is still written to the frame, with ``fw_err`` set on the error lines, and the frame
 belongs to the expander after its last write like any other. A chunk leaves the slice as soon as its bytes are written,
@@ -153,9 +155,11 @@ keeps every byte in lane (position mod ``MATCH_BYTES``), so the parameter must b
 accepted value. Trial synthesis at 8 gave about 13,500 slice cells, farther from the plan than the figure at 16, so 16 was
 kept. The slice streams are 128 bits wide at either setting.
 
-A slice writes its 1,024 bytes of a page at ``MATCH_BYTES`` per cycle, so a page of long matches decodes in
+A slice writes its 1,024 bytes of a page at ``MATCH_BYTES`` per cycle, so a long-match page decodes in
 4096 / (4 x ``MATCH_BYTES``) cycles, which is 4096 / 64 = 64 cycles at 16. The four slices together then deliver 64 bytes
-per cycle, one line per cycle to the frame-write channel, or 64 B x 850 MHz = 54.4 GB/s.
+per cycle, one line per cycle to the frame-write channel, or 64 B x 850 MHz = 54.4 GB/s. A long-match page has, in each
+sub-block, at most 30 literals before one match that runs to its final literals, as a standard encoder writes a zero
+page or a repeated pattern of period up to 30.
 
 This rate needs two things. The copy engine builds each 16-byte output word from up to two consecutive sequences (the
 tail of one and the literals and match head of the next), because every LZ4 sub-block ends with a short literal run. A
@@ -165,8 +169,9 @@ ends, which is why both halves are requested at page start (see Fetch and dispat
 
 Other pages decode more slowly, and that is accepted. The parser handles one sequence per cycle when the sequence fits
 its 32-byte window without extension bytes, and each extension byte costs a cycle. The fetch keeps one beat outstanding
-per half, so a page made mostly of literals runs at one beat per memory round trip in each slice, which is 98 to 237
-cycles per page with a memory latency of 6 cycles.
+per half, so a page made mostly of literals runs at one beat per memory round trip in each slice. With a memory latency
+of 6 cycles, a page of incompressible sub-blocks takes 245 cycles from each slice's first window write of the page to
+its last, both included.
 
 
 Memories
@@ -314,11 +319,11 @@ A read linked in any earlier cycle is in the head register when the fourth chunk
 from the completing line. For example, with the third chunk of line 34 taken in cycle 100 and the fourth in cycle 113,
 a first waiting read looked up in cycle 105 goes into the head register and is answered from line 34, not re-issued.
 
-When a line completes, its first waiting read (on the faulting line, the faulting read) takes the response made from
-the completing line. Every other read that waited on the line is re-issued later as a merged-line read, or as an error
-answer if the line failed. The entry table is one queue of later waiting reads in arrival order. The re-issue takes the
-read at its head as soon as that read's line has completed, so a read whose line completes late holds up the reads
-queued behind it, but never past the completion of its own line.
+When a line completes, its first waiting read (on the faulting line, the faulting read) takes the response made from the
+completing line. Every other read that waited on the line is re-issued later as a merged-line read, or as an error
+answer if the line failed. The entry table is one queue in arrival order. The entry table holds 256 later waiting reads,
+and the re-issue register takes the oldest of them at once and holds it until its line has completed, so 257 fit. A read
+whose line completes late therefore holds up the reads queued behind it, but never past the completion of its own line.
 
 Merged-line reads go to the slice's ``hit_`` port, which carries at most one outstanding read per slice until the
 collector has taken the fourth merged chunk. A lookup that finds its slice's port busy waits, and it goes ahead of a
@@ -564,11 +569,13 @@ buffers, one per half. At page start both halves ask for their first beat, and a
 buffer has been sent to the slice, until the beat that came back marked last. Every request asks for one beat, so a
 request never leaves without buffer space for its beat, and the engine is always ready for read data.
 
-Requests waiting together are sent in this order: the faulting sub-block, the other slices on the same half in slice
-order after the faulting one, and then the other half. The first beats come back one per cycle on the single read
-channel, so the slices start in different cycles and on a uniform page their lines complete in different cycles. A beat
-goes into the buffer that its ``cpg_rd_sub`` names, and ``cpg_rd_slot`` is not used, since each buffer has at most one
-beat outstanding. Each accepted beat is first registered beside the west pins, behind a clock gate of its own, and
+Each slice ranks its requests by its own page: the half that holds the faulting line before the other half, and within a
+half the faulting line's slice first and then the slices after it in cyclic order (for a faulting line in slice 2:
+slices 2, 3, 0, 1). Requests waiting together are sent in rank order, and of two with equal ranks, from slices on
+different pages, the one of the lower-numbered slice goes first. The first beats come back one per cycle on the single
+read channel, so the slices start in different cycles and on a uniform page their lines complete in different cycles. A
+beat goes into the buffer that its ``cpg_rd_sub`` names, and ``cpg_rd_slot`` is not used, since each buffer has at most
+one beat outstanding. Each accepted beat is first registered beside the west pins, behind a clock gate of its own, and
 reaches its buffer a cycle later. Loaded straight from the pins, each data bit had to reach eight buffers along the west
 strip in what the port's input delay left of the cycle.
 
@@ -588,9 +595,10 @@ is how two lines completing together are spread over successive cycles.
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
 decode line whose third chunk was just taken and owes one, a merged line, the answer queue, and a decode line that is
-slower to finish. Merged lines of several slices leave in the order in which the intake sent their reads, which the
-collector keeps as a 4 x 4 age matrix set by ``hit_valid``. Reads are accepted one per cycle, so a merged line then waits
-for the response register only behind lines of reads accepted before it, whose bounds end earlier.
+slower to finish. Among complete merged lines, the response register takes the one whose read was sent first, which the
+collector keeps as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are still on their way can be
+overtaken. Reads are accepted one per cycle, so a merged line then waits for the response register only behind lines of
+reads accepted before it, whose bounds end earlier.
 
 The response register's clock gate opens whenever the register is free and picked, also for a streamed line whose
 fourth chunk has not arrived in that cycle; the register then takes data that has no meaning, and ``hrsp_valid`` stays
@@ -644,7 +652,8 @@ The margin does not cover a wait for the slice's ``hit_`` port. A merged-line re
 cycles, and a second read to the same slice needs eight more cycles of the slice's output stream, so it takes 14 to 18
 cycles. That is window contention, which the bound leaves out, so the measurement leaves out a hit that finds another
 merged-line read to its slice accepted and still unanswered, including a read accepted less than 3 cycles after its
-line completed and a waiting read that is re-issued.
+line completed and a waiting read that is re-issued. It also leaves out a read accepted while an earlier merged-line
+read waits for its slice's ``hit_`` port, whatever the read's own slice, because the lookup is in order.
 
 With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) meets both bounds at
 every seed but one. Seed 29 measures a merged hit of 13 cycles: its merged line waited two cycles behind a decode line in
@@ -661,11 +670,12 @@ The top-level testbench prints each figure once per run, as the worst case seen 
      - Measured as
    * - ``FIGURE merged_hit_cycles N``
      - from the cycle in which the read is accepted to the cycle in which its response is valid, over merged hits on
-       lines completed at least 3 cycles before, that see ``hrsp_ready`` high from their acceptance on and find no other
-       merged-line read to their slice accepted and still unanswered. Every read counts as a merged-line read except a
-       retry, a read of an error line and the first waiting read of a line (on the faulting line, the faulting read). The
-       first waiting read is the first read of the line accepted before the cycle in which the line's last byte is
-       written.
+       lines completed at least 3 cycles before, that see ``hrsp_ready`` and ``fw_ready`` high from their acceptance on
+       and find no other merged-line read to their slice accepted and still unanswered, leaving out a read accepted
+       while an earlier merged-line read waits for its slice's ``hit_`` port. Every read counts as a merged-line read
+       except a retry, a read of an error line and the first waiting read of a line (on the faulting line, the faulting
+       read). The first waiting read is the first read of the line accepted before the cycle in which the line's last
+       byte is written.
    * - ``FIGURE line_drain_cycles N``
      - from the cycle in which the slice writes the line's last byte into its window to the cycle in which the response is
        valid, over the first answered read of each line, accepted at least 8 cycles before that byte, with ``hrsp_ready``
@@ -676,12 +686,13 @@ The top-level testbench prints each figure once per run, as the worst case seen 
    * - ``FIGURE literal_page_decode_cycles N``
      - as page decode, over a literal-heavy page
 
-The page-decode test pages are a zero page and a repeated-pattern page, as a standard LZ4 block encoder writes them, with
-the final five literals of each sub-block. The testbench does not reach inside the design. Instead, the simulation model
-of the window macro reports every write (instance path, row and bit mask) to the testbench at the write clock edge, and
-the testbench derives from these events the cycle in which each line's last byte is written and each slice's first and
-last write of a page. The instance path names the slice as ``u_slice<N>`` and the bank as ``g_bank[<b>]``, so
-``dpe_window`` names its bank generate block ``g_bank`` and the ``dpe_wbank`` instance in it ``u_bank``.
+The page-decode test pages are a zero page and a repeated-pattern page of period 16, as a standard LZ4 block encoder
+writes them, with the final five literals of each sub-block. The testbench does not reach inside the design. Instead,
+the simulation model of the window macro reports every write (instance path, row and bit mask) to the testbench at the
+write clock edge, and the testbench derives from these events the cycle in which each line's last byte is written and
+each slice's first and last write of a page. The instance path names the slice as ``u_slice<N>`` and the bank as
+``g_bank[<b>]``, so ``dpe_window`` names its bank generate block ``g_bank`` and the ``dpe_wbank`` instance in it
+``u_bank``.
 
 The literal-heavy page is the ``text`` test case, English-like words as a standard LZ4 block encoder writes them. About
 65% of its bytes are literals, its matches are 4 to 10 bytes long, and the page takes 59 beats. Each slice waits a memory
@@ -730,9 +741,10 @@ clocks come from one divider with aligned edges.
 Resets
 ------
 
-Each domain has its own active-low reset input, ``rst_n`` for the core and ``ctl_rst_n`` for control. Each is synchronized
-in its own domain by ``dpe_sync`` (two plain D flops) and used synchronously, so there is no asynchronous set or reset
-anywhere and every flop can be replaced by a scan flop. The input must stay low for at least two cycles of its clock.
+Each domain has its own active-low reset input, ``rst_n`` for the core and ``ctl_rst_n`` for control. Each is
+synchronized in its own domain by ``dpe_sync`` (two plain D flops) and used synchronously, so there is no asynchronous
+set or reset anywhere and every flop can be replaced by a scan flop. ``rst_n`` must stay low for at least 6 ``clk``
+cycles, the core ports' quiet limit, and ``ctl_rst_n`` for at least two ``ctl_clk`` cycles.
 
 The core reset is asserted as soon as the synchronized ``rst_n`` is low, and it is released on the first strobe after the
 synchronized ``rst_n`` is high. The AXI4-Lite side keeps its own copy of the core reset, which is asserted at once and
@@ -821,10 +833,11 @@ dropped under back-pressure on any port.
 * ``cpg_rd_ready`` is high whenever the core is out of reset, because beats are requested only into free buffers.
 * ``hreq_ready`` falls when a resource runs out, by the rule in Merge protocol.
 
-Three resources can run out. There are 4 slots, the free list holds up to 256 frames and the entry table holds 256
-waiting reads. The head table has a word for every line, so it never runs out. An accepted read is never refused or
-dropped. The engine never returns frames to the free list, so software must keep it filled (``STATUS`` gives the count),
-and after a core reset no read is taken until a frame has been pushed.
+Three resources can run out. There are 4 slots, the free list holds up to 256 frames, and the entry table and the
+re-issue register together hold 257 later waiting reads (see Intake). The head table has a word for every line, so it
+never runs out. An accepted read is never refused or dropped. The engine never returns frames to the free list, so
+software must keep it filled (``STATUS`` gives the count), and after a core reset no read is taken until a frame has
+been pushed.
 
 
 Floorplan
