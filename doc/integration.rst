@@ -230,7 +230,7 @@ OCV derates, from ``make handoff-check`` on the database of ``clean_signoff_1``)
 released through a two-flop synchronizer in their own domain, so they need no timing relation to the clocks. ``rst_n``
 must stay low for at least 6 ``clk`` cycles, the core ports' quiet limit, and ``ctl_rst_n`` for at least two ``ctl_clk``
 cycles, each with its clock running. The core leaves reset only on a strobe from the control domain, so a core reset
-that ends before the control reset lasts until the control reset ends. The port timing of both resets is given in the
+that ends during the control domain's synchronized reset lasts until that reset ends. The port timing of both resets is given in the
 Rigaudon-DPE interface, section Resets at the ports, and what each reset does alone in the Rigaudon-DPE specification,
 section Resets.
 

@@ -749,7 +749,7 @@ cycles, the core ports' quiet limit, and ``ctl_rst_n`` for at least two ``ctl_cl
 The core reset is asserted as soon as the synchronized ``rst_n`` is low, and it is released on the first strobe after the
 synchronized ``rst_n`` is high. The AXI4-Lite side keeps its own copy of the core reset, which is asserted at once and
 released on the next strobe after that, so the control side never sees the core out of reset before it is. The strobe
-stops while the control domain is in reset, so a core reset cannot end during a control reset and ends on the first
+stops while the control domain's synchronized reset is low, so a core reset cannot end during it and ends on the first
 strobe after it. The port timing that follows is given in the Rigaudon-DPE interface, section Resets at the ports.
 
 While the logic behind a port is in reset, release cycles included, the port accepts and offers nothing. For the core
