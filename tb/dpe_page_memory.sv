@@ -38,6 +38,7 @@ module dpe_page_memory
   bit stalls = 0;
   bit hold = 0;
   int extra_delay [longint];            // by page * 8 + sub-block, added to the first beat's request
+  int beat_latency [longint];           // by (page * 8 + sub-block) * 16 + beat, replaces the latency of its request
   bit judging = 0;
 
   request_t queue [$];
@@ -98,6 +99,9 @@ module dpe_page_memory
           delay = latency_min + ((latency_max > latency_min) ? int'(stall.next() % (latency_max - latency_min + 1)) : 0);
           if (extra_delay.exists(key) && cpg_req_beat == 0) begin
             delay += extra_delay[key];
+          end
+          if (beat_latency.exists(key * 16 + cpg_req_beat)) begin
+            delay = beat_latency[key * 16 + cpg_req_beat];
           end
           r.page = cpg_req_page;
           r.slot = cpg_req_slot;

@@ -218,6 +218,8 @@ module dpe_tb;
     longint accepted;
     bit must_retry;
     bit hit;
+    bit line_ready;
+    bit behind_port;
     int slice;
   } read_t;
 
@@ -232,6 +234,7 @@ module dpe_tb;
     logic [63:0] lines;
     int count;
     bit answered [64];
+    int fetched [8];
   } alloc_t;
 
   bit judging = 0;
@@ -264,6 +267,7 @@ module dpe_tb;
   bit fw_stalls = 0;
   int fw_budget = -1;
   longint last_hrsp_low = 0;
+  longint last_fw_low = 0;
 
   // Reads that can hold a slice's hit_ port
   logic [63:0] waited_lines [longint];
@@ -396,10 +400,14 @@ module dpe_tb;
         r.slice = slice_of(presented.line);
         done = line_done(presented.page, presented.line);
         r.hit = done >= 0 && done <= now() - 3;
-        if (r.hit) begin
+        r.line_ready = done >= 0 && done <= now();
+        r.behind_port = 0;
+        if (r.line_ready) begin
           foreach (outstanding[t]) begin
             if (outstanding[t].slice == r.slice) begin
               rivals[r.id].push_back(outstanding[t]);
+            end else if (waits_for_port(outstanding[t])) begin
+              r.behind_port = 1;
             end
           end
         end
@@ -445,6 +453,20 @@ module dpe_tb;
     return !(answered_retry.exists(r.id) && answered_retry[r.id]);
   endfunction
 
+  // Lookups go in order, so a read accepted while an earlier merged hit waits for its slice's hit_ port waits too.
+  // Seen from the ports, that earlier read found a merged-line read to its slice unanswered, and it still is.
+  function automatic bit waits_for_port(input read_t r);
+    if (!r.line_ready || !rivals.exists(r.id)) begin
+      return 0;
+    end
+    foreach (rivals[r.id][i]) begin
+      if (!answered_at.exists(rivals[r.id][i].id) && merged_line_read(rivals[r.id][i])) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Host responses
   task automatic check_response();
     read_t r;
@@ -466,8 +488,8 @@ module dpe_tb;
     p = pages[r.page];
 
     // Merged-line reads of the slice unanswered at acceptance
-    contended = 0;
-    if (r.hit && rivals.exists(r.id)) begin
+    contended = r.behind_port;
+    if (rivals.exists(r.id)) begin
       foreach (rivals[r.id][i]) begin
         if (!(answered_at.exists(rivals[r.id][i].id) && answered_at[rivals[r.id][i].id] <= r.accepted) && merged_line_read(rivals[r.id][i])) begin
           contended = 1;
@@ -492,18 +514,18 @@ module dpe_tb;
     end
     if (p.line_err[r.line]) begin
       if (!hrsp_err) begin
-        fail($sformatf("read of page %s line %0d (tag %h) expected hrsp_err, got data", hex_page(r.page), r.line, hrsp_tag));
+        fail($sformatf("read of page %s (%s) line %0d (tag %h) expected hrsp_err, got data", hex_page(r.page), p.name, r.line, hrsp_tag));
       end
       return;
     end
     if (hrsp_err) begin
-      fail($sformatf("read of page %s line %0d (tag %h) got hrsp_err, expected data", hex_page(r.page), r.line, hrsp_tag));
+      fail($sformatf("read of page %s (%s) line %0d (tag %h) got hrsp_err, expected data", hex_page(r.page), p.name, r.line, hrsp_tag));
       return;
     end
     if (hrsp_data != p.line_bits(r.line)) begin
       for (int i = 0; i < 64; i++) begin
         if (hrsp_data[8 * i +: 8] != p.data[64 * r.line + i]) begin
-          fail($sformatf("read of page %s line %0d (tag %h, accepted cycle %0d): byte %0d is %h, expected %h", hex_page(r.page), r.line, hrsp_tag, r.accepted, i, hrsp_data[8 * i +: 8], p.data[64 * r.line + i]));
+          fail($sformatf("read of page %s (%s) line %0d (tag %h, accepted cycle %0d): byte %0d is %h, expected %h", hex_page(r.page), p.name, r.line, hrsp_tag, r.accepted, i, hrsp_data[8 * i +: 8], p.data[64 * r.line + i]));
           break;
         end
       end
@@ -537,7 +559,7 @@ module dpe_tb;
       hits_seen++;
       hits_contended += contended;
     end
-    if (r.hit && !contended && last_hrsp_low < r.accepted) begin
+    if (r.hit && !contended && last_hrsp_low < r.accepted && last_fw_low < r.accepted) begin
       hits_measured++;
       latency = int'(now() - r.accepted);
       if (latency > info_merged) begin
@@ -548,7 +570,7 @@ module dpe_tb;
           fig_merged = latency;
         end
         if (latency > MERGED_BOUND) begin
-          fail($sformatf("merged hit on page %s line %0d took %0d cycles (accepted cycle %0d), bound %0d", hex_page(r.page), r.line, latency, r.accepted, MERGED_BOUND));
+          fail($sformatf("merged hit on page %s (%s) line %0d took %0d cycles (accepted cycle %0d), bound %0d", hex_page(r.page), p.name, r.line, latency, r.accepted, MERGED_BOUND));
         end
       end
     end
@@ -624,14 +646,14 @@ module dpe_tb;
 
     if (p.line_err[fw_line]) begin
       if (!fw_err) begin
-        fail($sformatf("frame write of page %s line %0d expected fw_err", hex_page(page), fw_line));
+        fail($sformatf("frame write of page %s (%s) line %0d expected fw_err", hex_page(page), p.name, fw_line));
       end
     end else if (fw_err) begin
-      fail($sformatf("frame write of page %s line %0d has fw_err, expected data", hex_page(page), fw_line));
+      fail($sformatf("frame write of page %s (%s) line %0d has fw_err, expected data", hex_page(page), p.name, fw_line));
     end else if (fw_data != p.line_bits(fw_line)) begin
       for (int i = 0; i < 64; i++) begin
         if (fw_data[8 * i +: 8] != p.data[64 * fw_line + i]) begin
-          fail($sformatf("frame write of page %s line %0d: byte %0d is %h, expected %h", hex_page(page), fw_line, i, fw_data[8 * i +: 8], p.data[64 * fw_line + i]));
+          fail($sformatf("frame write of page %s (%s) line %0d: byte %0d is %h, expected %h", hex_page(page), p.name, fw_line, i, fw_data[8 * i +: 8], p.data[64 * fw_line + i]));
           break;
         end
       end
@@ -715,6 +737,9 @@ module dpe_tb;
         fw_budget--;
       end
     end
+    if (!fw_ready) begin
+      last_fw_low = now();
+    end
     fw_ready <= fw_budget != 0 && !(fw_stalls && sink_stall.chance(35));
   end
 
@@ -755,11 +780,60 @@ module dpe_tb;
     foreach (n.answered[l]) begin
       n.answered[l] = 0;
     end
+    foreach (n.fetched[b]) begin
+      n.fetched[b] = 0;
+    end
     allocs.push_back(n);
     slot_alloc[slot] = allocs.size() - 1;
     page_alloc[page] = allocs.size() - 1;
     dpe_probe::clear_slot(slot);
   endtask
+
+  function automatic bit fetch_complete(input int a);
+    page_image p = pages[allocs[a].page];
+    for (int s = 0; s < 8; s++) begin
+      if (allocs[a].fetched[s] < p.beats(s)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Beats of a sub-block are asked for in order from beat 0 and never past its last, under the page and slot of
+  // the read that needs them. A slot may retire and take a new page while beats of its old page are still owed,
+  // so a request for a page whose fetch in that slot is unfinished continues that fetch.
+  task automatic note_request(input longint page, input int slot, input int sub, input int beat, input int count);
+    int a;
+    if (!pages.exists(page)) begin
+      return;
+    end
+    if (page_alloc.exists(page) && allocs[page_alloc[page]].slot == slot && !fetch_complete(page_alloc[page])) begin
+      a = page_alloc[page];
+    end else begin
+      note_fetch(page, slot);
+      a = slot_alloc[slot];
+    end
+    if (beat != allocs[a].fetched[sub]) begin
+      fail($sformatf("request for page %s slot %0d sub-block %0d beat %0d, but %0d beats of that fetch were asked for: beats go in order from beat 0", hex_page(page), slot, sub, beat, allocs[a].fetched[sub]));
+    end else if (beat >= pages[page].beats(sub)) begin
+      fail($sformatf("request for page %s slot %0d sub-block %0d beat %0d, past its last beat %0d", hex_page(page), slot, sub, beat, pages[page].beats(sub) - 1));
+    end else begin
+      allocs[a].fetched[sub] = (beat + count < pages[page].beats(sub)) ? beat + count : pages[page].beats(sub);
+    end
+  endtask
+
+  // The remaining beats of a sub-block are fetched after a decode error in it
+  function automatic void check_fetched(input longint page, input int sub, input string what);
+    int a;
+    if (!page_alloc.exists(page)) begin
+      fail($sformatf("%s: page %s was never fetched", what, hex_page(page)));
+      return;
+    end
+    a = page_alloc[page];
+    if (allocs[a].fetched[sub] != pages[page].beats(sub)) begin
+      fail($sformatf("%s: %0d of the %0d beats of page %s sub-block %0d were asked for", what, allocs[a].fetched[sub], pages[page].beats(sub), hex_page(page), sub));
+    end
+  endfunction
 
   always @(posedge clk) begin
     if (judging && !core_resetting && held_req && (!cpg_req_valid || {cpg_req_page, cpg_req_slot, cpg_req_sub, cpg_req_beat, cpg_req_count} != held_req_fields)) begin
@@ -768,7 +842,7 @@ module dpe_tb;
     held_req <= cpg_req_valid && !cpg_req_ready;
     held_req_fields <= {cpg_req_page, cpg_req_slot, cpg_req_sub, cpg_req_beat, cpg_req_count};
     if (judging && rst_n && cpg_req_valid && cpg_req_ready) begin
-      note_fetch(cpg_req_page, cpg_req_slot);
+      note_request(cpg_req_page, cpg_req_slot, cpg_req_sub, cpg_req_beat, cpg_req_count);
     end
   end
 
@@ -1234,12 +1308,60 @@ module dpe_tb;
     end
   endtask
 
+  // Merged hits to several slices in consecutive cycles, at a range of cycle offsets from the last byte of a
+  // decode line in the first one's slice, one fresh page per offset while all four slices decode
+  task automatic merged_beside_lines(input string what, page_image content, input longint base, input int fault_line, input int reference_line, input int targets [$], input int low, input int high);
+    longint page = base;
+    longint mark;
+    longint delta;
+    int fault_id;
+    int serial = 1;
+
+    new_page(page, content);
+    fault_id = request(page, fault_line);
+    wait_idle(5000, {what, " calibration"});
+    mark = line_done(page, reference_line);
+    if (!accepted_at.exists(fault_id) || mark < 0) begin
+      fail({what, ": calibration page did not complete"});
+      return;
+    end
+    delta = mark - accepted_at[fault_id];
+
+    for (int k = low; k <= high; k++) begin
+      page = base + serial++;
+      new_page(page, content);
+      fault_id = request(page, fault_line);
+      wait_accepted(fault_id, 2000, what);
+      if (!accepted_at.exists(fault_id)) begin
+        return;
+      end
+      foreach (targets[i]) begin
+        void'(request(page, targets[i], accepted_at[fault_id] + delta + k - 1 + i));
+      end
+      wait_idle(5000, what);
+    end
+  endtask
+
+  // Sub-block 4 fails at byte 0, so slice 0 sends its eight error lines straight after sub-block 0
+  function automatic page_image make_error_after(input string label);
+    page_image p = make_uniform(label, STYLE_PATTERN);
+    sub_encoder e = new();
+    e.out = '{8'h00, 8'h00, 8'h00, 8'h50, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    store_sub(p, 4, e);
+    expect_page(p);
+    if (p.fail_pos[4] != 0) begin
+      fail($sformatf("%s: sub-block 4 fails at byte %0d in the reference decoder", label, p.fail_pos[4]));
+    end
+    return p;
+  endfunction
+
   // Merged hits alone, into a slice decoding at full rate, in consecutive cycles, and beside a completing line
   task automatic run_merged();
     longint base = 34'h0_0040_0000;
     longint held = base;
     longint busy = base + 1;
     page_image content = make_mixed("merged page");
+    page_image mixed;
     page_image pattern = make_uniform("pattern page", STYLE_PATTERN);
     style_t styles [8] = '{STYLE_PATTERN, STYLE_SHORT, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN, STYLE_PATTERN};
     int isolated [12] = '{1, 9, 17, 25, 34, 42, 50, 5, 13, 21, 29, 46};
@@ -1303,6 +1425,22 @@ module dpe_tb;
     // Merged hits landing as a line of the same slice completes
     sweep("merged beside a completing line", make_page("short sub-block 1", styles), base + 16, 8, 9, 8, 0, -12, 3, 0, 1);
     sweep("merged on the line just completed", make_page("short sub-block 1", styles), base + 64, 8, 9, 9, 0, 0, 3, 0);
+
+    // Merged hits behind a decode line that waits for the frame-write register while the other slices' lines go
+    // first, and behind error lines. The page contents follow a fixed seed, so they do not move with the runs above.
+    feed_frames = 1;
+    seed_rng(1);
+    mixed = make_uniform("mixed page", STYLE_MIXED);
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 5;
+    merged_beside_lines("merged beside decode lines of four slices", mixed, base + 128, 0, 19, '{17, 9, 1, 25}, -6, 6);
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    merged_beside_lines("merged beside decode lines of four slices", mixed, base + 144, 8, 19, '{17, 25, 8, 0}, -6, 6);
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    sweep("merged behind error lines", make_error_after("error lines after sub-block 0"), base + 192, 0, 7, 1, 0, 3, 14, 0);
+    feed_frames = 0;
   endtask
 
   // Reads to one line from before its first chunk to after its completion
@@ -1327,6 +1465,7 @@ module dpe_tb;
     string names [$];
     int handle;
     longint base = 34'h0_0060_0000;
+    longint page;
     page_image p;
 
     void'($value$plusargs("cases=%s", directory));
@@ -1381,6 +1520,44 @@ module dpe_tb;
       void'(request(base + 8192, 3));
       void'(request(base + 8192, 40));
       wait_idle(20000, "beat_edges with slow memory");
+    end
+
+    // Literals still to be copied while the copy engine works through a long match. Beat 1 of sub-block 6 comes
+    // back 1 to 16 cycles after its request and every other beat after 6, one page at a time.
+    u_memory.latency_min = 6;
+    u_memory.latency_max = 6;
+    p = load_case(directory, "literal_reuse");
+    if (p == null) begin
+      fail("case literal_reuse is missing or malformed");
+    end else begin
+      for (int delay = 1; delay <= 16; delay++) begin
+        for (int first = 0; first < 2; first++) begin
+          page = base + 8448 + 2 * delay + first;
+          new_page(page, p);
+          u_memory.beat_latency[(page * 8 + 6) * 16 + 1] = delay;
+          void'(request(page, first ? 48 : 16));
+          wait_idle(3000, $sformatf("literal_reuse with beat 1 after %0d cycles", delay));
+        end
+      end
+    end
+
+    // The same on a sub-block's last literals, with either half of each slice decoded first
+    p = load_case(directory, "last_literals");
+    if (p == null) begin
+      fail("case last_literals is missing or malformed");
+    end else begin
+      for (int latency = 4; latency <= 12; latency += 4) begin
+        u_memory.latency_min = latency;
+        u_memory.latency_max = latency;
+        for (int first = 0; first < 2; first++) begin
+          page = base + 8512 + 4 * latency + 2 * first;
+          new_page(page, p);
+          new_page(page + 1, p);
+          void'(request(page, 32 * first));
+          void'(request(page + 1, 32 * first));
+          wait_idle(3000, $sformatf("last_literals with memory latency %0d", latency));
+        end
+      end
     end
     feed_frames = 0;
     foreach (names[i]) begin
@@ -1453,6 +1630,119 @@ module dpe_tb;
     expect_page(p);
     if (p.fail_pos[3] != 93 || p.fail_pos[7] != 0) begin
       fail($sformatf("%s: read errors fail at bytes %0d and %0d in the reference decoder", label, p.fail_pos[3], p.fail_pos[7]));
+    end
+    return p;
+  endfunction
+
+  // A core reset between tests, so that a hang in one leaves the next its own verdict. The host and memory drop
+  // their state with the core.
+  task automatic restart_core(input int frames);
+    logic [31:0] status;
+    logic [2:0] response;
+    wait (!axil_lock);
+    core_reset_assert();
+    host_queue.delete();
+    presenting = 0;
+    hreq_valid <= 0;
+    cycles(20);
+    while (ctl_clk) @(posedge clk);
+    @(posedge clk);
+    rst_n <= 1;
+    core_resetting = 0;
+    pushed.delete();
+    status = 32'h1;
+    for (int i = 0; i < 20 && status[0]; i++) begin
+      axil_read(REG_STATUS, status, response);
+    end
+    push_frames(frames);
+  endtask
+
+  // Sub-block 0 is 20 literals and a match of 4 + 15 + 255 x 40 + 7 bytes, whose 41 length bytes run into a second
+  // beat. The match would end past byte 511, so it fails at its first byte.
+  function automatic page_image make_long_chain(input string label);
+    page_image p = make_uniform(label, STYLE_ZERO);
+    sub_encoder e = new();
+    e.out = '{8'hff, 8'h05};
+    for (int i = 0; i < 20; i++) begin
+      e.out.push_back(8'(rnd()));
+    end
+    e.out.push_back(8'h07);
+    e.out.push_back(8'h00);
+    repeat (40) begin
+      e.out.push_back(8'hff);
+    end
+    e.out.push_back(8'h07);
+    store_sub(p, 0, e);
+    expect_page(p);
+    if (p.len[0] != 65 || p.fail_pos[0] != 20) begin
+      fail($sformatf("%s: sub-block 0 is %0d bytes and fails at byte %0d in the reference decoder", label, p.len[0], p.fail_pos[0]));
+    end
+    return p;
+  endfunction
+
+  task automatic long_chain(input longint base);
+    string what = "match-length chain past the sub-block";
+    page_image chain = make_long_chain("long match-length chain");
+    int ids [2];
+
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    new_page(base, chain);
+    ids[0] = request(base, 0);
+    ids[1] = request(base, 7);
+    wait_idle(3000, what);
+    check_fetched(base, 0, what);
+    new_page(base + 1, make_mixed("page after a long chain"));
+    void'(request(base + 1, 3));
+    wait_idle(3000, "page after a match-length chain");
+  endtask
+
+  // Slice 0's second sub-block of page A is nine beats, of which beats 1 to 8 come back 120 cycles after their
+  // requests. Three more pages fill the other slots and wait behind it in slice 0, so A retires while its
+  // fetch goes on, and page B then takes A's slot. Zero pages have one beat to a sub-block.
+  task automatic retire_during_fetch(input string what, input longint base, page_image first, input bit must_fetch);
+    int first_id;
+
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    new_page(base, first);
+    for (int beat = 1; beat < 9; beat++) begin
+      u_memory.beat_latency[(base * 8 + 4) * 16 + beat] = 120;
+    end
+    for (int i = 1; i < 5; i++) begin
+      new_page(base + i, make_uniform($sformatf("zero page %0d", i), STYLE_ZERO));
+    end
+    first_id = request(base, 2);
+    for (int i = 1; i < 4; i++) begin
+      void'(request(base + i, 8 * i));
+    end
+    wait_answered(first_id, 1000, what);
+    wait_frame_writes(base, 64, 1000, what);
+    if (page_alloc.exists(base) && fetch_complete(page_alloc[base])) begin
+      $display("%s: page A was written after its last beat was asked for", what);
+    end
+    void'(request(base + 4, 35));
+    wait_idle(3000, what);
+    if (must_fetch) begin
+      check_fetched(base, 4, what);
+    end
+  endtask
+
+  function automatic page_image make_late_fetch(input string label, input bit clean);
+    page_image p = make_uniform(label, STYLE_ZERO);
+    sub_encoder e = new();
+    if (clean) begin
+      page_builder::encode_zero(e);
+    end else begin
+      e.out = '{8'h00, 8'h00, 8'h00};
+    end
+    while (e.out.size() < MAX_CMP) begin
+      e.out.push_back(8'(rnd()));
+    end
+    store_sub(p, 4, e);
+    expect_page(p);
+    if (p.beats(4) != 9 || p.fail_pos[4] != (clean ? 512 : 0)) begin
+      fail($sformatf("%s: sub-block 4 has %0d beats and fails at byte %0d in the reference decoder", label, p.beats(4), p.fail_pos[4]));
     end
     return p;
   endfunction
@@ -1554,6 +1844,13 @@ module dpe_tb;
     if (pages_after - pages_before != 4) begin
       fail($sformatf("PAGES went from %0d to %0d, expected 4 pages", pages_before, pages_after));
     end
+
+    restart_core(16);
+    long_chain(base + 16);
+    restart_core(16);
+    retire_during_fetch("slot retired during a fetch after an error", base + 32, make_late_fetch("error at byte 0, nine beats", 0), 1);
+    restart_core(16);
+    retire_during_fetch("slot retired during a fetch past byte 512", base + 48, make_late_fetch("byte 512 in the first beat, nine beats", 1), 0);
   endtask
 
   task automatic queue_traffic(input longint base, input int first, input int last);

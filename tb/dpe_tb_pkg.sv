@@ -302,7 +302,8 @@ package dpe_tb_pkg;
       e.finish(SUB_BYTES);
     endfunction
 
-    // Reference decoder: returns the first output byte that fails, or 512
+    // Reference decoder: returns the first output byte that fails, or 512. A literal run or match that would end
+    // past byte 511 is rejected whole.
     static function int decode_sub(page_image p, input int sub, output logic [7:0] plain [512]);
       int ip = 0;
       int op = 0;
@@ -337,10 +338,10 @@ package dpe_tb_pkg;
             length += b;
           end while (b == 8'hff);
         end
+        if (op + length > SUB_BYTES) begin
+          return op;
+        end
         for (int i = 0; i < length; i++) begin
-          if (op == SUB_BYTES) begin
-            return SUB_BYTES;
-          end
           if (ip >= input_end) begin
             return op;
           end
@@ -367,10 +368,10 @@ package dpe_tb_pkg;
             length += b;
           end while (b == 8'hff);
         end
+        if (op + length > SUB_BYTES) begin
+          return op;
+        end
         for (int i = 0; i < length; i++) begin
-          if (op == SUB_BYTES) begin
-            return SUB_BYTES;
-          end
           plain[op] = plain[op - offset];
           op++;
         end

@@ -478,6 +478,47 @@ def case_pages():
         (zero_block[:-2], bytes(512), 510),
         long_match.truncated(0, 1 + 10 + 2 + 1, 10),
     ])
+
+    # Literals still to be copied while the copy engine works through a long match. Sub-block 6 of literal_reuse
+    # has a zero-literal sequence behind a 283-byte match, with 18 literals in the next input chunk.
+    rng = random.Random(26)
+    zero_sub = encoded(bytes(512))
+    reuse = bytes.fromhex(
+        "2f 26 e1 01 00 06 01 03 00 0f 07 00 ff 09 0f 0f 00 06 f1 03 a8 fd 4d 5e 6c 26"
+        "73 eb a3 cd a8 8f ab f7 4d 66 2d ee 2a 00 f3 01 d7 66 ca b6 e4 c3 b1 2b ea fd"
+        "e3 e4 29 b1 f9 96 2f 00 8f e6 32 69 0f c6 47 5e 67 0c 00 12 25 3f a2 0b 01 0f"
+        "0f 00 09 31 f2 04 9d 05 00 2f 8a c0 36 00 03 a0 19 f0 45 12 fd 6b 91 a5 34 f2")
+    assert len(reuse) == 104
+    decoded = lz4.decode_sub_block(reuse)
+    assert decoded.error is None and len(decoded.data) == SUB_BLOCK_BYTES
+    sub_blocks = [zero_sub] * 8
+    sub_blocks[6] = (reuse, decoded.data, None)
+    add("literal_reuse", "a zero-literal sequence behind a 283-byte match, then 18 literals in the next input chunk",
+        sub_blocks)
+
+    # The same hazard on a sub-block's last literals, which the slice's next sub-block follows in the input buffer.
+    # Each sub-block starts as literal_reuse does, so the zero-literal token again crosses the first chunk's end.
+    def reuse_head(long_length):
+        crafted = Crafted(rng)
+        crafted.literals(2)
+        crafted.match(1, 25)
+        crafted.match(3, 5)
+        crafted.match(7, long_length)
+        return crafted
+
+    sub_blocks = []
+    for long_length in (283, 300, 350, 400):
+        crafted = reuse_head(long_length)
+        crafted.match(15, SUB_BLOCK_BYTES - 5 - crafted.position)
+        sub_blocks.append(crafted.finish().result())
+    for last in (11, 14, 18, 24):
+        crafted = reuse_head(283)
+        crafted.match(15, 25)
+        crafted.literals(last)
+        crafted.match(rng.randint(20, 300), SUB_BLOCK_BYTES - crafted.position)
+        sub_blocks.append(crafted.result())
+    add("last_literals", "a zero-literal sequence behind a long match ahead of the last literals, with a standard"
+        " ending and with a last match that ends at byte 512", sub_blocks)
     return cases
 
 
