@@ -17,7 +17,7 @@ module dpe_tb;
   localparam logic [2:0] DECERR = 3'b011;
   localparam logic [31:0] ID_VALUE = 32'h44504531;
 
-  localparam int DECODE_BOUND = 64;
+  localparam int DECODE_BOUND = 4096 / (4 * dpe_pkg::MATCH_BYTES);
   localparam int DRAIN_BOUND = 5;
   localparam int MERGED_BOUND = 12;
 
