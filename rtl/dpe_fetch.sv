@@ -43,8 +43,9 @@ module dpe_fetch
 );
 
   // Page queue
-  // Four entries are enough: a slot is only reused after its page has retired, and by then every slice has
-  // moved past its entry.
+  // Each slice keeps its own copy of its page's number and slot, because a sub-block whose decode ended early is
+  // still fetched after the page has retired and a fifth page has overwritten its entry. Four entries then
+  // suffice, since a slot is only reused once its page has retired, and every slice has taken that page by then.
   logic [3:0][1:0]  queue_slot;
   logic [3:0][33:0] queue_page;
   logic [3:0][2:0]  queue_sub;
@@ -115,9 +116,10 @@ module dpe_fetch
   end
 
   // Per-slice page progress
-  logic [SLICES-1:0][1:0] slice_entry;
-  logic [SLICES-1:0]      slice_first_half;
-  logic [SLICES-1:0][1:0] slice_critical;
+  logic [SLICES-1:0][33:0] slice_page;
+  logic [SLICES-1:0][1:0]  slice_slot;
+  logic [SLICES-1:0]       slice_first_half;
+  logic [SLICES-1:0][1:0]  slice_critical;
 
   // Beat buffers, indexed {slice, half}
   logic [7:0]        buffer_want;
@@ -166,8 +168,8 @@ module dpe_fetch
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      cpg_req_page <= queue_page[slice_entry[request_pick[2:1]]];
-      cpg_req_slot <= queue_slot[slice_entry[request_pick[2:1]]];
+      cpg_req_page <= slice_page[request_pick[2:1]];
+      cpg_req_slot <= slice_slot[request_pick[2:1]];
       cpg_req_sub <= {request_pick[0], request_pick[2:1]};
       cpg_req_beat <= buffer_beat[request_pick];
       cpg_req_count <= 4'd1;
@@ -209,7 +211,8 @@ module dpe_fetch
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic            busy;
     logic [2:0]      read_entry;
-    logic [1:0]      entry;
+    logic [33:0]     page;
+    logic [1:0]      slot;
     logic            first_half;
     logic [1:0]      critical;
     logic            half;
@@ -256,7 +259,8 @@ module dpe_fetch
         // Page start, both halves ask for their first beat
         if (!busy && read_entry != queue_write) begin
           busy <= 1'b1;
-          entry <= read_entry[1:0];
+          page <= queue_page[read_entry[1:0]];
+          slot <= queue_slot[read_entry[1:0]];
           critical <= entry_sub[1:0];
           first_half <= entry_sub[2];
           half <= entry_sub[2];
@@ -305,13 +309,14 @@ module dpe_fetch
         bytes_out <= chunk_end ? remaining[4:0] : 5'd16;
         first_out <= (beat[half] == 4'd0) && (chunk == 2'd0);
         last_out <= chunk_end && buffer_last[current];
-        slot_out <= queue_slot[entry];
+        slot_out <= slot;
         half_out <= half;
         err_out <= buffer_err[current];
       end
     end
 
-    assign slice_entry[s] = entry;
+    assign slice_page[s] = page;
+    assign slice_slot[s] = slot;
     assign slice_critical[s] = critical;
     assign slice_first_half[s] = first_half;
     assign buffer_want[2 * s +: 2] = want;
