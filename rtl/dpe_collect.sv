@@ -2,7 +2,8 @@
 // Each slice has a decode line buffer and a merged-line buffer of four chunks each. A line's fourth chunk can go
 // straight into an output register, but only into one that was picked for it in the cycle before, so both
 // 512-bit registers load through a registered one-hot select. A line that finds no register picked for it stays
-// in its buffer and leaves from there, and a decode line held this way stops its slice until both outputs have it.
+// in its buffer and leaves from there, and a decode line held this way stops its slice's decode chunks until both
+// outputs have it, while a merged line from that slice is still taken past it.
 module dpe_collect
   import dpe_pkg::*;
 (
@@ -215,6 +216,13 @@ module dpe_collect
   logic [SLICES-1:0] merged_full_next;
   logic [SLICES-1:0] ready_next;
   logic [SLICES-1:0] owes;
+  logic [SLICES-1:0] merged_passing;
+
+  // A merged line is taken past a held decode line. Its chunks leave the slice on consecutive cycles once the
+  // first has gone, so a merged chunk on the stream now, other than a fourth that is taken, means that the
+  // chunk there in the next cycle is merged too and has a buffer. Only the first chunk behind a held line waits,
+  // for a cycle, because the slice's choice is not known before it is on the stream.
+  assign merged_passing = out_valid & out_merged & ~merged_complete;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -227,7 +235,7 @@ module dpe_collect
         response_pending_next[s] = complete[s] && owes[s] && !line_response_stream[s];
       end
       stored_next[s] = write_pending_next[s] || response_pending_next[s];
-      ready_next[s] = !stored_next[s];
+      ready_next[s] = !stored_next[s] || merged_passing[s];
       if (merged_full[s]) begin
         merged_full_next[s] = !merged_response_stored[s];
       end else begin
@@ -280,9 +288,11 @@ module dpe_collect
 
   // Picks for the next cycle
   // A held slice never has its last chunk still to come, so the picks need not wait for its ready bit.
-  // The response register goes first to a held decode line, then to a line whose third chunk was just taken,
-  // then to a merged line, then to the answer queue. A slower decode line gets it only when nothing else waits,
-  // and if it is not picked it is held and leaves a cycle later.
+  // The response register goes first to a held decode line, then to a merged line, then to a line whose third
+  // chunk was just taken, then to the answer queue. A merged line whose third chunk was taken always sends its
+  // fourth in the next cycle, whereas a decode line's fourth chunk can come later, so the merged line goes
+  // first. A slower decode line gets the register only when nothing else waits, and if it is not picked it is
+  // held and leaves a cycle later.
   logic [SLICES-1:0] line_soon;
   logic [SLICES-1:0] line_later;
   logic [SLICES-1:0] merged_soon;
@@ -339,11 +349,11 @@ module dpe_collect
     next_reply = 1'b0;
     if (held_response != '0) begin
       next_line_stored = lowest(held_response);
-    end else if ((line_soon & owes) != '0) begin
-      next_line_stream = lowest(line_soon & owes);
     end else if (merged_request != '0) begin
       next_merged_stored = lowest(merged_oldest) & merged_full_next;
       next_merged_stream = lowest(merged_oldest) & merged_soon;
+    end else if ((line_soon & owes) != '0) begin
+      next_line_stream = lowest(line_soon & owes);
     end else if (reply_waiting) begin
       next_reply = 1'b1;
     end else if ((line_later & owes) != '0) begin
@@ -364,13 +374,32 @@ module dpe_collect
   assign soon_wanted = line_soon & merged_wanted;
   assign later_wanted = line_later & merged_wanted;
 
+  // Among slices with a merged read, the oldest read goes first, since its bound ends first
+  logic [SLICES-1:0] held_oldest;
+  logic [SLICES-1:0] soon_oldest;
+
+  always_comb begin
+    held_oldest = held_wanted;
+    soon_oldest = soon_wanted;
+    for (int j = 0; j < SLICES; j++) begin
+      for (int i = 0; i < SLICES; i++) begin
+        if (held_wanted[i] && older[i][j]) begin
+          held_oldest[j] = 1'b0;
+        end
+        if (soon_wanted[i] && older[i][j]) begin
+          soon_oldest[j] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     next_write_stream = '0;
     next_write_stored = '0;
     if (held_wanted != '0) begin
-      next_write_stored = lowest(held_wanted);
+      next_write_stored = lowest(held_oldest);
     end else if (soon_wanted != '0) begin
-      next_write_stream = lowest(soon_wanted);
+      next_write_stream = lowest(soon_oldest);
     end else if (held_write != '0) begin
       next_write_stored = lowest(held_write);
     end else if (line_soon != '0) begin

@@ -1,8 +1,9 @@
 // Slice output. Decoded words collect in a 32-byte accumulator, two chunks deep, and each aligned 16-byte
 // chunk leaves through the output register as soon as its last byte is in. A merged-line read fills a
-// 64-byte register from the window and its four chunks go ahead of decode chunks, except that a decode
-// line whose last byte is already written finishes first. The copy engine is held while a merged line
-// drains, and whenever its next word would land on a chunk that has not left yet.
+// 64-byte register from the window, its first chunk goes to the output straight from the banks, and its
+// four chunks go ahead of decode chunks, except that a decode line whose last byte is already written
+// finishes first. The copy engine is held while a merged line drains, and whenever its next word would land
+// on a chunk that has not left yet.
 module dpe_drain
   import dpe_pkg::*;
 (
@@ -67,6 +68,8 @@ module dpe_drain
   logic       data_chunk;
   logic       decode_ready;
   logic       line_done;
+  logic       merged_ready;
+  logic       merged_started;
   logic       take_decode;
   logic       take_merged;
   logic       block_finishing;
@@ -80,16 +83,23 @@ module dpe_drain
     error_chunk = block_error & (block_chunk[4:2] >= block_error_line);
     data_chunk = (block_end > {1'b0, block_chunk}) & !error_chunk;
     decode_ready = block_active & (error_chunk | data_chunk);
-    // An error line, once started, finishes like a written line, so a merged line waits at most one line
-    line_done = (error_chunk & (block_chunk[1:0] != 2'd0)) | (data_chunk & (block_end[9:6] > {1'b0, block_chunk[4:2]}));
-    decode_wins = decode_ready & (line_done | !merged_valid);
+    line_done = data_chunk & (block_end[9:6] > {1'b0, block_chunk[4:2]});
+
+    // Once its first chunk has left, a merged line keeps the stream until its fourth, which the collector
+    // relies on to take it past a held decode line. Error chunks carry no data and have no drain bound, so
+    // they always wait for a merged line.
+    merged_ready = merged_valid | merged_loading;
+    merged_started = merged_valid & (merged_chunk != 2'd0);
+    decode_wins = decode_ready & (!merged_ready | (line_done & !merged_started));
     take_decode = out_free & decode_wins;
-    take_merged = out_free & merged_valid & !(decode_ready & line_done);
+    take_merged = out_free & merged_ready & !decode_wins;
     block_finishing = take_decode & (block_chunk == 5'd31);
 
     // A word may only touch the chunk leaving now and the one after it. Both outcomes are worked out
-    // ahead of out_ready, which arrives late from the collector and only picks one.
-    if (merged_valid) begin
+    // ahead of out_ready, which arrives late from the collector and only picks one. The copy engine also
+    // waits in the cycle in which a merged line may start, so that no decode line can finish its last byte
+    // behind a merged line that has already taken the stream.
+    if (merged_valid | (merged_loading & !decode_wins)) begin
       accept_moving = 1'b0;
       accept_held = 1'b0;
     end else if (word_first) begin
@@ -198,7 +208,7 @@ module dpe_drain
       merged_loading <= hit_grant;
       if (merged_loading) begin
         merged_valid <= 1'b1;
-        merged_chunk <= 2'd0;
+        merged_chunk <= {1'b0, take_merged};
       end else if (take_merged) begin
         merged_chunk <= merged_chunk + 2'd1;
         if (merged_chunk == 2'd3) begin
@@ -234,6 +244,13 @@ module dpe_drain
       out_chunk <= block_chunk;
       out_merged <= 1'b0;
       out_err <= error_chunk;
+    end else if (merged_loading) begin
+      out_data <= read_data[1:0];
+      out_slot <= hit_tag[2:1];
+      out_half <= hit_tag[0];
+      out_chunk <= {hit_line_held, 2'd0};
+      out_merged <= 1'b1;
+      out_err <= 1'b0;
     end else begin
       out_data <= merged_data[merged_chunk];
       out_slot <= merged_tag[2:1];
