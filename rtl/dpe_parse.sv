@@ -421,7 +421,9 @@ module dpe_parse
       end
 
       MATCH_EXTENSION: begin
-        entry.literal_position = held_literal_position;
+        // A sequence without literals carries the read position instead. The copy engine holds the input from the
+        // literal position at its queue head on, and the token's own entry may already be freed.
+        entry.literal_position = (held_literals != 6'd0) ? held_literal_position : read_position;
         entry.literals = held_literals;
         entry.offset = held_offset;
         entry.match_start = held_match_start;
@@ -435,7 +437,10 @@ module dpe_parse
         end else begin
           consume = CONSUME_ONE;
           next_match_length = (extended > 11'd1023) ? 10'd1023 : 10'(extended);
-          if (token != 8'd255) begin
+
+          // Once the room has run out, the next byte ends the sequence in error even if the chain goes on. The
+          // held literals keep their entry, so a chain read to its end could need more input than the buffer holds.
+          if ((token != 8'd255) | extension_room[10]) begin
             emit = 1'b1;
             if (extension_over) begin
               entry.last = 1'b1;
