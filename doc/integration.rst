@@ -418,7 +418,7 @@ are these:
 * Software keeps the free list filled, since the engine never returns a frame to it.
 
 The engine needs no particular memory latency. Every request asks for one beat, since ``cpg_req_count`` is always 1, and
-the testbench's memory model offers that beat a set number of cycles after it takes the request. The runs use 2 to 100
+the testbench's memory model offers that beat a set number of cycles after it takes the request. The runs use 1 to 120
 cycles:
 
 .. list-table::
@@ -436,14 +436,14 @@ cycles:
      - the 64-cycle decode of a long-match page holds behind a slow memory, because both halves of a page are asked
        for at its start
    * - ``merged``, ``drain``
-     - 8, 20
+     - 4 to 8, 20
      - latency figures, which count from the window write and the accepted read, not from memory
    * - ``backpressure``
      - 2 to 30
      - random stalls on every port
    * - other runs
-     - 4 to 60
-     - cases, errors, resets, resources and AXI4-Lite
+     - 4 to 60, and single beats at 1 to 16 (``cases``) and 120 (``errors``)
+     - cases, errors, resets, resources and AXI4-Lite, with single beats timed for a decode or fetch case
 
 A page made mostly of literals waits a memory round trip for every beat in each slice, so a page of incompressible
 sub-blocks takes 245 cycles per slice at a latency of 6 cycles (Rigaudon-DPE specification, section Sizing parameter and

@@ -420,6 +420,9 @@ The engine keeps to these rules:
 * The engine asks only for beats that it has buffer space for, and so ``cpg_rd_ready`` is high whenever the core is out
   of reset. Memory must not send a beat that was not asked for.
 * After a decode error in a sub-block, the engine still asks for and takes its remaining beats.
+* A sub-block whose decode ended early, at a decode error or at byte 512 with beats left, has its remaining beats asked
+  for under its own page and slot, also after that page's slot has retired and been taken by a new page. The new
+  page's sub-blocks in that slice are asked for only after them, from beat 0.
 
 An accepted beat is registered once beside the west pins, in a register whose clock gate is enabled only by a
 transfer, and it moves from there into the beat buffer named by ``cpg_rd_sub`` alone one cycle later. That register
@@ -679,6 +682,11 @@ Reads of one page and slot
    * - A read of such a page after its slot has been taken by another page
      - It is a miss, and the page is fetched and decoded again into a new frame.
      - none reaches it
+   * - A page whose decode ended early in a sub-block retires while that sub-block's remaining beats are still being
+       fetched, and a new page takes its slot
+     - The remaining beats are asked for under the old page and slot, and the slice drops them. The new page's
+       sub-blocks in that slice are asked for after them, from beat 0, and the new page decodes as usual.
+     - ``errors``
    * - A read when no slot, frame or waiting-read entry is free
      - The read is not accepted, because ``hreq_ready`` is low until one is free. An accepted read is never refused.
      - ``resources``
@@ -695,22 +703,24 @@ Lines and responses in the collector and the slices
      - Bench case
    * - Two or more lines that complete in the same cycle, each with a waiting read
      - All are answered, one per cycle. The lines that do not find an output register wait in their line buffers and
-       hold their slices. Four lines that complete together are answered within the line-drain bound.
+       hold their slices' decode chunks. Four lines that complete together are answered within the line-drain bound.
      - ``drain``, ``workload``
    * - Lines and answers that want the response register in the same cycle
-     - The register takes, in this order, a held decode line that owes a response, a decode line whose third chunk was
-       just taken, a merged line, the answer queue, and a decode line that is slower to finish. Among complete merged
+     - The register takes, in this order, a held decode line that owes a response, a merged line, a decode line whose
+       third chunk was just taken, the answer queue, and a decode line that is slower to finish. Among complete merged
        lines, the response register takes the one whose read was sent first, and of reads sent in one cycle the one in
        the lower-numbered slice. A merged line whose chunks are still on their way can be overtaken. The others wait in
        their buffers.
      - ``backpressure``, ``resources``, ``workload``
-   * - A merged-line read into a slice whose decode line has had its last byte written, or whose error line has
-       started to leave
-     - The decode line's remaining chunks leave first, which delays the merged line by up to two cycles, or three behind
-       an error line. Otherwise the merged line goes first and the copy engine is held for its four chunks.
-     - ``merged``, ``workload``, ``race``
+   * - A merged-line read into a slice whose decode line has had its last byte written, that sends error lines, or whose
+       decode line is held in the collector
+     - The decode line's remaining chunks leave first, which delays the merged line by up to two cycles. Otherwise the
+       merged line goes first, also ahead of error chunks, and the copy engine is held for its four chunks. The
+       collector takes a merged line past a held decode line, and only the first merged chunk can wait a cycle for it.
+     - ``merged``, ``workload``, ``race``, ``resources`` (error lines in ``merged`` only)
    * - A line's frame write and its response
-     - They leave on separate channels, and either may be accepted first. A line held for one of them holds its slice.
+     - They leave on separate channels, and either may be accepted first. A line held for one of them holds its
+       slice's decode chunks.
      - ``backpressure``
    * - A merged-line read and a decode write or a copy-engine read on one window bank
      - Both take effect. The banks have a read and a write port, and a merged read and a decode write are never on the
@@ -719,7 +729,7 @@ Lines and responses in the collector and the slices
      - ``merged``, ``race``, ``workload``, and the wait in ``workload`` and ``resources``
 
 A merged hit that meets its slice's finishing decode line, or merged lines of earlier reads at the response register,
-takes more than its ten cycles. How much of that the merged-hit bound covers is given in the Rigaudon-DPE
+takes more than its nine cycles. How much of that the merged-hit bound covers is given in the Rigaudon-DPE
 specification, section Latency budgets.
 
 Free list and registers
@@ -899,11 +909,12 @@ The slice follows these rules at its ports:
   ``out_err`` over a line's four chunks.
 * While ``out_ready`` is low the slice holds ``out_`` unchanged.
 * The top keeps at most one ``hit_`` request outstanding per slice, until the collector has taken the fourth merged
-  chunk, and the slice always takes it. With the output stream free, the first merged chunk is on ``out_`` four cycles
+  chunk, and the slice always takes it. With the output stream free, the first merged chunk is on ``out_`` three cycles
   after ``hit_valid``, and the four chunks follow in order on consecutive cycles, marked with ``out_merged``, tagged
   with ``hit_slot``, ``hit_half`` and chunk ``{hit_line, k}``, and with ``out_err`` low.
-* A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written, or an
-  error line that has started, sends its remaining chunks first, which delays the merged line by up to two cycles, or
-  three behind an error line. The copy engine is stalled while merged chunks use the stream.
+* A merged line goes out ahead of decode chunks, except that a decode line whose last byte has been written sends its
+  remaining chunks first, which delays the merged line by up to two cycles. Error chunks always wait for a merged line.
+  Once a merged chunk has left, the other three come next. The copy engine is stalled while merged chunks use the
+  stream.
 * The slice has no per-slot state and no release port. The top never sends input for a slot before the collector has
   retired the slot's previous page.

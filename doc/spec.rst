@@ -268,19 +268,25 @@ Merged-line reads
 A merged-line read arrives on ``hit_``. It takes the window read port ahead of the copy engine, which waits only while its
 stage 2 still needs the bank outputs of its own last read, and loads the whole row into the drain's merged-line register.
 Its four chunks, marked merged, take the output stream ahead of decode chunks, and the copy engine is held while they
-drain, so no data is dropped. With the stream free, the fourth merged chunk is taken 7 cycles after ``hit_valid``.
+drain, so no data is dropped. With the stream free, the first chunk goes into the output register straight from the
+bank outputs in the cycle in which they are read, and the fourth is taken 6 cycles after ``hit_valid``.
 Each merged chunk is tagged with its place in the window, as a decode chunk is. ``out_slot`` and ``out_half`` are the
 read's ``hit_slot`` and ``hit_half``, and ``out_chunk`` is ``{hit_line, k}`` for the ``k``-th chunk of the line (``k`` = 0
 to 3), so the chunks leave in byte order. The collector uses only ``out_merged`` and that order, because each slice has
 at most one merged-line read outstanding.
 
-There is one exception to the order. When the last byte of a decode line has been written, or an error line has started
-to leave, that line's remaining chunks go out before a merged line starts, to hold the line-drain bound. The merged line
-then waits up to three more cycles. A merged-line read always returns the row without error, since error lines never
-reach the slice as merged reads.
+There is one exception to the order. When the last byte of a decode line has been written, that line's remaining chunks
+go out before a merged line starts, to hold the line-drain bound, and the merged line then waits up to two more cycles.
+The copy engine also waits in the cycle in which the row leaves the banks, unless a decode line goes first, so that no
+decode line has its last byte written behind a merged line that has taken the stream. Error chunks carry no data and
+always wait for a merged line. Once a merged chunk has left, the other three follow before any decode chunk. A
+merged-line read always returns the row without error, since error lines never reach the slice as merged reads.
 
 The slice keeps no per-slot state. The top never sends a page into a slot before the collector has retired the slot's
-previous page, so the window region of a slot is free whenever new input for it arrives.
+previous page, so the window region of a slot is free whenever new input for it arrives. The remaining chunks of a
+sub-block whose decode ended early can still reach the slice under the old slot number after that page has retired, even
+after a new page has taken the slot, but they come before any input of the new page and the slice drops them without a
+write.
 
 
 Top pipeline
@@ -590,15 +596,19 @@ frame-write register are 512 bits each, and each loads through a one-hot select 
 cycle before. A line's fourth chunk can go straight from the stream into an output register, but only into one that was
 picked for it when its third chunk was taken. A line that finds no register picked for it stays in its buffer and leaves
 from there. A decode line held this way holds its slice with ``out_ready`` low until both outputs have taken it, and that
-is how two lines completing together are spread over successive cycles.
+is how two lines completing together are spread over successive cycles. A merged line on the stream is still taken past
+a held decode line. The slice sends a merged line's chunks on consecutive cycles once the first has left, so a merged
+chunk on the stream, other than a fourth chunk being taken, keeps ``out_ready`` high for the next cycle, and only the
+first merged chunk behind a held line can wait a cycle.
 
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
-decode line whose third chunk was just taken and owes one, a merged line, the answer queue, and a decode line that is
-slower to finish. Among complete merged lines, the response register takes the one whose read was sent first, which the
-collector keeps as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are still on their way can be
-overtaken. Reads are accepted one per cycle, so a merged line then waits for the response register only behind lines of
-reads accepted before it, whose bounds end earlier.
+merged line, a decode line whose third chunk was just taken and owes one, the answer queue, and a decode line that is
+slower to finish. A merged line whose third chunk was taken sends its fourth in the next cycle, whereas a decode line's
+fourth chunk can come many cycles later. Among complete merged lines, the response register takes the one whose read
+was sent first, which the collector keeps as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are
+still on their way can be overtaken. Reads are accepted one per cycle, so a merged line then waits for the response
+register only behind lines of reads accepted before it, whose bounds end earlier.
 
 The response register's clock gate opens whenever the register is free and picked, also for a streamed line whose
 fourth chunk has not arrived in that cycle; the register then takes data that has no meaning, and ``hrsp_valid`` stays
@@ -606,8 +616,9 @@ low. Only ``hrsp_valid``, ``hrsp_tag``, ``hrsp_err`` and ``hrsp_retry`` wait for
 from the slices' output registers across the die, and as the gate's enable it was the top's worst setup path.
 
 The frame-write register goes first to a slice with a merged read outstanding, held or with its third chunk just taken,
-because a held slice also holds back the merged line behind its decode line. Then it takes a held decode line, a line
-whose third chunk was just taken, and a line that is slower to finish.
+and among those to the slice whose merged read was sent first, because a held decode line can still delay the merged
+line behind it. Then it takes a held decode line, a line whose third chunk was just taken, and a line that is slower to
+finish.
 
 The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, the
 fourth chunk of a line in the cycle in which it is taken, each merged line taken into the response register, the host
@@ -626,9 +637,9 @@ Latency budgets
      - Cycles
      - Bound
    * - merged hit
-     - read queue, ``hit_`` register, slice hit register, window address, merged-line register, four chunks through the
-       slice output register, response register
-     - 10
+     - read queue, ``hit_`` register, slice hit register, window address, four chunks through the slice output register
+       (the first straight from the window banks), response register
+     - 9
      - 12
    * - line drain
      - slice output register, response register (the last chunk bypasses the line buffer)
@@ -643,10 +654,11 @@ There is no pipeline register between a slice and the collector. The slice's out
 output registers in one cycle, and that path is timed flat across both levels. With four lines completing together, the
 response register takes them in cycles 2, 3, 4 and 5.
 
-The merged hit's two cycles of margin cover the waits of its merged line on the way out. In the slice, the rest of a
-decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles (three behind an error
-line). In the collector, a merged line waits for merged lines of reads accepted before it, and for decode lines that owe
-a response. Three merged hits accepted in consecutive cycles for three slices use both cycles in the ``merged`` run.
+The merged hit's three cycles of margin are for the waits of its merged line on the way out. In the slice, the rest of
+a decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles. In the collector,
+the first merged chunk waits a cycle behind a held decode line, and the merged line waits for merged lines of reads
+accepted before it and for held decode lines that owe a response. In the ``merged`` run, hits beside the finishing
+decode lines of their own and other slices take up to 11 cycles.
 
 The margin does not cover a wait for the slice's ``hit_`` port. A merged-line read holds the port for about eight
 cycles, and a second read to the same slice needs eight more cycles of the slice's output stream, so it takes 14 to 18
@@ -655,10 +667,8 @@ merged-line read to its slice accepted and still unanswered, including a read ac
 line completed and a waiting read that is re-issued. It also leaves out a read accepted while an earlier merged-line
 read waits for its slice's ``hit_`` port, whatever the read's own slice, because the lookup is in order.
 
-With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) meets both bounds at
-every seed but one. Seed 29 measures a merged hit of 13 cycles: its merged line waited two cycles behind a decode line in
-its slice and one more while the collector held that decode line for the frame-write register, one cycle beyond the
-margin. This is a known miss of the design. No seed misses the line-drain bound, and the worst line drain is 5 cycles.
+With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) measures a worst merged
+hit of 11 cycles, at ``MATCH_BYTES`` 16 and 8. Its worst line drain is 4 cycles at 16 and 5 at 8.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 
