@@ -17,7 +17,16 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
+**Status: the RTL as it stands is not laid out or signed off.** After the last signed-off layout, four defects of
+the RTL were repaired (run record `rtl_repair_1`): literals freed from a slice's input buffer before they were copied,
+a long chain of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and
+merged hits of 13 to 14 cycles behind decode and error lines. Each has a test in the top-level testbench that failed
+before the repair. The repaired RTL passes every `make sim` run at `MATCH_BYTES` 16 and 8 and `signoff` on the
+sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). Its layout, the sign-off of both
+levels and the own checks wait for the next clean-checkout `make signoff`. Every layout, timing, power and sign-off
+figure below is of the last signed-off layout, whose RTL is that of commit `25df10e`.
+
+**Last signed-off layout: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
 `make signoff` (`clean_signoff_4`, commit `25df10e`, 5 h 9 min) rebuilt both levels to GDS: the slice and the top
 give SIGNOFF PASS (top: setup +10.4 ps at SS, hold +10.9 ps at FF, no pin over the slew limit, clock slew 44.2 ps,
 port skew 29.9 ps, IR drop 1.886%), all 12 own checks pass, flat timing in all six sessions among them (func SS
@@ -43,10 +52,10 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 | Core clock, top | 850 MHz, routed | setup +10.4 ps (SS), +155.1 (TT), +222.8 (FF); hold +22.0 (SS), +21.3 (TT), +10.9 ps (FF); shift setup +514.4 ps (SS) | `clean_signoff_4` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +10.4 ps (SS), +144.8 (TT), +211.6 (FF), hold +24.5, +15.7, +4.5 ps; port skew 55.1, 49.1, 46.6 ps; shift passes at every corner | `check-flat-timing` in `clean_signoff_4` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` at `e9e5311`; sign-off benches of `clean_signoff_1` (both levels) |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload | `make sim` runs `drain`, `workload` at `e9e5311`; `clean_signoff_1` reads 3 in the workload |
-| Merged hit | at most 12 cycles | 12 (third of three hits in consecutive cycles), 12 in the workload | `make sim` runs `merged`, `workload` at `e9e5311`; `clean_signoff_1` reads 12 |
-| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` at `e9e5311` |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` on the repaired RTL (`rtl_repair_1`); 64 in the sign-off benches of `clean_signoff_1` (both levels) |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40 | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
+| Merged hit | at most 12 cycles | 11 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`) |
+| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` on the repaired RTL (`rtl_repair_1`) |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
 | Top size | about 16,000 cells | 26,141 logic cells without buffers and 12,197 flops, 65,456 cells in all at global route (storage added by the second review) | `clean_signoff_1` |
 | SLVT share | at most 25% of cells | slice 12.6%, top 8.0%, overall 11.0% (routed, `check-layout-top`) | `clean_signoff_4` |
@@ -69,6 +78,10 @@ the survivor that only the slice's ports show (`merged_tag[0]`, run record `muta
 own bench.
 
 ## Open items
+
+* The RTL repairs of `rtl_repair_1` are not laid out. Until a clean-checkout `make signoff` of the repaired RTL
+  passes, no level of the design as it stands is signed off, and the figures of `clean_signoff_4` below are of the
+  RTL before the repairs.
 
 As of `clean_signoff_4` (the clean-checkout `make signoff` at `25df10e`), no class of the closure is open: both
 levels give SIGNOFF PASS, every own check passes and `signoff/pending` is empty. Left open:
@@ -125,10 +138,6 @@ As of `clean_signoff_1` (the clean-checkout `make signoff` at `ed54629`, in this
   `text` page of the test cases takes 1,587 cycles behind the bench's 100-cycle memory (`make sim` run
   `literal_page`), against 64 for a long-match page. The specification gives it no bound, and it is not
   redesigned for 1.0.
-* Merged hits under contention: over workload seeds 1 to 40 of `make sim`, seed 29 reads a merged hit of 13
-  cycles against the bound of 12: its merged line waited two cycles behind a decode line in its slice and one more
-  while the collector held that decode line for the frame-write register (specification, merged-hit figure).
-  Seed 1, which sign-off runs, reads 12.
 * The slice's hold margin at FF is 4.5 ps (`slice_record_2`), less than the 4 to 6 ps by which flat timing can
   read a block's hold worse inside its top.
 * The pipeline Murphi model (`make model`) takes 211 to 261 s against its 300 s time-out, and `make model` as a
