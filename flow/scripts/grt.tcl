@@ -9,8 +9,10 @@ set grt_source [expr {[info exists ::env(GRT_SOURCE)] ? $::env(GRT_SOURCE) : "ct
 load_clocked_stage $grt_source {slow fast}
 
 # A level may set its own repair margins, options of its own for the global router, and a repair step of its own
-# (level_repair) after repair_design
-foreach {name default} {grt_design_margins {} grt_hold_margin 15 grt_route_args {}} {
+# (level_repair) after repair_design. The slice takes the default slew margin of 20%: its detailed route and the FF
+# corner's larger pin capacitances took the loads of two 79- and 91-pin buffer nets in the copy engine from 0.316 ns
+# at SS to 0.3395 ns at FF, over the 0.32 ns limit (sign-off of run clean_signoff_5).
+foreach {name default} {grt_design_margins {-slew_margin 20} grt_hold_margin 15 grt_route_args {}} {
   if {![info exists $name]} {
     set $name $default
   }
