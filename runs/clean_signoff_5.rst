@@ -1,0 +1,46 @@
+Full sign-off of the repaired RTL, fifth (stopped after the slice)
+==================================================================
+
+``make signoff`` on a fresh clone of commit ``f233852`` (the RTL repairs of run record ``rtl_repair_1``) with an
+empty ``build/``, flow stages at 8 threads. The slice was rebuilt to GDS and signed off beside the top's first stages;
+the run was stopped in the top's tree stage once the slice's sign-off had failed, since every top stage from the
+floorplan on reads the slice's views.
+
+The slice
+---------
+
+Synthesis: 29,899 cells (23,819 logic without buffers and ties, 3,171 flops, as before the repairs), placed setup
+-11.4 ps at SS on the parser's queue write (``read_position`` to ``u_parse/queue[74]``), tree -1.9 ps, global route
+-2.1 ps, routed and after the ECO +10.8 ps at SS with hold +7.8 ps at FF (the flow's own final report). The detailed
+route began at 12,888 violations and ended at 0.
+
+Sign-off (``build/signoff/signoff-slice.log``)::
+
+  FAIL  electrical   9 of 13 items passed, 1011 s
+          fail slew/func/TT: 8 pins over; worst u_copy/_28184_/A1 0.3214 ns (at most 0.32), u_copy/_28182_/A1 0.3214 ns (at most 0.32)
+          fail slew/func/FF: 35 pins over; worst u_copy/_28184_/A1 0.3395 ns (at most 0.32), u_copy/_28182_/A1 0.3395 ns (at most 0.32)
+  FAIL  record       17 of 18 items passed, 0 s
+          fail bench_merged_hit_cycles: 10, recorded as 12 (within 0.24)
+  SIGNOFF FAIL dpe_slice (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Every other check passed, among them slack (setup and hold in every mode and corner), bench, gatesim, coverage,
+mutants, DRC and LVS.
+
+Slew. The pins over the limit are loads of two buffer nets of the copy engine, ``u_copy/net6257`` (79 pins, driven by
+``u_copy/place6258``, a ``BUFx10_ASAP7_75t_SL``) and ``u_copy/net6192`` (91 pins, ``u_copy/place6193``). The same
+pin reads 0.316 ns at SS, 0.3214 at TT and 0.3395 at FF, because the kit's pin capacitances grow at the fast corner
+(the worst load pin's net reads 19.14 fF at SS and 21.71 fF at FF). The global route had repaired slew with no
+margin, and the ECO's slew step found both drivers already at the fastest Vt
+(``ECO: slew round 2, 3 drivers of nets over 300 ps, 0 to a faster Vt``). Fix (``4e0eefd``): the slice's global
+route repairs slew with a 20% margin, as the top's repairs with 30%.
+
+Record. The merged-hit figure of the slice's bench (the top-level testbench through the slice instances) fell from
+12 to 10 cycles with the repairs, outside the record row's 2%. The row is rewritten by a record run on the signed-off
+build of the repaired RTL.
+
+Continuation
+------------
+
+``make signoff`` on a fresh clone of ``4e0eefd`` on the same build folder: the slice's stages up to the tree stage
+kept their records (inputs unchanged), and the slice's global route reran with the margin. Its last slew round
+read 2 buffers and 0 pins over the limit after its route, and setup at SS -6.0 ps at global route.
