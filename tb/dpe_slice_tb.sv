@@ -143,6 +143,13 @@ module dpe_slice_tb;
   logic [137:0] held;
   bit holding = 0;
 
+  // Stall at a sub-block boundary
+  bit boundary_phase = 0;
+  bit stall_armed = 0;
+  block_t stall_next;
+  int stall_left = 0;
+  int resume = -1;
+
   function automatic logic [127:0] expected_chunk(input int line, input int quarter);
     logic [127:0] value;
     for (int i = 0; i < 16; i++) begin
@@ -220,6 +227,15 @@ module dpe_slice_tb;
     if (rst_n && holding && {out_valid, out_data, out_slot, out_half, out_chunk, out_merged, out_err} != {1'b1, held}) begin
       fail("out_* changed while out_ready was low");
     end
+
+    // The held chunk and the next two must leave in consecutive cycles once the stall ends
+    if (resume >= 0) begin
+      if (!(out_valid && out_ready && !out_merged)) begin
+        fail($sformatf("case %s: no decode chunk taken %0d cycles after a stall at a sub-block boundary ended", page.name,
+                       resume));
+      end
+      resume = (resume == 2) ? -1 : resume + 1;
+    end
     holding = rst_n && out_valid && !out_ready;
     held = {out_data, out_slot, out_half, out_chunk, out_merged, out_err};
 
@@ -232,11 +248,27 @@ module dpe_slice_tb;
         check_decode();
       end
     end
-    out_ready <= rnd_range(1, 100) > stall_percent;
+
+    // The next sub-block's input is sent only once the last chunk of this one is held on out_
+    if (stall_armed && to_check.size() == 1 && check_chunk == 31) begin
+      stall_armed = 0;
+      stall_left = 40;
+      to_send.push_back(stall_next);
+      to_check.push_back(stall_next);
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      out_ready <= stall_left == 0;
+      if (stall_left == 0) begin
+        resume = 0;
+      end
+    end else begin
+      out_ready <= boundary_phase || rnd_range(1, 100) > stall_percent;
+    end
 
     // One merged-line read at a time, for a line whose last chunk has been taken
     hit_valid <= 0;
-    if (rst_n && !hit_open && hit_row.size() > 0 && rnd_range(1, 100) <= hit_percent) begin
+    if (rst_n && !boundary_phase && !hit_open && hit_row.size() > 0 && rnd_range(1, 100) <= hit_percent) begin
       hit_valid <= 1;
       {hit_slot, hit_half, hit_line} <= 6'(hit_row[0]);
       hit_now = (hit_row.pop_front() << 16) | hit_ready.pop_front();
@@ -293,6 +325,44 @@ module dpe_slice_tb;
     end
   endtask
 
+  // While the last chunk of a sub-block waits on out_, the first words of the next one go into the accumulator,
+  // so its first two chunks follow the held chunk without a gap. Merged reads wait until the stream has resumed.
+  task automatic run_boundary_stall(input string directory, input string name);
+    block_t first;
+    block_t second;
+    int waited = 0;
+
+    page = load_case(directory, name);
+    if (page == null) begin
+      fail($sformatf("case %s is missing or malformed", name));
+      return;
+    end
+    first.sub = 0;
+    first.slot = 2'd0;
+    first.half = 1'b0;
+    second.sub = 4;
+    second.slot = 2'd0;
+    second.half = 1'b1;
+    boundary_phase = 1;
+    stall_next = second;
+    stall_armed = 1;
+    to_send.push_back(first);
+    to_check.push_back(first);
+
+    while (to_check.size() > 0 || stall_armed || stall_left > 0 || resume >= 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("case %s: stall at a sub-block boundary not drained after 5000 cycles", name));
+        finish_run();
+      end
+    end
+    boundary_phase = 0;
+    while (hit_row.size() > 0 || hit_open) begin
+      @(posedge clk);
+    end
+  endtask
+
   initial begin
     string directory = "tests/cases";
     string text;
@@ -323,6 +393,7 @@ module dpe_slice_tb;
       end
     end
     $fclose(handle);
+    run_boundary_stall(directory, "zero");
     repeat (10) @(posedge clk);
     finish_run();
   end

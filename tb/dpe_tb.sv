@@ -1428,6 +1428,7 @@ module dpe_tb;
 
     // Merged hits behind a decode line that waits for the frame-write register while the other slices' lines go
     // first, and behind error lines. The page contents follow a fixed seed, so they do not move with the runs above.
+    // In the last case the oldest merged read is in slice 3.
     feed_frames = 1;
     seed_rng(1);
     mixed = make_uniform("mixed page", STYLE_MIXED);
@@ -1440,6 +1441,7 @@ module dpe_tb;
     u_memory.latency_min = 8;
     u_memory.latency_max = 8;
     sweep("merged behind error lines", make_error_after("error lines after sub-block 0"), base + 192, 0, 7, 1, 0, 3, 14, 0);
+    merged_beside_lines("merged beside decode lines, the oldest read in slice 3", mixed, base + 256, 8, 57, '{56, 16, 8, 0}, -8, 8);
     feed_frames = 0;
   endtask
 
@@ -2126,6 +2128,8 @@ module dpe_tb;
     longint base = 34'h0_00b0_0000;
     int count_before;
     int linked;
+    int ready_cycles;
+    int busy_ids [$];
 
     u_memory.latency_min = 6;
     u_memory.latency_max = 6;
@@ -2192,13 +2196,28 @@ module dpe_tb;
     push_frames(8);
     fw_budget = 0;
     for (int i = 8; i < 12; i++) begin
-      void'(request(base + i, 4 * i));
+      busy_ids.push_back(request(base + i, 4 * i));
     end
     cycles(60);
+    foreach (busy_ids[i]) begin
+      if (!accepted_at.exists(busy_ids[i])) begin
+        fail($sformatf("the read of page %s was not accepted within 60 cycles with a slot free", hex_page(base + 8 + i)));
+      end
+    end
     hreq_blocked_max = 0;
     void'(request(base + 12, 0));
     void'(request(base + 13, 0));
-    cycles(200);
+
+    // The four misses took every slot, and none retires before its last frame write, so hreq_ready stays low in
+    // every cycle, whatever the read queue holds
+    ready_cycles = 0;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      ready_cycles += hreq_ready;
+    end
+    if (ready_cycles > 0) begin
+      fail($sformatf("hreq_ready was high in %0d cycles while four slots were busy", ready_cycles));
+    end
     if (page_alloc.exists(base + 12) || page_alloc.exists(base + 13)) begin
       fail("a fifth page was fetched while four slots were busy");
     end
