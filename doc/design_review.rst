@@ -85,7 +85,7 @@ case that its run prints.
        came to 12 cycles with no slack, and to 13 after one collision.
      - medium
      - There is no register between a slice and the collector, and the merged hit takes 9 cycles.
-     - ``merged`` run and ``FIGURE merged_hit_cycles``, whose worst case is 11 cycles, and flat timing of the
+     - ``merged`` run and ``FIGURE merged_hit_cycles``, whose worst case is 12 cycles, and flat timing of the
        slice-to-collector paths
    * - R9
      - The top's storage came to about 7,500 ``clk`` flops, more than 15 chains of 500 hold once one chain takes the

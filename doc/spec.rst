@@ -658,7 +658,7 @@ The merged hit's three cycles of margin are for the waits of its merged line on 
 a decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles. In the collector,
 the first merged chunk waits a cycle behind a held decode line, and the merged line waits for merged lines of reads
 accepted before it and for held decode lines that owe a response. In the ``merged`` run, hits beside the finishing
-decode lines of their own and other slices take up to 11 cycles.
+decode lines of their own and other slices take up to 12 cycles.
 
 The margin does not cover a wait for the slice's ``hit_`` port. A merged-line read holds the port for about eight
 cycles, and a second read to the same slice needs eight more cycles of the slice's output stream, so it takes 14 to 18

@@ -6,7 +6,8 @@ simulation at the ports of ``dpe_top``. Each got a test in the top-level testben
 the sign-off bench, and each test was run on the design as it stood, at ``MATCH_BYTES`` 16 and at 8 (a copy of the
 sources with the package changed). The repairs followed in ``rtl/dpe_parse.sv``, ``rtl/dpe_fetch.sv``,
 ``rtl/dpe_drain.sv`` and ``rtl/dpe_collect.sv``, and the same runs were repeated on the repaired RTL at commit
-``f233852``. The repaired RTL has not been laid out in this record.
+``f233852``, and again at ``f2b5bb5`` with the bench's tests for the mutants that survived sign-off's check
+on ``f233852``. The repaired RTL has not been laid out in this record.
 
 Cause and fix
 -------------
@@ -61,7 +62,7 @@ Figure                                      ``MATCH_BYTES`` 16  ``MATCH_BYTES`` 
 ==========================================  ==================  ==================
 ``page_decode_cycles`` (``long_match``)     64                  128
 ``line_drain_cycles`` (``drain``)           5                   5
-``merged_hit_cycles`` (``merged``)          11                  11
+``merged_hit_cycles`` (``merged``)          12                  11
 ``merged_hit_cycles`` (``workload``)        10                  11
 ``cycles`` (``workload``)                   16,189              18,978
 ``literal_page_decode_cycles``              1,587               1,595
@@ -76,3 +77,32 @@ The long-match bound of the bench now follows the width, 4096 / (4 x ``MATCH_BYT
 
 Not run here: the gate-level bench, synthesis and timing of the repaired RTL. Those come with the clean-checkout
 ``make signoff`` of the repaired RTL.
+
+Sign-off on the sources
+-----------------------
+
+``make ci`` on a clean clone of ``f233852`` passed every step (1,015 s, beside the flow of ``clean_signoff_5``). Its
+sign-off of the sources: coverage slice 98.06% of lines and 98.02% of branches, top 98.48% and 97.92%; mutants 28 of
+30 caught at each level, 20 of 20 in control logic. The survivors got tests in ``d427799``:
+
+=====  ====================================================================  ============================================
+Level  Survivor                                                              Now
+=====  ====================================================================  ============================================
+slice  6: ``dpe_drain.sv:102``, the ``word_first`` branch stuck at 0 in the   caught by a last step of every run of the
+       logic of ``accept_held``                                              slice's bench: a held last chunk of a
+                                                                             sub-block, then the chunks after it in
+                                                                             consecutive cycles
+slice  11: ``dpe_parse.sv:504``, ``available[1]`` inverted in                 not tested: in state LITERALS the equality
+       ``available != 6'd0``                                                 ``run_need == available`` already holds
+                                                                             ``available`` at 15 or more, so the mutant
+                                                                             changes no output
+top    15: ``dpe_intake.sv:573``, ``slot_state[k] == SLOT_NEW`` stuck at 1    caught in ``resources``: ``hreq_ready`` must
+                                                                             stay low in each of 200 cycles with four
+                                                                             slots busy
+top    26: ``dpe_collect.sv:325``, bit 3 of ``request - 1'b1`` stuck at 1     caught in ``merged`` by a case that reads
+                                                                             exactly 12 cycles (13 with the mutant)
+=====  ====================================================================  ============================================
+
+``signoff run --only design,bench,mutants`` on ``d427799``: slice 6 caught, slice 11 the only survivor; top 15 and
+26 caught, no survivor. The catch of top 26 rests on one case that lands exactly on the bound at ``MATCH_BYTES`` 16;
+at 8 the same case reads 11 cycles and would not catch it.

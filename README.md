@@ -54,7 +54,7 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +10.4 ps (SS), +144.8 (TT), +211.6 (FF), hold +24.5, +15.7, +4.5 ps; port skew 55.1, 49.1, 46.6 ps; shift passes at every corner | `check-flat-timing` in `clean_signoff_4` |
 | Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` on the repaired RTL (`rtl_repair_1`); 64 in the sign-off benches of `clean_signoff_1` (both levels) |
 | Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40 | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
-| Merged hit | at most 12 cycles | 11 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`) |
+| Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`) |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` on the repaired RTL (`rtl_repair_1`) |
 | Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
 | Top size | about 16,000 cells | 26,141 logic cells without buffers and 12,197 flops, 65,456 cells in all at global route (storage added by the second review) | `clean_signoff_1` |
