@@ -44,3 +44,16 @@ Continuation
 ``make signoff`` on a fresh clone of ``4e0eefd`` on the same build folder: the slice's stages up to the tree stage
 kept their records (inputs unchanged), and the slice's global route reran with the margin. Its last slew round
 read 2 buffers and 0 pins over the limit after its route, and setup at SS -6.0 ps at global route.
+After the route the slice reads setup +10.6 ps at SS and hold +4.4 ps at FF in the flow's own final report, and the
+ECO's slew step found no net over 300 ps (``ECO: slew round 1, 0 drivers of nets over 300 ps``). The slice's
+sign-off on that database, read from its log while it ran::
+
+  PASS  electrical   13 of 13 items passed, 510 s
+  PASS  slack        36 of 36 items passed, 510 s
+  PASS  corners      11 of 11 items passed, 510 s
+
+with lock, placement, size, structure, design, equiv, grid, LVS, crossings, exceptions, clocks, constrained, SDC,
+routing, macros and power passing too. Its bench, gate-level, coverage, mutant, DRC and record checks had not ended
+when the run was stopped, and the record check is expected to fail on the merged-hit row until a record run. The
+top's flow had reached its placement and was stopped with the session; no stage of the top of the repaired RTL is
+recorded.

@@ -22,8 +22,11 @@ the RTL were repaired (run record `rtl_repair_1`): literals freed from a slice's
 a long chain of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and
 merged hits of 13 to 14 cycles behind decode and error lines. Each has a test in the top-level testbench that failed
 before the repair. The repaired RTL passes every `make sim` run at `MATCH_BYTES` 16 and 8 and `signoff` on the
-sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). Its layout, the sign-off of both
-levels and the own checks wait for the next clean-checkout `make signoff`. Every layout, timing, power and sign-off
+sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). A `make signoff` of the repaired RTL
+(`clean_signoff_5`) rebuilt the slice, whose sign-off failed on slew at TT and FF on two buffer nets of the copy
+engine and on its record row (merged hit 12 to 10 cycles); the slice's global route now repairs slew with a 20%
+margin, which cleared the slew check, and the run was continued on that flow but not finished. The top of the repaired RTL is not laid out, and no
+level of it is signed off. Every layout, timing, power and sign-off
 figure below is of the last signed-off layout, whose RTL is that of commit `25df10e`.
 
 **Last signed-off layout: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
@@ -79,9 +82,13 @@ own bench.
 
 ## Open items
 
-* The RTL repairs of `rtl_repair_1` are not laid out. Until a clean-checkout `make signoff` of the repaired RTL
+* The RTL repairs of `rtl_repair_1` are not signed off. Until a clean-checkout `make signoff` of the repaired RTL
   passes, no level of the design as it stands is signed off, and the figures of `clean_signoff_4` below are of the
-  RTL before the repairs.
+  RTL before the repairs. In `clean_signoff_5` the repaired slice failed sign-off on slew (0.3395 ns at FF against
+  0.32, loads of two copy-engine buffer nets that read 0.316 ns at SS) and on its record row, whose merged-hit figure
+  fell from 12 to 10 cycles and needs a record run on the signed-off build. With the slew margin of 20% in the slice's global
+  route, the continued run's slice passed sign-off's electrical, slack and corner checks; its remaining checks had
+  not ended when the run was stopped.
 
 As of `clean_signoff_4` (the clean-checkout `make signoff` at `25df10e`), no class of the closure is open: both
 levels give SIGNOFF PASS, every own check passes and `signoff/pending` is empty. Left open:
