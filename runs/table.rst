@@ -515,3 +515,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - not run
      - 9,865
+   * - clean_signoff_5 (slice)
+     - make signoff from a clean checkout of f233852 (repaired RTL): slice to GDS; SIGNOFF FAIL on slew at TT and FF (35 pins, 0.3395 ns at FF) and the record row; run stopped in the top's tree stage
+     - +10.8 (SS)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 3,916
+   * - clean_signoff_5 (slice, continued)
+     - the same build from the slice's global route at 4e0eefd (slew margin 20%): sign-off's electrical, slack and corners pass; stopped with the session before its other checks ended
+     - +10.6 (SS, flow's report)
+     - 0
+     - +4.4 (FF, flow's report)
+     - 0
+     - 0 router violations; LVS passes
+     - not read
