@@ -53,7 +53,14 @@ sign-off on that database, read from its log while it ran::
   PASS  corners      11 of 11 items passed, 510 s
 
 with lock, placement, size, structure, design, equiv, grid, LVS, crossings, exceptions, clocks, constrained, SDC,
-routing, macros and power passing too. Its bench, gate-level, coverage, mutant, DRC and record checks had not ended
-when the run was stopped, and the record check is expected to fail on the merged-hit row until a record run. The
+routing, macros and power passing too. Its end::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail bench_merged_hit_cycles: 10, recorded as 12 (within 0.24)
+  SIGNOFF FAIL dpe_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Every design check passes (setup +12.4 ps and hold +4.1 ps in sign-off's figures, cell area 3,919 um2, power 53.6
+mW, bench, gate-level, coverage, mutants, DRC and IR drop). The record row waits for a record run on the signed-off
+build of the repaired RTL. The
 top's flow had reached its placement and was stopped with the session; no stage of the top of the repaired RTL is
 recorded.

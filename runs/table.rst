@@ -524,10 +524,10 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0 router violations; deck: no judged marker; LVS passes
      - 3,916
    * - clean_signoff_5 (slice, continued)
-     - the same build from the slice's global route at 4e0eefd (slew margin 20%): sign-off's electrical, slack and corners pass; stopped with the session before its other checks ended
-     - +10.6 (SS, flow's report)
+     - the same build from the slice's global route at 4e0eefd (slew margin 20%): every sign-off check passes but the record row (merged hit 10, recorded 12)
+     - +12.4 (SS)
      - 0
-     - +4.4 (FF, flow's report)
+     - +4.1 (FF)
      - 0
-     - 0 router violations; LVS passes
-     - not read
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 3,919

@@ -25,7 +25,7 @@ before the repair. The repaired RTL passes every `make sim` run at `MATCH_BYTES`
 sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). A `make signoff` of the repaired RTL
 (`clean_signoff_5`) rebuilt the slice, whose sign-off failed on slew at TT and FF on two buffer nets of the copy
 engine and on its record row (merged hit 12 to 10 cycles); the slice's global route now repairs slew with a 20%
-margin, which cleared the slew check, and the run was continued on that flow but not finished. The top of the repaired RTL is not laid out, and no
+margin, and on that flow the slice passes every check but the record row. The run stopped in the top's placement. The top of the repaired RTL is not laid out, and no
 level of it is signed off. Every layout, timing, power and sign-off
 figure below is of the last signed-off layout, whose RTL is that of commit `25df10e`.
 
@@ -87,8 +87,7 @@ own bench.
   RTL before the repairs. In `clean_signoff_5` the repaired slice failed sign-off on slew (0.3395 ns at FF against
   0.32, loads of two copy-engine buffer nets that read 0.316 ns at SS) and on its record row, whose merged-hit figure
   fell from 12 to 10 cycles and needs a record run on the signed-off build. With the slew margin of 20% in the slice's global
-  route, the continued run's slice passed sign-off's electrical, slack and corner checks; its remaining checks had
-  not ended when the run was stopped.
+  route, the continued run's slice passes every sign-off check but its record row (setup +12.4 ps, hold +4.1 ps).
 
 As of `clean_signoff_4` (the clean-checkout `make signoff` at `25df10e`), no class of the closure is open: both
 levels give SIGNOFF PASS, every own check passes and `signoff/pending` is empty. Left open:
