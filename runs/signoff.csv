@@ -1,20 +1,20 @@
 name,figure,value
-dpe_slice,bench_cycles,16338
+dpe_slice,bench_cycles,16189
 dpe_slice,bench_line_drain_cycles,3
-dpe_slice,bench_merged_hit_cycles,12
+dpe_slice,bench_merged_hit_cycles,10
 dpe_slice,bench_page_decode_cycles,64
-dpe_slice,cell_area_um2,3921.45
-dpe_slice,core_area_um2,10844.7
-dpe_slice,die_area_um2,11075.9
+dpe_slice,cell_area_um2,3919
+dpe_slice,core_area_um2,10757.1
+dpe_slice,die_area_um2,10987.5
 dpe_slice,excepted_endpoints,0
 dpe_slice,exceptions,2
-dpe_slice,hold_slack_ns,0.004533
+dpe_slice,hold_slack_ns,0.004129
 dpe_slice,period_ns,1.176
-dpe_slice,power_mw,53.575
-dpe_slice,setup_slack_ns,0.008106
-dpe_slice,synth_cells,30102
-dpe_slice,timed_endpoints,16231
-dpe_slice,wire_length_um,262770
+dpe_slice,power_mw,53.5962
+dpe_slice,setup_slack_ns,0.012374
+dpe_slice,synth_cells,29899
+dpe_slice,timed_endpoints,16219
+dpe_slice,wire_length_um,258109
 dpe_top,bench_cycles,16338
 dpe_top,bench_line_drain_cycles,3
 dpe_top,bench_merged_hit_cycles,12
