@@ -1,5 +1,5 @@
-Full sign-off of the repaired RTL, fifth (stopped after the slice)
-==================================================================
+Full sign-off of the repaired RTL, fifth
+========================================
 
 ``make signoff`` on a fresh clone of commit ``f233852`` (the RTL repairs of run record ``rtl_repair_1``) with an
 empty ``build/``, flow stages at 8 threads. The slice was rebuilt to GDS and signed off beside the top's first stages;
@@ -64,3 +64,24 @@ mW, bench, gate-level, coverage, mutants, DRC and IR drop). The record row waits
 build of the repaired RTL. The
 top's flow had reached its placement and was stopped with the session; no stage of the top of the repaired RTL is
 recorded.
+
+Record run of the slice
+-----------------------
+
+``signoff run signoff/dpe_slice.toml --record -j 4`` on a fresh clone of ``9803798`` (RTL and bench of ``main``)
+linked to the same build folder, whose ``make`` found every slice stage's inputs unchanged. It ran beside the top's
+tree stage, 2,019 s, and wrote the slice's row of ``runs/signoff.csv`` (``8b03b7a``). Its end::
+
+  PASS  mutants      2 of 2 items passed, 2019 s
+          note: survivor 11 (all): rtl/dpe_parse.sv:504: u_parse.available[1] inverted in 'available != 6'd0', in the logic of u_parse.consumes_all (Yosys's $reduce_bool, pin A, bit 1 of 6)
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  PASS  faults       2 of 2 items passed, 11 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+Figures from its ``report.json``: setup +12.4 ps (SS), +166.8 (TT), +235.0 (FF); hold +13.2 (SS), +8.7 (TT), +4.1 ps
+(FF); shift setup +4,607.3 ps (SS); clock slew 41.2 ps; port skew 28.9 ps; IR drop 0.54% (3.8 mV); power 53.6 mW;
+29,899 cells after synthesis (26,990 logic, 3,171 flops), utilization 54.3%; cell area 3,919 um2; wire 258,109 um;
+coverage 98.06% of lines and 98.02% of branches; mutants 96.7% (control 100%), survivor 11 as in run record
+``rtl_repair_1``; bench page decode 64, drain 3 (worst 5), merged hit 10 (worst 12), 16,189 cycles.
