@@ -51,7 +51,7 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +8.1 ps (SS), +172.3 (TT), +246.7 (FF); hold +19.6 (SS), +15.7 (TT), +4.5 ps (FF); shift setup +4,651.9 ps (SS) | `slice_record_2`; the same in `clean_signoff_1` |
+| Core clock, slice | 850 MHz (1.176 ns) at SS 0.63 V 100 C, routed | setup +12.4 ps (SS), +166.8 (TT), +235.0 (FF); hold +13.2 (SS), +8.7 (TT), +4.1 ps (FF); shift setup +4,607.3 ps (SS) | slice record run in `clean_signoff_5` |
 | Core clock, top | 850 MHz, routed | setup +10.4 ps (SS), +155.1 (TT), +222.8 (FF); hold +22.0 (SS), +21.3 (TT), +10.9 ps (FF); shift setup +514.4 ps (SS) | `clean_signoff_4` |
 | Placed timing | within 5% of the period (-59 ps) | slice +1.7 ps, top +7.0 ps | `slice_final_2`, `top_grt_6` (placement stage) |
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +10.4 ps (SS), +144.8 (TT), +211.6 (FF), hold +24.5, +15.7, +4.5 ps; port skew 55.1, 49.1, 46.6 ps; shift passes at every corner | `check-flat-timing` in `clean_signoff_4` |
@@ -59,11 +59,11 @@ port skew 61.0 ps against 58.8 at `u_slice3/rst_n` (see Open items). Figures bel
 | Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40 | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
 | Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`) |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` on the repaired RTL (`rtl_repair_1`) |
-| Slice size | about 24,000 cells | 20,855 logic cells and 3,171 flops at `MATCH_BYTES` = 16 after synthesis | `slice_final_2` |
+| Slice size | about 24,000 cells | 23,819 logic cells without buffers and ties and 3,171 flops at `MATCH_BYTES` = 16 after synthesis, 29,899 cells in all | `clean_signoff_5` |
 | Top size | about 16,000 cells | 26,141 logic cells without buffers and 12,197 flops, 65,456 cells in all at global route (storage added by the second review) | `clean_signoff_1` |
 | SLVT share | at most 25% of cells | slice 12.6%, top 8.0%, overall 11.0% (routed, `check-layout-top`) | `clean_signoff_4` |
 | Scan | chains of at most 500 flops | slice 10 x 317 or 318; top 25 chains of 484 or 485 and one of 85; the shift simulation passes through all 66 chains of the routed netlists | `check-floorplan-top` and `check-scan-top` in `clean_signoff_1` |
-| Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 53.9% routed | `slice_record_2` |
+| Slice utilization | 48% | 48% of the synthesized cells at the floorplan, 54.3% routed | slice record run in `clean_signoff_5` |
 | Die | top at most 76,000 um2, about 1.4:1 | slice 129.816 x 85.320 um; top 324.864 x 231.120 um, 75,083 um2, 1.406:1 west to east, channels 7.99 to 8.10 um | `clean_signoff_1`, `clean_signoff_4` |
 | Clock slew | 60 ps | slice 50.2 ps at TT; top 44.2 ps at TT | `slice_record_2`, `clean_signoff_4` |
 | Static IR drop | 1% slice, 2% top | slice 0.62%; top 1.598% on VDD (11.2 mV at `u_slice3`) and 1.886% on VSS (13.2 mV at `u_slice1`) | `slice_record_2`, `clean_signoff_1`; the same in `clean_signoff_4` |
