@@ -85,3 +85,30 @@ Figures from its ``report.json``: setup +12.4 ps (SS), +166.8 (TT), +235.0 (FF);
 29,899 cells after synthesis (26,990 logic, 3,171 flops), utilization 54.3%; cell area 3,919 um2; wire 258,109 um;
 coverage 98.06% of lines and 98.02% of branches; mutants 96.7% (control 100%), survivor 11 as in run record
 ``rtl_repair_1``; bench page decode 64, drain 3 (worst 5), merged hit 10 (worst 12), 16,189 cycles.
+
+The top of the repaired RTL
+---------------------------
+
+``make top-views`` on the same clone and build folder (flow stages at 8 threads), from the top's placement, which the
+first attempt had recorded: every stage up to ``top-place`` found its inputs unchanged, and the run began at the tree
+stage (00:49). The top's synthesis gives 41,328 cells (12,333 flops); the placement report reads +58.6 ps at SS
+with ideal clocks.
+
+Tree stage (00:49 to 01:26). Before its repair the stage read setup -651.0 ps at SS on 950 endpoints and hold
+-55.5 ps at FF; after it, setup -126.2 ps at SS on 117 endpoints and hold +13.8 ps at FF (6,816 hold buffers). The
+worst endpoints are the enables of the collector's clock-gate copies (``g_quarter[0].u_write_gate``,
+``g_slice[0].g_chunk[0].u_line_gate``), reached from ``u_slice0/out_valid`` through the collector's logic in the
+same cycle (which RTL change brought this path near the limit was not read). In an ``sta`` session on the tree
+database (placement parasitics) the path has two long unbuffered wires: 465.6 ps of slew at
+``u_collect/place15101`` (260 um from ``place15103``), and 754.5 ps at ``gate_enable_buffer_25``, one of the 23
+gate-enable buffers that ``u_collect/_12395_`` (an ``INVx8``) drives along 208 um of the east strip. The stage's
+setup repair has no slew repair before it, and its table stood at -134.3 ps from iteration 1,847 to its last, 2,592.
+
+Global route, first session (01:26 to about 02:00): -50.8 ps at SS on 260 endpoints after its first route (899,184
+um), then slew repair (409 buffers in 223 nets) and the slice-input step (1,236 buffers in 559 nets). Second
+session: its first route (933,950 um) read -422.2 ps at SS on 1,489 endpoints, as in run ``top_grt_9`` (-481.6 ps
+there); slew repair 769 buffers, setup repair to +25.2 ps, hold repair over 8,167 endpoints under the 25 ps margin
+(worst hold at SS +19.3 ps left, area +1.1%), and three last slew rounds: 103 buffers and 16 pins over the limit
+after their route, 30 and 1, 9 and 0. Its end (04:03): setup +25.5 ps at SS, hold +16.5 ps at FF.
+
+Detailed route (from 04:03): 26,111 violations after its first pass, 4,397 after the second.

@@ -17,17 +17,18 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
 along the inner edge.
 
-**Status: the RTL as it stands is not laid out or signed off.** After the last signed-off layout, four defects of
-the RTL were repaired (run record `rtl_repair_1`): literals freed from a slice's input buffer before they were copied,
-a long chain of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and
-merged hits of 13 to 14 cycles behind decode and error lines. Each has a test in the top-level testbench that failed
-before the repair. The repaired RTL passes every `make sim` run at `MATCH_BYTES` 16 and 8 and `signoff` on the
-sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). A `make signoff` of the repaired RTL
-(`clean_signoff_5`) rebuilt the slice, whose sign-off failed on slew at TT and FF on two buffer nets of the copy
-engine and on its record row (merged hit 12 to 10 cycles); the slice's global route now repairs slew with a 20%
-margin, and on that flow the slice passes every check but the record row. The run stopped in the top's placement. The top of the repaired RTL is not laid out, and no
-level of it is signed off. Every layout, timing, power and sign-off
-figure below is of the last signed-off layout, whose RTL is that of commit `25df10e`.
+**Status: the slice of the RTL as it stands is signed off; its top is not.** After the last signed-off layout, four
+defects of the RTL were repaired (run record `rtl_repair_1`): literals freed from a slice's input buffer before they
+were copied, a long chain of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended
+early, and merged hits of 13 to 14 cycles behind decode and error lines. Each has a test in the top-level testbench
+that failed before the repair. The repaired RTL passes every `make sim` run at `MATCH_BYTES` 16 and 8 and `signoff`
+on the sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). Run `clean_signoff_5` rebuilt
+the slice (its global route now repairs slew with a 20% margin), and the slice's record run on that build gives
+SIGNOFF PASS (28 passed; setup +12.4 ps at SS, hold +4.1 ps at FF) and wrote its row of `runs/signoff.csv`. The top
+of the repaired RTL was laid out from that build through its global route (setup +25.5 ps at SS, hold +16.5 ps at
+FF) into its detailed route; no later top stage, no sign-off of the top, no own check and no single `make signoff`
+of the whole has run on the repaired RTL. The slice's rows below come from `clean_signoff_5`; every other layout,
+timing, power and sign-off figure is of the last signed-off layout, whose RTL is that of commit `25df10e`.
 
 **Last signed-off layout: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
 `make signoff` (`clean_signoff_4`, commit `25df10e`, 5 h 9 min) rebuilt both levels to GDS: the slice and the top
@@ -82,12 +83,15 @@ own bench.
 
 ## Open items
 
-* The RTL repairs of `rtl_repair_1` are not signed off. Until a clean-checkout `make signoff` of the repaired RTL
-  passes, no level of the design as it stands is signed off, and the figures of `clean_signoff_4` below are of the
-  RTL before the repairs. In `clean_signoff_5` the repaired slice failed sign-off on slew (0.3395 ns at FF against
-  0.32, loads of two copy-engine buffer nets that read 0.316 ns at SS) and on its record row, whose merged-hit figure
-  fell from 12 to 10 cycles and needs a record run on the signed-off build. With the slew margin of 20% in the slice's global
-  route, the continued run's slice passes every sign-off check but its record row (setup +12.4 ps, hold +4.1 ps).
+* The top of the repaired RTL is not signed off. Its layout in `clean_signoff_5` reached the detailed route; the
+  top's ECO, final stage and views, its sign-off with a record run for its row of `runs/signoff.csv` (the row still
+  holds `clean_signoff_4`'s figures, and the top's synthesis grew from 40,177 to 41,328 cells, past the record's 2%),
+  the own checks, and one `make signoff` from a clean checkout are still to run. The slice's record run passed
+  every check on the same build.
+* The top's tree stage read setup -126.2 ps at SS on the enables of the collector's clock-gate copies, from the
+  slices' valid outputs through the collector's logic and two unbuffered wires of 465.6 and 754.5 ps of slew,
+  which that stage does not repair; the global route's slew and setup repairs took it to +25.5 ps (run record
+  `clean_signoff_5`).
 
 As of `clean_signoff_4` (the clean-checkout `make signoff` at `25df10e`), no class of the closure is open: both
 levels give SIGNOFF PASS, every own check passes and `signoff/pending` is empty. Left open:
