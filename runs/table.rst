@@ -531,3 +531,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - 0 router violations; deck: no judged marker; LVS passes
      - 3,919
+   * - clean_signoff_5 (slice record run)
+     - signoff --record on the continued slice at the RTL of main: SIGNOFF PASS, 28 passed; wrote the slice's row
+     - +12.4 (SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 3,919
+   * - clean_signoff_5 (top)
+     - the top of the repaired RTL from its recorded placement: global route (tree stage -126.2 ps at SS on 117 endpoints); detailed route begun
+     - +25.5 (global route)
+     - 0
+     - +16.5 (FF)
+     - 0
+     - not run
+     - not read
