@@ -14,8 +14,8 @@ The picture is the routed `dpe_top` of run `clean_signoff_4`: the four slices in
 kept free, the fetch (cyan) in the 18 um west strip and the western halves of the north and south strips, the
 collector (orange) in the east strip and the north-east, the intake (purple) in the south-east, the control unit
 (green) under the AXI4-Lite pins, and the three table macros (grey) in a column beside the eastern slices, with a
-4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice, with its eight window banks
-along the inner edge.
+4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice of run `clean_signoff_5`, with its eight window
+banks along the inner edge.
 
 **Status: the slice of the RTL as it stands is signed off; its top is not.** After the last signed-off layout, four
 defects of the RTL were repaired (run record `rtl_repair_1`): literals freed from a slice's input buffer before they
