@@ -111,4 +111,9 @@ there); slew repair 769 buffers, setup repair to +25.2 ps, hold repair over 8,16
 (worst hold at SS +19.3 ps left, area +1.1%), and three last slew rounds: 103 buffers and 16 pins over the limit
 after their route, 30 and 1, 9 and 0. Its end (04:03): setup +25.5 ps at SS, hold +16.5 ps at FF.
 
-Detailed route (from 04:03): 26,111 violations after its first pass, 4,397 after the second.
+Detailed route (04:03 to 06:19): 26,111 violations after its first pass, 4,397 after the second, 81 after the
+third, 0 at the end; 839,863 um of wire, no antenna violation. Routed, setup read -55.6 ps at SS on 146 endpoints;
+the ECO made 577 Vt swaps (rounds of 559, 15 and 0 cells, 3 slew drivers) and left setup +5.2 ps at SS, hold
++12.0 ps at FF. Final report: setup +5.1 ps at SS, hold +11.0 ps at FF. Views were written at 06:31
+(``make top-views`` exit 0, 5 h 39 min 20 s, peak resident memory 24.5 GB). No sign-off of the top and no own check
+ran on this build in the session; ``runs/layout_top.png`` is drawn from its final database.

@@ -540,10 +540,10 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0 router violations; deck: no judged marker; LVS passes
      - 3,919
    * - clean_signoff_5 (top)
-     - the top of the repaired RTL from its recorded placement: global route (tree stage -126.2 ps at SS on 117 endpoints); detailed route begun
-     - +25.5 (global route)
+     - the top of the repaired RTL from its recorded placement to views (tree stage -126.2 ps at SS, global route +25.5 ps, routed -55.6 ps, ECO 577 Vt swaps); not signed off
+     - +5.1 (SS)
      - 0
-     - +16.5 (FF)
+     - +11.0 (FF)
      - 0
-     - not run
+     - 0 router violations; deck and LVS not run
      - not read

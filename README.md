@@ -10,7 +10,7 @@ slice window is rebanked onto eight 64x64 two-port macros.
 
 ![dpe_top routed](runs/layout_top.png)
 
-The picture is the routed `dpe_top` of run `clean_signoff_4`: the four slices in a 2 x 2 array with their channels
+The picture is the routed `dpe_top` of run `clean_signoff_5` (not signed off): the four slices in a 2 x 2 array with their channels
 kept free, the fetch (cyan) in the 18 um west strip and the western halves of the north and south strips, the
 collector (orange) in the east strip and the north-east, the intake (purple) in the south-east, the control unit
 (green) under the AXI4-Lite pins, and the three table macros (grey) in a column beside the eastern slices, with a
@@ -25,9 +25,9 @@ that failed before the repair. The repaired RTL passes every `make sim` run at `
 on the sources at both levels (lock, design, bench, coverage, mutants, in `make ci`). Run `clean_signoff_5` rebuilt
 the slice (its global route now repairs slew with a 20% margin), and the slice's record run on that build gives
 SIGNOFF PASS (28 passed; setup +12.4 ps at SS, hold +4.1 ps at FF) and wrote its row of `runs/signoff.csv`. The top
-of the repaired RTL was laid out from that build through its global route (setup +25.5 ps at SS, hold +16.5 ps at
-FF) into its detailed route; no later top stage, no sign-off of the top, no own check and no single `make signoff`
-of the whole has run on the repaired RTL. The slice's rows below come from `clean_signoff_5`; every other layout,
+of the repaired RTL was laid out from that build to its views: routed with 0 violations, and after the ECO the
+flow's final report reads setup +5.1 ps at SS and hold +11.0 ps at FF. No sign-off of the top, no own check and no
+single `make signoff` of the whole has run on the repaired RTL. The slice's rows below come from `clean_signoff_5`; every other layout,
 timing, power and sign-off figure is of the last signed-off layout, whose RTL is that of commit `25df10e`.
 
 **Last signed-off layout: both levels signed off and every own check passing, from one clean checkout.** The fourth clean-checkout
@@ -83,8 +83,8 @@ own bench.
 
 ## Open items
 
-* The top of the repaired RTL is not signed off. Its layout in `clean_signoff_5` reached the detailed route; the
-  top's ECO, final stage and views, its sign-off with a record run for its row of `runs/signoff.csv` (the row still
+* The top of the repaired RTL is not signed off. Its layout in `clean_signoff_5` is routed and its views are written
+  (flow's final report: setup +5.1 ps at SS, hold +11.0 ps at FF); its sign-off with a record run for its row of `runs/signoff.csv` (the row still
   holds `clean_signoff_4`'s figures, and the top's synthesis grew from 40,177 to 41,328 cells, past the record's 2%),
   the own checks, and one `make signoff` from a clean checkout are still to run. The slice's record run passed
   every check on the same build.
