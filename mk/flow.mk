@@ -164,7 +164,8 @@ top-route: top-grt
 	$(call stage,top-route,$(STAMPS)/top-grt flow/scripts/route.tcl $(TOP_STAGE),\
 	  $(call openroad_stage,dpe_top,flow/scripts/route.tcl,route))
 
-# The flat-timing ECO times the top with the slices' own netlist and parasitics (eco_flat.tcl, in sta)
+# The flat-timing ECO times the top with the slices' own netlist and parasitics (eco_flat.tcl, in sta), in one
+# session for each mode
 top-eco: top-route
 	$(call stage,top-eco,$(STAMPS)/top-route flow/scripts/eco.tcl flow/dpe_top/eco_scan.tcl flow/scripts/eco_hold.tcl \
 	  flow/dpe_top/eco_flat.tcl flow/dpe_top/eco_flat_join.tcl build/dpe_slice/final.v build/dpe_slice/final.spef \
@@ -172,8 +173,9 @@ top-eco: top-route
 	  export ECO_SOURCE=route \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco.tcl,eco) \
 	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_scan.tcl,eco_scan) \
-	  && { sta -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/dpe_top/eco_flat.tcl < /dev/null \
-	       > build/dpe_top/eco_flat.log 2>&1 || { tail -20 build/dpe_top/eco_flat.log; false; }; } \
+	  && for mode in func shift; do \
+	       ECO_FLAT_MODE=$$mode sta -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/dpe_top/eco_flat.tcl < /dev/null \
+	         > build/dpe_top/eco_flat_$$mode.log 2>&1 || { tail -20 build/dpe_top/eco_flat_$$mode.log; exit 1; }; done \
 	  && $(call openroad_stage,dpe_top,flow/dpe_top/eco_flat_join.tcl,eco_flat_join) \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco_hold.tcl,eco_hold) \
 	  && $(call openroad_stage,dpe_top,flow/scripts/eco_apply.tcl,eco_apply))
