@@ -117,3 +117,64 @@ the ECO made 577 Vt swaps (rounds of 559, 15 and 0 cells, 3 slew drivers) and le
 +12.0 ps at FF. Final report: setup +5.1 ps at SS, hold +11.0 ps at FF. Views were written at 06:31
 (``make top-views`` exit 0, 5 h 39 min 20 s, peak resident memory 24.5 GB). No sign-off of the top and no own check
 ran on this build in the session; ``runs/layout_top.png`` is drawn from its final database.
+
+Sign-off of the top and the own checks
+--------------------------------------
+
+On the views above, in a fresh clone of ``afaeda3`` linked to the same build folder (``make views``: every stage's
+inputs unchanged). ``signoff run signoff/dpe_top.toml --record -j 8`` gave SIGNOFF PASS (30 passed, 3,522 s): setup
++5.1 ps at SS (+166.2 TT, +243.4 FF), hold +12.6 (SS), +15.1 (TT), +7.9 ps (FF), shift setup +74.2 ps at SS, clock
+slew 42.1 ps, port skew 35.2 ps, IR drop 1.81% (12.7 mV), power 242.3 mW, 41,328 cells after synthesis, coverage
+98.48% of lines and 97.92% of branches, mutants 100%. Beside it, ``make own-checks`` (31 min) passed 11 of its 12
+checks and failed flat timing in two of its six sessions::
+
+  FAIL flat timing func slow: setup WNS -4.8 ps TNS -9.3 ps (3 endpoints), hold WNS 19.2 ps TNS 0.0 ps (0 endpoints), worst hold across a slice edge 58.1 ps, worst setup across a slice edge -4.8 ps, port skew -59.9 ps (limit 58.8); failed: setup; port skew
+  FAIL flat timing shift slow: setup WNS -2.7 ps TNS -2.7 ps (1 endpoints), hold WNS 19.2 ps TNS 0.0 ps (0 endpoints), worst hold across a slice edge 58.1 ps, worst setup across a slice edge -2.7 ps; failed: setup
+
+Func at SS. The three failing endpoints are enables of the collector's write-gate copies
+(``g_quarter[0].u_write_gate/u_cell_split9``, ``split17``, ``split15``), launched by ``u_slice0``'s
+``u_drain/out_valid`` register, the path that the tree stage had left at -126.2 ps. The register's clock reaches it at
+579.8 ps and the capturing gate's at 431.0 ps past the edge, and every top cell of the data path was already at SLVT:
+the ECO's flat step had made 24 swaps and found none left (``ECO flat: round 2, 12 endpoints under 10.0 ps (worst
+-4.8 ps), 0 top cells to a faster Vt``). The port skew's worst pair is the same register against
+``u_intake/marked[0][54]`` (launch 539.3, capture 479.4 ps, midway between early and late arrival). Both say that
+slice 0 is clocked late against the top. In ``sta`` sessions on the flat design with the slice's clock buffer
+``u_slice0_clkbuf`` (``BUFx8``, RVT) at a faster Vt: LVT gave setup +7.6 ps at SS, port skew -54.3 ps and hold
++8.8 ps at FF; SLVT gave +6.4 ps (paths into the slice lose more than the launch gains). In the top's own view
+(``openroad`` on the final database, slice timing models) LVT took setup at SS from +5.1 to +15.8 ps and moved the
+worst hold by 0.1 ps at most; that session read hold +3.9 ps at SS and +2.0 ps at FF as built, below sign-off's +12.6
+and +7.9 ps, which was not reconciled.
+
+Shift at SS. The failing endpoint is a clock gate inside ``u_slice3`` (``u_drain/u_merged_icg``), reached from
+``scan_en`` through the top's chain of about 70 placement, fanout and slew buffers and then the slice's own buffers.
+The scan-enable ECO times the top with the slice's model, where the path ends at the slice pin, and read +74.2 ps.
+
+Fix (``d215960``): the ECO's flat step runs in one ``sta`` session for each mode. In the functional session, once the
+logic rounds are done, the buffer that drives the clock pin of a slice that still launches a path under the margin
+goes to the next faster Vt, kept only if the flat worst setup at SS improves and hold at SS stays non-negative. The
+shift session takes the functional session's swaps and speeds up the top buffers on ``scan_en`` paths under the
+margin, as the scan-enable ECO does. The top's ECO stage ran again on the routed database (``make top-views``, 17 min
+36 s; every earlier stage's inputs unchanged)::
+
+  ECO flat: clock entry of u_slice0, u_slice0_clkbuf to BUFx8_ASAP7_75t_L: setup WNS at SS -4.8 to 7.6 ps, hold WNS at SS 19.2 to 19.2 ps, kept
+  ECO flat: clock entry of u_slice0, u_slice0_clkbuf to BUFx8_ASAP7_75t_SL: setup WNS at SS 7.6 to 6.4 ps, hold WNS at SS 19.2 to 19.2 ps, undone
+  ECO flat: func mode, setup WNS at SS 7.6 ps after, hold WNS at SS 19.2 ps, 25 swaps
+  ECO flat: scan_en round 1, 1 endpoints under 10.0 ps (worst -2.7 ps), 78 top cells to a faster Vt
+  ECO flat: shift mode, setup WNS at SS 312.1 ps after, hold WNS at SS 19.2 ps, 78 swaps
+
+The ECO applied 665 swaps in all (586 before), the hold ECO found nothing to do, and the final report reads setup
++15.8 ps at SS and hold +11.0 ps at FF. ``make check-flat-timing`` on it passes all six sessions: func setup +7.6 ps
+(SS), +159.8 (TT), +237.6 (FF), hold +16.6, +18.7, +8.8 ps, port skew -54.3, -41.7, -35.6 ps; shift setup +312.5 ps
+at SS. The record run of the first ECO is superseded, and its row was not committed.
+
+Record run of the top
+---------------------
+
+``signoff run signoff/dpe_top.toml --record -j 8`` on that build, in the same clone at ``d215960``: SIGNOFF PASS
+dpe_top, 30 passed (not applicable: frozen, antenna, rebuilt, record), DRC the last at 3,080 s, and it wrote the top's row of
+``runs/signoff.csv``. Figures from its ``report.json``: setup +15.8 ps (SS), +165.0 (TT), +243.3 (FF); hold +11.9
+(SS), +14.0 (TT), +7.8 ps (FF); shift setup +319.4 ps at SS; clock slew 42.1 ps; port skew 35.2 ps; IR drop 1.81%
+(12.7 mV); power 242.3 mW; 41,328 cells after synthesis (12,333 flops), 66,133 placed; cell area 9,917 um2; wire
+839,864 um; coverage 98.48% of lines and 97.92% of branches; mutants 100% (control 100%); bench page decode 64, drain
+3 (worst 5), merged hit 10 (worst 12), 16,189 cycles. Beside it, ``make own-checks`` passed all 12 checks in 26 min
+39 s.
