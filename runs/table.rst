@@ -547,3 +547,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - 0 router violations; deck and LVS not run
      - not read
+   * - clean_signoff_5 (top, flat-timing ECO)
+     - the top's ECO stage again with the flat step's clock-entry swap and shift session (d215960): flat check 6 of 6, SIGNOFF PASS in its record run; wrote the top's row
+     - +15.8 (SS)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,917
+   * - clean_signoff_6
+     - make signoff from a fresh clone of 65d5ee8 on the build of clean_signoff_5, every flow stage kept: both levels SIGNOFF PASS, own checks 12 of 12
+     - +15.8 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 9,917
