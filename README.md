@@ -28,7 +28,8 @@ step of the ECO for the flat check (`d215960`). One `make signoff` from a fresh 
 build folder (run `clean_signoff_6`: every flow stage's inputs unchanged, so no layout stage ran again; 2 h 11 min) gives
 SIGNOFF PASS at both levels and passes all 12 own checks. Top: setup +15.8 ps at SS, hold +7.8 ps at FF, no pin over
 the slew limit, clock slew 42.1 ps, port skew 35.2 ps, IR drop 1.81%; slice: setup +12.4 ps at SS, hold +4.1 ps at
-FF. `signoff/pending` is empty. The layout is a new run of the flow, whose ECO steps are all stages of `make`, so
+FF. `signoff/pending` is empty. Line drains of 6 and 7 cycles have been reported in traffic that the bench does
+not reach; that RTL is not repaired (see Open items). The layout is a new run of the flow, whose ECO steps are all stages of `make`, so
 no ECO script or metal-change patch of an earlier layout is kept outside the build.
 
 Release 1.0 (run record `clean_signoff_1`, commit `ed54629`, in this history as `fcc85c3`, with its release runs in
@@ -44,7 +45,7 @@ was made on the repaired RTL.
 | Placed timing | within 5% of the period (-59 ps) | slice -11.4 ps, top +58.6 ps (ideal clocks) | `clean_signoff_5` (placement stages) |
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +7.6 ps (SS), +159.8 (TT), +237.6 (FF), hold +16.6, +18.7, +8.8 ps; port skew -54.3, -41.7, -35.6 ps; shift setup +312.5 ps (SS) and passes at every corner | `check-flat-timing` in `clean_signoff_6` |
 | Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` on the repaired RTL (`rtl_repair_1`); 64 in the sign-off benches of `clean_signoff_6` (both levels) |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40 | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
+| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40; not met in all traffic: 6 and 7 cycles reported with lines of several slices completing close together (see Open items) | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
 | Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`); 10 in the sign-off benches of `clean_signoff_6` (both levels, 12 at worst) |
 | Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` on the repaired RTL (`rtl_repair_1`) |
 | Slice size | about 24,000 cells | 23,819 logic cells without buffers and ties and 3,171 flops at `MATCH_BYTES` = 16 after synthesis, 29,899 cells in all | `clean_signoff_5` |
@@ -76,6 +77,13 @@ and would not catch it.
 No class of the closure is open in `clean_signoff_6`: both levels give SIGNOFF PASS, all 12 own checks pass and
 `signoff/pending` is empty. Left open:
 
+* Line drain misses its 5-cycle bound when lines of several slices complete close together: simulation at the
+  ports of `dpe_top` with a page's lines read in random order, one read offered each cycle, has been reported to
+  give drains of 6 and 7 cycles at `MATCH_BYTES` 16 and of 6 at 8 (one traced case: four lines of four slices
+  completing in cycles 6080 to 6083, no response valid in 6081 to 6083, the last answered in 6087). No run of this
+  project has measured it yet; the bench's runs did not reach it (at most 5 in run `drain`, 4 over workload seeds
+  1 to 40). The RTL is not
+  repaired, and a repair needs a new layout and sign-off of both levels.
 * The global route's last slew rounds end once a route leaves no pin over the slew limit, and nothing checks setup
   after that route: in `clean_signoff_4` the third round's route took setup at SS from +25.0 to -51.2 ps, and the
   routed ECO closed it. A setup floor in the rounds' exit rule is on branch `grt-last-setup-floor`, not in `main`,
