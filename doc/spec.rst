@@ -379,8 +379,10 @@ Four rules cover reads that meet an event in the same cycle:
   first waiting read looked up in the cycle in which the fourth chunk is taken could miss the pick, so it goes into the
   entry table instead of the head register and is re-issued once the line has completed.
 * A head-table read for a line's first chunk takes the single-port table ahead of a link, which waits a cycle. First
-  chunks of several slices in one cycle read the table one after another, and the collector holds a completed line
-  whose head register is still loading until it is loaded.
+  chunks of several slices in one cycle read the table one after another, in slice order, and a slice that still waits
+  for its read goes ahead of a first chunk reported later, so the head registers load in the order of the first chunks.
+  The collector holds a completed line whose head register is not yet loading until it is, and meanwhile gives the
+  response register to other lines.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -604,7 +606,10 @@ first merged chunk behind a held line can wait a cycle.
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
 merged line, a decode line whose third chunk was just taken and owes one, the answer queue, and a decode line that is
-slower to finish. A merged line whose third chunk was taken sends its fourth in the next cycle, whereas a decode line's
+slower to finish. A decode line is picked only when its head register is loaded or loading, so that the register never
+waits a cycle for a tag. Held decode lines leave in the order in which they completed (lines completing in one cycle in
+slice order), and a line that one output register has already taken goes to the other first, since that frees its
+slice. A merged line whose third chunk was taken sends its fourth in the next cycle, whereas a decode line's
 fourth chunk can come many cycles later. Among complete merged lines, the response register takes the one whose read
 was sent first, which the collector keeps as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are
 still on their way can be overtaken. Reads are accepted one per cycle, so a merged line then waits for the response
@@ -668,7 +673,7 @@ line completed and a waiting read that is re-issued. It also leaves out a read a
 read waits for its slice's ``hit_`` port, whatever the read's own slice, because the lookup is in order.
 
 With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) measures a worst merged
-hit of 11 cycles, at ``MATCH_BYTES`` 16 and 8. Its worst line drain is 4 cycles at 16 and 5 at 8.
+hit of 11 cycles and a worst line drain of 4 cycles, at ``MATCH_BYTES`` 16 and at 8.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 

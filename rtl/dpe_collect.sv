@@ -22,6 +22,7 @@ module dpe_collect
 
   input  logic [SLICES-1:0]         head_valid,
   input  logic [SLICES-1:0]         head_pending,
+  input  logic [SLICES-1:0]         head_loading,
   input  logic [SLICES-1:0][15:0]   head_tag,
   input  logic [SLICES-1:0][15:0]   merged_tag,
   input  logic [SLICES-1:0]         merged_wanted,
@@ -286,13 +287,54 @@ module dpe_collect
     end
   end
 
+  // Decode-line age, set when a line's fourth chunk is taken
+  // finished[i][j] is set while slice i's line completed before slice j's. Lines completed in one cycle are
+  // ordered by slice index.
+  logic [SLICES-1:0][SLICES-1:0] finished;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLICES; i++) begin
+      for (int j = 0; j < SLICES; j++) begin
+        if (core_reset || i == j) begin
+          finished[i][j] <= 1'b0;
+        end else if (complete[i] && complete[j]) begin
+          finished[i][j] <= (i < j);
+        end else if (complete[j]) begin
+          finished[i][j] <= 1'b1;
+        end else if (complete[i]) begin
+          finished[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Oldest of the requesting lines: one held from an earlier cycle if any, else the lowest slice completing now.
+  // The stream's completion so only selects between the two, late in the cycle.
+  function automatic logic [SLICES-1:0] first_finished(input logic [SLICES-1:0] request,
+                                                       input logic [SLICES-1:0] earlier,
+                                                       input logic [SLICES-1:0][SLICES-1:0] order);
+    logic [SLICES-1:0] oldest;
+    oldest = request & earlier;
+    for (int j = 0; j < SLICES; j++) begin
+      for (int i = 0; i < SLICES; i++) begin
+        if (request[i] && earlier[i] && order[i][j]) begin
+          oldest[j] = 1'b0;
+        end
+      end
+    end
+    if (oldest == '0) begin
+      oldest = request;
+    end
+    first_finished = oldest & ~(oldest - 1'b1);
+  endfunction
+
   // Picks for the next cycle
   // A held slice never has its last chunk still to come, so the picks need not wait for its ready bit.
   // The response register goes first to a held decode line, then to a merged line, then to a line whose third
   // chunk was just taken, then to the answer queue. A merged line whose third chunk was taken always sends its
   // fourth in the next cycle, whereas a decode line's fourth chunk can come later, so the merged line goes
   // first. A slower decode line gets the register only when nothing else waits, and if it is not picked it is
-  // held and leaves a cycle later.
+  // held and leaves a cycle later. A decode line is picked only once its head register is loaded or loading.
   logic [SLICES-1:0] line_soon;
   logic [SLICES-1:0] line_later;
   logic [SLICES-1:0] merged_soon;
@@ -312,6 +354,19 @@ module dpe_collect
   end
 
   assign reply_waiting = reply_more || (reply_valid && !reply_take);
+
+  // A line is picked for the response register only when its head register holds the tag in the next cycle, so
+  // that no pick goes unused. Held lines leave in the order they completed, and a line that has gone to the
+  // frame-write register already goes first, since it then frees its slice.
+  logic [SLICES-1:0] head_next;
+  logic [SLICES-1:0] response_ready;
+  logic [SLICES-1:0] response_alone;
+  logic [SLICES-1:0] write_alone;
+
+  assign head_next = head_valid | head_loading;
+  assign response_ready = held_response & head_next;
+  assign response_alone = response_ready & ~held_write;
+  assign write_alone = held_write & ~held_response;
 
   logic [SLICES-1:0] next_line_stream;
   logic [SLICES-1:0] next_line_stored;
@@ -347,17 +402,19 @@ module dpe_collect
     next_merged_stream = '0;
     next_merged_stored = '0;
     next_reply = 1'b0;
-    if (held_response != '0) begin
-      next_line_stored = lowest(held_response);
+    if (response_alone != '0) begin
+      next_line_stored = first_finished(response_alone, stored, finished);
+    end else if (response_ready != '0) begin
+      next_line_stored = first_finished(response_ready, stored, finished);
     end else if (merged_request != '0) begin
       next_merged_stored = lowest(merged_oldest) & merged_full_next;
       next_merged_stream = lowest(merged_oldest) & merged_soon;
-    end else if ((line_soon & owes) != '0) begin
-      next_line_stream = lowest(line_soon & owes);
+    end else if ((line_soon & head_next) != '0) begin
+      next_line_stream = lowest(line_soon & head_next);
     end else if (reply_waiting) begin
       next_reply = 1'b1;
-    end else if ((line_later & owes) != '0) begin
-      next_line_stream = lowest(line_later & owes);
+    end else if ((line_later & head_next) != '0) begin
+      next_line_stream = lowest(line_later & head_next);
     end else begin
       next_reply = 1'b1;
     end
@@ -400,8 +457,10 @@ module dpe_collect
       next_write_stored = lowest(held_oldest);
     end else if (soon_wanted != '0) begin
       next_write_stream = lowest(soon_oldest);
+    end else if (write_alone != '0) begin
+      next_write_stored = first_finished(write_alone, stored, finished);
     end else if (held_write != '0) begin
-      next_write_stored = lowest(held_write);
+      next_write_stored = first_finished(held_write, stored, finished);
     end else if (line_soon != '0) begin
       next_write_stream = lowest(line_soon);
     end else if (later_wanted != '0) begin

@@ -34,6 +34,7 @@ module dpe_intake
 
   output logic [SLICES-1:0]        head_valid,
   output logic [SLICES-1:0]        head_pending,
+  output logic [SLICES-1:0]        head_loading,
   output logic [SLICES-1:0][15:0]  head_tag,
   output logic [SLICES-1:0][15:0]  merged_tag,
   input  logic [SLICES-1:0]        line_completing,
@@ -283,24 +284,56 @@ module dpe_intake
     end
   end
 
+  // Head reads go to waiting slices before new reports, oldest wait first, so that the head registers load in
+  // the order in which the slices' lines reported their first chunks. Reports of one cycle go by slice index.
+  logic [SLICES-1:0][SLICES-1:0] wait_older;
+  logic [SLICES-1:0]             wait_first;
+
+  always_comb begin
+    for (int j = 0; j < SLICES; j++) begin
+      wait_first[j] = head_wait[j];
+      for (int i = 0; i < SLICES; i++) begin
+        if (head_wait[i] && wait_older[i][j]) begin
+          wait_first[j] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     read_grant = '0;
     head_read = 1'b0;
     head_address = '0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (head_wait[s]) begin
-        read_grant = '0;
-        read_grant[s] = 1'b1;
-        head_read = 1'b1;
-        head_address = {draining_slot[s], draining_line[s]};
-      end
-    end
     for (int s = SLICES - 1; s >= 0; s--) begin
       if (start_read[s]) begin
         read_grant = '0;
         read_grant[s] = 1'b1;
         head_read = 1'b1;
         head_address = {start_slot[s], start_line[s]};
+      end
+    end
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (wait_first[s]) begin
+        read_grant = '0;
+        read_grant[s] = 1'b1;
+        head_read = 1'b1;
+        head_address = {draining_slot[s], draining_line[s]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLICES; i++) begin
+      for (int j = 0; j < SLICES; j++) begin
+        if (core_reset || i == j) begin
+          wait_older[i][j] <= 1'b0;
+        end else if (start_read[i] && start_read[j]) begin
+          wait_older[i][j] <= (i < j);
+        end else if (start_read[j]) begin
+          wait_older[i][j] <= 1'b1;
+        end else if (start_read[i]) begin
+          wait_older[i][j] <= 1'b0;
+        end
       end
     end
   end
@@ -364,6 +397,7 @@ module dpe_intake
     for (int s = 0; s < SLICES; s++) begin
       head_valid[s] = head_loaded[s];
       head_pending[s] = head_wait[s] || head_reading[s];
+      head_loading[s] = head_reading[s];
       head_tag[s] = head_word[s];
     end
   end

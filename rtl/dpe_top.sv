@@ -151,6 +151,7 @@ module dpe_top
   logic [2:0]                page_sub;
   logic [SLICES-1:0]         head_valid;
   logic [SLICES-1:0]         head_pending;
+  logic [SLICES-1:0]         head_loading;
   logic [SLICES-1:0]         line_completing;
   logic [SLICES-1:0]         hit_busy;
   logic [SLICES-1:0][15:0]   head_tag;
@@ -201,6 +202,7 @@ module dpe_top
     .hit_line          (hit_line),
     .head_valid        (head_valid),
     .head_pending      (head_pending),
+    .head_loading      (head_loading),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
     .line_completing   (line_completing),
@@ -284,6 +286,7 @@ module dpe_top
     .out_err           (out_err),
     .head_valid        (head_valid),
     .head_pending      (head_pending),
+    .head_loading      (head_loading),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
     .merged_wanted     (hit_busy),
