@@ -317,13 +317,13 @@ this is the faulting line, or from the head table if the line's waiting bit is s
 is already draining goes straight into the register. The head table is read only for lines with a waiting read, so line
 events at the full decode rate leave the intake free to take one read per cycle.
 
-The one exception is a first waiting read looked up in the cycle in which the collector takes the line's fourth chunk.
-The collector has already decided in that cycle whether the line owes a response, so the read goes into the entry table
-and is re-issued once the line has completed. The collector reports the fourth chunk to the intake in the same cycle
-(``line_completing``), not a cycle later, because a slice can take many cycles between a line's third and fourth chunk.
-A read linked in any earlier cycle is in the head register when the fourth chunk arrives, and the collector answers it
-from the completing line. For example, with the third chunk of line 34 taken in cycle 100 and the fourth in cycle 113,
-a first waiting read looked up in cycle 105 goes into the head register and is answered from line 34, not re-issued.
+This holds up to the cycle in which the collector takes the line's fourth chunk. The collector decides in that cycle
+whether the line owes a response, so the intake tells it of a first waiting read linked to the draining line in the same
+cycle (``head_linking``), and the line is then held in the collector until its head register has loaded, a cycle
+later. A read linked in any earlier cycle is in the head register or loading when the fourth chunk arrives. For
+example, with the third chunk of line 34 taken in cycle 100 and the fourth in cycle 113, a first waiting read looked up
+in cycle 105 or in cycle 113 goes into the head register and is answered from line 34, not re-issued. From the next
+cycle on the line counts as decoded (the completion bypass), and a read is a merged-line read.
 
 When a line completes, its first waiting read (on the faulting line, the faulting read) takes the response made from the
 completing line. Every other read that waited on the line is re-issued later as a merged-line read, or as an error
@@ -376,8 +376,9 @@ Four rules cover reads that meet an event in the same cycle:
   Holding the retire for a cycle in which the lookup hits the slot would also close it, but would let a read of a
   written page start a window read.
 * The collector picks the register for a line's fourth chunk in the cycle before that chunk arrives (see Collector). A
-  first waiting read looked up in the cycle in which the fourth chunk is taken could miss the pick, so it goes into the
-  entry table instead of the head register and is re-issued once the line has completed.
+  first waiting read looked up in the cycle in which the fourth chunk is taken misses that pick, so the intake reports
+  the link to the collector in that cycle, which holds the line until the head register has loaded. The read sets no
+  waiting bit, since the completion clears the line's bit in that cycle.
 * A head-table read for a line's first chunk takes the single-port table ahead of a link, which waits a cycle. First
   chunks of several slices in one cycle read the table one after another, in slice order, and a slice that still waits
   for its read goes ahead of a first chunk reported later, so the head registers load in the order of the first chunks.
@@ -659,6 +660,13 @@ There is no pipeline register between a slice and the collector. The slice's out
 output registers in one cycle, and that path is timed flat across both levels. With four lines completing together, the
 response register takes them in cycles 2, 3, 4 and 5.
 
+Merged lines take a slice's stream and the response register ahead of decode lines, and the lookup is in order. Where
+merged-line reads meet a decode at the full rate of ``MATCH_BYTES`` 16, a decode line behind a merged line on its
+slice's stream can drain in 6 cycles, and a first waiting read whose lookup waits behind a merged-line read for its
+slice's ``hit_`` port can reach its line only after the line has completed, and is then answered as a merged hit in up
+to 11 cycles from the last byte. The ``drain`` run's pages with repeated reads show both at 9 of seeds 1 to 40 at 16,
+and neither at 8.
+
 The merged hit's three cycles of margin are for the waits of its merged line on the way out. In the slice, the rest of
 a decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles. In the collector,
 the first merged chunk waits a cycle behind a held decode line, and the merged line waits for merged lines of reads
@@ -673,7 +681,7 @@ line completed and a waiting read that is re-issued. It also leaves out a read a
 read waits for its slice's ``hit_`` port, whatever the read's own slice, because the lookup is in order.
 
 With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) measures a worst merged
-hit of 11 cycles and a worst line drain of 4 cycles, at ``MATCH_BYTES`` 16 and at 8.
+hit of 11 cycles at ``MATCH_BYTES`` 16 and 8, and a worst line drain of 4 cycles at 16 and 3 at 8.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 

@@ -23,6 +23,7 @@ module dpe_collect
   input  logic [SLICES-1:0]         head_valid,
   input  logic [SLICES-1:0]         head_pending,
   input  logic [SLICES-1:0]         head_loading,
+  input  logic [SLICES-1:0]         head_linking,
   input  logic [SLICES-1:0][15:0]   head_tag,
   input  logic [SLICES-1:0][15:0]   merged_tag,
   input  logic [SLICES-1:0]         merged_wanted,
@@ -104,6 +105,8 @@ module dpe_collect
   logic [SLICES-1:0][1:0]        merged_slot;
   logic [SLICES-1:0][1:0]        merged_have;
   logic [SLICES-1:0]             last_next;
+  logic [SLICES-1:0]             chunk_taken;
+  logic [SLICES-1:0]             third_taken;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     assign position[s] = out_chunk[s][1:0];
@@ -164,6 +167,8 @@ module dpe_collect
       if (core_reset) begin
         merged_have[s] <= '0;
         last_next[s] <= 1'b0;
+        chunk_taken[s] <= 1'b0;
+        third_taken[s] <= 1'b0;
       end else begin
         if (take[s] && out_merged[s]) begin
           merged_have[s] <= position[s] + 2'd1;
@@ -173,6 +178,8 @@ module dpe_collect
         end else if (line_take[s] && position[s] == 2'd2) begin
           last_next[s] <= 1'b1;
         end
+        chunk_taken[s] <= line_take[s];
+        third_taken[s] <= line_take[s] && position[s] == 2'd2;
       end
     end
   end
@@ -217,6 +224,7 @@ module dpe_collect
   logic [SLICES-1:0] merged_full_next;
   logic [SLICES-1:0] ready_next;
   logic [SLICES-1:0] owes;
+  logic [SLICES-1:0] owes_now;
   logic [SLICES-1:0] merged_passing;
 
   // A merged line is taken past a held decode line. Its chunks leave the slice on consecutive cycles once the
@@ -225,15 +233,18 @@ module dpe_collect
   // for a cycle, because the slice's choice is not known before it is on the stream.
   assign merged_passing = out_valid & out_merged & ~merged_complete;
 
+  // A first waiting read that the intake links to a line in the cycle in which its fourth chunk is taken makes
+  // the line owe a response too. The picks need not see it, since its head register is loaded only a cycle later.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       owes[s] = head_valid[s] || head_pending[s];
+      owes_now[s] = owes[s] || head_linking[s];
       if (stored[s]) begin
         write_pending_next[s] = write_pending[s] && !write_stored[s];
         response_pending_next[s] = response_pending[s] && !line_response_stored[s];
       end else begin
         write_pending_next[s] = complete[s] && !write_stream[s];
-        response_pending_next[s] = complete[s] && owes[s] && !line_response_stream[s];
+        response_pending_next[s] = complete[s] && owes_now[s] && !line_response_stream[s];
       end
       stored_next[s] = write_pending_next[s] || response_pending_next[s];
       ready_next[s] = !stored_next[s] || merged_passing[s];
@@ -330,13 +341,17 @@ module dpe_collect
 
   // Picks for the next cycle
   // A held slice never has its last chunk still to come, so the picks need not wait for its ready bit.
-  // The response register goes first to a held decode line, then to a merged line, then to a line whose third
-  // chunk was just taken, then to the answer queue. A merged line whose third chunk was taken always sends its
-  // fourth in the next cycle, whereas a decode line's fourth chunk can come later, so the merged line goes
-  // first. A slower decode line gets the register only when nothing else waits, and if it is not picked it is
-  // held and leaves a cycle later. A decode line is picked only once its head register is loaded or loading.
+  // The response register goes first to a held decode line, then to a merged line, then to a decode line whose
+  // fourth chunk is due in the next cycle, then to the answer queue. A merged line whose third chunk was taken
+  // always sends its fourth in the next cycle, whereas a decode line's fourth chunk can come later, so the merged
+  // line goes first. A decode line's fourth chunk is taken as due when its third came right after its second, or
+  // came a cycle ago: at MATCH_BYTES 8 a slice that keeps up with the decode sends a chunk every other cycle. Any
+  // other decode line gets the register only when nothing else waits, and if it is not picked it is held and
+  // leaves a cycle later. A decode line is picked only once its head register is loaded or loading.
   logic [SLICES-1:0] line_soon;
   logic [SLICES-1:0] line_later;
+  logic [SLICES-1:0] line_next;
+  logic [SLICES-1:0] line_maybe;
   logic [SLICES-1:0] merged_soon;
   logic [SLICES-1:0] held_response;
   logic [SLICES-1:0] held_write;
@@ -346,9 +361,12 @@ module dpe_collect
     for (int s = 0; s < SLICES; s++) begin
       line_soon[s] = line_take[s] && position[s] == 2'd2;
       line_later[s] = last_next[s] && !complete[s];
+      line_next[s] = (line_soon[s] && chunk_taken[s]) || (line_later[s] && third_taken[s]);
+      line_maybe[s] = (line_soon[s] || line_later[s]) && !line_next[s];
       merged_soon[s] = merged_have[s] == 2'd2 && take[s] && out_merged[s] && position[s] == 2'd2;
       merged_soon[s] = merged_soon[s] || (merged_have[s] == 2'd3 && !merged_complete[s]);
-      held_response[s] = stored_next[s] && response_pending_next[s] && owes[s];
+      held_response[s] = owes[s] && (stored[s] ? response_pending[s] && !line_response_stored[s]
+                                               : complete[s] && !line_response_stream[s]);
       held_write[s] = stored_next[s] && write_pending_next[s];
     end
   end
@@ -409,12 +427,12 @@ module dpe_collect
     end else if (merged_request != '0) begin
       next_merged_stored = lowest(merged_oldest) & merged_full_next;
       next_merged_stream = lowest(merged_oldest) & merged_soon;
-    end else if ((line_soon & head_next) != '0) begin
-      next_line_stream = lowest(line_soon & head_next);
+    end else if ((line_next & head_next) != '0) begin
+      next_line_stream = lowest(line_next & head_next);
     end else if (reply_waiting) begin
       next_reply = 1'b1;
-    end else if ((line_later & head_next) != '0) begin
-      next_line_stream = lowest(line_later & head_next);
+    end else if ((line_maybe & head_next) != '0) begin
+      next_line_stream = lowest(line_maybe & head_next);
     end else begin
       next_reply = 1'b1;
     end
@@ -428,8 +446,8 @@ module dpe_collect
   logic [SLICES-1:0] later_wanted;
 
   assign held_wanted = held_write & merged_wanted;
-  assign soon_wanted = line_soon & merged_wanted;
-  assign later_wanted = line_later & merged_wanted;
+  assign soon_wanted = line_next & merged_wanted;
+  assign later_wanted = line_maybe & merged_wanted;
 
   // Among slices with a merged read, the oldest read goes first, since its bound ends first
   logic [SLICES-1:0] held_oldest;
@@ -461,12 +479,12 @@ module dpe_collect
       next_write_stored = first_finished(write_alone, stored, finished);
     end else if (held_write != '0) begin
       next_write_stored = first_finished(held_write, stored, finished);
-    end else if (line_soon != '0) begin
-      next_write_stream = lowest(line_soon);
+    end else if (line_next != '0) begin
+      next_write_stream = lowest(line_next);
     end else if (later_wanted != '0) begin
       next_write_stream = lowest(later_wanted);
     end else begin
-      next_write_stream = lowest(line_later);
+      next_write_stream = lowest(line_maybe);
     end
   end
 

@@ -35,6 +35,7 @@ module dpe_intake
   output logic [SLICES-1:0]        head_valid,
   output logic [SLICES-1:0]        head_pending,
   output logic [SLICES-1:0]        head_loading,
+  output logic [SLICES-1:0]        head_linking,
   output logic [SLICES-1:0][15:0]  head_tag,
   output logic [SLICES-1:0][15:0]  merged_tag,
   input  logic [SLICES-1:0]        line_completing,
@@ -234,8 +235,9 @@ module dpe_intake
 
   assign drain_match = |(match_busy & drain_slot);
 
-  // A first waiting read on a line whose fourth chunk is taken in this cycle would miss the collector's decision
-  // to answer from the line, so it goes to the entry table and is re-issued once the line is in.
+  // A first waiting read on a line whose fourth chunk is taken in this cycle goes into the head register like any
+  // link to a draining line, and the collector counts it in this cycle's decision to answer from the line. It sets
+  // no waiting bit, since the completion clears the line's bit in this cycle.
   assign kind_late = kind_first && drain_match && line_completing[lookup_slice];
 
   always_ff @(posedge clk) begin
@@ -354,7 +356,7 @@ module dpe_intake
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      link_to_register[s] = kind_first && drain_match && !kind_late && lookup_slice == 2'(s);
+      link_to_register[s] = kind_first && drain_match && lookup_slice == 2'(s);
     end
   end
 
@@ -398,6 +400,7 @@ module dpe_intake
       head_valid[s] = head_loaded[s];
       head_pending[s] = head_wait[s] || head_reading[s];
       head_loading[s] = head_reading[s];
+      head_linking[s] = link_to_register[s];
       head_tag[s] = head_word[s];
     end
   end
@@ -421,7 +424,7 @@ module dpe_intake
   logic        reissue_hit;
   logic        reissue_fail;
 
-  assign entry_push = (kind_later || kind_late) && proceed;
+  assign entry_push = kind_later && proceed;
   assign entry_read = !entry_push && entry_count != 9'd0 && !reissue_valid && !entry_reading;
 
   dpe_sp_ram #(

@@ -152,6 +152,7 @@ module dpe_top
   logic [SLICES-1:0]         head_valid;
   logic [SLICES-1:0]         head_pending;
   logic [SLICES-1:0]         head_loading;
+  logic [SLICES-1:0]         head_linking;
   logic [SLICES-1:0]         line_completing;
   logic [SLICES-1:0]         hit_busy;
   logic [SLICES-1:0][15:0]   head_tag;
@@ -203,6 +204,7 @@ module dpe_top
     .head_valid        (head_valid),
     .head_pending      (head_pending),
     .head_loading      (head_loading),
+    .head_linking      (head_linking),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
     .line_completing   (line_completing),
@@ -287,6 +289,7 @@ module dpe_top
     .head_valid        (head_valid),
     .head_pending      (head_pending),
     .head_loading      (head_loading),
+    .head_linking      (head_linking),
     .head_tag          (head_tag),
     .merged_tag        (merged_tag),
     .merged_wanted     (hit_busy),

@@ -304,6 +304,8 @@ module dpe_tb;
   int fig_merged = -1;
   int info_drain = -1;
   int info_merged = -1;
+  int page_drain [longint];
+  int page_drain_lines [longint];
   int hits_seen = 0;
   int hits_contended = 0;
   int hits_measured = 0;
@@ -545,6 +547,10 @@ module dpe_tb;
         if (latency > info_drain) begin
           info_drain = latency;
         end
+        if (!page_drain.exists(r.page) || latency > page_drain[r.page]) begin
+          page_drain[r.page] = latency;
+        end
+        page_drain_lines[r.page] = page_drain_lines.exists(r.page) ? page_drain_lines[r.page] + 1 : 1;
         if (measure_drain) begin
           if (latency > fig_drain) begin
             fig_drain = latency;
@@ -1194,8 +1200,37 @@ module dpe_tb;
     end
   endtask
 
+  // A page's lines in a random order, one read offered each cycle from the faulting read on, and extra reads of
+  // random lines at random places after the faulting read
+  task automatic drain_shuffled(page_image content, input longint page, input int extra);
+    int order [$];
+    int pick;
+    int swap;
+
+    for (int line = 0; line < 64; line++) begin
+      order.push_back(line);
+    end
+    for (int i = 63; i > 0; i--) begin
+      pick = rnd_range(0, i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    repeat (extra) begin
+      order.insert(rnd_range(1, order.size()), rnd_range(0, 63));
+    end
+
+    new_page(page, content);
+    foreach (order[i]) begin
+      void'(request(page, order[i]));
+    end
+    wait_idle(20000, $sformatf("drain, %s in a random order", content.name));
+    $display("drain: page %s (%s) from line %0d, %0d reads, worst line drain %0d over %0d lines", hex_page(page), content.name, order[0], order.size(), page_drain.exists(page) ? page_drain[page] : -1, page_drain_lines.exists(page) ? page_drain_lines[page] : 0);
+  endtask
+
   // Waiting reads on lines 0, 8, 16 and 24, lined up to complete in one cycle. The slices start a cycle
   // apart, so the earlier slices get short sequences ahead of their first line until the four lines meet.
+  // Then every line of a page owes a response, in random orders that bring lines of several slices close together.
   task automatic run_drain();
     longint base = 34'h0_0030_0000;
     int lead [4] = '{0, 0, 0, 0};
@@ -1204,6 +1239,9 @@ module dpe_tb;
     bit aligned = 0;
     int together = 0;
     longint page;
+    string directory = "tests/cases";
+    page_image zero = make_uniform("zero page", STYLE_ZERO);
+    page_image text;
 
     u_memory.latency_min = 20;
     u_memory.latency_max = 20;
@@ -1238,6 +1276,35 @@ module dpe_tb;
     end
     if (together == 0) begin
       fail("lines 0, 8, 16 and 24 could not be made to complete in one cycle");
+    end
+
+    // Random orders on zero, pattern and text pages
+    void'($value$plusargs("cases=%s", directory));
+    text = load_case(directory, "text");
+    if (text == null) begin
+      fail($sformatf("case text is missing or malformed in %s", directory));
+      return;
+    end
+    page = base + 34'h100;
+
+    // Each line read once, behind a 120-cycle memory
+    u_memory.latency_min = 120;
+    u_memory.latency_max = 120;
+    for (int i = 0; i < 4; i++) begin
+      drain_shuffled(zero, page++, 0);
+      drain_shuffled(make_uniform("pattern page", STYLE_PATTERN), page++, 0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      drain_shuffled(text, page++, 0);
+    end
+
+    // Some lines read twice, behind a memory of 2 to 16 cycles
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 16;
+    for (int i = 0; i < 16; i++) begin
+      drain_shuffled(zero, page++, 16);
+      drain_shuffled(make_uniform("pattern page", STYLE_PATTERN), page++, 16);
+      drain_shuffled(text, page++, 16);
     end
     feed_frames = 0;
   endtask
