@@ -1228,6 +1228,144 @@ module dpe_tb;
     $display("drain: page %s (%s) from line %0d, %0d reads, worst line drain %0d over %0d lines", hex_page(page), content.name, order[0], order.size(), page_drain.exists(page) ? page_drain[page] : -1, page_drain_lines.exists(page) ? page_drain_lines[page] : 0);
   endtask
 
+  // Lines with their slices and completion cycles
+  function automatic string line_list(input int order [$], input int lines [4], input longint done [4]);
+    string text = "";
+    foreach (order[i]) begin
+      text = {text, (i > 0) ? ", " : "", $sformatf("line %0d (slice %0d, cycle %0d)", lines[order[i]], order[i], done[order[i]])};
+    end
+    return text;
+  endfunction
+
+  // Leading sequences on the first half only, which each slice decodes after the faulting line's half
+  function automatic page_image make_held_page(input string label, input int lead [4]);
+    page_image p = new(label);
+    for (int s = 0; s < 8; s++) begin
+      sub_encoder e = new();
+      page_builder::encode_led(e, (s < 4) ? lead[s] : 0);
+      store_sub(p, s, e);
+    end
+    expect_page(p);
+    return p;
+  endfunction
+
+  // Held decode lines leave in the order in which they completed, lines of one cycle in slice order. A line that
+  // finds the response register free is not held, so the faulting read of line 48 fills it while hrsp_ready is low.
+  // The slices decode that half first, so the lines of the waiting reads on lines 0, 8, 16 and 24 come later and are
+  // all held. Leading sequences line them up so that slices 2 and 3 complete together and slices 0 and 1 one or two
+  // cycles later. The response channel opens only after the frame-write register has taken all four, since a held
+  // line already written goes ahead of one that is not.
+  task automatic held_lines_in_order(input longint base);
+    string what = "held lines in completion order";
+    int lines [4] = '{0, 8, 16, 24};
+    int lead [4] = '{0, 0, 0, 0};
+    int ids [4];
+    longint done [4];
+    longint fault_done;
+    longint first_done;
+    longint target;
+    longint page;
+    int expected [$];
+    int answered [$];
+    int position;
+    int waited;
+    bit written;
+    bit lined_up = 0;
+
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    for (int attempt = 0; attempt < 12 && !lined_up; attempt++) begin
+      page = base + attempt;
+      new_page(page, make_held_page($sformatf("held lines page %0d", attempt), lead));
+      hrsp_hold = 1;
+      void'(request(page, 48));
+      foreach (lines[s]) begin
+        ids[s] = request(page, lines[s]);
+      end
+
+      // All four lines written
+      written = 0;
+      for (waited = 0; !written && waited < 1000; waited++) begin
+        @(posedge clk);
+        if (page_alloc.exists(page)) begin
+          written = 1;
+          foreach (lines[s]) begin
+            written &= allocs[page_alloc[page]].lines[lines[s]];
+          end
+        end
+      end
+      if (!written) begin
+        fail($sformatf("%s: lines 0, 8, 16 and 24 of page %s not all written after %0d cycles with hrsp_ready low", what, hex_page(page), waited));
+      end
+      cycles(2);
+      hrsp_hold = 0;
+      wait_idle(5000, what);
+
+      fault_done = line_done(page, 48);
+      first_done = -1;
+      foreach (lines[s]) begin
+        done[s] = line_done(page, lines[s]);
+        if (first_done < 0 || done[s] < first_done) begin
+          first_done = done[s];
+        end
+      end
+      $display("%s, attempt %0d: leading sequences %0d %0d %0d %0d, line 48 completes in cycle %0d, lines 0 8 16 24 in cycles %0d %0d %0d %0d", what, attempt, lead[0], lead[1], lead[2], lead[3], fault_done, done[0], done[1], done[2], done[3]);
+      if (fault_done < 0 || done[0] < 0 || done[1] < 0 || done[2] < 0 || done[3] < 0) begin
+        fail($sformatf("%s: lines of page %s never reached the window", what, hex_page(page)));
+        return;
+      end
+      foreach (lines[s]) begin
+        if (!accepted_at.exists(ids[s]) || !answered_at.exists(ids[s])) begin
+          fail($sformatf("%s: read of line %0d of page %s not accepted or not answered", what, lines[s], hex_page(page)));
+          return;
+        end
+        if (accepted_at[ids[s]] > done[s] - 8) begin
+          fail($sformatf("%s: read of line %0d accepted in cycle %0d, less than 8 cycles before its line completed in cycle %0d", what, lines[s], accepted_at[ids[s]], done[s]));
+        end
+      end
+
+      // Completion order against response order, when line 48 had the response register first
+      expected.delete();
+      answered.delete();
+      foreach (lines[s]) begin
+        position = 0;
+        while (position < expected.size() && done[expected[position]] <= done[s]) begin
+          position++;
+        end
+        expected.insert(position, s);
+        position = 0;
+        while (position < answered.size() && answered_at[ids[answered[position]]] < answered_at[ids[s]]) begin
+          position++;
+        end
+        answered.insert(position, s);
+      end
+      if (fault_done < first_done) begin
+        $display("%s, attempt %0d: answered %s", what, attempt, line_list(answered, lines, done));
+        if (answered != expected) begin
+          fail($sformatf("%s: held lines of page %s answered as %s, but they completed as %s", what, hex_page(page), line_list(answered, lines, done), line_list(expected, lines, done)));
+        end
+      end
+
+      // Slices 2 and 3 in cycle T, slices 0 and 1 in T + 1 or T + 2
+      target = done[2] > done[3] ? done[2] : done[3];
+      for (int s = 0; s < 2; s++) begin
+        if (done[s] - 2 > target) begin
+          target = done[s] - 2;
+        end
+      end
+      lined_up = fault_done < first_done && done[2] == target && done[3] == target;
+      for (int s = 0; s < 4; s++) begin
+        if (done[s] < ((s < 2) ? target + 1 : target)) begin
+          lead[s]++;
+          lined_up = 0;
+        end
+      end
+    end
+    if (!lined_up) begin
+      fail($sformatf("%s: lines 16 and 24 could not be made to complete together with lines 0 and 8 one or two cycles later", what));
+    end
+  endtask
+
   // Waiting reads on lines 0, 8, 16 and 24, lined up to complete in one cycle. The slices start a cycle
   // apart, so the earlier slices get short sequences ahead of their first line until the four lines meet.
   // Then every line of a page owes a response, in random orders that bring lines of several slices close together.
@@ -1306,6 +1444,9 @@ module dpe_tb;
       drain_shuffled(make_uniform("pattern page", STYLE_PATTERN), page++, 16);
       drain_shuffled(text, page++, 16);
     end
+
+    // Held lines in completion order
+    held_lines_in_order(base + 34'h200);
     feed_frames = 0;
   endtask
 
