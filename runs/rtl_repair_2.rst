@@ -101,11 +101,15 @@ Sign-off on the sources
 * top: bench, coverage and mutants pass; survivor 24, ``complete[2]`` stuck at 0 in ``complete[i] && complete[j]``
   in the logic of ``finished``, the new age matrix.
 
-Survivor 24 got a test in run ``drain`` (``held_lines_in_order``): with ``hrsp_ready`` low, the faulting read of
-line 48 fills the response register, the lines of waiting reads on lines 16 and 24 complete in one cycle and those on
-lines 0 and 8 one or two cycles later, all held, and once the frame-write register has taken all four, the responses
-must come in completion order (slices 2, 3, 0, 1). On a copy of the RTL with the mutant applied by hand it fails at
-seed 1 at both widths (``held lines of page 000300201 answered as line 0 (slice 0, cycle 31069), line 8 (slice 1,
-cycle 31070), line 16 (slice 2, cycle 31068), line 24 (slice 3, cycle 31068), but they completed as line 16 ...``),
-and over seeds 1 to 20 it fails at all 20 at 8 and at 16 of 20 at 16 (the other four fail earlier in the run on a
-6-cycle drain). The unchanged RTL passes it at seeds 1 to 20 at both widths.
+Survivor 24 got a test in run ``drain`` (``held_lines_in_order``): with ``hrsp_ready`` low, the faulting read fills
+the response register, the lines of waiting reads on lines 0, 8, 16 and 24 complete in a set arrangement and are all
+held, and once the frame-write register has taken all four, their responses must come in completion order
+(same-cycle completions by slice). The mutant sits in one term of the unrolled matrix, ``complete[2] && complete[1]``,
+which sets ``finished[2][1]``. A first version checked only slices 2 and 3 completing together; it failed on a copy of
+the RTL in which every term with ``complete[2]`` was stuck, by way of the (3, 2) term, but sign-off's instrumented
+netlist with ``+signoff_mutant=24`` passed it. The test now runs three arrangements: slices 2 and 3 together with 0
+and 1 later, slices 1 and 2 together with 0 later, and slices 1 and 3 together. On sign-off's instrumented netlist,
+rebuilt with the test, ``+signoff_mutant=24`` fails it at seed 1 (``held lines in completion order, slices 1 and 2
+together: held lines of page 000300204 answered as line 0 (slice 0, cycle 31333), line 8 (slice 1, cycle 31331),
+...``) and the run passes without it. A term of a pair with slice 0 cannot be seen at the ports: the fallback to the
+lowest slice then picks slice 0, which the rule picks too. The run grows by about 770 cycles at 16 and 1,300 at 8.

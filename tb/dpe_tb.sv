@@ -1250,21 +1250,22 @@ module dpe_tb;
   endfunction
 
   // Held decode lines leave in the order in which they completed, lines of one cycle in slice order. A line that
-  // finds the response register free is not held, so the faulting read of line 48 fills it while hrsp_ready is low.
-  // The slices decode that half first, so the lines of the waiting reads on lines 0, 8, 16 and 24 come later and are
-  // all held. Leading sequences line them up so that slices 2 and 3 complete together and slices 0 and 1 one or two
-  // cycles later. The response channel opens only after the frame-write register has taken all four, since a held
-  // line already written goes ahead of one that is not.
-  task automatic held_lines_in_order(input longint base);
-    string what = "held lines in completion order";
+  // finds the response register free is not held, so the faulting read of a line in the second half fills it while
+  // hrsp_ready is low. The slices decode that half first, so the lines of the waiting reads on lines 0, 8, 16 and 24
+  // come later and are all held. Leading sequences line them up so that each slice completes in its window, counted
+  // in cycles from the cycle T in which the arrangement's pair completes. The response channel opens only after the
+  // frame-write register has taken all four, since a held line already written goes ahead of one that is not.
+  // Every slice starts with two leading sequences, because the first two move its line by several cycles and each
+  // later one by about a cycle.
+  task automatic held_lines_arranged(input string arrangement, input int fault_line, input int earliest [4], input int latest [4], inout longint page);
+    string what = $sformatf("held lines in completion order, %s", arrangement);
     int lines [4] = '{0, 8, 16, 24};
-    int lead [4] = '{0, 0, 0, 0};
+    int lead [4] = '{2, 2, 2, 2};
     int ids [4];
     longint done [4];
     longint fault_done;
     longint first_done;
     longint target;
-    longint page;
     int expected [$];
     int answered [$];
     int position;
@@ -1272,13 +1273,11 @@ module dpe_tb;
     bit written;
     bit lined_up = 0;
 
-    u_memory.latency_min = 20;
-    u_memory.latency_max = 20;
     for (int attempt = 0; attempt < 12 && !lined_up; attempt++) begin
-      page = base + attempt;
+      page++;
       new_page(page, make_held_page($sformatf("held lines page %0d", attempt), lead));
       hrsp_hold = 1;
-      void'(request(page, 48));
+      void'(request(page, fault_line));
       foreach (lines[s]) begin
         ids[s] = request(page, lines[s]);
       end
@@ -1301,7 +1300,7 @@ module dpe_tb;
       hrsp_hold = 0;
       wait_idle(5000, what);
 
-      fault_done = line_done(page, 48);
+      fault_done = line_done(page, fault_line);
       first_done = -1;
       foreach (lines[s]) begin
         done[s] = line_done(page, lines[s]);
@@ -1309,7 +1308,7 @@ module dpe_tb;
           first_done = done[s];
         end
       end
-      $display("%s, attempt %0d: leading sequences %0d %0d %0d %0d, line 48 completes in cycle %0d, lines 0 8 16 24 in cycles %0d %0d %0d %0d", what, attempt, lead[0], lead[1], lead[2], lead[3], fault_done, done[0], done[1], done[2], done[3]);
+      $display("%s, attempt %0d: leading sequences %0d %0d %0d %0d, line %0d completes in cycle %0d, lines 0 8 16 24 in cycles %0d %0d %0d %0d", what, attempt, lead[0], lead[1], lead[2], lead[3], fault_line, fault_done, done[0], done[1], done[2], done[3]);
       if (fault_done < 0 || done[0] < 0 || done[1] < 0 || done[2] < 0 || done[3] < 0) begin
         fail($sformatf("%s: lines of page %s never reached the window", what, hex_page(page)));
         return;
@@ -1324,7 +1323,7 @@ module dpe_tb;
         end
       end
 
-      // Completion order against response order, when line 48 had the response register first
+      // Completion order against response order, when the faulting line had the response register first
       expected.delete();
       answered.delete();
       foreach (lines[s]) begin
@@ -1346,24 +1345,41 @@ module dpe_tb;
         end
       end
 
-      // Slices 2 and 3 in cycle T, slices 0 and 1 in T + 1 or T + 2
-      target = done[2] > done[3] ? done[2] : done[3];
-      for (int s = 0; s < 2; s++) begin
-        if (done[s] - 2 > target) begin
-          target = done[s] - 2;
+      // Each slice in its window after T
+      target = 0;
+      foreach (lines[s]) begin
+        if (done[s] - latest[s] > target) begin
+          target = done[s] - latest[s];
         end
       end
-      lined_up = fault_done < first_done && done[2] == target && done[3] == target;
-      for (int s = 0; s < 4; s++) begin
-        if (done[s] < ((s < 2) ? target + 1 : target)) begin
+      lined_up = fault_done < first_done;
+      foreach (lines[s]) begin
+        if (done[s] < target + earliest[s]) begin
           lead[s]++;
           lined_up = 0;
         end
       end
     end
     if (!lined_up) begin
-      fail($sformatf("%s: lines 16 and 24 could not be made to complete together with lines 0 and 8 one or two cycles later", what));
+      fail($sformatf("%s: lines 0, 8, 16 and 24 could not be lined up in 12 attempts", what));
     end
+  endtask
+
+  // Two lines that complete in one cycle are ordered by slice index alone. If that pair were taken as unordered,
+  // the lowest held slice would go first, so each arrangement puts a lower slice one or two cycles behind its pair.
+  // A pair with slice 0 needs no arrangement, because slice 0 goes first either way. The slices complete their
+  // first lines in turn from the faulting line's slice, so each arrangement faults in the slice that needs the
+  // fewest leading sequences.
+  task automatic held_lines_in_order(input longint base);
+    longint page = base;
+
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+
+    // Windows in cycles after T, earliest and latest, by slice
+    held_lines_arranged("slices 2 and 3 together", 48, '{1, 1, 0, 0}, '{2, 2, 0, 0}, page);
+    held_lines_arranged("slices 1 and 2 together", 40, '{1, 0, 0, 1}, '{2, 0, 0, 3}, page);
+    held_lines_arranged("slices 1 and 3 together", 40, '{1, 0, -2, 0}, '{2, 0, -1, 0}, page);
   endtask
 
   // Waiting reads on lines 0, 8, 16 and 24, lined up to complete in one cycle. The slices start a cycle
