@@ -707,10 +707,10 @@ Lines and responses in the collector and the slices
      - ``drain``, ``workload``
    * - Lines and answers that want the response register in the same cycle
      - The register takes, in this order, a held decode line that owes a response, a merged line, a decode line whose
-       third chunk was just taken, the answer queue, and a decode line that is slower to finish. A decode line goes
-       only once its head register is loaded or loading, and held decode lines go in the order in which they completed. Among complete merged
-       lines, the response register takes the one whose read was sent first, and of reads sent in one cycle the one in
-       the lower-numbered slice. A merged line whose chunks are still on their way can be overtaken. The others wait in
+       fourth chunk is due in the next cycle, the answer queue, and any other decode line whose third chunk has been
+       taken. A decode line goes only once its head register is loaded or loading, and held decode lines go in the
+       order in which they completed. Among complete merged lines, the response register takes the one whose read was
+       sent first, and of reads sent in one cycle the one in the lower-numbered slice. A merged line whose chunks are still on their way can be overtaken. The others wait in
        their buffers.
      - ``backpressure``, ``resources``, ``workload``
    * - A merged-line read into a slice whose decode line has had its last byte written, that sends error lines, or whose

@@ -471,17 +471,18 @@ runs it under a 300 s time-out and fails on an error, a time-out or a missing "N
        2 frames, a 3-place event queue
      - 1,133,845
      - 4,349,322
-     - 30 s
+     - 28 s
    * - intake pipeline, one rule per cycle (``dpe_intake_pipe``)
      - 2 slots, 2 slices with one line each, 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues
-     - 402,308
-     - 2,793,348
-     - 246 s
+     - 428,858
+     - 2,751,738
+     - 224 s
 
-The figures are from one ``make model`` run, which took 5.5 minutes with compiling, on a machine shared with other
+The figures are from one ``make model`` run, which took 5.3 minutes with compiling, on a machine shared with other
 jobs. Both models end with no error.
-Rumur counts a cover point that is never reached as an error, so every cover point of both models (10 and 12) is
-reached in these runs. The pipeline model's run time is close to the time-out on a loaded machine.
+Rumur counts a cover point that is never reached as an error, so every cover point of both models (10 and 16) is
+reached in these runs. The pipeline model uses three quarters of its time-out, and most of that goes to the final
+liveness check, which runs on one thread.
 
 Both models check that every accepted read gets exactly one response, and that the response carries the page and
 decode generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when
@@ -542,24 +543,61 @@ makes the model fail.
 
 The pipeline model follows ``dpe_intake`` and ``dpe_collect`` register by register: the two-entry read queue, the
 ``hreq_ready`` rule, line state with the same-cycle completion bypass, the head table as a single-port memory read one
-cycle ahead, the entry table as one queue with its re-issue register, the answer queue, a first waiting read that
-arrives in the cycle in which its line's fourth chunk is taken sent to the entry table, the response pick made a cycle
-ahead with merged lines in the order in which their reads were sent, the frame-write pick, owed counts with the host's
-response taken a cycle before the count drops, and one retire a cycle. It also checks that a draining line with a
-waiting read has its head register loaded or loading and that a loaded register holds an unanswered read of that line,
-that the lookup never finds a slot or an entry short, that an output register is never loaded from an empty buffer, and
-that a slice never gets a merged read while it still holds one. With the late-read rule switched off, the model fails
-its head-register invariant within 15 s, because the read then waits in a head register that nobody answers.
+cycle ahead with a waiting head read ahead of a new one, the entry table as one queue with its re-issue register, the
+answer queue, the response and frame-write picks made a cycle ahead in the design's order, owed counts with the host's
+response taken a cycle before the count drops, and one retire a cycle. The picks keep held lines in the order in which
+they completed and merged lines in the order in which their reads were sent, take a decode line for the response
+register only when its head register is loaded or loading, and predict a line's fourth chunk from the spacing of its
+earlier chunks. A first waiting read looked up in the cycle in which its line's fourth chunk is taken goes into the
+head register, and the collector counts it in that cycle (``head_linking``).
+
+The model also checks that a draining line with a waiting read has its head register loaded or loading, that a loaded
+register holds an unanswered read of that line, that a line picked for the response register finds its head register
+loaded, that no two slices wait for the head table at once, that the lookup never finds a slot or an entry short, that
+an output register is never loaded from an empty buffer, and that a slice never gets a merged read while it still
+holds one.
+
+A slice of the model sends one chunk or none in each cycle, with two limits. The chunks of a merged line follow each
+other on consecutive cycles, as the drain sends them. The second chunk of a decode line follows the first at once or
+after a merged line, which keeps the run inside the time-out. Gaps before the first, third and fourth chunks still give
+every other timing, but a line whose third chunk follows its second at once, with its first more than two cycles
+earlier and no merged line between, is left out. Both outcomes of the prediction are reached, including a line picked
+a cycle after its third chunk, and no spacing makes a pick lose a response or a frame write. Whether a prediction is
+right only changes the line drain, which the model does not measure.
+
+With the link in the cycle of the fourth chunk counted, every property holds. Each of the planted faults below, one at
+a time, makes the pipeline model fail. The last needs a head register that waits, so it is run on the larger copy
+described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Planted fault
+     - First failure
+   * - the collector does not count a first waiting read linked in the cycle of its line's fourth chunk
+     - head-register invariant, after 81,208 states (11 s). The line leaves with no response owed, the read stays in
+       the head register, and the slice's next line starts to drain under it.
+   * - a line whose fourth chunk is due is picked for the response register whatever its head register holds
+     - assertion that a line is picked while its head register is empty, after 567 states
+   * - a held or streamed line is picked while its head register only waits for the head table
+     - the same assertion, after 1,119,971 states of the copy with 3 slots and 4 reads
 
 The models leave out these parts of the design:
 
 * slices three and four and the other lines of a slice, since each model has two slices with one line each
 * in the message model, all order within a cycle: the head table's single port, the lookup going ahead of a re-issue,
-  the answer queue's priority, the collector's register picks and the chunk order on a slice's stream. The late-read
-  rule only matters in the cycle in which a line completes, so the message model leaves it out, and the pipeline model
-  shows that it is needed.
+  the answer queue's priority, the collector's register picks and the chunk order on a slice's stream. A link in the
+  cycle in which its line completes exists only with cycles, so the message model leaves it out, and the pipeline
+  model checks it.
 * in the pipeline model, a short free list (it is taken as never short, which keeps the liveness check inside the
-  time-out), and head-table port conflicts between two waiting lines that start together, which need a fourth read
+  time-out), a gap between a decode line's first and second chunks (see above), and a merged line taken past a held
+  decode line, since a held line there holds its slice's merged line too
+* in the pipeline model at its size, every head-table port conflict. With 2 slots and 3 reads no head register ever
+  waits, because two lines that start together with waiting reads need a fourth read, and with the ``hreq_ready``
+  rule a third slot. The head-port order and the loaded-or-loading gate are exercised in a copy with 3 slots and 4
+  reads, run outside ``make model`` on 4 threads. It reaches 22,003,447 states in 2,591 s with every invariant and
+  assertion holding. Its liveness is not checked, and it cannot reuse a slot, which needs a fourth page.
 * in both, the ``CTRL`` enable, the AXI4-Lite side and resets
 * frame numbers and line data, of which only the page, the decode generation and the error flag are carried, with the
   count of frame writes checked through ``fw_last``
@@ -567,7 +605,7 @@ The models leave out these parts of the design:
 The testbench covers what neither model reaches: four slices and 64 lines a page in every run, head-table port
 conflicts in ``drain`` and ``resources``, an empty free list in ``resources``, the ``CTRL`` enable in ``axil`` and
 resets in ``core_reset`` and ``ctl_reset``. Neither model measures latency, so the order in which merged lines leave the
-collector is followed but not checked.
+collector and the fourth-chunk prediction are followed but not checked.
 
 Fetch and dispatch
 ~~~~~~~~~~~~~~~~~~
@@ -606,9 +644,11 @@ first merged chunk behind a held line can wait a cycle.
 
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
-merged line, a decode line whose third chunk was just taken and owes one, the answer queue, and a decode line that is
-slower to finish. A decode line is picked only when its head register is loaded or loading, so that the register never
-waits a cycle for a tag. Held decode lines leave in the order in which they completed (lines completing in one cycle in
+merged line, a decode line whose fourth chunk is due in the next cycle and owes one, the answer queue, and any other
+decode line whose third chunk has been taken. A fourth chunk counts as due when the third came right after the second,
+or came a cycle ago, because at ``MATCH_BYTES`` 8 a slice that keeps up with the decode sends a chunk every other
+cycle. A decode line is picked only when its head register is loaded or loading, so that the register never waits a
+cycle for a tag. Held decode lines leave in the order in which they completed (lines completing in one cycle in
 slice order), and a line that one output register has already taken goes to the other first, since that frees its
 slice. A merged line whose third chunk was taken sends its fourth in the next cycle, whereas a decode line's
 fourth chunk can come many cycles later. Among complete merged lines, the response register takes the one whose read
@@ -621,10 +661,10 @@ fourth chunk has not arrived in that cycle; the register then takes data that ha
 low. Only ``hrsp_valid``, ``hrsp_tag``, ``hrsp_err`` and ``hrsp_retry`` wait for the chunk. The stream's completion comes
 from the slices' output registers across the die, and as the gate's enable it was the top's worst setup path.
 
-The frame-write register goes first to a slice with a merged read outstanding, held or with its third chunk just taken,
+The frame-write register goes first to a slice with a merged read outstanding, held or with its fourth chunk due,
 and among those to the slice whose merged read was sent first, because a held decode line can still delay the merged
-line behind it. Then it takes a held decode line, a line whose third chunk was just taken, and a line that is slower to
-finish.
+line behind it. Then it takes a held decode line, a line whose fourth chunk is due, and any other line whose third chunk
+has been taken.
 
 The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, the
 fourth chunk of a line in the cycle in which it is taken, each merged line taken into the response register, the host

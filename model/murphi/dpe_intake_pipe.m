@@ -100,6 +100,7 @@ type
   end;
 
   offer_t: enum { OfferNone, OfferDecode, OfferMerged };
+  line_set_t: array[line_t] of boolean;
 
   -- collector, per slice
   collect_t: record
@@ -107,6 +108,8 @@ type
     line_slot: slot_t;
     line_data: data_t;
     last_next: boolean;
+    chunk_taken: boolean;
+    third_taken: boolean;
     stored: boolean;
     write_pending: boolean;
     response_pending: boolean;
@@ -186,6 +189,7 @@ type
 
     -- collector
     collect: array[line_t] of collect_t;
+    finished: array[line_t] of array[line_t] of boolean;
     pick_response: response_pick_t;
     pick_response_slice: line_t;
     pick_write: write_pick_t;
@@ -256,6 +260,38 @@ begin
   return !h.completed[k][l] & h.marked[k][l];
 end;
 
+-- oldest requesting line: one held from an earlier cycle if any, else the lowest slice completing now
+
+function first_finished(h: hw_t; request: line_set_t): line_t;
+var oldest: line_set_t;
+begin
+  for j: line_t do
+    oldest[j] := request[j] & h.collect[j].stored
+                 & !(exists i: line_t do request[i] & h.collect[i].stored & h.finished[i][j] end);
+  end;
+  if !(exists j: line_t do oldest[j] end) then
+    oldest := request;
+  end;
+  for j: line_t do
+    if oldest[j] then
+      return j;
+    end;
+  end;
+  error "no line requests a pick";
+end;
+
+-- oldest merged read among the requesting slices, reads sent together ordered by slice
+
+function first_sent(h: hw_t; request: line_set_t): line_t;
+begin
+  for j: line_t do
+    if request[j] & !(exists i: line_t do request[i] & h.older[i][j] end) then
+      return j;
+    end;
+  end;
+  error "no slice requests a pick";
+end;
+
 -- one clock cycle, registers read from o and written to hw
 
 procedure cycle(request_valid: boolean; request_page: page_t; request_line: line_t;
@@ -281,15 +317,25 @@ var
   response_load: boolean;
   write_load: boolean;
   owes: array[line_t] of boolean;
+  owes_now: array[line_t] of boolean;
   write_pending_next: array[line_t] of boolean;
   response_pending_next: array[line_t] of boolean;
   stored_next: array[line_t] of boolean;
   merged_full_next: array[line_t] of boolean;
   line_soon: array[line_t] of boolean;
   line_later: array[line_t] of boolean;
+  line_next: array[line_t] of boolean;
+  line_maybe: array[line_t] of boolean;
   merged_soon: array[line_t] of boolean;
   held_response: array[line_t] of boolean;
   held_write: array[line_t] of boolean;
+  head_next: array[line_t] of boolean;
+  response_ready: line_set_t;
+  response_alone: line_set_t;
+  write_alone: line_set_t;
+  merged_request: line_set_t;
+  held_wanted: line_set_t;
+  next_wanted: line_set_t;
   reply_waiting: boolean;
   found: boolean;
   cs: slot_t;
@@ -356,6 +402,65 @@ var
 begin
   o := hw;
 
+  ---------------------------------------------------------------- lookup
+  -- The collector counts a link to its completing line in the same cycle, so the lookup comes first.
+  lookup_valid := o.queue_count > 0;
+  if lookup_valid then
+    t := o.queue[0];
+    p := reads[t].page;
+    l := reads[t].line;
+  else
+    undefine t;
+    undefine p;
+    undefine l;
+  end;
+
+  -- page compare, a slot that retires at this edge compares as retired
+  hit_any := false;
+  retired_any := false;
+  undefine hit_index;
+  for k: slot_t do
+    retire[k] := o.slot[k].state = SlotBusy & o.slot[k].written & o.slot[k].owed = 0;
+    match_busy[k] := lookup_valid & o.slot[k].state = SlotBusy & !retire[k] & o.slot[k].page = p;
+    match_retired[k] := lookup_valid & (o.slot[k].state = SlotRetired | retire[k]) & o.slot[k].page = p;
+    if match_busy[k] then
+      hit_any := true;
+      hit_index := k;
+    end;
+    if match_retired[k] then
+      retired_any := true;
+    end;
+  end;
+
+  -- line state, with a completion reported in this cycle bypassed
+  line_decoded := false;
+  line_failed := false;
+  line_waiting := false;
+  drain_match := false;
+  if hit_any then
+    bypass := o.done[l].valid & o.done[l].slot = hit_index;
+    line_decoded := o.completed[hit_index][l] | bypass;
+    if bypass then
+      line_failed := o.done[l].err;
+    else
+      line_failed := o.marked[hit_index][l];
+    end;
+    line_waiting := o.marked[hit_index][l];
+    drain_match := (o.draining[l].valid & o.draining[l].slot = hit_index)
+                   | (o.start[l].valid & o.start[l].slot = hit_index);
+  end;
+
+  kind_retry := lookup_valid & !hit_any & retired_any;
+  kind_miss := lookup_valid & !hit_any & !retired_any;
+  kind_fail := hit_any & line_decoded & line_failed;
+  kind_merged := hit_any & line_decoded & !line_failed;
+  kind_first := hit_any & !line_decoded & !line_waiting;
+  kind_later := hit_any & !line_decoded & line_waiting;
+
+  for s: line_t do
+    link_to_register[s] := kind_first & drain_match & l = s;
+  end;
+
   ---------------------------------------------------------------- collector
   response_free := !o.hrsp.valid | hrsp_ready;
   write_free := !o.fw.valid | fw_ready;
@@ -381,6 +486,7 @@ begin
   reply_take := o.pick_response = PickReply & o.reply_valid & response_free;
   for s: line_t do
     owes[s] := o.head[s].loaded | o.head[s].wait | o.head[s].reading;
+    owes_now[s] := owes[s] | link_to_register[s];
     line_response_stream[s] := o.pick_response = PickLineStream & o.pick_response_slice = s
                                & complete[s] & o.head[s].loaded & response_free;
     line_response_stored[s] := o.pick_response = PickLineStored & o.pick_response_slice = s
@@ -392,6 +498,10 @@ begin
     write_stored[s] := o.pick_write = WriteStored & o.pick_write_slice = s & write_free;
     if line_response_stored[s] then
       assert o.collect[s].stored & o.collect[s].response_pending "stored line response with no line held";
+    end;
+    if (o.pick_response = PickLineStored | (o.pick_response = PickLineStream & complete[s]))
+       & o.pick_response_slice = s & response_free then
+      assert o.head[s].loaded "line picked for a response while its head register is empty";
     end;
     if merged_response_stored[s] then
       assert o.collect[s].merged_full "stored merged response with no merged line held";
@@ -411,7 +521,7 @@ begin
       response_pending_next[s] := o.collect[s].response_pending & !line_response_stored[s];
     else
       write_pending_next[s] := complete[s] & !write_stream[s];
-      response_pending_next[s] := complete[s] & owes[s] & !line_response_stream[s];
+      response_pending_next[s] := complete[s] & owes_now[s] & !line_response_stream[s];
     end;
     stored_next[s] := write_pending_next[s] | response_pending_next[s];
     if o.collect[s].merged_full then
@@ -421,8 +531,11 @@ begin
     end;
     line_soon[s] := take_line[s] & o.collect[s].position = 2;
     line_later[s] := o.collect[s].last_next & !complete[s];
+    line_next[s] := (line_soon[s] & o.collect[s].chunk_taken) | (line_later[s] & o.collect[s].third_taken);
+    line_maybe[s] := (line_soon[s] | line_later[s]) & !line_next[s];
     merged_soon[s] := (o.collect[s].merged_have = 2 & take_merged[s])
                       | (o.collect[s].merged_have = 3 & !merged_complete[s]);
+    -- the picks leave out a link made now, whose head register loads only a cycle later
     held_response[s] := stored_next[s] & response_pending_next[s] & owes[s];
     held_write[s] := stored_next[s] & write_pending_next[s];
   end;
@@ -510,6 +623,10 @@ begin
     elsif line_soon[s] then
       hw.collect[s].last_next := true;
     end;
+    -- The design registers every decode chunk's take. Only a second chunk's is kept here, the one take that a
+    -- pick reads, which saves states.
+    hw.collect[s].chunk_taken := take_line[s] & o.collect[s].position = 1;
+    hw.collect[s].third_taken := take_line[s] & o.collect[s].position = 2;
     hw.collect[s].stored := stored_next[s];
     hw.collect[s].write_pending := write_pending_next[s];
     hw.collect[s].response_pending := response_pending_next[s];
@@ -537,33 +654,66 @@ begin
     end;
   end;
 
+  -- decode-line age, lines completing in one cycle ordered by slice
+  for i: line_t do
+    for j: line_t do
+      if i != j then
+        if complete[i] & complete[j] then
+          hw.finished[i][j] := i < j;
+        elsif complete[j] then
+          hw.finished[i][j] := true;
+        elsif complete[i] then
+          hw.finished[i][j] := false;
+        end;
+      end;
+    end;
+  end;
+
+  -- the age only matters while both slices hold a line
+  if !(forall s: line_t do stored_next[s] end) then
+    for i: line_t do
+      for j: line_t do
+        hw.finished[i][j] := false;
+      end;
+    end;
+  end;
+
   -- picks for the next cycle, response register
+  -- A decode line is picked only when its head register is loaded or loading, so that the pick is used. Held
+  -- lines go in the order in which they completed, and one whose frame write is done goes first, because taking
+  -- it frees its slice. A line whose fourth chunk is due goes ahead of the answer queue, and one whose fourth
+  -- chunk may come later goes after it.
+  for s: line_t do
+    head_next[s] := o.head[s].loaded | o.head[s].reading;
+    response_ready[s] := held_response[s] & head_next[s];
+    response_alone[s] := response_ready[s] & !held_write[s];
+    write_alone[s] := held_write[s] & !held_response[s];
+    merged_request[s] := merged_full_next[s] | merged_soon[s];
+  end;
   found := false;
   hw.pick_response := PickReply;
   undefine hw.pick_response_slice;
-  for s: line_t do
-    if !found & held_response[s] then
-      found := true;
-      hw.pick_response := PickLineStored;
-      hw.pick_response_slice := s;
+  if exists s: line_t do response_alone[s] end then
+    found := true;
+    hw.pick_response := PickLineStored;
+    hw.pick_response_slice := first_finished(o, response_alone);
+  elsif exists s: line_t do response_ready[s] end then
+    found := true;
+    hw.pick_response := PickLineStored;
+    hw.pick_response_slice := first_finished(o, response_ready);
+  elsif exists s: line_t do merged_request[s] end then
+    found := true;
+    hw.pick_response_slice := first_sent(o, merged_request);
+    if merged_full_next[hw.pick_response_slice] then
+      hw.pick_response := PickMergedStored;
+    else
+      hw.pick_response := PickMergedStream;
     end;
   end;
   for s: line_t do
-    if !found & line_soon[s] & owes[s] then
+    if !found & line_next[s] & head_next[s] then
       found := true;
       hw.pick_response := PickLineStream;
-      hw.pick_response_slice := s;
-    end;
-  end;
-  for s: line_t do
-    if !found & (merged_full_next[s] | merged_soon[s])
-       & !(exists i: line_t do (merged_full_next[i] | merged_soon[i]) & o.older[i][s] end) then
-      found := true;
-      if merged_full_next[s] then
-        hw.pick_response := PickMergedStored;
-      else
-        hw.pick_response := PickMergedStream;
-      end;
       hw.pick_response_slice := s;
     end;
   end;
@@ -571,29 +721,51 @@ begin
     found := true;
   end;
   for s: line_t do
-    if !found & line_later[s] & owes[s] then
+    if !found & line_maybe[s] & head_next[s] then
       found := true;
       hw.pick_response := PickLineStream;
       hw.pick_response_slice := s;
     end;
   end;
+  if hw.pick_response = PickLineStream then
+    if line_later[hw.pick_response_slice] & line_next[hw.pick_response_slice] then
+      cover "response register picked for a line whose third chunk came a cycle ago" true;
+    end;
+    if line_maybe[hw.pick_response_slice] then
+      cover "response register picked for a line whose fourth chunk may come later" true;
+    end;
+  end;
 
   -- picks for the next cycle, frame-write register
-  -- A slice with a merged read outstanding goes first, held or not, then the others with a held line first.
+  -- A slice with a merged read outstanding goes first, held or with its fourth chunk due, the oldest read first.
+  -- Then come held lines in completion order, those whose response is done or not owed first, lines whose fourth
+  -- chunk is due, and lines whose fourth chunk may come later, a slice with a merged read first.
+  for s: line_t do
+    held_wanted[s] := held_write[s] & o.hit[s].busy;
+    next_wanted[s] := line_next[s] & o.hit[s].busy;
+  end;
   hw.pick_write := WriteNone;
   undefine hw.pick_write_slice;
   found := false;
-  for pass: 0..1 do
+  if exists s: line_t do held_wanted[s] end then
+    hw.pick_write := WriteStored;
+    hw.pick_write_slice := first_sent(o, held_wanted);
+  elsif exists s: line_t do next_wanted[s] end then
+    hw.pick_write := WriteStream;
+    hw.pick_write_slice := first_sent(o, next_wanted);
+  elsif exists s: line_t do write_alone[s] end then
+    hw.pick_write := WriteStored;
+    hw.pick_write_slice := first_finished(o, write_alone);
+  elsif exists s: line_t do held_write[s] end then
+    hw.pick_write := WriteStored;
+    hw.pick_write_slice := first_finished(o, held_write);
+  else
     for class: 0..2 do
       for s: line_t do
-        if !found & (pass = 0 -> o.hit[s].busy)
-           & ((class = 0 & held_write[s]) | (class = 1 & line_soon[s]) | (class = 2 & line_later[s])) then
+        if !found & ((class = 0 & line_next[s]) | (class = 1 & line_maybe[s] & o.hit[s].busy)
+                     | (class = 2 & line_maybe[s])) then
           found := true;
-          if class = 0 then
-            hw.pick_write := WriteStored;
-          else
-            hw.pick_write := WriteStream;
-          end;
+          hw.pick_write := WriteStream;
           hw.pick_write_slice := s;
         end;
       end;
@@ -658,61 +830,13 @@ begin
   end;
 
   ---------------------------------------------------------------- intake
-  lookup_valid := o.queue_count > 0;
-  if lookup_valid then
-    t := o.queue[0];
-    p := reads[t].page;
-    l := reads[t].line;
-  else
-    undefine t;
-    undefine p;
-    undefine l;
-  end;
-
-  -- page compare, a slot that retires at this edge compares as retired
-  hit_any := false;
-  retired_any := false;
-  undefine hit_index;
-  for k: slot_t do
-    retire[k] := o.slot[k].state = SlotBusy & o.slot[k].written & o.slot[k].owed = 0;
-    match_busy[k] := lookup_valid & o.slot[k].state = SlotBusy & !retire[k] & o.slot[k].page = p;
-    match_retired[k] := lookup_valid & (o.slot[k].state = SlotRetired | retire[k]) & o.slot[k].page = p;
-    if match_busy[k] then
-      hit_any := true;
-      hit_index := k;
-    end;
-    if match_retired[k] then
-      retired_any := true;
-    end;
-  end;
-
-  -- line state, with a completion reported in this cycle bypassed
-  line_decoded := false;
-  line_failed := false;
-  line_waiting := false;
-  drain_match := false;
-  if hit_any then
-    bypass := o.done[l].valid & o.done[l].slot = hit_index;
-    line_decoded := o.completed[hit_index][l] | bypass;
-    if bypass then
-      line_failed := o.done[l].err;
-    else
-      line_failed := o.marked[hit_index][l];
-    end;
-    line_waiting := o.marked[hit_index][l];
-    drain_match := (o.draining[l].valid & o.draining[l].slot = hit_index)
-                   | (o.start[l].valid & o.start[l].slot = hit_index);
-  end;
-
-  kind_retry := lookup_valid & !hit_any & retired_any;
-  kind_miss := lookup_valid & !hit_any & !retired_any;
-  kind_fail := hit_any & line_decoded & line_failed;
-  kind_merged := hit_any & line_decoded & !line_failed;
-  kind_first := hit_any & !line_decoded & !line_waiting;
-  kind_later := hit_any & !line_decoded & line_waiting;
+  -- a link in the cycle of the line's fourth chunk
   kind_late := kind_first & drain_match & complete[l];
 
-  -- head table port, a head read for a starting line first
+  -- head table port, a waiting head read first
+  -- The design grants the slice that has waited longest. With two slices at most one slice waits at a time,
+  -- because a waiting slice takes the port in the next cycle, and no wait age is kept. Reports of one cycle go by
+  -- slice.
   for s: line_t do
     if o.start[s].valid then
       cs := o.start[s].slot;
@@ -724,21 +848,22 @@ begin
     end;
     read_grant[s] := false;
   end;
+  assert !(forall s: line_t do o.head[s].wait end) "two slices wait for the head table";
   found := false;
-  for s: line_t do
-    if !found & start_read[s] then
-      found := true;
-      read_grant[s] := true;
-      hw.head_data := o.head_table[o.start[s].slot][s];
-      undefine hw.head_table[o.start[s].slot][s];
-    end;
-  end;
   for s: line_t do
     if !found & o.head[s].wait then
       found := true;
       read_grant[s] := true;
       hw.head_data := o.head_table[o.draining[s].slot][s];
       undefine hw.head_table[o.draining[s].slot][s];
+    end;
+  end;
+  for s: line_t do
+    if !found & start_read[s] then
+      found := true;
+      read_grant[s] := true;
+      hw.head_data := o.head_table[o.start[s].slot][s];
+      undefine hw.head_table[o.start[s].slot][s];
     end;
   end;
   head_read := found;
@@ -748,9 +873,6 @@ begin
   head_write := kind_first & !drain_match & !head_read;
   if head_write then
     hw.head_table[hit_index][l] := t;
-  end;
-  for s: line_t do
-    link_to_register[s] := kind_first & drain_match & !kind_late & l = s;
   end;
 
   -- head registers
@@ -946,9 +1068,9 @@ begin
     proceed := allocate;
     assert allocate "read waits in the queue for a slot";
   end;
-  entry_push := (kind_later | kind_late) & proceed;
+  entry_push := kind_later & proceed;
   if kind_late & proceed then
-    cover "first waiting read sent to the entry table as its line completes" true;
+    cover "first waiting read linked as its line completes" true;
   end;
 
   -- entry table
@@ -1055,6 +1177,7 @@ begin
             undefine hw.head_table[k][j];
           end;
         end;
+        -- a link made as its line completes sets no waiting bit, since the line counts as decoded from the next cycle
         if kind_first & !kind_late & proceed & match_busy[k] then
           hw.marked[k][l] := true;
         end;
@@ -1178,6 +1301,8 @@ begin
     hw.slice[s].merged_ready := false;
     hw.collect[s].position := 0;
     hw.collect[s].last_next := false;
+    hw.collect[s].chunk_taken := false;
+    hw.collect[s].third_taken := false;
     hw.collect[s].stored := false;
     hw.collect[s].write_pending := false;
     hw.collect[s].response_pending := false;
@@ -1192,6 +1317,7 @@ begin
   for i: line_t do
     for j: line_t do
       hw.older[i][j] := false;
+      hw.finished[i][j] := false;
     end;
   end;
   hw.fifo_count := 0;
@@ -1228,6 +1354,17 @@ begin
   end;
   completing := false;
   for s: line_t do
+    -- a merged line's chunks on consecutive cycles, as the drain sends them
+    if hw.collect[s].merged_have != 0 & offer[s] != OfferMerged then
+      return false;
+    end;
+
+    -- The second chunk of a decode line follows the first at once, or after a merged line. Gaps before the first,
+    -- third and fourth chunks give every other timing, and leaving this one out keeps the run inside the time-out.
+    if hw.collect[s].position = 1 & offer[s] = OfferNone then
+      return false;
+    end;
+
     switch offer[s]
     case OfferDecode:
       if hw.slice[s].pending_count = 0 | !hw.collect[s].out_ready then
@@ -1348,6 +1485,14 @@ cover "head register loaded from the head table"
 
 cover "held decode line owes a response"
   exists s: line_t do hw.collect[s].stored & hw.collect[s].response_pending end;
+
+cover "two lines held, the later slice's completed first"
+  hw.finished[1][0];
+
+cover "held line owing only its frame write beside one owing both"
+  exists s: line_t do hw.collect[s].stored & hw.collect[s].write_pending & !hw.collect[s].response_pending
+                      & hw.collect[1-s].stored & hw.collect[1-s].write_pending
+                      & hw.collect[1-s].response_pending end;
 
 cover "merged line held in its buffer"
   exists s: line_t do hw.collect[s].merged_full end;
