@@ -53,7 +53,7 @@ define stage
 endef
 
 .PHONY: platform slice-synth slice-floorplan slice-scan slice-pdn slice-gpl slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-abstract \
-        top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final top-views ci-flow
+        top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt-design top-grt top-route top-eco top-final top-views ci-flow
 
 # Platform copy without the withdrawn register file
 platform:
@@ -154,11 +154,15 @@ top-cts: top-place
 	$(call stage,top-cts,$(STAMPS)/top-place $(SLICE_VIEWS) build/dpe_slice/views/dpe_slice_slow.ports flow/dpe_top/cts.tcl flow/scripts/clock.tcl $(TOP_CLOCKED),\
 	  $(call openroad_stage,dpe_top,flow/dpe_top/cts.tcl,cts))
 
-# The top's slew repair runs on placement parasitics in a session of its own (flow/dpe_top/grt_design.tcl says why)
-top-grt: top-cts
-	$(call stage,top-grt,$(STAMPS)/top-cts flow/dpe_top/grt_design.tcl flow/scripts/grt.tcl $(TOP_CLOCKED),\
-	  $(call openroad_stage,dpe_top,flow/dpe_top/grt_design.tcl,grt_design) \
-	  && export GRT_SOURCE=grt_design && $(call openroad_stage,dpe_top,flow/scripts/grt.tcl,grt))
+# The top's slew repair runs on placement parasitics in a session of its own (flow/dpe_top/grt_design.tcl says why),
+# kept as a stage of its own so that a failed global route starts again from its database
+top-grt-design: top-cts
+	$(call stage,top-grt-design,$(STAMPS)/top-cts flow/dpe_top/grt_design.tcl $(TOP_CLOCKED),\
+	  $(call openroad_stage,dpe_top,flow/dpe_top/grt_design.tcl,grt_design))
+
+top-grt: top-grt-design
+	$(call stage,top-grt,$(STAMPS)/top-grt-design flow/scripts/grt.tcl $(TOP_CLOCKED),\
+	  export GRT_SOURCE=grt_design && $(call openroad_stage,dpe_top,flow/scripts/grt.tcl,grt))
 
 top-route: top-grt
 	$(call stage,top-route,$(STAMPS)/top-grt flow/scripts/route.tcl $(TOP_STAGE),\

@@ -18,6 +18,17 @@ foreach {name default} {grt_design_margins {-slew_margin 20} grt_hold_margin 15 
   }
 }
 
+# Incremental route, or the whole design routed again where the router's 3D maze fails
+# The installed router can stop an incremental update with GRT-0183 (heap underflow in the 3D maze), a fault that
+# later versions of the router recover from. In run clean_signoff_7 the second slew round's update stopped so on a
+# clock net, 2 h 45 min into the top's stage. The fallback has not yet met that failure in a run.
+proc end_incremental_route {args} {
+  if {[catch {global_route -end_incremental {*}$args} message]} {
+    puts "Global route: incremental update failed ($message); routing the whole design again"
+    global_route -congestion_iterations 50 {*}$args
+  }
+}
+
 # Layer capacity
 # A quarter of each layer is held back for the detailed router. The placed slice's trial route used M2 to
 # 53% and M3 to 44% with this setting and left the upper layers half empty, so no layer gets more.
@@ -34,7 +45,7 @@ if {[llength [info procs level_repair]] && $grt_source eq "cts"} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$grt_route_args
+end_incremental_route {*}$grt_route_args
 estimate_parasitics -global_routing
 
 # Setup keeps 25 ps in hand: the first routed slice lost 36 ps from global-route estimates to extraction
@@ -43,7 +54,7 @@ repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $grt_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_route_args
+end_incremental_route -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_route_args
 estimate_parasitics -global_routing
 
 # Slew once more, on the routes that the timing repairs left: their buffers and the incremental route after them
@@ -70,7 +81,7 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental {*}$grt_route_args
+  end_incremental_route {*}$grt_route_args
   estimate_parasitics -global_routing
   set over [sta::max_slew_violation_count]
   puts "Global route: last slew repair, round $round: $added buffers; $over pins over the limit after its route"
