@@ -563,3 +563,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - 0
      - 0 router violations; deck: no judged marker; LVS passes
      - 9,917
+   * - clean_signoff_7 (slice)
+     - the slice rebuilt to views from an empty build folder, RTL unchanged by the line-drain repair: same figures as clean_signoff_5's continued slice; signoff (no record) at f511398 gives SIGNOFF PASS on the committed row
+     - +12.4 (SS, sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 router violations; deck: no judged marker; LVS passes
+     - 3,919
+   * - clean_signoff_7 (top)
+     - the top of the line-drain repair (f511398) from an empty build folder: placement +17.5 ps, tree stage -6.8 ps on 3 endpoints; the global route stopped in its second slew round with GRT-0183 (setup -666.4 ps at that round's repair)
+     - -6.8 (tree)
+     - -8.7 (tree)
+     - +12.4 (FF, tree)
+     - not read
+     - not run
+     - not read

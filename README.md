@@ -17,24 +17,25 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice of run `clean_signoff_5`, with its eight window
 banks along the inner edge.
 
-**Status: both levels of the RTL as it stands are signed off, and every own check passes.** Four defects of the RTL
-that release 1.0 and the layouts after it carried were repaired (run record `rtl_repair_1`): literals freed from a
-slice's input buffer before they were copied, a long chain of match-length bytes that hung a slice, a fetch that
-outlived its slot when a decode ended early, and merged hits of 13 to 14 cycles behind decode and error lines. Each
-has a test in the top-level testbench that failed before the repair, and the repaired RTL passes every `make sim` run
-at `MATCH_BYTES` 16 and 8. Run `clean_signoff_5` laid out the repaired RTL at both levels from an empty build folder,
-`make` keeping each finished stage over several sessions while its inputs were unchanged; its top needed one more
-step of the ECO for the flat check (`d215960`). One `make signoff` from a fresh clone of commit `65d5ee8` on that
-build folder (run `clean_signoff_6`: every flow stage's inputs unchanged, so no layout stage ran again; 2 h 11 min) gives
-SIGNOFF PASS at both levels and passes all 12 own checks. Top: setup +15.8 ps at SS, hold +7.8 ps at FF, no pin over
-the slew limit, clock slew 42.1 ps, port skew 35.2 ps, IR drop 1.81%; slice: setup +12.4 ps at SS, hold +4.1 ps at
-FF. `signoff/pending` is empty. Line drains of 6 and 7 cycles have been reported in traffic that the bench does
-not reach; that RTL is not repaired (see Open items). The layout is a new run of the flow, whose ECO steps are all stages of `make`, so
-no ECO script or metal-change patch of an earlier layout is kept outside the build.
+**Status: the RTL on `main` is not signed off.** It carries a repair of the line drain (run record `rtl_repair_2`)
+on top of the RTL that was last laid out and signed off. That earlier RTL (commit `65d5ee8`) holds the repairs of four
+defects (run record `rtl_repair_1`): literals freed from a slice's input buffer before they were copied, a long chain
+of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and merged hits of
+13 to 14 cycles behind decode and error lines. One `make signoff` from a fresh clone of `65d5ee8` (run
+`clean_signoff_6`) gave SIGNOFF PASS at both levels and passed all 12 own checks, and every layout figure in the
+table below is of that layout. The line-drain repair changes only the intake and the collector of the top, with
+tests in run `drain` that failed before it at `MATCH_BYTES` 16 and 8, and every `make sim` run passes at both widths.
+The slice's RTL is unchanged, and the slice laid out again from an empty build folder came out with the same timing
+(+10.6 ps setup at SS, +4.4 ps hold at FF in the flow's final report) and gives SIGNOFF PASS on its committed record
+row. The top's layout of the repaired RTL stopped in its global route (run `clean_signoff_7`, see Open items); its
+layout, its sign-off, the own checks and one `make signoff` from a clean checkout remain. `signoff/pending` is empty,
+since no sign-off check has yet run on a top of this RTL. The layout of
+`clean_signoff_6` was a run of the flow whose ECO steps are all stages of `make`, so no ECO script or metal-change
+patch of an earlier layout is kept outside the build.
 
 Release 1.0 (run record `clean_signoff_1`, commit `ed54629`, in this history as `fcc85c3`, with its release runs in
-`runs/release_1_0.rst`) stays the last release; it holds the four defects above, and no release run (`--release`)
-was made on the repaired RTL.
+`runs/release_1_0.rst`) stays the last release; it holds the four defects above and the line-drain miss, and no
+release run (`--release`) was made on the repaired RTL.
 
 ## Targets and results
 
@@ -44,10 +45,10 @@ was made on the repaired RTL.
 | Core clock, top | 850 MHz, routed | setup +15.8 ps (SS), +165.0 (TT), +243.3 (FF); hold +11.9 (SS), +14.0 (TT), +7.8 ps (FF); shift setup +319.4 ps (SS) | `clean_signoff_6` |
 | Placed timing | within 5% of the period (-59 ps) | slice -11.4 ps, top +58.6 ps (ideal clocks) | `clean_signoff_5` (placement stages) |
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +7.6 ps (SS), +159.8 (TT), +237.6 (FF), hold +16.6, +18.7, +8.8 ps; port skew -54.3, -41.7, -35.6 ps; shift setup +312.5 ps (SS) and passes at every corner | `check-flat-timing` in `clean_signoff_6` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` on the repaired RTL (`rtl_repair_1`); 64 in the sign-off benches of `clean_signoff_6` (both levels) |
-| Line drain | at most 5 cycles | 5 (four lines completing together), 3 in the workload, at most 4 over workload seeds 1 to 40; not met in all traffic: 6 and 7 cycles reported with lines of several slices completing close together (see Open items) | `make sim` runs `drain`, `workload` on the repaired RTL (`rtl_repair_1`) |
-| Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` on the repaired RTL (`rtl_repair_1`); 10 in the sign-off benches of `clean_signoff_6` (both levels, 12 at worst) |
-| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` on the repaired RTL (`rtl_repair_1`) |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` (`rtl_repair_2`); 64 in the sign-off benches of the sources at `6ea1d56` (both levels) |
+| Line drain | at most 5 cycles | 5 in run `drain` (four lines completing together, and every line of a page read in random orders) and 3 in the workload at seed 1, at most 4 over workload seeds 1 to 40; not met under merged-line contention at `MATCH_BYTES` 16: 6 and 11 cycles in run `drain` at 9 of seeds 1 to 40 (see Open items) | `make sim` runs `drain`, `workload` (`rtl_repair_2`) |
+| Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` (`rtl_repair_2`); 10 in the sign-off benches of the sources at `6ea1d56` (both levels) |
+| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` (`rtl_repair_2`) |
 | Slice size | about 24,000 cells | 23,819 logic cells without buffers and ties and 3,171 flops at `MATCH_BYTES` = 16 after synthesis, 29,899 cells in all | `clean_signoff_5` |
 | Top size | about 16,000 cells | 25,901 logic cells without buffers and ties and 12,333 flops after synthesis, 41,328 cells in all; 66,133 cells placed and routed (storage added by the second review, and the fetch's slot registers of the repairs) | `clean_signoff_6` |
 | SLVT share | at most 25% of cells | slice 10.3%, top 8.0%, overall 9.5% (routed, `check-layout-top`) | `clean_signoff_6` |
@@ -60,30 +61,43 @@ was made on the repaired RTL.
 | Power | | slice 53.6 mW; top 242.3 mW at the workload's activity, TT | `clean_signoff_6` |
 | Coverage | 90% of lines and branches | slice 98.1% / 98.0%, top 98.5% / 97.9% | `clean_signoff_6` |
 
-The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. The
+The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. Every row whose
+run is `clean_signoff_5` or `clean_signoff_6` is of the layout of `65d5ee8`'s RTL, before the line-drain repair. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
-proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. In
-`clean_signoff_6` the slice's mutants score 96.7% and the top's 100% (control logic 100% at both levels). The
-slice's one survivor (`rtl/dpe_parse.sv`, `available[1]` inverted in `available != 6'd0`) has no test: in the
-state where it is read, the equality beside it already holds `available` at 15 or more, so no output changes (run
-record `rtl_repair_1`). The catch of the top's mutant 26 (`rtl/dpe_collect.sv`, bit 3 of `request - 1'b1`) rests on
-one case of run `merged` that reads exactly the 12-cycle bound at `MATCH_BYTES` 16; at 8 that case reads 11 cycles
-and would not catch it.
+proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. On the
+sources at `75faf4e` the top's mutants are all caught (30 of 30, and 20 of 20 in control logic), and the slice's
+score 96.7% (control logic 100%). The top's draw there has one mutant in the collector's new age matrix,
+`complete[2] && complete[1]` stuck, which the bench's check on the order of held lines in run `drain` catches (run
+record `rtl_repair_2`); a stuck term of a pair with slice 0 cannot be seen at the ports. The slice's one survivor
+(`rtl/dpe_parse.sv`, `available[1]` inverted in `available != 6'd0`) has no test: in the state where it is read, the
+equality beside it already holds `available` at 15 or more, so no output changes (run record `rtl_repair_1`). The
+top's mutant of bit 3 of `request - 1'b1` in the collector, caught by run `merged` at `75faf4e` again, was traced in
+run record `rtl_repair_1` to one case that reads exactly the 12-cycle bound at `MATCH_BYTES` 16; at 8 that case
+reads 11 cycles and would not catch it.
 
 ## Open items
 
-No class of the closure is open in `clean_signoff_6`: both levels give SIGNOFF PASS, all 12 own checks pass and
-`signoff/pending` is empty. Left open:
+The RTL on `main` has no signed-off layout yet. Left open:
 
-* Line drain misses its 5-cycle bound when lines of several slices complete close together: simulation at the
-  ports of `dpe_top` with a page's lines read in random order, one read offered each cycle, has been reported to
-  give drains of 6 and 7 cycles at `MATCH_BYTES` 16 and of 6 at 8 (one traced case: four lines of four slices
-  completing in cycles 6080 to 6083, no response valid in 6081 to 6083, the last answered in 6087). No run of this
-  project has measured it yet; the bench's runs did not reach it (at most 5 in run `drain`, 4 over workload seeds
-  1 to 40). The RTL is not
-  repaired, and a repair needs a new layout and sign-off of both levels.
+* Layout and sign-off of the repaired RTL (run `clean_signoff_7`). The slice was laid out again from an empty build
+  folder, with the same timing as in `clean_signoff_5`, and gives SIGNOFF PASS on the committed record row (sign-off
+  at `f511398`). The
+  top's flow reached its global route, which stopped 2 h 45 min in, in its second last slew round, with GRT-0183
+  (heap underflow in the router's 3D maze, a known fault of the installed router). The flow now routes the whole
+  design again when an incremental update fails that way, a path that has not yet run, and keeps the first
+  global-route session as a stage of its own. What remains is the top's global route, detailed route, ECO, final
+  stage and views, a record run of the top, the own checks and one `make signoff` from a clean checkout; the
+  README's layout figures follow that run.
+* Line drain over the 5-cycle bound under merged-line contention at `MATCH_BYTES` 16. Merged lines take a slice's
+  stream and the response register ahead of decode lines, and the lookup is in order. Run `drain` reads every line
+  of a page in random orders, with 16 repeated reads a page behind a memory of 2 to 16 cycles; over seeds 1 to 40
+  it misses at 9 seeds at 16 (seven drains of 6 cycles behind merged lines, three of 11 cycles where a first waiting
+  read was looked up only after its line completed, because the lookup waited behind a merged-line read for its
+  slice's `hit_` port) and at none at 8 (run record `rtl_repair_2`). At seed 1, which `make sim` and the sign-off
+  bench run, it passes at both widths. The RTL is not changed for these cases, which need the lookup to pass a
+  waiting merged-line read or decode lines to go ahead of merged lines.
 * The global route's last slew rounds end once a route leaves no pin over the slew limit, and nothing checks setup
   after that route: in `clean_signoff_4` the third round's route took setup at SS from +25.0 to -51.2 ps, and the
   routed ECO closed it. A setup floor in the rounds' exit rule is on branch `grt-last-setup-floor`, not in `main`,
@@ -111,8 +125,12 @@ No class of the closure is open in `clean_signoff_6`: both levels give SIGNOFF P
 * The top's tree stage repairs setup with no slew repair before it: in `clean_signoff_5` it left -126.2 ps at SS on
   the collector's clock-gate enables, behind two unbuffered wires of 465.6 and 754.5 ps of slew, and only the
   global route's slew and setup repairs took them to +25.5 ps.
-* The pipeline Murphi model (`make model`) takes 211 to 261 s against its 300 s time-out, and `make model` as a
-  whole takes about 5.5 minutes; it is outside CI.
+* The pipeline Murphi model (`make model`) takes 216 to 224 s of its 300 s time-out, and `make model` as a whole
+  about 5.3 minutes; it is outside CI. To stay inside the time-out, the model's slice sends a decode line's second
+  chunk right after its first or after a merged line. At its size (2 slots, 3 reads) no head register ever waits, so
+  the head-table port order and the rule that a line is picked only with its head register loaded or loading are
+  checked only in a copy with 3 slots and 4 reads, run outside `make model` and without its liveness check. The model
+  does not take a merged line past a held decode line, as the collector does.
 * The top's tree stage makes many hold buffers (6,816 in `clean_signoff_5`), since the flow times the scan links
   (scan_en is left free) and the tree moves single registers and gate copies away from their scan neighbours'
   latency; the global route's hold repair then works over about 8,000 endpoints (8,167 in `clean_signoff_5`),
@@ -134,9 +152,9 @@ No class of the closure is open in `clean_signoff_6`: both levels give SIGNOFF P
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 929 s on a clean clone at `65d5ee8` (`clean_signoff_6`) |
+| `make ci` | the test command: `signoff` on the sources at both levels, the flow through the slice's global placement, `signoff --early` on both levels and the floorplan and scan check; 768 s on a clean clone at `75faf4e` |
 | `make sim` | the top-level testbench (13 runs, Verilator), `make sim RUN=drain` for one run |
-| `make model` | the two Murphi models of the merge protocol (outside CI, about 5.5 minutes) |
+| `make model` | the two Murphi models of the merge protocol (outside CI, about 5.3 minutes) |
 | `make cases` | regenerates `tests/cases` and checks the reference model against it |
 | `make slice-views`, `make top-views`, `make views` | the flow of each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, insertion delay), stage by stage |
 | `make handoff`, `make handoff-check` | the hand-off folders of both levels, and a fresh `sta` session for each level, mode and corner that reads one alone |
