@@ -1173,18 +1173,28 @@ module dpe_tb;
     end
   endtask
 
-  // The standard-encoder text case behind the long-match run's 100-cycle memory. It is mostly literals and short
-  // matches, so each slice waits a memory round trip for every beat. One read a page keeps merged hits out of the decode.
-  task automatic run_literal_page();
+  // The standard-encoder text case, from the folder that +cases names
+  function automatic page_image text_case();
     string directory = "tests/cases";
-    longint base = 34'h0_00d0_0000;
-    int faults [2] = '{0, 40};
     page_image text;
 
     void'($value$plusargs("cases=%s", directory));
     text = load_case(directory, "text");
     if (text == null) begin
       fail($sformatf("case text is missing or malformed in %s", directory));
+    end
+    return text;
+  endfunction
+
+  // The standard-encoder text case behind the long-match run's 100-cycle memory. It is mostly literals and short
+  // matches, so each slice waits a memory round trip for every beat. One read a page keeps merged hits out of the decode.
+  task automatic run_literal_page();
+    longint base = 34'h0_00d0_0000;
+    int faults [2] = '{0, 40};
+    page_image text;
+
+    text = text_case();
+    if (text == null) begin
       return;
     end
     text.literal_figure_page = 1;
@@ -1393,7 +1403,6 @@ module dpe_tb;
     bit aligned = 0;
     int together = 0;
     longint page;
-    string directory = "tests/cases";
     page_image zero = make_uniform("zero page", STYLE_ZERO);
     page_image text;
 
@@ -1433,10 +1442,8 @@ module dpe_tb;
     end
 
     // Random orders on zero, pattern and text pages
-    void'($value$plusargs("cases=%s", directory));
-    text = load_case(directory, "text");
+    text = text_case();
     if (text == null) begin
-      fail($sformatf("case text is missing or malformed in %s", directory));
       return;
     end
     page = base + 34'h100;
