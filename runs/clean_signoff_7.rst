@@ -53,7 +53,11 @@ Not done in this record
 Why the first slew round's route left 619 pins over the limit, where the same step left 16 before, was not traced;
 the rounds' nets round a slice and the first round's buffers were not read. After ``ade9399`` the slice was taken
 through its global route to its views again, since its global-route stage reads the same script, and the top's
-first global-route session was run again as its own stage (state at the end of the session: GRTD_STATE). The top's
+first global-route session was run again as its own stage. The slice's views came out byte for byte the same (its
+final report again +10.6 ps setup at SS and +4.4 ps hold at FF), so the top's stages up to the tree were kept; the
+slice's sign-off was not run again on this rebuild. The first session repeated its figures (-37.3 ps at SS after
+its first route, 452 buffers of slew repair) and was stamped after 75 min of ``make top-grt-design``, slice stages
+included. The top's
 second global-route session, detailed route, ECO, final stage and views, the top's record run, the own checks and
 one ``make signoff`` from a clean checkout remain. At 8 threads the second session took 2 h 35 min up to the failure,
 and the detailed route took 2 h 16 min in ``clean_signoff_5``.
