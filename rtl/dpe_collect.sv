@@ -298,56 +298,94 @@ module dpe_collect
     end
   end
 
-  // Decode-line age, set when a line's fourth chunk is taken
-  // finished[i][j] is set while slice i's line completed before slice j's. Lines completed in one cycle are
-  // ordered by slice index.
+  // Decode-line age, in cycles since the line's last byte was written as far as the collector can tell
+  // A chunk that waits on the stream while its slice is held makes the chunks behind it late too, until a cycle
+  // without a chunk shows that the slice has caught up. The slice's accumulator holds two chunks, and the copy
+  // engine waits while it is full, so the count stops at two. A line completing now is as old as its lateness, and
+  // a held line ages a cycle each cycle.
+  logic [SLICES-1:0][1:0] late;
+  logic [SLICES-1:0][2:0] held_age;
+  logic [SLICES-1:0][2:0] age;
+  logic [SLICES-1:0]      line_late;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (core_reset || !out_valid[s]) begin
+        late[s] <= '0;
+      end else if (!out_ready[s] && late[s] != 2'd2) begin
+        late[s] <= late[s] + 2'd1;
+      end
+      if (stored[s]) begin
+        held_age[s] <= held_age[s] + 3'(held_age[s] != 3'd7);
+      end else begin
+        held_age[s] <= {1'b0, late[s]} + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      age[s] = stored[s] ? held_age[s] : {1'b0, late[s]};
+      line_late[s] = late[s] != 2'd0;
+    end
+  end
+
+  // ahead[i][j] is set while slice i's line leaves before slice j's: the older first, a held line before one
+  // completing now, then by slice index. Two held lines keep the order they had when the later one completed, since
+  // both then age alike and a held age stops at 7.
+  logic [SLICES-1:0][SLICES-1:0] older_now;
   logic [SLICES-1:0][SLICES-1:0] finished;
+  logic [SLICES-1:0][SLICES-1:0] ahead;
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      for (int j = 0; j < SLICES; j++) begin
+        if (age[i] != age[j]) begin
+          older_now[i][j] = age[i] > age[j];
+        end else if (stored[i] != stored[j]) begin
+          older_now[i][j] = stored[i];
+        end else begin
+          older_now[i][j] = i < j;
+        end
+        ahead[i][j] = (stored[i] && stored[j]) ? finished[i][j] : older_now[i][j];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLICES; i++) begin
       for (int j = 0; j < SLICES; j++) begin
-        if (core_reset || i == j) begin
+        if (core_reset) begin
           finished[i][j] <= 1'b0;
-        end else if (complete[i] && complete[j]) begin
-          finished[i][j] <= (i < j);
-        end else if (complete[j]) begin
-          finished[i][j] <= 1'b1;
-        end else if (complete[i]) begin
-          finished[i][j] <= 1'b0;
+        end else if (complete[i] || complete[j]) begin
+          finished[i][j] <= older_now[i][j];
         end
       end
     end
   end
 
-  // Oldest of the requesting lines: one held from an earlier cycle if any, else the lowest slice completing now.
-  // The stream's completion so only selects between the two, late in the cycle.
   function automatic logic [SLICES-1:0] first_finished(input logic [SLICES-1:0] request,
-                                                       input logic [SLICES-1:0] earlier,
                                                        input logic [SLICES-1:0][SLICES-1:0] order);
-    logic [SLICES-1:0] oldest;
-    oldest = request & earlier;
+    first_finished = request;
     for (int j = 0; j < SLICES; j++) begin
       for (int i = 0; i < SLICES; i++) begin
-        if (request[i] && earlier[i] && order[i][j]) begin
-          oldest[j] = 1'b0;
+        if (i != j && request[i] && order[i][j]) begin
+          first_finished[j] = 1'b0;
         end
       end
     end
-    if (oldest == '0) begin
-      oldest = request;
-    end
-    first_finished = oldest & ~(oldest - 1'b1);
   endfunction
 
   // Picks for the next cycle
   // A held slice never has its last chunk still to come, so the picks need not wait for its ready bit.
-  // The response register goes first to a held decode line, then to a merged line, then to a decode line whose
-  // fourth chunk is due in the next cycle, then to the answer queue. A merged line whose third chunk was taken
-  // always sends its fourth in the next cycle, whereas a decode line's fourth chunk can come later, so the merged
-  // line goes first. A decode line's fourth chunk is taken as due when its third came right after its second, or
-  // came a cycle ago: at MATCH_BYTES 8 a slice that keeps up with the decode sends a chunk every other cycle. Any
-  // other decode line gets the register only when nothing else waits, and if it is not picked it is held and
-  // leaves a cycle later. A decode line is picked only once its head register is loaded or loading.
+  // The response register goes first to a held decode line, then to a decode line whose fourth chunk is due in
+  // the next cycle and late, then to a merged line, then to any other decode line whose fourth chunk is due, then
+  // to the answer queue. A merged line whose third chunk was taken always sends its fourth in the next cycle,
+  // whereas a decode line's fourth chunk can come later, so the merged line goes ahead of a decode line that is on
+  // time. A decode line's fourth chunk is taken as due when its third came right after its second, or came a cycle
+  // ago: at MATCH_BYTES 8 a slice that keeps up with the decode sends a chunk every other cycle. Any other decode
+  // line gets the register only when nothing else waits, and if it is not picked it is held and leaves a cycle
+  // later. A decode line is picked only once its head register is loaded or loading.
   logic [SLICES-1:0] line_soon;
   logic [SLICES-1:0] line_later;
   logic [SLICES-1:0] line_next;
@@ -374,16 +412,14 @@ module dpe_collect
   assign reply_waiting = reply_more || (reply_valid && !reply_take);
 
   // A line is picked for the response register only when its head register holds the tag in the next cycle, so
-  // that no pick goes unused. Held lines leave in the order they completed, and a line that has gone to the
-  // frame-write register already goes first, since it then frees its slice.
+  // that no pick goes unused. Decode lines go to it oldest first. For the frame-write register, a held line that
+  // the response register has taken goes first, since that frees its slice.
   logic [SLICES-1:0] head_next;
   logic [SLICES-1:0] response_ready;
-  logic [SLICES-1:0] response_alone;
   logic [SLICES-1:0] write_alone;
 
   assign head_next = head_valid | head_loading;
   assign response_ready = held_response & head_next;
-  assign response_alone = response_ready & ~held_write;
   assign write_alone = held_write & ~held_response;
 
   logic [SLICES-1:0] next_line_stream;
@@ -420,15 +456,15 @@ module dpe_collect
     next_merged_stream = '0;
     next_merged_stored = '0;
     next_reply = 1'b0;
-    if (response_alone != '0) begin
-      next_line_stored = first_finished(response_alone, stored, finished);
-    end else if (response_ready != '0) begin
-      next_line_stored = first_finished(response_ready, stored, finished);
+    if (response_ready != '0) begin
+      next_line_stored = first_finished(response_ready, ahead);
+    end else if ((line_next & head_next & line_late) != '0) begin
+      next_line_stream = first_finished(line_next & head_next & line_late, ahead);
     end else if (merged_request != '0) begin
       next_merged_stored = lowest(merged_oldest) & merged_full_next;
       next_merged_stream = lowest(merged_oldest) & merged_soon;
     end else if ((line_next & head_next) != '0) begin
-      next_line_stream = lowest(line_next & head_next);
+      next_line_stream = first_finished(line_next & head_next, ahead);
     end else if (reply_waiting) begin
       next_reply = 1'b1;
     end else if ((line_maybe & head_next) != '0) begin
@@ -476,9 +512,9 @@ module dpe_collect
     end else if (soon_wanted != '0) begin
       next_write_stream = lowest(soon_oldest);
     end else if (write_alone != '0) begin
-      next_write_stored = first_finished(write_alone, stored, finished);
+      next_write_stored = first_finished(write_alone, ahead);
     end else if (held_write != '0) begin
-      next_write_stored = first_finished(held_write, stored, finished);
+      next_write_stored = first_finished(held_write, ahead);
     end else if (line_next != '0) begin
       next_write_stream = lowest(line_next);
     end else if (later_wanted != '0) begin

@@ -74,12 +74,16 @@ module dpe_intake
   localparam logic [1:0] SLOT_RETIRED = 2'd2;
 
   // Read queue: two entries, the first is looked up
+  // A read that cannot proceed (its slice's hit_ port busy, the answer queue full, the head table port taken)
+  // swaps places with the read behind it, so that a read behind a waiting merged-line read is looked up a cycle
+  // later at most, before its line completes. Two reads of one line keep their order.
   logic [1:0][33:0] queue_page;
   logic [1:0][5:0]  queue_line;
   logic [1:0][15:0] queue_tag;
   logic [1:0]       queue_count;
   logic             accept;
   logic             proceed;
+  logic             pass;
   logic             lookup_valid;
   logic [33:0]      lookup_page;
   logic [5:0]       lookup_line;
@@ -101,11 +105,18 @@ module dpe_intake
     end
   end
 
+  assign pass = queue_count == 2'd2 && !proceed && !(queue_page[0] == queue_page[1] && queue_line[0] == queue_line[1]);
+
   always_ff @(posedge clk) begin
-    if (lookup_valid && proceed) begin
+    if ((lookup_valid && proceed) || pass) begin
       queue_page[0] <= queue_page[1];
       queue_line[0] <= queue_line[1];
       queue_tag[0] <= queue_tag[1];
+    end
+    if (pass) begin
+      queue_page[1] <= queue_page[0];
+      queue_line[1] <= queue_line[0];
+      queue_tag[1] <= queue_tag[0];
     end
     if (accept) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && proceed)) begin
@@ -615,7 +626,31 @@ module dpe_intake
     end
   end
 
-  assign allocate = kind_miss && (new_found || retired_count != 3'd0) && frame_count != 9'(frame_pop);
+  // A read that was passed may be a retry on a retired slot, which a new page must not take before it is answered
+  logic       passed_valid;
+  logic [1:0] passed_slot;
+  logic [1:0] match_index;
+
+  always_comb begin
+    match_index = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (match_busy[k] || match_retired[k]) begin
+        match_index = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      passed_valid <= 1'b0;
+    end else begin
+      passed_valid <= pass && (hit_any || retired_any);
+    end
+    passed_slot <= match_index;
+  end
+
+  assign allocate = kind_miss && (new_found || retired_count != 3'd0) && frame_count != 9'(frame_pop)
+                 && !(passed_valid && allocate_index == passed_slot);
   assign allocate_index = new_found ? new_index : retired_order[0];
 
   // Line starts per slot, to see the faulting line start
