@@ -5,8 +5,8 @@ SIM_TOP := dpe_tb
 SIM_BIN := $(SIM_DIR)/V$(SIM_TOP)
 SIM_PERIOD ?= 1.176
 SIM_SEED ?= 1
-# The sign-off bench takes at most twelve runs, so literal_page runs here alone
-SIM_RUNS := workload long_match drain merged race cases errors core_reset ctl_reset backpressure resources axil literal_page
+# The sign-off bench takes at most twelve runs, so literal_page and drain_stress run here alone
+SIM_RUNS := workload long_match drain merged race cases errors core_reset ctl_reset backpressure resources axil literal_page drain_stress
 RUN ?= $(SIM_RUNS)
 
 # The probe package comes before the window model that calls it

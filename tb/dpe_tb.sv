@@ -1394,7 +1394,39 @@ module dpe_tb;
 
   // Waiting reads on lines 0, 8, 16 and 24, lined up to complete in one cycle. The slices start a cycle
   // apart, so the earlier slices get short sequences ahead of their first line until the four lines meet.
-  // Then every line of a page owes a response, in random orders that bring lines of several slices close together.
+  // Then first waiting reads held in the read queue behind merged-line reads, and every line of a page owing a
+  // response, in random orders that bring lines of several slices close together.
+  // Zero, pattern and text pages, each line read once and 16 lines twice, behind a memory of 2 to 16 cycles
+  task automatic shuffled_rounds(input int rounds, page_image zero, page_image text, inout longint page);
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 16;
+    for (int i = 0; i < rounds; i++) begin
+      drain_shuffled(zero, page++, 16);
+      drain_shuffled(make_uniform("pattern page", STYLE_PATTERN), page++, 16);
+      drain_shuffled(text, page++, 16);
+    end
+  endtask
+
+  // Decode lines of several slices that complete together with merged lines are rare, so this run reads 1,500
+  // pages and runs past the default watchdog. It runs in make sim only, since the sign-off bench also runs every
+  // mutant and netlist.
+  task automatic run_drain_stress();
+    longint page = 34'h0_0040_0000;
+    page_image zero = make_uniform("zero page", STYLE_ZERO);
+    page_image text;
+
+    measure_drain = 1;
+    watchdog_cycles = 1000000;
+    start_up(64);
+    feed_frames = 1;
+    text = text_case();
+    if (text == null) begin
+      return;
+    end
+    shuffled_rounds(500, zero, text, page);
+    feed_frames = 0;
+  endtask
+
   task automatic run_drain();
     longint base = 34'h0_0030_0000;
     int lead [4] = '{0, 0, 0, 0};
@@ -1441,12 +1473,18 @@ module dpe_tb;
       fail("lines 0, 8, 16 and 24 could not be made to complete in one cycle");
     end
 
+    // Lookups behind merged-line reads
+    u_memory.latency_min = 8;
+    u_memory.latency_max = 8;
+    lookup_behind_busy_port("lookup behind merged reads of another slice", base + 34'h400, 24, '{24, 25, 24}, 15, 5, -24, -12);
+    lookup_behind_busy_port("lookup behind merged reads of its own slice", base + 34'h500, 24, '{24, 25, 24}, 31, 5, -24, -12);
+
     // Random orders on zero, pattern and text pages
     text = text_case();
     if (text == null) begin
       return;
     end
-    page = base + 34'h100;
+    page = base + 34'h1000;
 
     // Each line read once, behind a 120-cycle memory
     u_memory.latency_min = 120;
@@ -1460,17 +1498,48 @@ module dpe_tb;
     end
 
     // Some lines read twice, behind a memory of 2 to 16 cycles
-    u_memory.latency_min = 2;
-    u_memory.latency_max = 16;
-    for (int i = 0; i < 16; i++) begin
-      drain_shuffled(zero, page++, 16);
-      drain_shuffled(make_uniform("pattern page", STYLE_PATTERN), page++, 16);
-      drain_shuffled(text, page++, 16);
-    end
+    shuffled_rounds(16, zero, text, page);
 
     // Held lines in completion order
     held_lines_in_order(base + 34'h200);
     feed_frames = 0;
+  endtask
+
+  // Calibration page with the faulting read alone: cycles from its acceptance to the reference line's first and
+  // last window writes, both -1 when the page did not complete
+  task automatic calibrate(input string what, page_image content, input longint page, input int fault_line, input int reference_line, output longint to_first, output longint to_done);
+    int fault_id;
+
+    to_first = -1;
+    to_done = -1;
+    new_page(page, content);
+    fault_id = request(page, fault_line);
+    wait_idle(5000, {what, " calibration"});
+    if (!accepted_at.exists(fault_id) || line_first(page, reference_line) < 0 || line_done(page, reference_line) < 0) begin
+      fail({what, ": calibration page did not complete"});
+      return;
+    end
+    to_first = line_first(page, reference_line) - accepted_at[fault_id];
+    to_done = line_done(page, reference_line) - accepted_at[fault_id];
+  endtask
+
+  // A fresh page faulted on one line, then reads of the given lines spaced by a number of cycles from a cycle
+  // counted from the faulting read's acceptance. The ids are the faulting read's and then the given reads', and
+  // none come back when the faulting read was not taken.
+  task automatic reads_after_fault(input string what, page_image content, input longint page, input int fault_line, input longint offset, input int lines [$], input int spacing, output int ids [$]);
+    int fault_id;
+
+    ids.delete();
+    new_page(page, content);
+    fault_id = request(page, fault_line);
+    wait_accepted(fault_id, 2000, what);
+    if (!accepted_at.exists(fault_id)) begin
+      return;
+    end
+    ids.push_back(fault_id);
+    foreach (lines[i]) begin
+      ids.push_back(request(page, lines[i], accepted_at[fault_id] + offset + spacing * i));
+    end
   endtask
 
   // Reads to one line at a range of cycle offsets, one fresh page per offset. Offsets count from the
@@ -1478,8 +1547,11 @@ module dpe_tb;
   task automatic sweep(input string what, page_image content, input longint base, input int fault_line, input int reference_line, input int target_line, input bit from_first, input int low, input int high_after_done, input bit second_read, input bit predicted = 0);
     longint mark;
     longint delta;
-    longint first_accept_cycle;
+    longint to_first;
+    longint to_done;
     longint page;
+    int targets [$] = second_read ? '{target_line, target_line} : '{target_line};
+    int ids [$];
     int fault_id;
     int target_id;
     int second_id;
@@ -1488,30 +1560,24 @@ module dpe_tb;
     int serial = 0;
     bit covered [int];
 
-    page = base + serial++;
-    new_page(page, content);
-    fault_id = request(page, fault_line);
-    wait_idle(5000, {what, " calibration"});
-    if (!accepted_at.exists(fault_id) || line_first(page, reference_line) < 0 || line_done(page, reference_line) < 0) begin
-      fail({what, ": calibration page did not complete"});
+    calibrate(what, content, base + serial++, fault_line, reference_line, to_first, to_done);
+    if (to_done < 0) begin
       return;
     end
-    mark = from_first ? line_first(page, reference_line) : line_done(page, reference_line);
-    delta = mark - accepted_at[fault_id];
-    high = from_first ? int'(line_done(page, reference_line) - line_first(page, reference_line)) + high_after_done : high_after_done;
-    $display("%s: line %0d written from cycle %0d to %0d after the fault read, offsets %0d to %0d", what, reference_line, line_first(page, reference_line) - accepted_at[fault_id], line_done(page, reference_line) - accepted_at[fault_id], low, high);
+    delta = from_first ? to_first : to_done;
+    high = from_first ? int'(to_done - to_first) + high_after_done : high_after_done;
+    $display("%s: line %0d written from cycle %0d to %0d after the fault read, offsets %0d to %0d", what, reference_line, to_first, to_done, low, high);
 
     for (int k = low; k <= high; k++) begin
       for (int attempt = 0; attempt < 3 && !covered.exists(k); attempt++) begin
         page = base + serial++;
-        new_page(page, content);
-        fault_id = request(page, fault_line);
-        wait_accepted(fault_id, 2000, what);
-        if (!accepted_at.exists(fault_id)) begin
+        reads_after_fault(what, content, page, fault_line, delta + k - 1, targets, 2, ids);
+        if (ids.size() == 0) begin
           return;
         end
-        target_id = request(page, target_line, accepted_at[fault_id] + delta + k - 1);
-        second_id = second_read ? request(page, target_line, accepted_at[fault_id] + delta + k + 1) : -1;
+        fault_id = ids[0];
+        target_id = ids[1];
+        second_id = second_read ? ids[2] : -1;
         wait_idle(5000, what);
         mark = from_first ? line_first(page, reference_line) : line_done(page, reference_line);
 
@@ -1542,34 +1608,75 @@ module dpe_tb;
   // Merged hits to several slices in consecutive cycles, at a range of cycle offsets from the last byte of a
   // decode line in the first one's slice, one fresh page per offset while all four slices decode
   task automatic merged_beside_lines(input string what, page_image content, input longint base, input int fault_line, input int reference_line, input int targets [$], input int low, input int high);
-    longint page = base;
-    longint mark;
+    longint to_first;
     longint delta;
-    int fault_id;
-    int serial = 1;
+    int ids [$];
 
-    new_page(page, content);
-    fault_id = request(page, fault_line);
-    wait_idle(5000, {what, " calibration"});
-    mark = line_done(page, reference_line);
-    if (!accepted_at.exists(fault_id) || mark < 0) begin
-      fail({what, ": calibration page did not complete"});
+    calibrate(what, content, base, fault_line, reference_line, to_first, delta);
+    if (delta < 0) begin
       return;
     end
-    delta = mark - accepted_at[fault_id];
 
     for (int k = low; k <= high; k++) begin
-      page = base + serial++;
-      new_page(page, content);
-      fault_id = request(page, fault_line);
-      wait_accepted(fault_id, 2000, what);
-      if (!accepted_at.exists(fault_id)) begin
+      reads_after_fault(what, content, base + 1 + k - low, fault_line, delta + k - 1, targets, 1, ids);
+      if (ids.size() == 0) begin
         return;
       end
-      foreach (targets[i]) begin
-        void'(request(page, targets[i], accepted_at[fault_id] + delta + k - 1 + i));
-      end
       wait_idle(5000, what);
+    end
+  endtask
+
+  // Merged-line reads on decoded lines of one slice, sent back to back so that the last waits for the slice's hit_
+  // port, and behind them a read of a line still decoding. Lookups go in order, so that read is looked up late and
+  // can find its line already complete. The late lookup matters only within a cycle or two of the line's last byte,
+  // so leading sequences in the target line's slice move that line against the other slices' lines, and for each
+  // lead the busy reads start at a range of offsets from the target line's expected last byte, one fresh page per
+  // offset. The line-drain figure judges the target read wherever it was accepted at least 8 cycles before that byte.
+  task automatic lookup_behind_busy_port(input string what, input longint base, input int fault_line, input int busy [$], input int target_line, input int leads, input int low, input int high);
+    page_image content;
+    int lead [4];
+    longint to_first;
+    longint delta;
+    longint page = base;
+    longint done;
+    int lines [$] = busy;
+    int ids [$];
+    int measured = 0;
+    bit all_merged;
+
+    lines.push_back(target_line);
+    for (int extra = 0; extra <= leads; extra++) begin
+      lead = '{0, 0, 0, 0};
+      lead[slice_of(target_line)] = extra;
+      content = make_led($sformatf("lookup page, %0d leading sequences in slice %0d", extra, slice_of(target_line)), lead);
+      calibrate(what, content, page++, fault_line, target_line, to_first, delta);
+      if (delta < 0) begin
+        return;
+      end
+
+      for (int k = low; k <= high; k++) begin
+        reads_after_fault(what, content, page, fault_line, delta + k, lines, 1, ids);
+        if (ids.size() == 0) begin
+          return;
+        end
+        wait_idle(5000, what);
+
+        // Busy reads must find their lines decoded
+        all_merged = 1;
+        foreach (busy[i]) begin
+          done = line_done(page, busy[i]);
+          all_merged &= accepted_at.exists(ids[i + 1]) && done >= 0 && done <= accepted_at[ids[i + 1]] - 3;
+        end
+        done = line_done(page, target_line);
+        if (all_merged && accepted_at.exists(ids[$]) && done >= 0 && accepted_at[ids[$]] <= done - 8) begin
+          measured++;
+        end
+        page++;
+      end
+    end
+    $display("%s: %0d of %0d offsets in the measured window, over %0d leads", what, measured, (leads + 1) * (high - low + 1), leads + 1);
+    if (measured == 0) begin
+      fail($sformatf("%s: no offset put the read of line %0d in the line-drain window behind merged hits", what, target_line));
     end
   endtask
 
@@ -2661,6 +2768,7 @@ module dpe_tb;
       "long_match": run_long_match();
       "literal_page": run_literal_page();
       "drain": run_drain();
+      "drain_stress": run_drain_stress();
       "merged": run_merged();
       "race": run_race();
       "cases": run_cases();
