@@ -703,15 +703,19 @@ Lines and responses in the collector and the slices
      - Bench case
    * - Two or more lines that complete in the same cycle, each with a waiting read
      - All are answered, one per cycle. The lines that do not find an output register wait in their line buffers and
-       hold their slices' decode chunks. Four lines that complete together are answered within the line-drain bound.
-     - ``drain``, ``workload``
+       hold their slices' decode chunks. Four lines that complete together on time are answered within the line-drain
+       bound. Lines whose slices were held just before, completing beside merged lines, can miss it by a cycle (see the
+       specification, Latency budgets).
+     - ``drain``, ``drain_stress``, ``workload``
    * - Lines and answers that want the response register in the same cycle
-     - The register takes, in this order, a held decode line that owes a response, a merged line, a decode line whose
-       fourth chunk is due in the next cycle, the answer queue, and any other decode line whose third chunk has been
-       taken. A decode line goes only once its head register is loaded or loading, and held decode lines go in the
-       order in which they completed. Among complete merged lines, the response register takes the one whose read was
-       sent first, and of reads sent in one cycle the one in the lower-numbered slice. A merged line whose chunks are still on their way can be overtaken. The others wait in
-       their buffers.
+     - The register takes, in this order, a held decode line that owes a response, a decode line whose fourth chunk is
+       due in the next cycle and whose slice's stream is late, a merged line, any other decode line whose fourth chunk
+       is due, the answer queue, and any other decode line whose third chunk has been taken. A decode line goes only
+       once its head register is loaded or loading. Decode lines go oldest first, by the cycle of their last byte as
+       the collector estimates it from the cycles their slices were held (specification, Collector), then held before
+       streamed, then the lower-numbered slice. Among complete merged lines, the response register takes the one whose
+       read was sent first, and of reads sent in one cycle the one in the lower-numbered slice. A merged line whose
+       chunks are still on their way can be overtaken. The others wait in their buffers.
      - ``backpressure``, ``resources``, ``workload``
    * - A merged-line read into a slice whose decode line has had its last byte written, that sends error lines, or whose
        decode line is held in the collector

@@ -296,7 +296,11 @@ Intake
 ~~~~~~
 
 An accepted read enters a two-entry read queue, and the read at its head is looked up the cycle after it is accepted at
-the earliest. The lookup compares the page with the four slot page numbers and reads the line's state from flops, two
+the earliest. A read whose lookup cannot proceed in its cycle (its slice's ``hit_`` port busy, the answer queue full, the
+head table's port taken) changes places with the read behind it, unless both read the same line, so the other read is
+looked up in the next cycle. A first waiting read accepted behind a merged-line read that waits for its port therefore
+reaches its line before the line completes. In the cycle after such a pass, the lookup may not allocate the slot whose
+page the passed read matched, so that a passed read of a retired page is still answered with a retry. The lookup compares the page with the four slot page numbers and reads the line's state from flops, two
 bits per line (completed, and waiting before completion or failed after it). The state is updated in parallel with the
 lookup, and a line-complete event in the lookup's own cycle counts as already completed. The lookup has one of these
 outcomes:
@@ -332,8 +336,8 @@ and the re-issue register takes the oldest of them at once and holds it until it
 whose line completes late therefore holds up the reads queued behind it, but never past the completion of its own line.
 
 Merged-line reads go to the slice's ``hit_`` port, which carries at most one outstanding read per slice until the
-collector has taken the fourth merged chunk. A lookup that finds its slice's port busy waits, and it goes ahead of a
-re-issued read for the same slice. Retry and error answers carry no window data and wait in the answer queue, two places
+collector has taken the fourth merged chunk. A lookup that finds its slice's port busy waits (letting the read behind it
+pass), and it goes ahead of a re-issued read for the same slice. Retry and error answers carry no window data and wait in the answer queue, two places
 shared by the lookup and the re-issue, with the lookup first.
 
 Merge protocol
@@ -644,17 +648,28 @@ first merged chunk behind a held line can wait a cycle.
 
 Every decode line goes to the frame-write register, and a decode line whose head register is loaded or loading also goes
 to the response register. The response register is picked, in this order, for a held decode line that owes a response, a
-merged line, a decode line whose fourth chunk is due in the next cycle and owes one, the answer queue, and any other
-decode line whose third chunk has been taken. A fourth chunk counts as due when the third came right after the second,
-or came a cycle ago, because at ``MATCH_BYTES`` 8 a slice that keeps up with the decode sends a chunk every other
-cycle. A decode line is picked only when its head register is loaded or loading, so that the register never waits a
-cycle for a tag. Held decode lines leave in the order in which they completed (lines completing in one cycle in
-slice order), and a line that one output register has already taken goes to the other first, since that frees its
-slice. A merged line whose third chunk was taken sends its fourth in the next cycle, whereas a decode line's
-fourth chunk can come many cycles later. Among complete merged lines, the response register takes the one whose read
-was sent first, which the collector keeps as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are
-still on their way can be overtaken. Reads are accepted one per cycle, so a merged line then waits for the response
-register only behind lines of reads accepted before it, whose bounds end earlier.
+decode line whose fourth chunk is due in the next cycle, owes one and is late, a merged line, any other decode line whose
+fourth chunk is due and owes one, the answer queue, and any other decode line whose third chunk has been taken. A fourth
+chunk counts as due when the third came right after the second, or came a cycle ago, because at ``MATCH_BYTES`` 8 a
+slice that keeps up with the decode sends a chunk every other cycle. A decode line is picked only when its head register
+is loaded or loading, so that the register never waits a cycle for a tag. A merged line whose third chunk was taken sends
+its fourth in the next cycle, whereas a decode line's fourth chunk can come many cycles later, so a merged line goes
+ahead of a decode line that is on time.
+
+Decode lines go to the response register oldest first, by the age of their last byte as the collector can tell it. A
+held slice stops its stream, and the chunks queued behind it in the slice's accumulator then leave later than their
+last bytes were written. The collector therefore keeps a lateness count for each slice: one more for each cycle in which
+a chunk waits on the stream with ``out_ready`` low, up to 2 (the accumulator's depth), and back to 0 after a cycle with
+no chunk. A line completing now is as old as its slice's count, and a held line ages a cycle each cycle. Among lines of
+equal age a held line goes first, then the lower slice. Two held lines keep the order they had when the later of them
+completed. For example, with lines of slices 0 and 3 completing together on time, and a line of slice 1 completing a
+cycle later with a count of 2, slice 1's line goes first, then slice 0's and slice 3's. A line counts as late when its
+slice's count is not 0.
+
+Among complete merged lines, the response register takes the one whose read was sent first, which the collector keeps
+as a 4 x 4 age matrix set by ``hit_valid``. A merged line whose chunks are still on their way can be overtaken. Reads are
+accepted one per cycle, so a merged line then waits for the response register only behind lines of reads accepted
+before it, whose bounds end earlier.
 
 The response register's clock gate opens whenever the register is free and picked, also for a streamed line whose
 fourth chunk has not arrived in that cycle; the register then takes data that has no meaning, and ``hrsp_valid`` stays
@@ -663,8 +678,9 @@ from the slices' output registers across the die, and as the gate's enable it wa
 
 The frame-write register goes first to a slice with a merged read outstanding, held or with its fourth chunk due,
 and among those to the slice whose merged read was sent first, because a held decode line can still delay the merged
-line behind it. Then it takes a held decode line, a line whose fourth chunk is due, and any other line whose third chunk
-has been taken.
+line behind it. Then it takes a held decode line, first one that the response register has taken or that owes no
+response, since that frees its slice, and among those the oldest. After the held lines come a line whose fourth chunk is
+due and any other line whose third chunk has been taken.
 
 The collector reports to the intake each line's first chunk and its completion, one cycle after the chunk is taken, the
 fourth chunk of a line in the cycle in which it is taken, each merged line taken into the response register, the host
@@ -700,12 +716,12 @@ There is no pipeline register between a slice and the collector. The slice's out
 output registers in one cycle, and that path is timed flat across both levels. With four lines completing together, the
 response register takes them in cycles 2, 3, 4 and 5.
 
-Merged lines take a slice's stream and the response register ahead of decode lines, and the lookup is in order. Where
-merged-line reads meet a decode at the full rate of ``MATCH_BYTES`` 16, a decode line behind a merged line on its
-slice's stream can drain in 6 cycles, and a first waiting read whose lookup waits behind a merged-line read for its
-slice's ``hit_`` port can reach its line only after the line has completed, and is then answered as a merged hit in up
-to 11 cycles from the last byte. The ``drain`` run's pages with repeated reads show both at 9 of seeds 1 to 40 at 16,
-and neither at 8.
+Decode lines that complete close together, while merged lines of other reads leave, can want the response register
+faster than one a cycle. The collector then serves them oldest first, and a merged line goes after a late decode line.
+The lateness count is an upper bound of each line's real lateness, so in a long enough burst a line can still miss the
+bound by a cycle. This is a known miss of the bound at ``MATCH_BYTES`` 16: the ``drain`` run misses it at 1 of seeds 1
+to 40 (seed 39, 6 cycles) and the ``drain_stress`` run at 1 of seeds 1 to 20 (seed 15, 6 cycles), and neither misses at
+8. Both pass at seed 1, which ``make sim`` runs.
 
 The merged hit's three cycles of margin are for the waits of its merged line on the way out. In the slice, the rest of
 a decode line whose last byte is written goes ahead of the merged line, which costs up to two cycles. In the collector,
@@ -718,10 +734,12 @@ cycles, and a second read to the same slice needs eight more cycles of the slice
 cycles. That is window contention, which the bound leaves out, so the measurement leaves out a hit that finds another
 merged-line read to its slice accepted and still unanswered, including a read accepted less than 3 cycles after its
 line completed and a waiting read that is re-issued. It also leaves out a read accepted while an earlier merged-line
-read waits for its slice's ``hit_`` port, whatever the read's own slice, because the lookup is in order.
+read waits for its slice's ``hit_`` port, whatever the read's own slice, because such a read waits a cycle while the
+lookup passes the waiting read, and waits for the port itself when it reads the same slice.
 
 With that rule the ``workload`` run over seeds 1 to 40 (``make sim RUN=workload SIM_SEED=N``) measures a worst merged
-hit of 11 cycles at ``MATCH_BYTES`` 16 and 8, and a worst line drain of 4 cycles at 16 and 3 at 8.
+hit of 12 cycles at ``MATCH_BYTES`` 16 (at one seed, 11 at the others) and 11 at 8, and a worst line drain of 4 cycles
+at 16 and 3 at 8.
 
 The top-level testbench prints each figure once per run, as the worst case seen in that run:
 
@@ -763,6 +781,13 @@ round trip for every beat, so this figure follows the memory latency and the fet
 has no bound. The ``literal_page`` run fetches the page twice, with the faulting read in slice 0 and then in slice 1,
 from a memory with a latency of 100 cycles, as ``long_match`` does for the page-decode test pages. The sign-off bench
 takes at most twelve runs, so ``literal_page`` runs only in ``make sim``.
+
+The line drain is measured in three runs. ``drain`` lines up four lines that complete in one cycle, sends reads behind
+merged-line reads that wait for their slice's ``hit_`` port at a range of offsets before the read's line completes,
+and reads every line of zero, pattern and ``text`` pages in random orders, with 16 repeated reads a page in 48 of
+them. ``drain_stress`` reads 1,500 such pages with repeated reads, behind a memory of 2 to 16 cycles. It takes about
+400,000 cycles, and since the sign-off bench runs every mutant and both netlists too, it runs only in ``make sim``.
+``workload`` gives the figure under a sustained load.
 
 
 Clocks

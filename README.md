@@ -17,21 +17,22 @@ collector (orange) in the east strip and the north-east, the intake (purple) in 
 4.32 um routing channel between them. `runs/layout_slice.png` shows the routed slice of run `clean_signoff_5`, with its eight window
 banks along the inner edge.
 
-**Status: the RTL on `main` is not signed off.** It carries a repair of the line drain (run record `rtl_repair_2`)
-on top of the RTL that was last laid out and signed off. That earlier RTL (commit `65d5ee8`) holds the repairs of four
-defects (run record `rtl_repair_1`): literals freed from a slice's input buffer before they were copied, a long chain
-of match-length bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and merged hits of
-13 to 14 cycles behind decode and error lines. One `make signoff` from a fresh clone of `65d5ee8` (run
-`clean_signoff_6`) gave SIGNOFF PASS at both levels and passed all 12 own checks, and every layout figure in the
-table below is of that layout. The line-drain repair changes only the intake and the collector of the top, with
-tests in run `drain` that failed before it at `MATCH_BYTES` 16 and 8, and every `make sim` run passes at both widths.
-The slice's RTL is unchanged, and the slice laid out again from an empty build folder came out with the same timing
-(+10.6 ps setup at SS, +4.4 ps hold at FF in the flow's final report) and gives SIGNOFF PASS on its committed record
-row. The top's layout of the repaired RTL stopped in its global route (run `clean_signoff_7`, see Open items); its
-layout, its sign-off, the own checks and one `make signoff` from a clean checkout remain. `signoff/pending` is empty,
-since no sign-off check has yet run on a top of this RTL. The layout of
-`clean_signoff_6` was a run of the flow whose ECO steps are all stages of `make`, so no ECO script or metal-change
-patch of an earlier layout is kept outside the build.
+**Status: the RTL on `main` is not signed off.** It carries two repairs of the line drain on top of the RTL that was
+last laid out and signed off: head-table reads and response picks (run record `rtl_repair_2`), and lookups that pass a
+read waiting for its slice's `hit_` port, with decode lines leaving oldest first by their estimated last byte (run
+record `rtl_repair_3`). That earlier RTL (commit `65d5ee8`) holds the repairs of four defects (run record
+`rtl_repair_1`): literals freed from a slice's input buffer before they were copied, a long chain of match-length
+bytes that hung a slice, a fetch that outlived its slot when a decode ended early, and merged hits of 13 to 14 cycles
+behind decode and error lines. One `make signoff` from a fresh clone of `65d5ee8` (run `clean_signoff_6`) gave
+SIGNOFF PASS at both levels and passed all 12 own checks, and every layout figure in the table below is of that
+layout. The line-drain repairs change only the intake and the collector of the top, with tests in runs `drain` and
+`drain_stress` that fail before them at `MATCH_BYTES` 16 and 8, and every `make sim` run passes at both widths. The
+slice's RTL is unchanged, and the slice laid out again from an empty build folder came out with the same timing (+10.6
+ps setup at SS, +4.4 ps hold at FF in the flow's final report) and gives SIGNOFF PASS on its committed record row. The
+top's layout of the current RTL is under way (run `clean_signoff_8`, see Open items); its sign-off, the own checks and
+one `make signoff` from a clean checkout remain. `signoff/pending` is empty, since no sign-off check has yet run on a
+top of this RTL. The layout of `clean_signoff_6` was a run of the flow whose ECO steps are all stages of `make`, so no
+ECO script or metal-change patch of an earlier layout is kept outside the build.
 
 Release 1.0 (run record `clean_signoff_1`, commit `ed54629`, in this history as `fcc85c3`, with its release runs in
 `runs/release_1_0.rst`) stays the last release; it holds the four defects above and the line-drain miss, and no
@@ -45,10 +46,10 @@ release run (`--release`) was made on the repaired RTL.
 | Core clock, top | 850 MHz, routed | setup +15.8 ps (SS), +165.0 (TT), +243.3 (FF); hold +11.9 (SS), +14.0 (TT), +7.8 ps (FF); shift setup +319.4 ps (SS) | `clean_signoff_6` |
 | Placed timing | within 5% of the period (-59 ps) | slice -11.4 ps, top +58.6 ps (ideal clocks) | `clean_signoff_5` (placement stages) |
 | Flat timing (own check) | no miss; port skew within 58.8 ps | all six sessions pass: func setup +7.6 ps (SS), +159.8 (TT), +237.6 (FF), hold +16.6, +18.7, +8.8 ps; port skew -54.3, -41.7, -35.6 ps; shift setup +312.5 ps (SS) and passes at every corner | `check-flat-timing` in `clean_signoff_6` |
-| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` (`rtl_repair_2`); 64 in the sign-off benches of the sources at `6ea1d56` (both levels) |
-| Line drain | at most 5 cycles | 5 in run `drain` (four lines completing together, and every line of a page read in random orders) and 3 in the workload at seed 1, at most 4 over workload seeds 1 to 40; not met under merged-line contention at `MATCH_BYTES` 16: 6 and 11 cycles in run `drain` at 9 of seeds 1 to 40 (see Open items) | `make sim` runs `drain`, `workload` (`rtl_repair_2`) |
-| Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 11 over workload seeds 1 to 40 | `make sim` runs `merged`, `workload` (`rtl_repair_2`); 10 in the sign-off benches of the sources at `6ea1d56` (both levels) |
-| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` (`rtl_repair_2`) |
+| Page decode, long-match page | 64 cycles | 64 | `make sim` run `long_match` (`rtl_repair_3`); 64 in the sign-off benches of the sources at `6ea1d56` (both levels) |
+| Line drain | at most 5 cycles | 5 in runs `drain` and `drain_stress` and 3 in the workload at seed 1, at most 4 over workload seeds 1 to 40; missed by a cycle at `MATCH_BYTES` 16 at 1 of `drain` seeds 1 to 40 and 1 of `drain_stress` seeds 1 to 20 (see Open items) | `make sim` runs `drain`, `drain_stress`, `workload` (`rtl_repair_3`) |
+| Merged hit | at most 12 cycles | 12 in the bound cases, 10 in the workload, at most 12 over workload seeds 1 to 40 (at one seed at `MATCH_BYTES` 16) | `make sim` runs `merged`, `workload` (`rtl_repair_3`); 10 in the sign-off benches of the sources at `6ea1d56` (both levels) |
+| Literal-heavy page (no bound) | | 1,587 cycles (see Known weaknesses) | `make sim` run `literal_page` (`rtl_repair_3`) |
 | Slice size | about 24,000 cells | 23,819 logic cells without buffers and ties and 3,171 flops at `MATCH_BYTES` = 16 after synthesis, 29,899 cells in all | `clean_signoff_5` |
 | Top size | about 16,000 cells | 25,901 logic cells without buffers and ties and 12,333 flops after synthesis, 41,328 cells in all; 66,133 cells placed and routed (storage added by the second review, and the fetch's slot registers of the repairs) | `clean_signoff_6` |
 | SLVT share | at most 25% of cells | slice 10.3%, top 8.0%, overall 9.5% (routed, `check-layout-top`) | `clean_signoff_6` |
@@ -62,7 +63,7 @@ release run (`--release`) was made on the repaired RTL.
 | Coverage | 90% of lines and branches | slice 98.1% / 98.0%, top 98.5% / 97.9% | `clean_signoff_6` |
 
 The bench figures come from `make sim` (seed 1) and from the sign-off bench on the committed RTL. Every row whose
-run is `clean_signoff_5` or `clean_signoff_6` is of the layout of `65d5ee8`'s RTL, before the line-drain repair. The
+run is `clean_signoff_5` or `clean_signoff_6` is of the layout of `65d5ee8`'s RTL, before the line-drain repairs. The
 window macros have only a typical timing view, so every path through them is an estimate.
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
@@ -90,14 +91,12 @@ The RTL on `main` has no signed-off layout yet. Left open:
   global-route session as a stage of its own. What remains is the top's global route, detailed route, ECO, final
   stage and views, a record run of the top, the own checks and one `make signoff` from a clean checkout; the
   README's layout figures follow that run.
-* Line drain over the 5-cycle bound under merged-line contention at `MATCH_BYTES` 16. Merged lines take a slice's
-  stream and the response register ahead of decode lines, and the lookup is in order. Run `drain` reads every line
-  of a page in random orders, with 16 repeated reads a page behind a memory of 2 to 16 cycles; over seeds 1 to 40
-  it misses at 9 seeds at 16 (seven drains of 6 cycles behind merged lines, three of 11 cycles where a first waiting
-  read was looked up only after its line completed, because the lookup waited behind a merged-line read for its
-  slice's `hit_` port) and at none at 8 (run record `rtl_repair_2`). At seed 1, which `make sim` and the sign-off
-  bench run, it passes at both widths. The RTL is not changed for these cases, which need the lookup to pass a
-  waiting merged-line read or decode lines to go ahead of merged lines.
+* Line drain of 6 cycles, one over the bound, at `MATCH_BYTES` 16 in rare bursts: decode lines of several slices
+  whose slices were held just before complete beside merged lines, and together they want the response register
+  faster than one a cycle. The collector serves decode lines oldest first by a lateness count that is an upper bound
+  of each line's real lateness. Run `drain` misses at 1 of seeds 1 to 40 (seed 39) and run `drain_stress` (1,500
+  pages) at 1 of seeds 1 to 20 (seed 15); neither misses at 8, and both pass at seed 1, which `make sim` runs (run
+  record `rtl_repair_3`). Two other schemes were tried and measured worse (same record).
 * The global route's last slew rounds end once a route leaves no pin over the slew limit, and nothing checks setup
   after that route: in `clean_signoff_4` the third round's route took setup at SS from +25.0 to -51.2 ps, and the
   routed ECO closed it. A setup floor in the rounds' exit rule is on branch `grt-last-setup-floor`, not in `main`,
