@@ -101,3 +101,21 @@ literal-heavy page                          1,587                1,595
 
 Workload seeds 1 to 40: worst line drain 4 at 16 and 3 at 8; worst merged hit 12 at 16 (one seed, 11 before) and 11
 at 8. Run ``merged`` over seeds 1 to 40: 12 at 16 and 11 at 8, as before.
+
+Sign-off checks on RTL
+----------------------
+
+``signoff run signoff/dpe_top.toml --only lock,design,bench,mutants,coverage -j 4`` in a fresh clone of ``1c367d0``,
+under a 24 GB memory cap (17 min 20 s)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  coverage     3 of 3 items passed, 337 s
+  PASS  bench        16 of 16 items passed, 338 s
+  PASS  mutants      2 of 2 items passed, 1038 s
+  figures: bench_cycles=16278 bench_line_drain_cycles=3 bench_merged_hit_cycles=10 bench_page_decode_cycles=64
+
+Mutants: 30 of 30 caught and one proved equivalent (a bit of the copy engine's lane plan); control logic 20 of 20,
+one set aside by the command's rule. The control draw has ``queue_count == 2'd2`` inverted in the new ``pass``,
+caught by run ``resources``. Coverage 98.56% of lines and 98.03% of branches. The bench's maximum line drain over its
+runs is 5 and merged hit 12. No layout check ran on this RTL here; the layout is run ``clean_signoff_8``.

@@ -68,13 +68,14 @@ window macros have only a typical timing view, so every path through them is an 
 
 The mutant check runs under a 16 GB memory cap in CI and 24 GB in `make signoff`, because its equivalence
 proof on the whole design grew past the machine's memory. Survivors are then counted without the proof. On the
-sources at `75faf4e` the top's mutants are all caught (30 of 30, and 20 of 20 in control logic), and the slice's
-score 96.7% (control logic 100%). The top's draw there has one mutant in the collector's new age matrix,
-`complete[2] && complete[1]` stuck, which the bench's check on the order of held lines in run `drain` catches (run
-record `rtl_repair_2`); a stuck term of a pair with slice 0 cannot be seen at the ports. The slice's one survivor
+sources at `1c367d0` the top's mutants are all caught (30 of 30, one more proved equivalent, and 20 of 20 in control
+logic, one set aside by the command's rule), with coverage of 98.6% of lines and 98.0% of branches
+(`signoff run --only lock,design,bench,mutants,coverage`, run record `rtl_repair_3`). The control draw there has one
+mutant in the new read-queue pass (`queue_count == 2'd2` inverted), which run `resources` catches. On the sources at
+`75faf4e` the slice scored 96.7% (control logic 100%), and its RTL has not changed since. The slice's one survivor
 (`rtl/dpe_parse.sv`, `available[1]` inverted in `available != 6'd0`) has no test: in the state where it is read, the
 equality beside it already holds `available` at 15 or more, so no output changes (run record `rtl_repair_1`). The
-top's mutant of bit 3 of `request - 1'b1` in the collector, caught by run `merged` at `75faf4e` again, was traced in
+top's mutant of bit 3 of `request - 1'b1` in the collector, caught by run `merged` at `1c367d0` again, was traced in
 run record `rtl_repair_1` to one case that reads exactly the 12-cycle bound at `MATCH_BYTES` 16; at 8 that case
 reads 11 cycles and would not catch it.
 
