@@ -393,8 +393,9 @@ most one read not yet looked up, and a slot (never used or retired), a frame and
 read in the queue and one more. The entry table holds 256 later waiting reads, and the re-issue register takes the
 oldest of them at once and holds it until its line has completed, so 257 fit. It is low while ``CTRL`` bit 0 is clear
 and while the core is in reset. A lookup can also wait for a few cycles, while a merged hit waits for its slice's
-merged-line port, while two retry or error answers wait for ``hrsp_ready``, or while the waiting-read table is busy, and
-``hreq_ready`` then falls once the queue is full. With the engine idle, enabled and out of reset, and with frames in the
+merged-line port, while two retry or error answers wait for ``hrsp_ready``, or while the waiting-read table is busy. A
+waiting read lets the read behind it be looked up first, unless both read the same line, and ``hreq_ready`` falls once
+both reads in the queue wait. With the engine idle, enabled and out of reset, and with frames in the
 free list, it is high. An accepted read is never refused or dropped.
 
 
@@ -630,15 +631,16 @@ Reads of one line
      - ``workload``, ``cases``, ``ctl_reset``
    * - Two merged hits to one slice, on the same line or on different lines
      - Both get their line. A slice takes one merged-line read at a time, so the second lookup waits until the collector
-       has taken the first one's line into the response register, and every read accepted after it waits too. The
-       merged-hit bound leaves out a hit that finds its slice busy and a read accepted while an earlier merged-line
-       read waits for its slice's ``hit_`` port.
+       has taken the first one's line into the response register. A read of another line accepted after it is looked
+       up while it waits, a cycle later than otherwise. The merged-hit bound leaves out a hit that finds its slice busy
+       and a read accepted while an earlier merged-line read waits for its slice's ``hit_`` port.
      - ``race``, ``workload``, ``backpressure``, ``resources``
    * - A merged hit found by the lookup and a read issued again from the entry table, for one slice in the same cycle
      - The lookup's merged-line read goes to the slice, and the other waits for the slice.
      - ``resources``
    * - Retry or error answers when the two-place answer queue is full
-     - The lookup waits, with every read behind it, until the response register takes an answer.
+     - The lookup waits until the response register takes an answer, and a read of another line behind it is looked up
+       meanwhile.
      - none reaches it. ``backpressure`` fills the queue, but no lookup then needs it
    * - An error answer from the lookup and one from the entry table in the same cycle
      - The lookup's answer is queued first.
