@@ -579,3 +579,19 @@ parasitics are those of placement (tree), global routing or extraction (final).
      - not read
      - not run
      - not read
+   * - rtl_repair_3
+     - RTL only: lookup pass and oldest-first decode lines (dbd731c); signoff --only lock,design,bench,mutants,coverage at 1c367d0 passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - clean_signoff_8 (top)
+     - the top of dbd731c on clean_signoff_7's slice: placement +55.4 ps, tree -131.9 ps on 80 endpoints, global route ended after four last slew rounds; detailed route stopped with the session
+     - -110.4 (global route)
+     - -517.6 (global route)
+     - +8.3 (FF, global route)
+     - 0 (first route; the incremental routes report none)
+     - not run
+     - 10,488.5

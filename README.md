@@ -83,15 +83,14 @@ reads 11 cycles and would not catch it.
 
 The RTL on `main` has no signed-off layout yet. Left open:
 
-* Layout and sign-off of the repaired RTL (run `clean_signoff_7`). The slice was laid out again from an empty build
-  folder, with the same timing as in `clean_signoff_5`, and gives SIGNOFF PASS on the committed record row (sign-off
-  at `f511398`). The
-  top's flow reached its global route, which stopped 2 h 45 min in, in its second last slew round, with GRT-0183
-  (heap underflow in the router's 3D maze, a known fault of the installed router). The flow now routes the whole
-  design again when an incremental update fails that way, a path that has not yet run, and keeps the first
-  global-route session as a stage of its own. What remains is the top's global route, detailed route, ECO, final
-  stage and views, a record run of the top, the own checks and one `make signoff` from a clean checkout; the
-  README's layout figures follow that run.
+* Layout and sign-off of the current RTL (run `clean_signoff_8`, top of `dbd731c`). The slice's stages are those of
+  `clean_signoff_7`, which give SIGNOFF PASS on the committed record row (sign-off at `f511398`; its RTL has not
+  changed since). The top ran through its global route: placement +55.4 ps, tree -131.9 ps at SS on the collector's
+  clock-gate enables (as in `clean_signoff_5`), and the global route's last slew rounds took four rounds to clear the
+  slew limit (873, 645, 2 and 0 pins over it after their routes) and left setup at -110.4 ps at SS on 12 endpoints
+  into `u_slice3`. Detailed route, ECO, final stage and views, a record run of the top, the own checks and one
+  `make signoff` from a clean checkout remain; the README's layout figures follow that run. The stamped stages are
+  kept in the build folder of that run, outside the repository.
 * Line drain of 6 cycles, one over the bound, at `MATCH_BYTES` 16 in rare bursts: decode lines of several slices
   whose slices were held just before complete beside merged lines, and together they want the response register
   faster than one a cycle. The collector serves decode lines oldest first by a lateness count that is an upper bound
@@ -102,7 +101,8 @@ The RTL on `main` has no signed-off layout yet. Left open:
   after that route: in `clean_signoff_4` the third round's route took setup at SS from +25.0 to -51.2 ps, and the
   routed ECO closed it. A setup floor in the rounds' exit rule is on branch `grt-last-setup-floor`, not in `main`,
   and has not run in a full flow. In `clean_signoff_5` the rounds ended at +25.5 ps, and the detailed route that
-  followed read -55.6 ps at SS, which the ECO closed with 577 Vt swaps (+5.2 ps).
+  followed read -55.6 ps at SS, which the ECO closed with 577 Vt swaps (+5.2 ps). In `clean_signoff_8` they ended at
+  -110.4 ps at SS after four rounds.
 * Flat timing passes only with the ECO's flat-timing step: the slice's timing model reads paths into and out of a
   slice better than the flat design, since each slice pin has one scalar constraint at one slew and load, and its
   scan-enable pin is not timed in shift mode. In `clean_signoff_5` the step made 24 logic swaps, one swap of slice
