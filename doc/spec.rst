@@ -356,8 +356,10 @@ cycle ``t``, the read queue holds at most one read, and at least ``n`` slots (ne
 taken in cycle ``t`` count as used. Every read therefore stalls while one of these runs short, merged hits and retries
 included, and no read ever waits in the queue for a slot, a frame or an entry. ``hreq_ready`` is also low while ``CTRL``
 bit 0 is clear and while the core is in reset. The answer queue, a busy ``hit_`` port and a head-table read only hold the
-lookup for a few cycles, and the read queue then fills and ``hreq_ready`` falls. No deadlock follows, because pages in
-flight finish without new reads.
+lookup for a few cycles. A second read behind a waiting one is looked up first (the pass, see Intake), and the read
+queue fills and ``hreq_ready`` falls only when both wait. The queue takes a second read only while two slots are free,
+so with three or four pages in flight a read waiting for its port holds ``hreq_ready`` low instead, and the next read is
+not accepted until it has gone. No deadlock follows, because pages in flight finish without new reads.
 
 Each slot counts the responses that it still owes. The count rises by one at allocation, for each waiting read and for
 each merged hit, and falls by one in the cycle in which the host takes a counted response. A re-issued read is not
@@ -457,9 +459,19 @@ would be answered with the new page's bytes under its own tag and no error.
 Models
 ~~~~~~
 
-The protocol was model-checked in Murphi before the intake's RTL was written, and both models have since been brought
-to the protocol as built. ``make model`` generates each model with rumur (2 threads), compiles it with ``-O2 -mcx16``,
-runs it under a 300 s time-out and fails on an error, a time-out or a missing "No error found". It runs outside CI.
+The protocol was model-checked in Murphi before the intake's RTL was written, and both models have since been brought to
+the protocol as built, including the read queue's pass and the collector's order by age. ``make model`` generates each
+model with rumur (2 threads), compiles it with ``-O2 -mcx16``, runs it under a 300 s time-out and fails on an error, a
+time-out or a missing "No error found". It runs outside CI.
+
+Each model runs at two sizes, because no read can pass another at the base size. The ``hreq_ready`` rule takes a second
+read into the queue only while two slots are free. With two slots, the read at the head then never has its page in a
+busy slot, so it is neither a merged hit waiting for its ``hit_`` port nor a first waiting read waiting for the head
+table. It could only be a retry waiting behind two queued answers, which takes at least five reads. The pass size has a
+third slot, one page and a fourth read, so that a merged hit can wait for its slice's port with a read of the page's
+other line behind it. Slot reuse needs more pages than slots, so it is reached at the base size only. Both sizes are
+built from one source. The pass-size value is written beside each constant that changes, and a cover point that one size
+cannot reach carries a marker comment, so that the make rule leaves it out of that size.
 
 .. list-table::
    :header-rows: 1
@@ -473,28 +485,41 @@ runs it under a 300 s time-out and fails on an error, a time-out or a missing "N
    * - message level (``dpe_messages``)
      - 2 slots, 2 slices with one line each, 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues,
        2 frames, a 3-place event queue
-     - 1,133,845
-     - 4,349,322
-     - 28 s
+     - 1,052,567
+     - 4,049,722
+     - 38 s
+   * - message level, pass size (``dpe_messages_pass``)
+     - 3 slots, 1 page, 4 reads, the rest as above
+     - 286,819
+     - 1,251,006
+     - 14 s
    * - intake pipeline, one rule per cycle (``dpe_intake_pipe``)
      - 2 slots, 2 slices with one line each, 3 pages, 3 reads, 2 entry-table places, 2-place read and answer queues
-     - 428,858
-     - 2,751,738
+     - 380,415
+     - 2,582,499
      - 224 s
+   * - intake pipeline, pass size (``dpe_intake_pipe_pass``)
+     - 3 slots, 1 page, 4 reads, the rest as above
+     - 188,987
+     - 1,015,351
+     - 118 s
 
-The figures are from one ``make model`` run, which took 5.3 minutes with compiling, on a machine shared with other
-jobs. Both models end with no error.
-Rumur counts a cover point that is never reached as an error, so every cover point of both models (10 and 16) is
-reached in these runs. The pipeline model uses three quarters of its time-out, and most of that goes to the final
-liveness check, which runs on one thread.
+The figures are from one ``make model`` run, which took 8.1 minutes with compiling, on a machine shared with other jobs.
+All four runs end with no error. Rumur counts a cover point that is never reached as an error, so every cover point of
+each run is reached in them (10 and 9 in the message model at its two sizes, 17 and 15 in the pipeline model). The
+base-size pipeline model uses three quarters of its time-out, and most of that goes to the final liveness check, which
+runs on one thread.
 
-Both models check that every accepted read gets exactly one response, and that the response carries the page and
-decode generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when
-the lookup found the read's page in a retired slot. They check that each slot's count equals its unanswered counted
-reads, that no slot retires or is reused while a read counted against it is unanswered, and that every entry in the
-entry table and the re-issue register belongs to an unanswered read of a slot in flight. Their liveness property asks
-that from every reachable state a state with no outstanding read can be reached, with the host free to take responses
-and frame writes whenever it likes. Rumur's stuck-state check is off, because a finished run idles in one state.
+Both models check that every accepted read gets exactly one response, and that the response carries the page and decode
+generation of its own read, the error flag exactly when the read's line failed, and the retry flag exactly when the
+lookup found the read's page in a retired slot. They check that each slot's count equals its unanswered counted reads,
+that no slot retires or is reused while a read counted against it is unanswered, and that every entry in the entry table
+and the re-issue register belongs to an unanswered read of a slot in flight. They also check that a read is never looked
+up as a miss if its page held a slot when the read was accepted (busy) or when a pass left it behind (busy or retired).
+Such a read gets its line, an error or a retry, and its page is never fetched a second time for it. Their liveness
+property asks that from every reachable state a state with no outstanding read can be reached, with the host free to
+take responses and frame writes whenever it likes. Rumur's stuck-state check is off, because a finished run idles in one
+state.
 
 The message model takes one step of one unit, or one message, at a time, in any order. Its units are the host, the
 intake, two slices, the collector, the expander and the software that pushes frames onto the free list. It follows the
@@ -502,13 +527,15 @@ intake as built, with these parts:
 
 * the two-entry read queue and the ``hreq_ready`` rule, which counts a slot, a frame and an entry for every read in the
   queue and one more
-* the lookup in order, with its six outcomes, and the lookup waiting while its slice's ``hit_`` port or the answer
-  queue is busy
+* the lookup, with its six outcomes, and the lookup waiting while its slice's ``hit_`` port or the answer queue is busy
+* the pass, a step of its own, in which a read that cannot be looked up swaps places with the read behind it unless both
+  read one line, and the next lookup may not allocate the slot that the passed read's page matched, busy or retired.
+  Other steps may come between the pass and that lookup, as the design's events of the same cycle can.
 * slot allocation (never-used first, then the slot that retired longest ago), the owed counts, and the retire once the
   page is written and nothing is owed, with the retired slot keeping its page for retries
 * the line state, the head table, and a head register per slice that is loaded at the line's first chunk from the
-  faulting read or by a read of the head table, which is a step of its own, or straight from a first waiting read on
-  a draining line
+  faulting read or by a read of the head table, which is a step of its own, or straight from a first waiting read on a
+  draining line
 * the entry table as one queue in arrival order, with the re-issue register holding its oldest read until that read's
   line has completed, and the two-place answer queue
 * one merged-line read per slice, answered from the window
@@ -516,17 +543,17 @@ intake as built, with these parts:
 A slice sends its line of each page in allocation order, seen as the first chunk and the fourth, and a merged line
 whenever it has a merged read. The collector keeps a completed line in its slice's line buffer until the frame-write
 register has taken it and, if the head register held a read, the response register too, and the slice sends nothing
-meanwhile. The intake takes a line's first chunk, its completion and the response that empties the head register in
-the same step as the collector, which stands for the design's same-cycle bypasses. A merged line taken into the
-response register, a counted response taken by the host and a page's last frame write reach the intake through the
-event queue, as they arrive a cycle late in the design.
+meanwhile. The intake takes a line's first chunk, its completion and the response that empties the head register in the
+same step as the collector, which stands for the design's same-cycle bypasses. A merged line taken into the response
+register, a counted response taken by the host and a page's last frame write reach the intake through the event queue,
+as they arrive a cycle late in the design.
 
 Every message that its receiver's state does not expect is an error in the message model. Examples are a line start
 while the slice's last line still drains, a second completion of a line, a merged read of a line that is not in the
 window or failed, a head-table read with nothing written there, a response for a read that is not outstanding and an
 owed-count drop with nothing owed. The model also checks that a page is held by at most one slot, busy or retired, and
-that a loaded head register holds an unanswered read of its own line. Each of five planted faults, one at a time,
-makes the model fail.
+that a loaded head register holds an unanswered read of its own line. Each of the planted faults below, one at a time,
+makes the model fail at the base size, except the last.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +562,7 @@ makes the model fail.
    * - Planted fault
      - First failure
    * - a slot retires once written, whatever it owes
-     - invariant that every entry belongs to an unanswered read
+     - invariant that no slot is reused while a response is owed
    * - the re-issue register does not wait for its line
      - a response before its line decoded
    * - a read of a retired page is looked up as a miss
@@ -544,34 +571,65 @@ makes the model fail.
      - head-register invariant
    * - a merged hit is not counted against its slot
      - a wrong error flag in a response
+   * - no allocation guard after a pass
+     - not reached at either size (see below). In the scenario copy, a read of a page held by a slot looked up as a
+       miss, after 81,681 states (3 s).
 
-The pipeline model follows ``dpe_intake`` and ``dpe_collect`` register by register: the two-entry read queue, the
-``hreq_ready`` rule, line state with the same-cycle completion bypass, the head table as a single-port memory read one
-cycle ahead with a waiting head read ahead of a new one, the entry table as one queue with its re-issue register, the
-answer queue, the response and frame-write picks made a cycle ahead in the design's order, owed counts with the host's
-response taken a cycle before the count drops, and one retire a cycle. The picks keep held lines in the order in which
-they completed and merged lines in the order in which their reads were sent, take a decode line for the response
-register only when its head register is loaded or loading, and predict a line's fourth chunk from the spacing of its
-earlier chunks. A first waiting read looked up in the cycle in which its line's fourth chunk is taken goes into the
-head register, and the collector counts it in that cycle (``head_linking``).
+The allocation guard matters only for a passed retry, since a slot that a merged hit or a waiting read matches is busy
+and cannot be allocated in the next cycle. A retry waits only while two answers are queued. For the read behind it to
+take the retry's slot, both slots must have been used and retired, the retry's first, so the case needs two pages
+decoded and retired, two queued answers, the passed retry and the read behind it, which is six reads. A scenario copy
+with 6 reads, run outside ``make model``, whose host sends the pages and lines of that case in order but at any time,
+finds the missing guard as above. In the trace, page 0 and page 1 are written and retired, two retries of page 0 wait in
+the answer queue, a third read of page 0 is passed, and a read of page 2 takes slot 0. The passed read then finds its
+page in no slot and would decode it again into a second frame. With the guard the copy ends with no error (407,015
+states, liveness included). Without the check that such a read is never a miss, the faulty copy also ends with no error
+(1,717,655 states), because the read is answered with correct data from the second decode.
+
+The pipeline model follows ``dpe_intake`` and ``dpe_collect`` register by register: the two-entry read queue with its
+pass and the register of the passed read's slot that guards the next allocation, the ``hreq_ready`` rule, line state
+with the same-cycle completion bypass, the head table as a single-port memory read one cycle ahead with a waiting head
+read ahead of a new one, the entry table as one queue with its re-issue register, the answer queue, the response and
+frame-write picks made a cycle ahead in the design's order, owed counts with the host's response taken a cycle before
+the count drops, and one retire a cycle. A first waiting read looked up in the cycle in which its line's fourth chunk is
+taken goes into the head register, and the collector counts it in that cycle (``head_linking``).
+
+The picks keep merged lines in the order in which their reads were sent and order decode lines by age, as the collector
+does. Each slice has its lateness count, which a chunk waiting on the stream while the slice is held raises by one a
+cycle to at most 2 and a cycle without a chunk clears, and each held line has its held age. A line completing now is as
+old as its slice's lateness. The older line goes first, a held line wins a tie against one completing now, then the
+lower slice, and two held lines keep the order from the cycle in which the later one completed. The model's held age
+stops at 2, where the design counts to 7. This is exact, because a held age is only ever compared with a lateness, which
+is at most 2, and a held line wins a tie, so every held age from 2 up gives the same order. The response register is
+picked for a held decode line, then a late decode line whose fourth chunk is due, a merged line, another decode line
+whose fourth chunk is due, the answer queue, and a decode line whose fourth chunk may come later, always only for a
+decode line whose head register is loaded or loading. The fourth chunk is predicted from the spacing of the earlier
+chunks.
 
 The model also checks that a draining line with a waiting read has its head register loaded or loading, that a loaded
 register holds an unanswered read of that line, that a line picked for the response register finds its head register
-loaded, that no two slices wait for the head table at once, that the lookup never finds a slot or an entry short, that
-an output register is never loaded from an empty buffer, and that a slice never gets a merged read while it still
-holds one.
+loaded, that every pick by age finds exactly one line first (the design's selects are one-hot), that no two slices wait
+for the head table at once, that a miss never finds every slot taken (a miss held back by the guard is not short), that
+an output register is never loaded from an empty buffer, and that a slice never gets a merged read while it still holds
+one.
 
 A slice of the model sends one chunk or none in each cycle, with two limits. The chunks of a merged line follow each
 other on consecutive cycles, as the drain sends them. The second chunk of a decode line follows the first at once or
 after a merged line, which keeps the run inside the time-out. Gaps before the first, third and fourth chunks still give
-every other timing, but a line whose third chunk follows its second at once, with its first more than two cycles
-earlier and no merged line between, is left out. Both outcomes of the prediction are reached, including a line picked
-a cycle after its third chunk, and no spacing makes a pick lose a response or a frame write. Whether a prediction is
-right only changes the line drain, which the model does not measure.
+every other timing, but a line whose third chunk follows its second at once, with its first more than two cycles earlier
+and no merged line between, is left out. While its line is held, a slice may or may not have a chunk waiting on the
+stream in each cycle, which gives every lateness. Both outcomes of the prediction are reached, including a line picked a
+cycle after its third chunk, and no spacing makes a pick lose a response or a frame write. Whether a prediction is right
+only changes the line drain, which the model does not measure.
 
-With the link in the cycle of the fourth chunk counted, every property holds. Each of the planted faults below, one at
-a time, makes the pipeline model fail. The last needs a head register that waits, so it is run on the larger copy
-described below.
+Only slice 1's lines can fail in the pipeline model. With failures on both slices, the lateness counts took the base
+size from 428,858 to 946,864 states, which does not fit the time-out. With failures on one slice it has 380,415. The
+message model lets every line fail.
+
+With the link in the cycle of the fourth chunk counted, every property holds. Each of the planted faults below, one at a
+time, makes the pipeline model fail at the base size, except the third, which needs a head register that waits and is
+run on the larger copy described below. Two threads share the search, so the count at a first failure differs a little
+from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -580,36 +638,48 @@ described below.
    * - Planted fault
      - First failure
    * - the collector does not count a first waiting read linked in the cycle of its line's fourth chunk
-     - head-register invariant, after 81,208 states (11 s). The line leaves with no response owed, the read stays in
-       the head register, and the slice's next line starts to drain under it.
+     - head-register invariant, after 95,971 states (12 s). The line leaves with no response owed, the read
+       stays in the head register, and the slice's next line starts to drain under it.
    * - a line whose fourth chunk is due is picked for the response register whatever its head register holds
-     - assertion that a line is picked while its head register is empty, after 567 states
+     - assertion that a line is picked while its head register is empty, after 571 states
    * - a held or streamed line is picked while its head register only waits for the head table
-     - the same assertion, after 1,119,971 states of the copy with 3 slots and 4 reads
+     - the same assertion, after 2,643,226 states of the copy with 3 slots and 4 reads (382 s)
+   * - a slot whose retire is decided in the lookup's cycle is compared as neither busy nor retired
+     - a read of a page held by a slot looked up as a miss, after 24,170 states (2 s). The read was accepted
+       while its page's slot was busy and is looked up in the retire cycle (counterexample C2's cycle).
+   * - the order of two held lines is not kept when both complete in one cycle
+     - two lines first in a pick, after 73,704 states (10 s)
+
+The guard cannot be reached in the pipeline model. It needs a passed retry, and in the pipeline the answer queue only
+fills while the response register holds a response that the host does not take, so the case takes seven reads.
 
 The models leave out these parts of the design:
 
 * slices three and four and the other lines of a slice, since each model has two slices with one line each
 * in the message model, all order within a cycle: the head table's single port, the lookup going ahead of a re-issue,
   the answer queue's priority, the collector's register picks and the chunk order on a slice's stream. A link in the
-  cycle in which its line completes exists only with cycles, so the message model leaves it out, and the pipeline
-  model checks it.
+  cycle in which its line completes exists only with cycles, so the message model leaves it out, and the pipeline model
+  checks it.
+* in both models at the base size, every pass, and at the pass size, every pass but a merged hit passed by a read of the
+  same page's other line. A passed retry, and with it the allocation guard, is reached in neither (see above).
 * in the pipeline model, a short free list (it is taken as never short, which keeps the liveness check inside the
-  time-out), a gap between a decode line's first and second chunks (see above), and a merged line taken past a held
-  decode line, since a held line there holds its slice's merged line too
-* in the pipeline model at its size, every head-table port conflict. With 2 slots and 3 reads no head register ever
-  waits, because two lines that start together with waiting reads need a fourth read, and with the ``hreq_ready``
-  rule a third slot. The head-port order and the loaded-or-loading gate are exercised in a copy with 3 slots and 4
-  reads, run outside ``make model`` on 4 threads. It reaches 22,003,447 states in 2,591 s with every invariant and
-  assertion holding. Its liveness is not checked, and it cannot reuse a slot, which needs a fourth page.
+  time-out), a gap between a decode line's first and second chunks (see above), failures on slice 0's lines (see above),
+  and a merged line taken past a held decode line, since a held line there holds its slice's merged line too
+* in the pipeline model at both its sizes, every head-table port conflict. With 2 slots and 3 reads no head register
+  ever waits, because two lines that start together with waiting reads need a fourth read, and with the ``hreq_ready``
+  rule a third slot, and at the pass size, with one page, the faulting line's head register loads without the table.
+  The head-port order and the loaded-or-loading gate are exercised in a copy with 3 slots and 4 reads, run outside
+  ``make model`` on 2 threads. It reaches 27,037,833 states in 6,436 s with every invariant and assertion holding
+  (22,003,447 states before the pass and the order by age were modelled). Its liveness is not checked, and it cannot
+  reuse a slot, which needs a fourth page.
 * in both, the ``CTRL`` enable, the AXI4-Lite side and resets
 * frame numbers and line data, of which only the page, the decode generation and the error flag are carried, with the
   count of frame writes checked through ``fw_last``
 
-The testbench covers what neither model reaches: four slices and 64 lines a page in every run, head-table port
-conflicts in ``drain`` and ``resources``, an empty free list in ``resources``, the ``CTRL`` enable in ``axil`` and
-resets in ``core_reset`` and ``ctl_reset``. Neither model measures latency, so the order in which merged lines leave the
-collector and the fourth-chunk prediction are followed but not checked.
+The testbench covers what neither model reaches: four slices and 64 lines a page in every run, head-table port conflicts
+in ``drain`` and ``resources``, an empty free list in ``resources``, the ``CTRL`` enable in ``axil`` and resets in
+``core_reset`` and ``ctl_reset``. Neither model measures latency, so the order in which merged lines leave the
+collector, the order of decode lines by age and the fourth-chunk prediction are followed but not checked.
 
 Fetch and dispatch
 ~~~~~~~~~~~~~~~~~~

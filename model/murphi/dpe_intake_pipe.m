@@ -1,10 +1,13 @@
 -- Intake and collector pipeline, one rule per clock cycle
 
 const
-  SLOTS: 2;
+  -- make model runs the model again at the pass size given beside a constant. A read can pass another only while a
+  -- page is in flight and two more slots are free, which needs a third slot. Lines marked for one size are left
+  -- out at the other.
+  SLOTS: 2;  -- 3 at the pass size
   LINES: 2;
-  PAGES: 3;
-  READS: 3;
+  PAGES: 3;  -- 1 at the pass size
+  READS: 3;  -- 4 at the pass size
   ENTRIES: 2;
   QUEUE: 2;
   REPLIES: 2;
@@ -37,6 +40,7 @@ type
     slot: slot_t;
     gen: gen_t;
     counted: boolean;
+    page_held: boolean;
   end;
 
   -- intake
@@ -101,6 +105,12 @@ type
 
   offer_t: enum { OfferNone, OfferDecode, OfferMerged };
   line_set_t: array[line_t] of boolean;
+  order_t: array[line_t] of array[line_t] of boolean;
+
+  -- A held line's age is only ever compared with a lateness of at most 2, so ages from 2 up compare alike and the
+  -- count stops at 2 here (the design counts to 7).
+  late_t: 0..2;
+  held_age_t: 1..2;
 
   -- collector, per slice
   collect_t: record
@@ -114,6 +124,8 @@ type
     write_pending: boolean;
     response_pending: boolean;
     out_ready: boolean;
+    late: late_t;
+    held_age: held_age_t;
     merged_have: chunk_t;
     merged_full: boolean;
     merged_slot: slot_t;
@@ -155,6 +167,8 @@ type
     hreq_ready: boolean;
     queue: array[0..QUEUE-1] of tag_t;
     queue_count: 0..QUEUE;
+    passed_valid: boolean;
+    passed_slot: slot_t;
 
     -- slots and line state
     slot: array[slot_t] of slot_reg_t;
@@ -260,20 +274,20 @@ begin
   return !h.completed[k][l] & h.marked[k][l];
 end;
 
--- oldest requesting line: one held from an earlier cycle if any, else the lowest slice completing now
+-- requesting line that no other requesting line is ahead of
+-- The design's pick is one-hot only if exactly one line is first, so two first lines are an error.
 
-function first_finished(h: hw_t; request: line_set_t): line_t;
-var oldest: line_set_t;
+function first_ahead(request: line_set_t; ahead: order_t): line_t;
+var first: line_set_t;
 begin
   for j: line_t do
-    oldest[j] := request[j] & h.collect[j].stored
-                 & !(exists i: line_t do request[i] & h.collect[i].stored & h.finished[i][j] end);
-  end;
-  if !(exists j: line_t do oldest[j] end) then
-    oldest := request;
+    first[j] := request[j] & !(exists i: line_t do i != j & request[i] & ahead[i][j] end);
   end;
   for j: line_t do
-    if oldest[j] then
+    if first[j] then
+      if exists i: line_t do i != j & first[i] end then
+        error "two lines first in a pick";
+      end;
       return j;
     end;
   end;
@@ -330,8 +344,12 @@ var
   held_response: array[line_t] of boolean;
   held_write: array[line_t] of boolean;
   head_next: array[line_t] of boolean;
+  age: array[line_t] of 0..2;
+  older_now: order_t;
+  ahead: order_t;
   response_ready: line_set_t;
-  response_alone: line_set_t;
+  late_ready: line_set_t;
+  next_ready: line_set_t;
   write_alone: line_set_t;
   merged_request: line_set_t;
   held_wanted: line_set_t;
@@ -399,6 +417,10 @@ var
   need: 0..QUEUE+1;
   fit: boolean;
   shift: 0..1;
+  pass: boolean;
+  match_any: boolean;
+  match_index: slot_t;
+  allocate_free: boolean;
 begin
   o := hw;
 
@@ -476,7 +498,8 @@ begin
       assert o.collect[s].line_slot = cs "line slot changed inside a line";
       line_data[s].page := o.slot[cs].page;
       line_data[s].gen := o.slot[cs].gen;
-      line_data[s].err := bad;
+      -- Only slice 1's lines can fail, which keeps the run inside the time-out.
+      line_data[s].err := bad & s = LINES - 1;
     else
       undefine line_data[s];
     end;
@@ -631,6 +654,20 @@ begin
     hw.collect[s].write_pending := write_pending_next[s];
     hw.collect[s].response_pending := response_pending_next[s];
     hw.collect[s].out_ready := !stored_next[s];
+
+    -- lateness and held age
+    if offer[s] = OfferNone then
+      hw.collect[s].late := 0;
+    elsif !o.collect[s].out_ready & o.collect[s].late != 2 then
+      hw.collect[s].late := o.collect[s].late + 1;
+    end;
+    if !stored_next[s] then
+      undefine hw.collect[s].held_age;
+    elsif o.collect[s].stored then
+      hw.collect[s].held_age := 2;
+    else
+      hw.collect[s].held_age := (o.collect[s].late = 0 ? 1 : 2);
+    end;
     if complete[s] then
       hw.collect[s].line_data := line_data[s];
     end;
@@ -654,22 +691,37 @@ begin
     end;
   end;
 
-  -- decode-line age, lines completing in one cycle ordered by slice
+  -- decode-line order: the older line first, a held line before one completing now, then by slice
+  -- A line completing now is as old as its lateness. Two held lines keep the order from the cycle in which the
+  -- later one completed.
+  for s: line_t do
+    if o.collect[s].stored then
+      age[s] := o.collect[s].held_age;
+    else
+      age[s] := o.collect[s].late;
+    end;
+  end;
   for i: line_t do
     for j: line_t do
-      if i != j then
-        if complete[i] & complete[j] then
-          hw.finished[i][j] := i < j;
-        elsif complete[j] then
-          hw.finished[i][j] := true;
-        elsif complete[i] then
-          hw.finished[i][j] := false;
-        end;
+      if age[i] != age[j] then
+        older_now[i][j] := age[i] > age[j];
+      elsif o.collect[i].stored != o.collect[j].stored then
+        older_now[i][j] := o.collect[i].stored;
+      else
+        older_now[i][j] := i < j;
+      end;
+      if o.collect[i].stored & o.collect[j].stored then
+        ahead[i][j] := o.finished[i][j];
+      else
+        ahead[i][j] := older_now[i][j];
+      end;
+      if i != j & (complete[i] | complete[j]) then
+        hw.finished[i][j] := older_now[i][j];
       end;
     end;
   end;
 
-  -- the age only matters while both slices hold a line
+  -- the kept order only matters while both slices hold a line
   if !(forall s: line_t do stored_next[s] end) then
     for i: line_t do
       for j: line_t do
@@ -679,28 +731,32 @@ begin
   end;
 
   -- picks for the next cycle, response register
-  -- A decode line is picked only when its head register is loaded or loading, so that the pick is used. Held
-  -- lines go in the order in which they completed, and one whose frame write is done goes first, because taking
-  -- it frees its slice. A line whose fourth chunk is due goes ahead of the answer queue, and one whose fourth
-  -- chunk may come later goes after it.
+  -- A decode line is picked only when its head register is loaded or loading, so that the pick is used. Held lines
+  -- go first, then a line whose fourth chunk is due and that is late, merged lines, other lines whose fourth chunk
+  -- is due, the answer queue, and lines whose fourth chunk may come later. Decode lines go oldest first.
   for s: line_t do
     head_next[s] := o.head[s].loaded | o.head[s].reading;
     response_ready[s] := held_response[s] & head_next[s];
-    response_alone[s] := response_ready[s] & !held_write[s];
+    next_ready[s] := line_next[s] & head_next[s];
+    late_ready[s] := next_ready[s] & o.collect[s].late != 0;
     write_alone[s] := held_write[s] & !held_response[s];
     merged_request[s] := merged_full_next[s] | merged_soon[s];
   end;
   found := false;
   hw.pick_response := PickReply;
   undefine hw.pick_response_slice;
-  if exists s: line_t do response_alone[s] end then
+  if exists s: line_t do response_ready[s] end then
     found := true;
     hw.pick_response := PickLineStored;
-    hw.pick_response_slice := first_finished(o, response_alone);
-  elsif exists s: line_t do response_ready[s] end then
+    hw.pick_response_slice := first_ahead(response_ready, ahead);
+  elsif exists s: line_t do late_ready[s] end then
     found := true;
-    hw.pick_response := PickLineStored;
-    hw.pick_response_slice := first_finished(o, response_ready);
+    hw.pick_response := PickLineStream;
+    hw.pick_response_slice := first_ahead(late_ready, ahead);
+    if exists s: line_t do merged_request[s] end then
+      -- base size only
+      cover "late due decode line picked ahead of a merged line" true;
+    end;
   elsif exists s: line_t do merged_request[s] end then
     found := true;
     hw.pick_response_slice := first_sent(o, merged_request);
@@ -709,15 +765,11 @@ begin
     else
       hw.pick_response := PickMergedStream;
     end;
-  end;
-  for s: line_t do
-    if !found & line_next[s] & head_next[s] then
-      found := true;
-      hw.pick_response := PickLineStream;
-      hw.pick_response_slice := s;
-    end;
-  end;
-  if !found & reply_waiting then
+  elsif exists s: line_t do next_ready[s] end then
+    found := true;
+    hw.pick_response := PickLineStream;
+    hw.pick_response_slice := first_ahead(next_ready, ahead);
+  elsif reply_waiting then
     found := true;
   end;
   for s: line_t do
@@ -738,8 +790,8 @@ begin
 
   -- picks for the next cycle, frame-write register
   -- A slice with a merged read outstanding goes first, held or with its fourth chunk due, the oldest read first.
-  -- Then come held lines in completion order, those whose response is done or not owed first, lines whose fourth
-  -- chunk is due, and lines whose fourth chunk may come later, a slice with a merged read first.
+  -- Then come held lines oldest first, those whose response is done or not owed ahead of the others, lines whose
+  -- fourth chunk is due, and lines whose fourth chunk may come later, a slice with a merged read first.
   for s: line_t do
     held_wanted[s] := held_write[s] & o.hit[s].busy;
     next_wanted[s] := line_next[s] & o.hit[s].busy;
@@ -755,10 +807,10 @@ begin
     hw.pick_write_slice := first_sent(o, next_wanted);
   elsif exists s: line_t do write_alone[s] end then
     hw.pick_write := WriteStored;
-    hw.pick_write_slice := first_finished(o, write_alone);
+    hw.pick_write_slice := first_ahead(write_alone, ahead);
   elsif exists s: line_t do held_write[s] end then
     hw.pick_write := WriteStored;
-    hw.pick_write_slice := first_finished(o, held_write);
+    hw.pick_write_slice := first_ahead(held_write, ahead);
   else
     for class: 0..2 do
       for s: line_t do
@@ -777,7 +829,7 @@ begin
     if complete[s] then
       cs := o.slice[s].pending[0];
       hw.window[cs][s] := line_data[s];
-      if bad then
+      if line_data[s].err then
         outcome[cs][o.slot[cs].gen][s] := Bad;
       else
         outcome[cs][o.slot[cs].gen][s] := Good;
@@ -808,7 +860,7 @@ begin
     hw.done[s].valid := complete[s];
     if complete[s] then
       hw.done[s].slot := o.slice[s].pending[0];
-      hw.done[s].err := bad;
+      hw.done[s].err := line_data[s].err;
     else
       undefine hw.done[s].slot;
       undefine hw.done[s].err;
@@ -1035,14 +1087,19 @@ begin
       new_count := new_count + 1;
     end;
   end;
-  allocate := kind_miss & (new_found | o.retired_count > 0);
-  if allocate then
+  -- a lookup after a pass may not take the slot that the passed read's page matched
+  allocate_free := new_found | o.retired_count > 0;
+  if allocate_free then
     if new_found then
       allocate_index := new_index;
     else
       allocate_index := o.retired_order[0];
     end;
   else
+    undefine allocate_index;
+  end;
+  allocate := kind_miss & allocate_free & !(o.passed_valid & allocate_index = o.passed_slot);
+  if !allocate then
     undefine allocate_index;
   end;
   retire_any := false;
@@ -1066,7 +1123,18 @@ begin
     proceed := true;
   elsif kind_miss then
     proceed := allocate;
-    assert allocate "read waits in the queue for a slot";
+    assert allocate_free "read waits in the queue for a slot";
+    if allocate & reads[t].page_held then
+      error "read of a page held by a slot fetches the page again";
+    end;
+  end;
+
+  -- A read that cannot proceed swaps places with the read behind it, unless both read one line
+  pass := o.queue_count = QUEUE & !proceed
+          & !(reads[o.queue[0]].page = reads[o.queue[1]].page & reads[o.queue[0]].line = reads[o.queue[1]].line);
+  if pass then
+    -- pass size only
+    cover "lookup passed a waiting read" true;
   end;
   entry_push := kind_later & proceed;
   if kind_late & proceed then
@@ -1110,6 +1178,7 @@ begin
   -- checker: the read's outcome at its lookup
   if lookup_valid & proceed then
     reads[t].state := ReadPending;
+    undefine reads[t].page_held;
     reads[t].retry := kind_retry;
     if hit_any then
       reads[t].slot := hit_index;
@@ -1230,6 +1299,27 @@ begin
       undefine hw.queue[0];
     end;
     undefine hw.queue[1];
+  elsif pass then
+    assert !accept "read accepted into a full queue";
+    hw.queue[0] := o.queue[1];
+    hw.queue[1] := o.queue[0];
+  end;
+
+  -- slot that the passed read's page matched, busy or retired
+  match_any := false;
+  undefine match_index;
+  for k: slot_t do
+    if match_busy[k] | match_retired[k] then
+      match_any := true;
+      match_index := k;
+    end;
+  end;
+  hw.passed_valid := pass & match_any;
+  if hw.passed_valid then
+    hw.passed_slot := match_index;
+    reads[t].page_held := true;
+  else
+    undefine hw.passed_slot;
   end;
   if accept then
     if o.queue_count = 0 | (o.queue_count = 1 & dequeue) then
@@ -1240,6 +1330,7 @@ begin
     reads[next_tag].state := ReadLookup;
     reads[next_tag].page := request_page;
     reads[next_tag].line := request_line;
+    reads[next_tag].page_held := exists k: slot_t do o.slot[k].state = SlotBusy & o.slot[k].page = request_page end;
     next_tag := next_tag + 1;
   end;
   hw.queue_count := o.queue_count + (accept ? 1 : 0) - (dequeue ? 1 : 0);
@@ -1273,6 +1364,7 @@ begin
     undefine reads[t].slot;
     undefine reads[t].gen;
     reads[t].counted := false;
+    undefine reads[t].page_held;
   end;
   next_tag := 0;
   for s: slot_t do
@@ -1286,6 +1378,7 @@ begin
   undefine hw;
   hw.hreq_ready := true;
   hw.queue_count := 0;
+  hw.passed_valid := false;
   for k: slot_t do
     hw.slot[k].state := SlotNew;
     hw.slot[k].fault_waiting := false;
@@ -1307,6 +1400,7 @@ begin
     hw.collect[s].write_pending := false;
     hw.collect[s].response_pending := false;
     hw.collect[s].out_ready := true;
+    hw.collect[s].late := 0;
     hw.collect[s].merged_have := 0;
     hw.collect[s].merged_full := false;
     hw.start[s].valid := false;
@@ -1337,12 +1431,12 @@ begin
 end;
 
 -- clock inputs that change nothing are left out: a ready with its register empty, a chunk the slice does not
--- have or the collector would not take, and an error flag with no line completing
+-- have, a merged chunk the collector would not take, and an error flag with no line of slice 1 completing
 
 function inputs_matter(hrsp_ready: boolean; fw_ready: boolean; offer0: offer_t; offer1: offer_t;
                        bad: boolean): boolean;
 var offer: array[line_t] of offer_t;
-    completing: boolean;
+    failing: boolean;
 begin
   offer[0] := offer0;
   offer[1] := offer1;
@@ -1352,7 +1446,7 @@ begin
   if fw_ready & !hw.fw.valid then
     return false;
   end;
-  completing := false;
+  failing := false;
   for s: line_t do
     -- a merged line's chunks on consecutive cycles, as the drain sends them
     if hw.collect[s].merged_have != 0 & offer[s] != OfferMerged then
@@ -1365,13 +1459,18 @@ begin
       return false;
     end;
 
+    -- A chunk that waits on the stream while the slice is held only makes the slice late, so a waiting chunk of
+    -- either kind is offered as a decode chunk.
     switch offer[s]
     case OfferDecode:
-      if hw.slice[s].pending_count = 0 | !hw.collect[s].out_ready then
+      if !hw.collect[s].out_ready then
+        if hw.slice[s].pending_count = 0 & !hw.slice[s].merged_ready then
+          return false;
+        end;
+      elsif hw.slice[s].pending_count = 0 then
         return false;
-      end;
-      if hw.collect[s].position = 3 then
-        completing := true;
+      elsif hw.collect[s].position = 3 & s = LINES - 1 then
+        failing := true;
       end;
     case OfferMerged:
       if !hw.slice[s].merged_ready | !hw.collect[s].out_ready then
@@ -1379,7 +1478,7 @@ begin
       end;
     end;
   end;
-  return !bad | completing;
+  return !bad | failing;
 end;
 
 -- clock, with a read taken
@@ -1489,6 +1588,7 @@ cover "held decode line owes a response"
 cover "two lines held, the later slice's completed first"
   hw.finished[1][0];
 
+-- base size only
 cover "held line owing only its frame write beside one owing both"
   exists s: line_t do hw.collect[s].stored & hw.collect[s].write_pending & !hw.collect[s].response_pending
                       & hw.collect[1-s].stored & hw.collect[1-s].write_pending
@@ -1500,6 +1600,7 @@ cover "merged line held in its buffer"
 cover "answer queue full"
   hw.reply_more;
 
+-- base size only
 cover "slot reused by a new page"
   exists s: slot_t do !isundefined(hw.slot[s].gen) & hw.slot[s].gen = 1 end;
 

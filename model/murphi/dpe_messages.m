@@ -1,10 +1,13 @@
 -- Intake merge protocol as built, one message or one unit's step at a time
 
 const
-  SLOTS: 2;
+  -- make model runs the model again at the pass size given beside a constant. A read can pass another only while a
+  -- page is in flight and two more slots are free, which needs a third slot. Lines marked for one size are left
+  -- out at the other.
+  SLOTS: 2;  -- 3 at the pass size
   LINES: 2;
-  PAGES: 3;
-  READS: 3;
+  PAGES: 3;  -- 1 at the pass size
+  READS: 3;  -- 4 at the pass size
   ENTRIES: 2;
   QUEUE: 2;
   REPLIES: 2;
@@ -15,8 +18,7 @@ type
   slot_t: 0..SLOTS-1;
   line_t: 0..LINES-1;
   page_t: scalarset(PAGES);
-  tag_t: 0..READS-1;
-  tags_t: 0..READS;
+  tag_t: scalarset(READS);
   gen_t: 0..1;
   owed_t: 0..READS;
 
@@ -38,6 +40,7 @@ type
     slot: slot_t;
     gen: gen_t;
     counted: boolean;
+    page_held: boolean;
   end;
 
   -- intake
@@ -130,6 +133,12 @@ type
     last: boolean;
   end;
 
+  -- slot that a passed read's page matched, guarded against allocation
+  passed_t: record
+    valid: boolean;
+    slot: slot_t;
+  end;
+
   -- collector to intake, one cycle late in the design
   event_kind_t: enum { MergedTaken, ResponseTaken, PageWritten };
   event_t: record
@@ -141,12 +150,12 @@ type
 var
   -- host and checker
   reads: array[tag_t] of read_t;
-  next_tag: tags_t;
   outcome: array[slot_t] of array[gen_t] of array[line_t] of outcome_t;
 
   -- intake
   queue: array[0..QUEUE-1] of tag_t;
   queue_count: 0..QUEUE;
+  passed: passed_t;
   slot: array[slot_t] of slot_reg_t;
   retired_order: array[0..SLOTS-1] of slot_t;
   retired_count: 0..SLOTS;
@@ -202,6 +211,45 @@ var need: 0..QUEUE+1;
 begin
   need := queue_count + 1;
   return queue_count < QUEUE & free_slots() >= need & frames >= need & ENTRIES - fifo_count >= need;
+end;
+
+-- slot that a miss allocates: a never-used slot first, the lowest, else the one retired longest ago
+function allocate_index(): slot_t;
+begin
+  for k: slot_t do
+    if slot[k].state = SlotNew then
+      return k;
+    end;
+  end;
+  return retired_order[0];
+end;
+
+-- the read cannot be looked up now and waits, or is passed
+function blocked(t: tag_t): boolean;
+var p: page_t;
+    l: line_t;
+begin
+  p := reads[t].page;
+  l := reads[t].line;
+  for k: slot_t do
+    if slot[k].state = SlotBusy & slot[k].page = p then
+      if completed[k][l] & marked[k][l] then
+        return reply_count = REPLIES;
+      elsif completed[k][l] then
+        return hit[l].state != HitIdle;
+      else
+        return false;
+      end;
+    end;
+  end;
+  for k: slot_t do
+    if slot[k].state = SlotRetired & slot[k].page = p then
+      return reply_count = REPLIES;
+    end;
+  end;
+
+  -- after a pass, a miss may not take the slot that the passed read's page matched
+  return passed.valid & free_slots() > 0 & allocate_index() = passed.slot;
 end;
 
 procedure push_event(kind: event_kind_t; s: line_t; k: slot_t);
@@ -310,8 +358,8 @@ begin
     undefine reads[t].slot;
     undefine reads[t].gen;
     reads[t].counted := false;
+    undefine reads[t].page_held;
   end;
-  next_tag := 0;
   for k: slot_t do
     for g: gen_t do
       for l: line_t do
@@ -322,6 +370,8 @@ begin
 
   undefine queue;
   queue_count := 0;
+  passed.valid := false;
+  undefine passed.slot;
   for k: slot_t do
     slot[k].state := SlotNew;
     undefine slot[k].page;
@@ -388,17 +438,17 @@ end;
 
 -- host offers a read, taken while hreq_ready is high
 
-ruleset p: page_t; l: line_t do
+ruleset t: tag_t; p: page_t; l: line_t do
   rule "host read"
-    next_tag < READS & hreq_ready()
+    reads[t].state = ReadIdle & hreq_ready()
   ==>
   begin
-    reads[next_tag].state := ReadQueued;
-    reads[next_tag].page := p;
-    reads[next_tag].line := l;
-    queue[queue_count] := next_tag;
+    reads[t].state := ReadQueued;
+    reads[t].page := p;
+    reads[t].line := l;
+    reads[t].page_held := exists k: slot_t do slot[k].state = SlotBusy & slot[k].page = p end;
+    queue[queue_count] := t;
     queue_count := queue_count + 1;
-    next_tag := next_tag + 1;
   end;
 end;
 
@@ -414,7 +464,7 @@ end;
 -- intake looks up the read at the head of its queue
 
 rule "lookup"
-  queue_count > 0
+  queue_count > 0 & !blocked(queue[0])
 ==>
 var t: tag_t;
     p: page_t;
@@ -422,7 +472,6 @@ var t: tag_t;
     k: slot_t;
     busy: boolean;
     retired: boolean;
-    proceed: boolean;
     g: gen_t;
 begin
   t := queue[0];
@@ -444,23 +493,14 @@ begin
     end;
   end;
 
-  proceed := true;
   if busy then
     if completed[k][l] & marked[k][l] then
       -- failed line, error answer without a window read
-      if reply_count < REPLIES then
-        push_reply(t, true, false, false, k);
-      else
-        proceed := false;
-      end;
+      push_reply(t, true, false, false, k);
     elsif completed[k][l] then
       -- merged hit
-      if hit[l].state = HitIdle then
-        send_hit(l, k, t);
-        reads[t].counted := true;
-      else
-        proceed := false;
-      end;
+      send_hit(l, k, t);
+      reads[t].counted := true;
     elsif !marked[k][l] then
       -- first waiting read
       if draining[l] & draining_slot[l] = k then
@@ -482,39 +522,31 @@ begin
       push_entry(t, k, l);
       reads[t].counted := true;
     end;
-    if proceed then
-      reads[t].retry := false;
-      if reads[t].counted then
-        reads[t].slot := k;
-        reads[t].gen := slot[k].gen;
-        slot[k].owed := slot[k].owed + 1;
-      end;
+    reads[t].retry := false;
+    if reads[t].counted then
+      reads[t].slot := k;
+      reads[t].gen := slot[k].gen;
+      slot[k].owed := slot[k].owed + 1;
     end;
   elsif retired then
-    if reply_count < REPLIES then
-      push_reply(t, false, true, false, 0);
-      reads[t].retry := true;
-    else
-      proceed := false;
-    end;
+    push_reply(t, false, true, false, 0);
+    reads[t].retry := true;
   else
-    -- miss: a never-used slot first, else the one retired longest ago
+    -- miss
+    if reads[t].page_held then
+      error "read of a page held by a slot fetches the page again";
+    end;
     assert free_slots() > 0 "read waits for a slot";
     assert frames > 0 "read waits for a frame";
-    k := 0;
-    if exists i: slot_t do slot[i].state = SlotNew end then
-      for i: slot_t do
-        if slot[SLOTS-1-i].state = SlotNew then
-          k := SLOTS-1-i;
-        end;
-      end;
+    k := allocate_index();
+    if slot[k].state = SlotNew then
       if isundefined(slot[k].gen) then
         g := 0;
       else
         g := 1 - slot[k].gen;
       end;
     else
-      k := retired_order[0];
+      -- base size only
       cover "retired slot taken by a new page" true;
       for i: 0..SLOTS-2 do
         if i + 1 < retired_count then
@@ -557,18 +589,44 @@ begin
     reads[t].counted := true;
   end;
 
-  if proceed then
-    reads[t].state := ReadPending;
-    for i: 0..QUEUE-2 do
-      if i + 1 < queue_count then
-        queue[i] := queue[i+1];
-      else
-        undefine queue[i];
-      end;
+  reads[t].state := ReadPending;
+  undefine reads[t].page_held;
+  for i: 0..QUEUE-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i+1];
+    else
+      undefine queue[i];
     end;
-    undefine queue[QUEUE-1];
-    queue_count := queue_count - 1;
   end;
+  undefine queue[QUEUE-1];
+  queue_count := queue_count - 1;
+  passed.valid := false;
+  undefine passed.slot;
+end;
+
+-- A read that cannot be looked up swaps places with the read behind it, unless both read one line. The slot that
+-- its page matched, busy or retired, is kept for the next lookup, which may not allocate it.
+
+rule "lookup passes"
+  queue_count = QUEUE & blocked(queue[0])
+  & !(reads[queue[0]].page = reads[queue[1]].page & reads[queue[0]].line = reads[queue[1]].line)
+==>
+var t: tag_t;
+begin
+  t := queue[0];
+  queue[0] := queue[1];
+  queue[1] := t;
+  passed.valid := false;
+  undefine passed.slot;
+  for k: slot_t do
+    if slot[k].state != SlotNew & slot[k].page = reads[t].page then
+      passed.valid := true;
+      passed.slot := k;
+      reads[t].page_held := true;
+    end;
+  end;
+  -- pass size only
+  cover "lookup passed a waiting read" true;
 end;
 
 -- intake moves the oldest entry into the re-issue register
@@ -1004,6 +1062,7 @@ cover "line held for a head register still loading"
 cover "answer queue full"
   reply_count = REPLIES;
 
+-- base size only
 cover "slot reused by a new page"
   exists k: slot_t do !isundefined(slot[k].gen) & slot[k].gen = 1 end;
 

@@ -125,12 +125,20 @@ The RTL on `main` has no signed-off layout yet. Left open:
 * The top's tree stage repairs setup with no slew repair before it: in `clean_signoff_5` it left -126.2 ps at SS on
   the collector's clock-gate enables, behind two unbuffered wires of 465.6 and 754.5 ps of slew, and only the
   global route's slew and setup repairs took them to +25.5 ps.
-* The pipeline Murphi model (`make model`) takes 216 to 224 s of its 300 s time-out, and `make model` as a whole
-  about 5.3 minutes; it is outside CI. To stay inside the time-out, the model's slice sends a decode line's second
-  chunk right after its first or after a merged line. At its size (2 slots, 3 reads) no head register ever waits, so
-  the head-table port order and the rule that a line is picked only with its head register loaded or loading are
-  checked only in a copy with 3 slots and 4 reads, run outside `make model` and without its liveness check. The model
-  does not take a merged line past a held decode line, as the collector does.
+* The pipeline Murphi model (`make model`) takes 224 s of its 300 s time-out at its base size, and `make model` as a
+  whole, with both models at two sizes, about 8.1 minutes; it is outside CI. To stay inside the time-out, the
+  model's slice sends a decode line's second chunk right after its first or after a merged line, and only one slice's
+  lines can fail. No read can pass another at the base size, so the pass is checked at a second size (3 slots, 1
+  page, 4 reads), where only a merged hit waiting for its port is passed. The guard against allocating a passed
+  retry's slot needs 6 reads: a copy of the message model with 6 reads, run outside `make model`, fails without the
+  guard and passes with it. At the base size no head register ever waits, so the head-table port order and the rule
+  that a line is picked only with its head register loaded or loading are checked only in a copy with 3 slots and 4
+  reads, run outside `make model` and without its liveness check. The model does not take a merged line past a held
+  decode line, as the collector does.
+* A slice's lateness count clears only after a cycle with no chunk, so at `MATCH_BYTES` 16 a slice that was held once
+  can count as late until the end of its page, and its due decode lines then go ahead of merged lines. The merged
+  hit stays within its bound in every run (12 cycles at most, at one workload seed), but the count can read later
+  than the line really is.
 * The top's tree stage makes many hold buffers (6,816 in `clean_signoff_5`), since the flow times the scan links
   (scan_en is left free) and the tree moves single registers and gate copies away from their scan neighbours'
   latency; the global route's hold repair then works over about 8,000 endpoints (8,167 in `clean_signoff_5`),
