@@ -119,3 +119,21 @@ Mutants: 30 of 30 caught and one proved equivalent (a bit of the copy engine's l
 one set aside by the command's rule. The control draw has ``queue_count == 2'd2`` inverted in the new ``pass``,
 caught by run ``resources``. Coverage 98.56% of lines and 98.03% of branches. The bench's maximum line drain over its
 runs is 5 and merged hit 12. No layout check ran on this RTL here; the layout is run ``clean_signoff_8``.
+
+Models
+------
+
+Both Murphi models follow the pass, its guard and the collector's order by age (commit ``5a83bf0``; specification,
+Models). No pass can happen at their base size, since the ``hreq_ready`` rule queues a second read only while two
+slots are free, so each model also runs at a pass size of 3 slots, 1 page and 4 reads. ``make model`` in a fresh clone
+of ``5a83bf0`` took 8 min 0 s: message model 1,052,567 states (34 s) and 286,819 at the pass size (14 s), pipeline
+model 380,415 states (218 s) and 188,987 (118 s), all with no error. A passed retry, which the guard is for, needs 6
+reads; a copy of the message model with 6 reads, run outside ``make model``, fails without the guard ("read of a page
+held by a slot fetches the page again", 81,681 states) and ends with no error with it (407,015 states, liveness
+included). Without the new check that no read of a page held by a slot is looked up as a miss, that copy ends with no
+error even without the guard, since the read then gets its line from a second decode of its page.
+
+Modelling turned up two limits of the repair, now in the specification and the README. With three or four pages in
+flight the read queue holds one read only, so a read behind one that waits for its port is not accepted until that
+read has gone (``hreq_ready`` low), and it is not measured. And a slice's lateness count clears only after a cycle with
+no chunk, so at ``MATCH_BYTES`` 16 it can count a slice as late to the end of its page.
