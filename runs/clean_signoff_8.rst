@@ -49,7 +49,8 @@ over the slew limit, setup -159.3 ps at SS, the worst path being the core reset 
 time there). The router does not repeat, so this path was not the stage's own worst, but it shows the margin left on
 the long nets into slice 3.
 
-Detailed routing started at 22:46 and was still running when this record was written; it stops with the session. The top's
+Detailed routing started at 22:46 and was still running when this record was written (30,199 violations after its
+first pass and 5,403 after the second, against 26,111 and 4,397 in ``clean_signoff_5``); it stops with the session. The top's
 stages through ``top-grt`` are stamped in the build folder.
 
 Not done in this record
